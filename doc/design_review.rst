@@ -1,0 +1,212 @@
+=======================
+Mures-TLR design review
+=======================
+
+The tiler's architecture was reviewed before design work for faults in
+ordinary operation, at limits and mode changes, and against its budgets. Each
+fault was shown with a concrete failing case, and the architecture was then
+fixed. The cover column names the testbench run, the reference model's own
+unit checks, or the later run that shows each fix. The testbench runs are
+workload, lists, geometry, overflow, passes, registers, core_reset,
+axil_reset and random.
+
+
+Review findings
+===============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Cover
+   * - O1
+     - In the first pass after power-up, a bin with one entry drains words 1 to
+       6 of its head block from unknown RAM contents. A slot reused by round
+       robin drains its previous owner's entries, valid bits set, into another
+       bin's list, because the evicting append never reads the victim's fill.
+     - serious
+     - The slot table keeps each slot's fill. A drain reads only the words
+       below it and word 7, and words fill to 6 leave as empty entries.
+     - passes (first pass after reset with one triangle), lists, gate-level
+       testbench runs from random RAM contents
+   * - O2
+     - One triangle repeated over more bins of one bank than it has slots
+       (33) misses on every append, and each miss evicts the next bin. The
+       patch of a block's link needs no RAM read and reached the write queue
+       before the block's drain, so the L2 lost the link.
+     - serious
+     - A drain takes its place in the write queue when it is queued, so writes
+       leave in issue order.
+     - lists (repeated triangle over 33 bins of one bank), the write-order
+       model check
+   * - O3
+     - With the RAM chosen by fill mod 4, every block's first entry hit RAM 0
+       and every word 7 RAM 3. At 2.57 accesses an entry these ran at 92% and
+       93%, and a queue model gave 0.82 triangles per cycle with four-deep
+       queues.
+     - serious
+     - Word w of slot g lies in RAM (w + g) mod 4, a drain reads only the words
+       it needs, and each RAM queue holds about eight requests (about 0.94 in
+       the queue model).
+     - workload, ``tri_per_kcycle`` at least 900
+   * - O4
+     - The guard band's upper bound, as R4.
+     - minor
+     - as R4
+     - as R4
+   * - O5
+     - The platform's view of the state RAM is single-port without the write
+       mask, so a netlist run would not elaborate or would corrupt the partner
+       bin of a word.
+     - minor
+     - The project writes its own two-port masked model behind ``state_ram``
+       and its own block RAM model.
+     - lists (both bins of one word in consecutive cycles), gate-level
+       testbench runs
+   * - R1
+     - A bin fills block T with seven entries and keeps its slot. At the end of
+       the pass its empty next block drains from that slot and repeats the
+       seven entries where the model has zeros.
+     - serious
+     - A drain carries the fill count, and words fill to 6 leave as empty
+       entries.
+     - lists (bins of exactly 7 and 14 entries, eviction of a reused slot at
+       fill 2)
+   * - R2
+     - After ``rst_n`` in mid-pass, bin 5's state word still says touched,
+       tail 5, fill 3 while the slot table is cleared. The next pass patches a
+       head block that was never drained and writes no empty head block for it.
+       After power-up the word is unknown and reaches the ``m_axi_`` pins.
+     - serious
+     - Initialization (128 cycles, ``tri_ready`` low) runs after every release
+       of ``rst_n`` as well as at the end of each pass.
+     - core_reset, the four-state reset simulation
+   * - R3
+     - Counters on ``axil_clk`` see a one-cycle core event only on even core
+       edges, so two input errors in consecutive cycles count as one and an
+       error response on an odd cycle is missed.
+     - serious
+     - Counters and sticky bits live on ``clk`` and are read as levels.
+       Commands to the core become one-cycle pulses on ``clk``.
+     - registers (back-to-back input errors, an error response on an odd core
+       cycle, counters and ``irq`` checked)
+   * - R4
+     - With v0 = (-1024, 0) and v1 = (3072, 0), x1 - x0 is 65,536 sixteenths
+       and wraps in 17 bits, so a front-facing triangle is culled or loses bins.
+     - serious
+     - The band is half-open, -1024 <= v < 3072, and a vertex at 3072 is an
+       input error.
+     - geometry (-1024, 3072 - 1/16 and 3072 on both axes), model unit checks
+   * - R5
+     - At fill 6 with the pool used up, the append table said allocate and
+       drain while the overflow rule said drop, and a dropped append to an
+       unowned bin might or might not evict.
+     - serious
+     - An append that needs a block is dropped before any other action when
+       the pool is used up. The open block leaves later with link zero.
+     - overflow (small pool that overflows in mid-pass), model unit checks
+   * - R6
+     - ``rst_n`` falls 200 ps into a cycle with ``tri_valid`` and ``tri_ready``
+       high. ``tri_ready`` stays high to the next edge, the front end counts
+       the triangle as taken and our registers clear it. The register slave's
+       readies behave the same way.
+     - serious
+     - Every handshake output is forced low as soon as its domain's reset
+       asserts. The front end and the L2 port are reset with ``rst_n``.
+     - core_reset and axil_reset (each reset asserted in mid-cycle during a
+       transfer)
+   * - B1
+     - With ``m_axi_wready`` high, beat 0 transfers at an edge where the ready
+       has only reached its capture flop, so the output flops cannot advance
+       and beat 0 is sent twice. Dropping valid instead breaks AXI.
+     - serious
+     - Outputs still come from flops, but an incoming ready may enable its own
+       channel's output register (420 ps outside and about 250 ps inside fit
+       937.5 ps).
+     - workload and random (random back-pressure on every channel), the
+       testbench's AXI assertions, sign-off timing of the ``m_axi_`` ports
+   * - B2
+     - Adding the full insertion delay (320 to 450 ps) to the 300 ps left
+       inside makes ``tri_ready`` miss its budget.
+     - none, not a fault under the sign-off convention
+     - Sign-off budgets count from the mean clock arrival, so insertion
+       cancels and the port flop's offset (at most 47 ps) remains. The
+       insertion delay is published with the hand-off views. Further case 1
+       takes this up again.
+     - sign-off port-skew and output-delay figures
+   * - B3
+     - At about 1,000 cells a lane, six lanes land nearer 49,000 cells than
+       four, although a 16-pixel mesh triangle never spans more than 2 x 2
+       bins.
+     - minor
+     - No change. ``LANES`` is set to the value nearest 49,000 cells after the
+       first synthesis, whose count replaces the estimate.
+     - cell count of the first synthesis
+   * - B4
+     - With 32-bit register addresses the north edge carries about 190 pins.
+     - minor
+     - The register slave uses a 12-bit address, which gives 145 pins. Either
+       fits the 3,291 M5 tracks of the edge.
+     - the floorplan check in CI (pin sides)
+
+
+Further cases
+=============
+
+These cases were found later by reading the architecture against the
+requirements, and changed it as shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 9 29 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or decision
+     - Cover and status
+   * - 1
+     - Port timing against the mean clock arrival cancels the insertion delay,
+       which the requirements count inside the triangle bus's 300 ps at each
+       end. With 150 ps of insertion ``tri_ready`` would leave its pin about
+       450 ps after the ``clk`` pin edge, and an input with 0 ps minimum delay
+       would fail hold by the insertion.
+     - serious
+     - The requirements hold. Our own port-timing report times the ports
+       against the ``clk`` pin with the propagated insertion counted, at SS and
+       FF, and the bound on the tree's insertion is derived in the Mures-TLR
+       specification, section Port budgets. The sign-off limits keep timing
+       against the mean arrival.
+     - open until the pin-referenced figures pass, covered by the port-timing
+       script after clock-tree synthesis
+   * - 2
+     - Back-to-back appends to the two bins of one state word read a RAM word
+       in the cycle it is written. The two-port macro gives no guarantee for
+       that read, and a model that returns the old data hides the fault.
+     - serious
+     - Each bank forwards whole 64-bit words, keyed by word address, from its
+       last two writes. Our behavioural RAM model returns unknown data on such
+       a read.
+     - lists (the O5 case) and the comparison with the model
+   * - 3
+     - Eight outstanding writes cannot sustain 0.9 triangles per cycle with an
+       L2 response latency of 60 cycles. 8/60 writes per cycle is about 0.6
+       triangles per cycle.
+     - serious
+     - The L2 latency is stated (up to 60 cycles) and the limit is 32
+       outstanding writes, kept by a counter because responses return in order
+       under one ID and no write is retried. The workload runs with that
+       latency.
+     - workload, ``tri_per_kcycle``
+   * - 4
+     - It was open whether the end-of-pass beat also carries a triangle, and
+       where the configuration of an empty pass is sampled.
+     - minor
+     - A beat with bit 127 set is a marker only and is never binned. An empty
+       pass is one marker beat, and the configuration is sampled at the first
+       beat of a pass, triangle or marker.
+     - passes (empty pass) and geometry

@@ -1,0 +1,655 @@
+=======================
+Mures-TLR specification
+=======================
+
+Mures-TLR is the binning tiler of the GPU. It takes one screen-space triangle
+per cycle from the geometry front end, finds every 64 x 64-pixel bin that the
+triangle may touch, and appends a 32-bit entry for each such bin to that bin's
+list in L2. Binning is conservative, so a bin is left out only when the
+triangle covers none of its pixel centers. Each entry also tells the back end
+whether the triangle covers the whole bin, so that it can clear that bin's
+depth up front.
+
+The tiler is one flat hard macro on ASAP7 (top module ``tiler``), clocked at
+937.5 ps and timed at SS, 0.63 V, 100 C. Its ports and registers are specified
+in the Mures-TLR interface. Every list it writes follows from the order of the
+triangles alone, so the reference model works at transaction level and
+predicts the final L2 image bit for bit.
+
+
+Design
+======
+
+Triangles flow west to east through the units below. The cell counts are
+estimates, to be replaced by the first synthesis.
+
+================  ======  ==============================================================
+Unit              Cells   Job
+================  ======  ==============================================================
+``tri_skid``      700     port registers for ``tri_valid`` and ``tri_data``, ``tri_ready``
+                          from a flop, two-entry skid buffer
+``tri_setup``     15,000  guard-band check, winding, culling, edge functions, bin range
+                          (about seven stages)
+``bin_walker``    3,500   steps the footprint over the bin range, holds the edge values
+``bin_lane``      4,000   drop and inner tests of one bin, one copy a lane (four planned)
+``bin_bank``      12,000  bin-state read-modify-write, slot table, block allocator (4 banks)
+``block_buffer``  5,000   four block RAMs with their request queues, and the drain
+``list_writer``   4,500   in-order write queue and the AXI4 write master
+``axil_regs``     2,500   AXI4-Lite slave, configuration, status, counters, ``irq``
+wrappers          300     ``state_ram``, ``block_ram``, ``clock_gate``, ``reset_sync``
+================  ======  ==============================================================
+
+The parameter ``LANES`` is the number of bins tested per cycle (2, 4, 6 or 8).
+It is planned as 4, which gives about 47,500 cells. After the first synthesis
+we set it to the value whose cell count is nearest 49,000. The throughput
+target of 0.9 triangles per cycle holds for four lanes or more and scales down
+in proportion below four (0.45 with two lanes).
+
+The front end (``tri_skid`` to ``bin_lane``) works per triangle and per step.
+The back end (``bin_bank`` to ``list_writer``) works per bank and never looks
+at geometry.
+
+
+Triangle word
+=============
+
+Each beat of the triangle bus carries one 128-bit word.
+
+==========  =========  ==================================================
+Bits        Field      Meaning
+==========  =========  ==================================================
+16:0        x0         vertex 0, signed 13.4 fixed point (1/16 pixel)
+33:17       y0
+50:34       x1         vertex 1
+67:51       y1
+84:68       x2         vertex 2
+101:85      y2
+125:102     index      primitive index, copied into every entry
+126         reserved   ignored
+127         end        end of pass
+==========  =========  ==================================================
+
+A beat with bit 127 set is an end-of-pass marker only. It carries no triangle
+and its other bits are ignored. A pass begins with its first beat, triangle or
+marker, so an empty pass is a single marker beat. The pass configuration
+(``CTRL.CULL_BACK``, ``CTRL.FRONT_CCW``, ``TARGET``, ``LIST_BASE`` and
+``POOL_BLOCKS``) is sampled at that first beat and holds to the end of the
+pass.
+
+Screen coordinates have x to the right and y down. Pixel (px, py) covers
+[px, px + 1) x [py, py + 1) and has its center at (16 px + 8, 16 py + 8) in
+1/16-pixel units.
+
+
+Setup
+=====
+
+Guard band
+----------
+
+Every vertex must lie in the guard band, -1024 <= v < 3072 pixels on each
+axis (raw values -16384 to 49151). The upper bound is excluded because
+3072 - (-1024) would need an 18th bit, so every difference of two coordinates
+fits in 17 bits. A triangle with any coordinate outside the band
+is an input error. It is dropped, counted in ``ERROR_COUNT`` (not in
+``CULL_COUNT``) and sets ``STATUS.INPUT_ERROR``.
+
+Area, winding and culling
+-------------------------
+
+Setup computes twice the signed area in 1/256 pixel-squared units::
+
+    A = (x1 - x0)(y2 - y0) - (x2 - x0)(y1 - y0)
+
+After the guard-band check, a triangle is culled when:
+
+1. A = 0 (zero area),
+2. ``CULL_BACK`` is set and the triangle is back-facing,
+3. its bin range is empty after clipping (off target, see below).
+
+A triangle is front-facing when (A > 0) equals ``FRONT_CCW``. Note that
+A > 0 is counter-clockwise in the usual y-up sense, which appears clockwise on
+the y-down screen. Every culled triangle adds one to ``CULL_COUNT``.
+
+A triangle that survives with A < 0 is normalized by swapping vertices 1 and
+2, so A > 0 from here on. The lists do not depend on the vertex order, because
+the tests below use the same three edges with a consistent orientation.
+
+Edge functions
+--------------
+
+After normalization, edge k runs from vertex a to vertex b, with (a, b) equal
+to (0, 1), (1, 2) and (2, 0)::
+
+    E_k(x, y) = (ya - yb)(x - xa) + (xb - xa)(y - ya)
+
+E is exact, in 1/256 pixel-squared units, with x and y in 1/16 pixel. A point
+is inside edge k when E_k > 0. A point with E_k = 0 is inside only when edge k
+is a top or left edge::
+
+    tl_k = (ya > yb) or (ya = yb and xb > xa)
+
+In words, E grows with x (a left edge) or the edge is horizontal and E grows
+with y (a top edge). A, and every E at a pixel center of the 32 x 32 bins, fit
+in 34-bit two's complement. The lanes compare sums of about 36 bits once the
+walker's offsets are added.
+
+Bin range and clipping
+----------------------
+
+Bins are 64 x 64 pixels. Bin (bx, by) has 0 <= bx, by <= 31 and bin number
+i = 32 by + bx. The render target is ``TARGET.WIDTH`` x ``TARGET.HEIGHT``
+pixels. A size above 2048 acts as 2048, and a size of 0 gives no bins::
+
+    bx_last = ceil(WIDTH / 64) - 1
+    bx_lo   = max(xmin >>> 10, 0)
+    bx_hi   = min(xmax >>> 10, bx_last)
+
+xmin and xmax are the smallest and largest raw x of the three vertices, and
+``>>>`` is an arithmetic shift (floor). y works the same way with HEIGHT. If
+bx_lo > bx_hi or by_lo > by_hi the triangle is culled as off target.
+
+
+Binning
+=======
+
+Walker order
+------------
+
+The footprint is W = ``LANES``/2 bins wide and two bins tall. It is anchored
+at (bx_lo, by_lo) and not aligned to a grid, so a triangle whose range fits the
+footprint takes one step. The walker steps it in this order::
+
+    for by0 = by_lo; by0 <= by_hi; by0 += 2
+        for bx0 = bx_lo; bx0 <= bx_hi; bx0 += W
+
+Lane l = r W + c (r = 0 or 1, 0 <= c < W) tests bin (bx0 + c, by0 + r) when
+that bin lies inside the range, and is idle otherwise.
+
+Lane tests
+----------
+
+A lane tests the bin's 64 x 64 pixel centers, the whole bin, even where the
+render target ends inside it. For each edge, E_max is E at the center that
+maximizes it and E_min is E at the opposite corner center::
+
+    E_max:  x = 16 (64 bx + 63) + 8  if (ya - yb) > 0,  else 16 (64 bx) + 8
+            y = 16 (64 by + 63) + 8  if (xb - xa) > 0,  else 16 (64 by) + 8
+
+The bin is dropped if E_max < 0 for some edge, because that edge then excludes
+every center. A kept bin is inner if, for every edge, E_min > 0, or E_min = 0
+and tl_k. Every center of an inner bin is then inside under the top-left rule.
+
+Entry format
+------------
+
+Each kept bin appends one 32-bit entry to its list.
+
+======  =========================================
+Bits    Field
+======  =========================================
+31      valid, always 1
+30:25   zero
+24      inner
+23:0    primitive index
+======  =========================================
+
+An empty entry is zero.
+
+Appends reach a bank in triangle order, then step order, then lane order. With
+four lanes every bin of a step lies in a different bank. With six or eight
+lanes two bins of one step can share a bank, which takes them in lane order in
+two cycles.
+
+
+Worked example
+==============
+
+Take ``LANES`` = 4, a 2048 x 2048 target, ``CULL_BACK`` = 0, ``FRONT_CCW`` = 1,
+and the triangle (-8, -8), (-8, 124), (188, -8) in pixels with index 0x123.
+Its word is ``0000_48ff_f000_bc00_3e07_fe03_ff01_ff80``.
+
+The raw vertices are (-128, -128), (-128, 1984) and (3008, -128), and
+A = 0 - 3136 x 2112 = -6,623,232. The triangle is back-facing but not culled,
+so vertices 1 and 2 swap. After the swap the edges are:
+
+====  ===================================  =======  =======  ======
+Edge  From, to (raw)                       ya - yb  xb - xa  tl
+====  ===================================  =======  =======  ======
+0     (-128, -128) to (3008, -128)         0        3136     yes
+1     (3008, -128) to (-128, 1984)         -2112    -3136    no
+2     (-128, 1984) to (-128, -128)         2112     0        yes
+====  ===================================  =======  =======  ======
+
+The range is bx 0 to 2 and by 0 to 1 (-128 >>> 10 = -1 clips to 0, and
+3008 >>> 10 = 2). The walker takes two steps:
+
+=====  ====  ========  ====  ====  ====================================
+Step   Lane  Bin       i     Bank  Result
+=====  ====  ========  ====  ====  ====================================
+1      0     (0, 0)    0     0     inner, entry 0x8100_0123
+1      1     (1, 0)    1     1     kept, entry 0x8000_0123
+1      2     (0, 1)    32    2     kept
+1      3     (1, 1)    33    3     kept
+2      0     (2, 0)    2     0     kept
+2      2     (2, 1)    34    2     dropped, E_max of edge 1 = -1,627,136
+=====  ====  ========  ====  ====  ====================================
+
+For bin (0, 0) the E_min values are 426,496, 619,520 and 287,232, all
+positive, so the bin is inner. Lanes 1 and 3 are idle in step 2. Bins 0 and 2
+share state word 0 of bank 0 and are appended in consecutive steps, which is
+the case that the forwarding below exists for.
+
+
+Lists in L2
+===========
+
+Every bin's list starts at its head block, block index i = 32 by + bx. Further
+blocks come from the pool of the bin's bank, so each bank allocates on its
+own. Bank b hands out block indices in order::
+
+    1024 + b * POOL_BLOCKS + k,   k = 0, 1, ...   while k < POOL_BLOCKS
+
+The byte address of block t is (``LIST_BASE`` + 32 t) mod 2^32. ``LIST_BASE``
+has its low five bits zero, and software keeps 1024 + 4 ``POOL_BLOCKS``
+within 2^22 so that the tail field below can hold every index.
+
+A block is 32 bytes. Word w lies at byte 4 w, little-endian. Words 0 to 6 are
+entries and word 7 is the link, the byte address of the next block, or zero
+at the end of a list. A block is written as one burst of two 128-bit beats,
+words 0 to 3 then 4 to 7, with word 0 in the lowest bytes. A patch writes only
+the link word.
+
+Continuing the example with ``LIST_BASE`` = 0x8000_0000 and ``POOL_BLOCKS`` =
+256, the head block of bin 2 is at 0x8000_0040 and the first pool block of
+bank 1 is block 1280 at 0x8000_a000. If bin 0 received exactly seven entries,
+its head block would hold all seven and link to block 1024 at 0x8000_8000,
+which leaves at the end of the pass as an empty block with link zero. A bin
+with fourteen entries gets a second full block and then an empty one.
+
+
+Banks and bin state
+===================
+
+Bin (bx, by) belongs to bank b = (bx mod 2) + 2 (by mod 2), so the four bins of
+a 2 x 2 footprint never share a bank. Within its bank the bin has index
+j = 16 (by >> 1) + (bx >> 1), from 0 to 255. Each bank's state RAM
+(``fakeregfile_128x64``, one read port, one write port, write mask) holds two
+bins per word. Bin j lies in word j >> 1, in bits 31:0 when j is even and
+63:32 when j is odd. For example bin (5, 3) is bin 101, bank 3, j = 18, word
+9, bits 31:0.
+
+=======  =======  ====================================================
+Bits     Field    Meaning
+=======  =======  ====================================================
+21:0     tail     block index of the bin's last block
+24:22    fill     entries in the tail block
+29:25    slot     the bank's slot last given to the bin
+30       touched  the bin has had an append in this pass
+31       spare    zero
+=======  =======  ====================================================
+
+Initialization writes every word to zero. In the example, word 0 of bank 0
+holds 0x4240_0002_4040_0000 when the marker arrives (bin 0 with tail 0,
+fill 1, slot 0, and bin 2 with tail 2, fill 1, slot 1).
+
+
+Slots and block RAMs
+====================
+
+Open blocks are kept in slots. Each bank owns 32 slots, and the global slot
+number is g = 32 b + s. The four block RAMs (``fakeram7_256x32``, single port)
+hold 128 slots of eight 32-bit words. Word w of slot g lies in block RAM
+(w + g) mod 4 at address 2 g + (w >> 2). A drain therefore reads a whole
+128-bit beat from the four RAMs at once, and word 0 and word 7 of different
+slots spread over all four RAMs. Slot 1, for example, keeps word 0 in RAM 1 at
+address 2 and word 7 in RAM 0 at address 3.
+
+Word 7 of an open slot holds the block's own index until the block is drained.
+The slot table of each bank keeps, for each slot, a valid bit, the owner j
+(8 bits) and the fill count (3 bits). Each bank also has a round-robin
+pointer rr (5 bits), zero after initialization.
+
+Each block RAM serves its writes and drain reads in order from a queue of
+about eight requests. A drain therefore sees every earlier write to its slot
+and none later, and a slot can take a new block as soon as its drain is
+queued.
+
+
+Appends
+=======
+
+A bank handles its appends one per cycle, in the order given under Entry
+format. An append of entry e to bin j takes the row that matches the bin's
+state.
+
+=======================  ========================================================
+State                    Action
+=======================  ========================================================
+owned, fill < 6          write e at word fill, fill + 1
+owned, fill = 6          needs a block. Write e at word 6, allocate N, drain the
+                         block with link address(N), set tail to N and fill to
+                         0, write word 7 = N, keep the slot
+not owned, not touched   take slot rr (rr + 1), evicting the block held there if
+                         the slot is valid. Set tail to the head block i,
+                         write word 7 = i,
+                         write e at word 0, fill 1, set touched
+not owned, touched       needs a block. Take slot rr (rr + 1), evicting its
+                         block, allocate N, queue a patch of the old tail
+                         block's link to address(N), set tail to N, write word
+                         7 = N, write e at word 0, fill 1
+=======================  ========================================================
+
+A bin is owned when a valid slot-table entry of its bank has owner j. An
+eviction drains the victim block with link zero and the fill count from the
+slot table. The victim bin's state word is not touched, so its next append
+takes the last row and patches the evicted block.
+
+Pool overflow
+-------------
+
+When an append needs a block and the bank has allocated all ``POOL_BLOCKS``,
+the append is dropped before any other action. It takes no slot, evicts
+nothing and changes no state. It sets ``STATUS.OVERFLOW`` and adds one to
+``DROP_COUNT``. Every other append adds one to ``ENTRY_COUNT``. A block left
+open at fill 6 leaves later, at its eviction or at the end of the pass, with
+word 6 empty and link zero, so every list stays terminated. With
+``POOL_BLOCKS`` = 0, for example, each bin keeps at most six entries in its
+head block.
+
+Drains and patches
+------------------
+
+A drain of slot g with link L is one two-beat burst to the address of block
+(word 7 of the slot). Words 0 to fill - 1 come from the RAMs, words fill to 6
+leave as empty entries and word 7 carries L. Only the words below fill and
+word 7 are read, because a reused slot still holds its previous owner's
+entries. A block completed at fill 6 drains with all seven entries.
+
+A patch is one beat to the old tail block at byte 16, writing only word 7
+with address(N). Its exact signalling is given in the Mures-TLR interface,
+section Write master.
+
+The append loop
+---------------
+
+An append must see the state written by an append to any bin of the same
+state word in the cycles before. The state read, the choice of the latest
+word, the ownership check and the next-state logic form a single-cycle loop.
+The RAM gives no guarantee for a read of a word written at the same edge, so
+each bank keeps its last two written words, whole 64 bits with their word
+addresses, and takes the youngest match instead of the RAM output. The match
+is on the word address, not on the bin, because the partner bin's half must
+be current too. Ownership comes from the slot table (flops, compared on
+owner j), never from the read data.
+
+The project's behavioural model of the state RAM returns unknown data (X, or
+random bits in a two-state simulator) for a read of a word written at the same
+edge, so a missing forward shows up as a mismatch.
+
+
+Write ordering
+==============
+
+All writes use one AXI ID and leave the write queue in the order in which they
+were issued. A drain takes its place in the write queue when it is queued,
+before its RAM reads return. The patch of an evicted block is issued at least
+one step after its drain, so it can never overtake the block it patches. At
+most 32 writes are outstanding (address issued, response not yet received).
+Since responses return in order under one ID and no write is retried, a
+counter is enough to track them.
+
+An error response sets ``STATUS.BUS_ERROR`` and raises ``irq`` if enabled.
+The write is not retried and the pass goes on.
+
+
+End of pass and initialization
+==============================
+
+When the marker beat arrives, after every append of the pass, the core:
+
+1. drains every open slot with link zero,
+2. writes an empty head block (32 zero bytes) for every untouched bin of the
+   1024, regardless of the render target,
+3. waits for every write response,
+4. sets ``STATUS.PASS_DONE``, adds one to ``PASS_COUNT`` and raises ``irq`` if
+   enabled,
+5. initializes the state RAMs, clears the slot tables, and sets every rr and
+   pool counter to zero.
+
+The writes of steps 1 and 2 go to distinct addresses, so their order is free.
+An empty pass writes 1024 empty head blocks, 32 KiB of zeros from
+``LIST_BASE``. In the example the pass ends with five drains and 1019 empty
+head blocks, 2048 beats in all.
+
+Initialization writes all 128 words of each state RAM in 128 cycles, the four
+banks side by side. It also runs after every release of ``rst_n``.
+``tri_ready`` stays low from the acceptance of the marker until
+initialization ends.
+
+
+Resets
+======
+
+Each clock domain has its own active-low reset (``rst_n`` for ``clk``,
+``axil_rst_n`` for ``axil_clk``). A reset is asserted asynchronously and
+released through a two-flop synchronizer in its own domain. The logic behind
+it uses synchronous reset, because ASAP7 scan flops have no reset pin. In
+``scan_mode`` the synchronizer is bypassed and the pin drives the reset
+directly. Registers that take a reset value are either ungated or have their
+clock gate enabled while the reset is asserted, since a synchronous reset
+needs clock edges.
+
+Every handshake output is forced low as soon as its domain's reset asserts,
+not at the next edge, so no transfer completes in the cycle where reset
+arrives. No port accepts a transfer while the logic behind it is in reset.
+
+A core reset alone ends the pass, discards the open lists, empties every
+queue, returns the write master to idle, and clears the counters and sticky
+status bits. Initialization then runs as after a pass. The configuration
+registers keep their values. The front end and the L2 port must be reset with
+``rst_n``, because writes in flight and a beat on the bus are abandoned.
+
+A register-slave reset alone returns the configuration registers to their
+defaults and clears ``irq``. The core finishes its pass with the configuration
+it sampled at the first beat, and the counters and sticky status bits keep
+their values. Note that ``CTRL.ENABLE`` returns to 0, so the core accepts no
+further beats until software sets it again. A register-slave reset never
+causes a clear or a command in the core, even though a command crosses as a
+toggle that the reset returns to zero.
+
+
+Modes and clock gating
+======================
+
+=========  ===========  =============  ===========================================
+Mode       ``scan_en``  ``scan_mode``  Clocks
+=========  ===========  =============  ===========================================
+``func``   0            0              ``clk`` 937.5 ps, ``axil_clk`` 1875 ps
+``shift``  1            1              both pins at 10 ns (100 MHz), in phase
+=========  ===========  =============  ===========================================
+
+``axil_clk`` is a synchronous divide-by-two of ``clk`` made by the GPU, and
+its rising edges coincide with every second rising edge of ``clk`` at our
+pins. The two clocks are timed together and paths between them get one core
+period. Counters and sticky status bits live in the ``clk`` domain, because a
+one-cycle core event would be missed by ``axil_clk``, and the register slave
+reads them as levels over that one-period path. A write that clears or
+commands something in the core crosses as a toggle and becomes a one-cycle
+pulse on ``clk``.
+
+Clock gates (the kit's integrated clock gate behind ``clock_gate``) enable each
+setup stage, the walker, the slot tables, the registers and the counters.
+``scan_en`` drives the test enable of every gate. Full scan uses 16 chains,
+stitched by location after global placement, with lockup latches where a
+chain changes clock. In the RTL ``scan_out`` is tied low.
+
+
+Throughput
+==========
+
+The sustained workload is a frame of 16,384 triangles with back-face culling
+enabled, a 2048 x 2048 render target and a pool large enough that no append is
+dropped. 98% of the triangles are mesh triangles, drawn patch by patch. A
+patch is 8 x 8 quads with 16-pixel sides, two triangles a quad, at a random
+position and rotation inside the target. The other 2% are random triangles
+with edges up to 128 pixels, a few percent of them back-facing.
+
+The L2 holds ``m_axi_awready`` and ``m_axi_wready`` low each in a random 10% of
+cycles, drawn independently every cycle. It returns each write response, in
+order, 60 clk cycles after it accepts the write's last data beat, which is
+the longest response latency the design must sustain.
+
+Throughput counts the triangle beats accepted (markers excluded) over the
+``clk`` cycles from the first such acceptance to the last, both included. The
+testbench prints it as the figure ``tri_per_kcycle``, in triangles per 1000
+cycles, and it must be at least 900 with four lanes.
+
+Two rates decide the figure. The block RAMs see about 2.6 accesses for each
+entry (its write and its share of word-7 writes and drain reads). At about
+1.55 entries a triangle, the busiest RAM runs near 90% at 0.9 triangles per
+cycle, which is why the words are striped and the queues are about eight
+deep. The write master must also cover the response latency. At about 0.22
+writes a triangle, 0.9 triangles per cycle needs about 0.2 writes per cycle,
+or about 12 writes in flight over 60 cycles. A limit of 8 would cap the rate
+at 8/60 writes per cycle, about 0.6 triangles per cycle, while 32 leaves room
+for bursts of evictions.
+
+
+Floorplan and clocking
+======================
+
+The figures in this section are estimates from the cell counts above and the
+macros' LEF sizes. The first synthesis replaces them.
+
+Size
+----
+
+==========================================  ==============
+Item                                        Area (um2)
+==========================================  ==============
+49,000 cells at 0.14 um2                    6,860
+4 x ``fakeregfile_128x64``, 8.36 x 33.6 um  1,124
+4 x ``fakeram7_256x32``, 8.36 x 42.0 um     1,404
+Total                                       9,388
+Core at 53% utilization                     17,713
+==========================================  ==============
+
+At 1.4:1 the core is 157.5 x 112.5 um, which we round to 158 x 113 um
+(17,854 um2, 52.6%). That gives 418 rows of 0.27 um. Every RAM input needs
+about 50 ps of hold, about five buffers. For 744 RAM inputs that is about
+3,700 buffers, about 270 um2 at 0.073 um2 each, which brings utilization to
+about 54%.
+
+Macro placement
+---------------
+
+The RAM pins all sit on one edge of each macro, on M4. The four state RAMs
+form a 2 x 2 group near the middle. The left pair faces its pins west and the
+right pair is mirrored, so each bank's loop sits against its RAM's pin edge.
+The four block RAMs form a 2 x 2 group near the east edge, with their pins
+facing a shared channel that holds the request queues and the drain. The
+write queue and the master lie between that group and the east edge. Channels
+in front of macro pins are at least 10 um wide to hold the hold buffers. A
+column of two block RAMs is 84 um tall, which leaves 29 um of the core height.
+Signals may cross the macros on M5 to M7.
+
+::
+
+              north: s_axil_*, irq, clocks, resets, scan_*
+     +------------------------------------------------------------+
+     | regs                                                       |
+     |                         [S0][S1]           [B0][B1]        |
+   W | skid, setup, walker,      banks     queues, drain   writer | E
+     | lanes                   [S2][S3]           [B2][B3]        |
+     +------------------------------------------------------------+
+
+Pins
+----
+
+==========  ========================================  ====  ==================
+Edge        Ports                                     Pins  Tracks (one layer)
+==========  ========================================  ====  ==================
+west        ``tri_*``                                 130   2,354 on M4
+east        ``m_axi_*``                               198   2,354 on M4
+north       ``s_axil_*``, ``irq``, clocks, resets,    145   3,291 on M5
+            ``scan_*``
+==========  ========================================  ====  ==================
+
+Signals route on M2 to M7. M8 and M9 carry power only.
+
+Port budgets
+------------
+
+Every output comes from a flop next to its pin and every data input is
+captured in a flop next to its pin. The only logic between a handshake flop
+and its pin is the reset gating. An incoming ready may enable its own
+channel's output register, because a valid must hold until its handshake.
+What is left inside the block at SS follows from the period, the outside
+budget and the setup uncertainty:
+
+==========================  ======  =======  ===========  ==========
+Interface                   Period  Outside  Uncertainty  Inside
+==========================  ======  =======  ===========  ==========
+triangle bus                937.5   610      28           299.5
+write master                937.5   420      28           489.5
+register slave, ``irq``     1875    840      28           1007
+every port in ``shift``     10,000  4,000    28           5,972
+==========================  ======  =======  ===========  ==========
+
+All figures are in ps. The write master's ready path, from ``m_axi_wready``
+through its fanout to the enables of about 150 output flops, takes about
+250 ps of the 489.5. The reset inputs are bounded by one core period.
+
+The locked sign-off limits time the ports against the mean clock arrival at
+the registers, so the insertion delay cancels and the port flop's offset from
+the mean counts, which must stay within 5% of the period (47 ps). The
+requirements count the insertion inside the triangle bus's 300 ps at each
+end, so we also time the ports against the ``clk`` pin with the propagated
+insertion included, at SS and FF. For ``tri_ready`` the insertion I to the
+port flop, plus clock-to-output (about 60 ps) and the output buffer and wire
+(about 60 ps), must fit 299.5 ps, so I must stay below about 170 ps at SS
+after 5% OCV. With the port flops within 47 ps of the mean, the mean
+insertion of the tree must stay below about 215 ps. For inputs the external
+minimum delay is 0 ps, so each input path needs about the FF insertion plus
+the flop hold in delay, and its SS delay must fit 299.5 ps plus I. The inputs
+have room for that, so the outputs set the bound. The pin-referenced check is
+open until it passes after clock-tree synthesis, as recorded in the Mures-TLR
+design review, section Further cases.
+
+Append-loop budget
+------------------
+
+The loop runs from the state RAM's read data to its write pins in one core
+period. The RAM's view is typical-only, so its figures carry a 10% derate.
+
+================================================  ============
+Step                                              SS (ps)
+================================================  ============
+RAM clock to read data (218 + 10%)                240
+youngest-word select (two words and the RAM)      40
+half select and field decode                      40
+next state (fill compare, pool and slot selects)  200
+wire to the RAM pins                              50
+hold buffers at the RAM inputs (about five)       100
+RAM write setup (50 + 10%)                        55
+setup uncertainty                                 28
+5% OCV on cell and wire delays                    30
+Total                                             783
+================================================  ============
+
+That leaves about 150 ps, which Vt recovery will take from this path first.
+The ownership check runs beside the read, from flops.
+
+Clock and power structure
+-------------------------
+
+``clk`` has one tree for every register, with the RAM clock pins hung on the
+same tree rather than on a macro tree of their own. ``axil_clk`` has a small
+tree. The insertion delay of both is published with the hand-off views.
+
+The grid uses M1 and M2 rails, M5 and M6 straps with macro straps on M5 over
+each RAM, sparse M7 straps that only carry vias, and M8 and M9 straps. The
+block's supply pins are its M9 straps, where the GPU grid lands. Static drop
+must stay within 2% of each rail at the workload's power, taking 2.0 mW for
+each state RAM and 1.5 mW for each block RAM.
