@@ -1,0 +1,312 @@
+#!/usr/bin/env python3
+"""Unit checks of the reference model on hand-worked examples."""
+
+import os
+import random
+import sys
+import unittest
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "model"))
+
+import tiler_model as tiler  # noqa: E402
+
+FULL_TARGET = (2048 << 16) | 2048
+
+
+def point(x, y):
+    return int(x * 16), int(y * 16)
+
+
+def dot(bx, by):
+    x = 64 * bx + 10
+    y = 64 * by + 10
+    return point(x, y), point(x + 16, y + 2), point(x + 3, y + 14)
+
+
+def start(list_base, pool_blocks, target=FULL_TARGET, ctrl=tiler.CTRL_ENABLE, lanes=4):
+    model = tiler.TilerModel(lanes)
+    model.axil_write(tiler.TARGET, target)
+    model.axil_write(tiler.LIST_BASE, list_base)
+    model.axil_write(tiler.POOL_BLOCKS, pool_blocks)
+    model.axil_write(tiler.CTRL, ctrl)
+    return model
+
+
+def send(model, vertices, primitive):
+    return model.triangle_beat(tiler.encode_beat(vertices, primitive))
+
+
+def finish(model):
+    model.triangle_beat(tiler.encode_beat(marker=True))
+    model.wait_pass()
+
+
+def block(model, address):
+    return [model.image[address + 4 * word] for word in range(8)]
+
+
+class SingleTriangle(unittest.TestCase):
+    def test_one_bin(self):
+        model = start(0x1000, 0, target=(64 << 16) | 64)
+        send(model, (point(8, 8), point(24, 8), point(8, 24)), 5)
+        finish(model)
+
+        self.assertEqual(block(model, 0x1000), [0x80000005, 0, 0, 0, 0, 0, 0, 0])
+        self.assertEqual(len(model.image), 1024 * 8)
+        self.assertEqual(sum(1 for word in model.image.values() if word), 1)
+        self.assertEqual(model.axil_read(tiler.TRI_COUNT), 1)
+        self.assertEqual(model.axil_read(tiler.ENTRY_COUNT), 1)
+        self.assertEqual(model.axil_read(tiler.PASS_COUNT), 1)
+        self.assertEqual(model.axil_read(tiler.STATUS), 0)
+
+
+class FullBlock(unittest.TestCase):
+    def test_seven_entries(self):
+        base = 0x20000000
+        model = start(base, 1)
+        for primitive in range(1, 8):
+            send(model, dot(0, 0), primitive)
+        finish(model)
+
+        link = base + 32 * 1024
+        self.assertEqual(block(model, base), [0x80000001 + k for k in range(7)] + [link])
+        self.assertEqual(block(model, link), [0] * 8)
+        self.assertEqual(model.axil_read(tiler.DROP_COUNT), 0)
+
+    def test_pool_of_bank_one(self):
+        base = 0x20000000
+        model = start(base, 5)
+        for primitive in range(1, 9):
+            send(model, dot(1, 0), primitive)
+        finish(model)
+
+        link = base + 32 * (1024 + 5)
+        self.assertEqual(block(model, base + 32), [0x80000001 + k for k in range(7)] + [link])
+        self.assertEqual(block(model, link), [0x80000008, 0, 0, 0, 0, 0, 0, 0])
+
+
+BANK0_OTHERS = [(bx, 0) for bx in range(2, 32, 2)] + [(bx, 2) for bx in range(0, 32, 2)] + [(0, 4)]
+
+
+class EvictionAndPatch(unittest.TestCase):
+    def test_patch_after_eviction(self):
+        base = 0x10000
+        model = start(base, 4)
+        send(model, dot(0, 0), 100)
+        for primitive, (bx, by) in enumerate(BANK0_OTHERS, 1):
+            send(model, dot(bx, by), primitive)
+        send(model, dot(0, 0), 200)
+        finish(model)
+
+        new_block = base + 32 * 1024
+        self.assertEqual(block(model, base), [0x80000064, 0, 0, 0, 0, 0, 0, new_block])
+        self.assertEqual(block(model, new_block), [0x800000C8, 0, 0, 0, 0, 0, 0, 0])
+        self.assertEqual(block(model, base + 64), [0x80000001, 0, 0, 0, 0, 0, 0, 0])
+        self.assertEqual(model.statistics.patches, 1)
+        self.assertEqual(model.statistics.evictions, [2, 0, 0, 0])
+        self.assertEqual(model.axil_read(tiler.ENTRY_COUNT), 34)
+
+    def test_patch_of_empty_block(self):
+        base = 0x10000
+        model = start(base, 2)
+        for primitive in range(1, 8):
+            send(model, dot(0, 0), primitive)
+        for primitive, (bx, by) in enumerate(BANK0_OTHERS, 0x100):
+            send(model, dot(bx, by), primitive)
+        send(model, dot(0, 0), 8)
+        finish(model)
+
+        first = base + 32 * 1024
+        second = base + 32 * 1025
+        self.assertEqual(block(model, base), [0x80000001 + k for k in range(7)] + [first])
+        self.assertEqual(block(model, first), [0] * 7 + [second])
+        self.assertEqual(block(model, second), [0x80000008, 0, 0, 0, 0, 0, 0, 0])
+
+
+class OverflowDrop(unittest.TestCase):
+    def test_full_block_without_pool(self):
+        base = 0x30000
+        model = start(base, 0)
+        for primitive in range(1, 9):
+            send(model, dot(0, 0), primitive)
+        finish(model)
+
+        self.assertEqual(block(model, base), [0x80000001 + k for k in range(6)] + [0, 0])
+        self.assertEqual(model.axil_read(tiler.ENTRY_COUNT), 6)
+        self.assertEqual(model.axil_read(tiler.DROP_COUNT), 2)
+        self.assertEqual(model.axil_read(tiler.STATUS), tiler.STATUS_OVERFLOW)
+
+    def test_drop_takes_no_slot(self):
+        base = 0x30000
+        model = start(base, 0)
+        send(model, dot(0, 0), 1)
+        for primitive, (bx, by) in enumerate(BANK0_OTHERS, 2):
+            send(model, dot(bx, by), primitive)
+        send(model, dot(0, 0), 50)
+        send(model, dot(0, 6), 51)
+        send(model, dot(4, 0), 52)
+        send(model, dot(2, 0), 53)
+        finish(model)
+
+        self.assertEqual(block(model, base + 4 * 32), [0x80000003, 0x80000034, 0, 0, 0, 0, 0, 0])
+        self.assertEqual(block(model, base + 2 * 32), [0x80000002, 0, 0, 0, 0, 0, 0, 0])
+        self.assertEqual(model.axil_read(tiler.DROP_COUNT), 2)
+
+
+class TopLeftRule(unittest.TestCase):
+    def test_shared_vertical_edge(self):
+        base = 0x40000
+        model = start(base, 0, target=(64 << 16) | 128)
+        send(model, (point(64.5, -64), point(64.5, 256), point(-200, 96)), 1)
+        send(model, (point(64.5, -64), point(400, 96), point(64.5, 256)), 2)
+        finish(model)
+
+        self.assertEqual(block(model, base), [0x81000001, 0, 0, 0, 0, 0, 0, 0])
+        self.assertEqual(block(model, base + 32), [0x80000001, 0x81000002, 0, 0, 0, 0, 0, 0])
+
+    def test_edge_flags(self):
+        top = tiler.Edge((0, 0), (16, 0))
+        left = tiler.Edge((0, 16), (0, 0))
+        right = tiler.Edge((16, 0), (16, 16))
+        bottom = tiler.Edge((16, 16), (0, 16))
+        self.assertEqual([top.top_left, left.top_left, right.top_left, bottom.top_left],
+                         [True, True, False, False])
+
+
+class GuardBand(unittest.TestCase):
+    def test_bounds(self):
+        low = -1024 * 16
+        high = 3072 * 16
+        setup = tiler.setup_triangle(((low, 0), (high - 1, 0), (0, 1600)), False, True, 2048, 2048)
+        self.assertEqual(setup.kind, "binned")
+        setup = tiler.setup_triangle(((low, 0), (high, 0), (0, 1600)), False, True, 2048, 2048)
+        self.assertEqual(setup.kind, "error")
+        setup = tiler.setup_triangle(((0, low - 1), (160, 0), (0, 160)), False, True, 2048, 2048)
+        self.assertEqual(setup.kind, "error")
+
+    def test_beat_fields(self):
+        vertices = ((-16384, 49151), (-1, 0), (65535 - 65536, 12345))
+        beat = tiler.encode_beat(vertices, 0xABCDEF)
+        self.assertEqual(tiler.decode_beat(beat), (False, vertices, 0xABCDEF))
+        self.assertEqual(beat & 0x1FFFF, 0x1C000)
+        self.assertEqual((beat >> 102) & 0xFFFFFF, 0xABCDEF)
+
+
+class RenderTarget(unittest.TestCase):
+    def test_clipped_range(self):
+        base = 0x48000
+        model = start(base, 0, target=(100 << 16) | 100)
+        send(model, (point(10, 10), point(300, 10), point(10, 20)), 1)
+        send(model, (point(130, 10), point(140, 10), point(130, 20)), 2)
+        finish(model)
+
+        self.assertEqual(block(model, base), [0x80000001, 0, 0, 0, 0, 0, 0, 0])
+        self.assertEqual(block(model, base + 32), [0x80000001, 0, 0, 0, 0, 0, 0, 0])
+        self.assertEqual(block(model, base + 64), [0] * 8)
+        self.assertEqual(model.axil_read(tiler.CULL_COUNT), 1)
+        self.assertEqual(model.axil_read(tiler.ENTRY_COUNT), 2)
+
+
+class Walker(unittest.TestCase):
+    def test_order(self):
+        bins = [(bx, by) for _, _, bx, by in tiler.walk((3, 5, 0, 2), 4)]
+        self.assertEqual(bins, [(3, 0), (4, 0), (3, 1), (4, 1), (5, 0), (5, 1), (3, 2), (4, 2), (5, 2)])
+        steps = [step for step, _, _, _ in tiler.walk((3, 5, 0, 2), 8)]
+        self.assertEqual(steps, [0, 0, 0, 0, 0, 0, 1, 1, 1])
+
+    def test_image_does_not_depend_on_lanes(self):
+        rng = random.Random(3)
+        triangles = []
+        for _ in range(200):
+            triangles.append(tuple((rng.randrange(-2000, 34000), rng.randrange(-2000, 34000))
+                                   for _ in range(3)))
+        images = []
+        for lanes in tiler.LANE_CHOICES:
+            model = start(0x100000, 64, lanes=lanes)
+            for primitive, vertices in enumerate(triangles):
+                send(model, vertices, primitive)
+            finish(model)
+            images.append(model.image)
+        for image in images[1:]:
+            self.assertEqual(image, images[0])
+
+
+class Registers(unittest.TestCase):
+    def test_reset_values(self):
+        model = tiler.TilerModel(6)
+        model.idle(tiler.INIT_SETTLE_CYCLES)
+        self.assertEqual(model.axil_read(tiler.ID), 0x544C5206)
+        for address in (tiler.CTRL, tiler.STATUS, tiler.TARGET, tiler.LIST_BASE, tiler.POOL_BLOCKS, tiler.COMMAND,
+                        0x01C, 0xFFC) + tiler.COUNTERS:
+            self.assertEqual(model.axil_read(address), 0)
+
+    def test_masks_and_strobes(self):
+        model = tiler.TilerModel()
+        model.axil_write(tiler.LIST_BASE, 0xFFFFFFFF)
+        self.assertEqual(model.axil_read(tiler.LIST_BASE), 0xFFFFFFE0)
+        model.axil_write(tiler.TARGET, 0x0ABC0DEF, 0x6)
+        self.assertEqual(model.axil_read(tiler.TARGET), 0x00BC0D00)
+        model.axil_write(tiler.ID, 0)
+        self.assertEqual(model.axil_read(0x003), 0x544C5204)
+
+    def test_sticky_and_clear(self):
+        model = start(0x50000, 0)
+        send(model, ((49152, 0), (0, 0), (0, 16)), 1)
+        send(model, ((49152, 0), (0, 0), (0, 16)), 2)
+        finish(model)
+        self.assertEqual(model.axil_read(tiler.STATUS), tiler.STATUS_INPUT_ERROR)
+        self.assertEqual(model.axil_read(tiler.ERROR_COUNT), 2)
+        model.axil_write(tiler.STATUS, tiler.STATUS_INPUT_ERROR, 0xE)
+        self.assertEqual(model.axil_read(tiler.STATUS), tiler.STATUS_INPUT_ERROR)
+        model.axil_write(tiler.STATUS, tiler.STATUS_INPUT_ERROR)
+        self.assertEqual(model.axil_read(tiler.STATUS), 0)
+        model.axil_write(tiler.COMMAND, tiler.COMMAND_CLEAR_COUNTERS)
+        self.assertEqual([model.axil_read(address) for address in tiler.COUNTERS], [0] * 6)
+
+    def test_bus_error_keeps_write(self):
+        model = start(0x60000, 0)
+        model.idle(tiler.INIT_SETTLE_CYCLES)
+        model.bresp_error()
+        finish(model)
+        self.assertEqual(model.axil_read(tiler.STATUS), tiler.STATUS_BUS_ERROR)
+        self.assertEqual(len(model.image), 1024 * 8)
+
+    def test_resets(self):
+        model = start(0x70000, 0, ctrl=tiler.CTRL_ENABLE | tiler.CTRL_IRQ_ENABLE)
+        send(model, dot(0, 0), 1)
+        model.triangle_beat(tiler.encode_beat(marker=True))
+        self.assertTrue(model.irq())
+        model.wait_pass()
+        self.assertFalse(model.irq())
+        model.triangle_beat(tiler.encode_beat(marker=True))
+        model.axil_reset()
+        self.assertFalse(model.irq())
+        model.idle(tiler.PASS_SETTLE_CYCLES)
+        self.assertEqual(model.axil_read(tiler.CTRL), 0)
+        self.assertEqual(model.axil_read(tiler.PASS_COUNT), 2)
+        self.assertEqual(model.axil_read(tiler.TRI_COUNT), 1)
+        model.core_reset()
+        self.assertEqual(model.axil_read(tiler.TRI_COUNT), 0)
+        self.assertEqual(model.image, {})
+
+    def test_configuration_sampled_at_first_beat(self):
+        model = start(0x80000, 0, ctrl=tiler.CTRL_ENABLE | tiler.CTRL_CULL_BACK)
+        send(model, dot(0, 0), 1)
+        model.axil_write(tiler.CTRL, tiler.CTRL_ENABLE)
+        model.axil_write(tiler.LIST_BASE, 0x90000)
+        send(model, dot(0, 0), 2)
+        finish(model)
+        self.assertEqual(model.axil_read(tiler.CULL_COUNT), 2)
+        self.assertIn(0x80000, model.image)
+        self.assertNotIn(0x90000, model.image)
+
+    def test_unrunnable_sequences(self):
+        model = tiler.TilerModel()
+        with self.assertRaises(tiler.ModelError):
+            send(model, dot(0, 0), 1)
+        with self.assertRaises(tiler.ModelError):
+            model.wait_pass()
+
+
+if __name__ == "__main__":
+    unittest.main()
