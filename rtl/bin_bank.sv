@@ -1,0 +1,410 @@
+// One bank of bin state: 256 bins in a state RAM, 32 open-block slots and the block allocator.
+// A command passes a read stage, which reads the state word and looks the bin up in the slot
+// table, and a loop stage, which takes the youngest copy of the word, decides the append and
+// writes the new state back. Both stages advance together on move, and the outcome of the loop
+// stage leaves as a registered action record for the block buffer and the write queue.
+
+module bin_bank #(
+  parameter logic [1:0] BANK = 2'd0
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  input  logic        move,
+  input  logic [1:0]  command,
+  input  logic [7:0]  command_index,
+  input  logic        command_inner,
+
+  input  logic        clear,
+  input  logic [6:0]  clear_address,
+
+  input  logic        pass_start,
+  input  logic [19:0] pool_blocks,
+
+  output logic [3:0]  demand_ram,
+  output logic        demand_descriptor,
+  output logic        busy,
+
+  output logic        action_write,
+  output logic        action_open,
+  output logic        action_drain,
+  output logic        action_patch,
+  output logic        action_known,
+  output logic        action_link,
+  output logic        action_extra,
+  output logic        action_inner,
+  output logic [4:0]  action_slot,
+  output logic [2:0]  action_fill,
+  output logic [2:0]  action_drain_fill,
+  output logic [21:0] action_block,
+  output logic [21:0] action_tail,
+
+  output logic        event_entry,
+  output logic        event_dropped
+);
+
+  localparam logic [1:0] COMMAND_NONE   = 2'd0;
+  localparam logic [1:0] COMMAND_APPEND = 2'd1;
+  localparam logic [1:0] COMMAND_FLUSH  = 2'd2;
+  localparam logic [1:0] COMMAND_HEAD   = 2'd3;
+
+  // Read stage
+  logic [1:0]  read_command;
+  logic [7:0]  read_index;
+  logic        read_inner;
+  logic        read_enable;
+  logic [63:0] ram_data;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      read_command <= COMMAND_NONE;
+    else if (move)
+      read_command <= command;
+
+  always_ff @(posedge clk)
+    if (move) begin
+      read_index <= command_index;
+      read_inner <= command_inner;
+    end
+
+  assign read_enable = read_command == COMMAND_APPEND || read_command == COMMAND_HEAD;
+
+  // Slot table
+  logic [31:0]      slot_valid;
+  logic [31:0][7:0] slot_owner;
+  logic [31:0][2:0] slot_fill;
+  logic [4:0]       round_robin;
+
+  // Loop stage registers
+  logic [1:0] loop_command;
+  logic [7:0] loop_index;
+  logic       loop_inner;
+  logic       loop_owned;
+  logic [4:0] loop_slot;
+  logic [2:0] loop_fill;
+  logic       loop_victim;
+
+  logic       loop_append;
+  logic       loop_flush;
+  logic       loop_head;
+  logic       loop_full;
+  logic [2:0] loop_new_fill;
+  logic       loop_applies;
+
+  assign loop_append = loop_command == COMMAND_APPEND;
+  assign loop_flush = loop_command == COMMAND_FLUSH;
+  assign loop_head = loop_command == COMMAND_HEAD;
+  assign loop_full = loop_append && loop_owned && loop_fill == 3'd6;
+  assign loop_new_fill = !loop_owned ? 3'd1 : loop_full ? 3'd0 : loop_fill + 3'd1;
+
+  // Slot lookup
+  logic [31:0] hit;
+  logic        hit_any;
+  logic [4:0]  hit_slot;
+
+  always_comb begin
+    hit_slot = '0;
+    for (int s = 0; s < 32; s++) begin
+      hit[s] = slot_valid[s] && slot_owner[s] == read_index;
+      hit_slot = hit_slot | ({5{hit[s]}} & 5'(s));
+    end
+  end
+
+  assign hit_any = |hit;
+
+  // The loop stage may change the table at the same edge. Both outcomes are prepared from
+  // flops, and loop_applies, which depends on the RAM data, only picks one at the end.
+  logic       same_bin;
+  logic       owned_after;
+  logic [4:0] round_robin_after;
+  logic [4:0] slot_before;
+  logic [4:0] slot_after;
+  logic [2:0] fill_before;
+  logic [2:0] fill_after;
+  logic       victim_before;
+  logic       victim_after;
+
+  assign same_bin = read_index == loop_index;
+  assign owned_after = same_bin || (hit_any && hit_slot != loop_slot);
+  assign round_robin_after = loop_owned ? round_robin : round_robin + 5'd1;
+
+  always_comb
+    if (read_command == COMMAND_FLUSH) begin
+      slot_before = read_index[4:0];
+      slot_after = read_index[4:0];
+    end else begin
+      slot_before = hit_any ? hit_slot : round_robin;
+      slot_after = same_bin ? loop_slot : owned_after ? hit_slot : round_robin_after;
+    end
+
+  assign fill_before = slot_fill[slot_before];
+  assign victim_before = slot_valid[slot_before];
+  assign fill_after = slot_after == loop_slot ? loop_new_fill : slot_fill[slot_after];
+  assign victim_after = slot_after == loop_slot || slot_valid[slot_after];
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      loop_command <= COMMAND_NONE;
+    else if (move)
+      loop_command <= read_command;
+
+  always_ff @(posedge clk)
+    if (move) begin
+      loop_index <= read_index;
+      loop_inner <= read_inner;
+      loop_owned <= loop_applies ? owned_after : hit_any;
+      loop_slot <= loop_applies ? slot_after : slot_before;
+      loop_fill <= loop_applies ? fill_after : fill_before;
+      loop_victim <= loop_applies ? victim_after : victim_before;
+    end
+
+  // Word bypass
+  logic        held_valid;
+  logic [63:0] held_word;
+  logic        forward_valid;
+  logic [6:0]  forward_address;
+  logic [63:0] forward_word;
+  logic        forward_upper;
+  logic        forward_full;
+  logic        older_valid;
+  logic [6:0]  older_address;
+  logic [63:0] older_word;
+  logic [63:0] word;
+
+  always_comb
+    if (held_valid)
+      word = held_word;
+    else if (forward_valid && forward_address == loop_index[7:1])
+      word = forward_word;
+    else if (older_valid && older_address == loop_index[7:1])
+      word = older_word;
+    else
+      word = ram_data;
+
+  // Append decision
+  logic        touched;
+  logic [21:0] old_tail;
+  logic        needs_block;
+  logic        drop;
+  logic        commit_append;
+  logic [21:0] head_block;
+  logic [21:0] new_tail;
+  logic [31:0] new_half;
+  logic [21:0] next_block;
+  logic [19:0] pool_left;
+  logic        pool_empty;
+  logic        allocate;
+
+  assign touched = loop_index[0] ? word[62] : word[30];
+  assign old_tail = loop_index[0] ? word[53:32] : word[21:0];
+  assign needs_block = loop_append && (loop_full || (!loop_owned && touched));
+  assign drop = needs_block && pool_empty;
+  assign loop_applies = loop_append && !drop;
+  assign commit_append = move && loop_applies;
+  assign allocate = commit_append && needs_block;
+  assign head_block = {12'd0, loop_index[7:4], BANK[1], loop_index[3:0], BANK[0]};
+  assign new_tail = (loop_owned && !loop_full) ? old_tail : needs_block ? next_block : head_block;
+  assign new_half = {1'b0, 1'b1, loop_slot, loop_new_fill, new_tail};
+
+  // Held word while the loop stage waits
+  logic held_clock;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      held_valid <= 1'b0;
+    else
+      held_valid <= !move && loop_command != COMMAND_NONE;
+
+  clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (!move),
+    .test_enable (scan_en),
+    .gated_clk   (held_clock)
+  );
+
+  always_ff @(posedge held_clock)
+    held_word <= word;
+
+  // State write and its two forwarding copies
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      forward_valid <= 1'b0;
+      older_valid <= 1'b0;
+    end else begin
+      forward_valid <= clear || commit_append;
+      older_valid <= forward_valid;
+    end
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      forward_address <= clear_address;
+      forward_word <= '0;
+      forward_full <= 1'b1;
+    end else begin
+      forward_address <= loop_index[7:1];
+      forward_word <= loop_index[0] ? {new_half, word[31:0]} : {word[63:32], new_half};
+      forward_full <= 1'b0;
+    end
+    forward_upper <= loop_index[0];
+    older_address <= forward_address;
+    older_word <= forward_word;
+  end
+
+  logic [63:0] write_mask;
+
+  assign write_mask = forward_full ? '1 : forward_upper ? {32'hFFFF_FFFF, 32'h0} : {32'h0, 32'hFFFF_FFFF};
+
+  state_ram u_state_ram (
+    .clk           (clk),
+    .read_enable   (read_enable),
+    .read_address  (read_index[7:1]),
+    .read_data     (ram_data),
+    .write_enable  (forward_valid),
+    .write_address (forward_address),
+    .write_data    (forward_word),
+    .write_mask    (write_mask)
+  );
+
+  // Slot table entries
+  for (genvar s = 0; s < 32; s++) begin : g_slot
+    logic       update;
+    logic       entry_clock;
+    logic       valid;
+    logic [7:0] owner;
+    logic [2:0] fill;
+
+    assign update = !rst_n || clear || (commit_append && loop_slot == 5'(s));
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (update),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      if (!rst_n || clear)
+        valid <= 1'b0;
+      else
+        valid <= 1'b1;
+      owner <= loop_index;
+      fill <= loop_new_fill;
+    end
+
+    assign slot_valid[s] = valid;
+    assign slot_owner[s] = owner;
+    assign slot_fill[s] = fill;
+  end
+
+  always_ff @(posedge clk)
+    if (!rst_n || clear)
+      round_robin <= '0;
+    else if (commit_append && !loop_owned)
+      round_robin <= round_robin + 5'd1;
+
+  // Block pool
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      pool_left <= '0;
+      pool_empty <= 1'b1;
+    end else if (pass_start) begin
+      pool_left <= pool_blocks;
+      pool_empty <= pool_blocks == '0;
+    end else if (allocate) begin
+      pool_left <= pool_left - 20'd1;
+      pool_empty <= pool_left == 20'd1;
+    end
+
+  always_ff @(posedge clk)
+    if (pass_start)
+      next_block <= 22'd1024 + 22'(BANK) * {2'b00, pool_blocks};
+    else if (allocate)
+      next_block <= next_block + 22'd1;
+
+  // Action record
+  logic drain_now;
+  logic patch_now;
+
+  assign drain_now = (loop_applies && (loop_full || (!loop_owned && loop_victim)))
+                  || (loop_flush && loop_victim)
+                  || (loop_head && !touched);
+  assign patch_now = loop_applies && !loop_owned && touched;
+
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      action_write <= 1'b0;
+      action_open <= 1'b0;
+      action_drain <= 1'b0;
+      action_patch <= 1'b0;
+      event_entry <= 1'b0;
+      event_dropped <= 1'b0;
+    end else begin
+      action_write <= commit_append && !loop_full;
+      action_open <= commit_append && (!loop_owned || loop_full);
+      action_drain <= move && drain_now;
+      action_patch <= move && patch_now;
+      event_entry <= commit_append;
+      event_dropped <= move && drop;
+    end
+
+  always_ff @(posedge clk) begin
+    action_known <= loop_full || loop_head;
+    action_link <= loop_full;
+    action_extra <= loop_full;
+    action_inner <= loop_inner;
+    action_slot <= loop_slot;
+    action_fill <= loop_owned ? loop_fill : 3'd0;
+    action_drain_fill <= loop_head ? 3'd0 : loop_full ? 3'd6 : loop_fill;
+    action_block <= new_tail;
+    action_tail <= loop_head ? head_block : old_tail;
+  end
+
+  // Requests that the loop stage would queue, for the stall check
+  logic [7:0] word_mask;
+  logic [7:0] below_fill;
+  logic [3:0] folded;
+
+  always_comb
+    case (loop_fill)
+      3'd0:    below_fill = 8'h00;
+      3'd1:    below_fill = 8'h01;
+      3'd2:    below_fill = 8'h03;
+      3'd3:    below_fill = 8'h07;
+      3'd4:    below_fill = 8'h0F;
+      3'd5:    below_fill = 8'h1F;
+      3'd6:    below_fill = 8'h3F;
+      default: below_fill = 8'h7F;
+    endcase
+
+  always_comb
+    if (loop_full)
+      word_mask = pool_empty ? 8'h00 : 8'hBF;
+    else if (loop_append && loop_owned)
+      word_mask = 8'h01 << loop_fill;
+    else if (loop_append)
+      word_mask = 8'h81 | (loop_victim ? below_fill : 8'h00);
+    else if (loop_flush && loop_victim)
+      word_mask = 8'h80 | below_fill;
+    else
+      word_mask = 8'h00;
+
+  assign folded = word_mask[3:0] | word_mask[7:4];
+
+  for (genvar r = 0; r < 4; r++) begin : g_demand
+    assign demand_ram[r] = folded[2'(r) - loop_slot[1:0]];
+  end
+
+  assign demand_descriptor = (loop_full && !pool_empty)
+                          || (loop_append && !loop_owned)
+                          || (loop_flush && loop_victim)
+                          || loop_head;
+
+  assign busy = read_command != COMMAND_NONE
+             || loop_command != COMMAND_NONE
+             || action_write
+             || action_open
+             || action_drain
+             || action_patch;
+
+endmodule
