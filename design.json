@@ -66,7 +66,7 @@
       "+test=registers",
       "+test=core_reset",
       "+test=axil_reset",
-      "+test=random +seed=2"
+      "+test=random +seed=2 +stall_pct=30"
     ]
   },
   "spec": "doc/spec.rst",
