@@ -26,6 +26,7 @@ module bin_bank #(
   output logic        demand_descriptor,
   output logic        busy,
 
+  output logic [3:0]  action_ram,
   output logic        action_write,
   output logic        action_open,
   output logic        action_drain,
@@ -101,47 +102,63 @@ module bin_bank #(
   // Slot lookup
   logic [31:0] hit;
   logic        hit_any;
-  logic [4:0]  hit_slot;
+  logic [31:0] slot_match;
+  logic [31:0] loop_match;
+  logic [31:0] round_robin_match;
+  logic [31:0] round_robin_next_match;
 
-  always_comb begin
-    hit_slot = '0;
+  always_comb
     for (int s = 0; s < 32; s++) begin
       hit[s] = slot_valid[s] && slot_owner[s] == read_index;
-      hit_slot = hit_slot | ({5{hit[s]}} & 5'(s));
+      slot_match[s] = read_index[4:0] == 5'(s);
+      loop_match[s] = loop_slot == 5'(s);
+      round_robin_match[s] = round_robin == 5'(s);
+      round_robin_next_match[s] = round_robin + 5'd1 == 5'(s);
     end
-  end
 
   assign hit_any = |hit;
 
-  // The loop stage may change the table at the same edge. Both outcomes are prepared from
-  // flops, and loop_applies, which depends on the RAM data, only picks one at the end.
-  logic       same_bin;
-  logic       owned_after;
-  logic [4:0] round_robin_after;
-  logic [4:0] slot_before;
-  logic [4:0] slot_after;
-  logic [2:0] fill_before;
-  logic [2:0] fill_after;
-  logic       victim_before;
-  logic       victim_after;
+  // The loop stage may change the table at the same edge. Both outcomes are selected one-hot
+  // from flops, and loop_applies, which depends on the RAM data, only picks one at the end.
+  logic        same_bin;
+  logic [31:0] hit_after;
+  logic        owned_after;
+  logic [31:0] select_before;
+  logic [31:0] select_after;
+  logic [4:0]  slot_before;
+  logic [4:0]  slot_after;
+  logic [2:0]  fill_before;
+  logic [2:0]  fill_after;
+  logic        victim_before;
+  logic        victim_after;
 
   assign same_bin = read_index == loop_index;
-  assign owned_after = same_bin || (hit_any && hit_slot != loop_slot);
-  assign round_robin_after = loop_owned ? round_robin : round_robin + 5'd1;
+  assign hit_after = (hit & ~loop_match) | (loop_match & {32{same_bin}});
+  assign owned_after = |hit_after;
 
-  always_comb
+  always_comb begin
     if (read_command == COMMAND_FLUSH) begin
-      slot_before = read_index[4:0];
-      slot_after = read_index[4:0];
+      select_before = slot_match;
+      select_after = slot_match;
     end else begin
-      slot_before = hit_any ? hit_slot : round_robin;
-      slot_after = same_bin ? loop_slot : owned_after ? hit_slot : round_robin_after;
+      select_before = hit_any ? hit : round_robin_match;
+      select_after = owned_after ? hit_after : loop_owned ? round_robin_match : round_robin_next_match;
     end
-
-  assign fill_before = slot_fill[slot_before];
-  assign victim_before = slot_valid[slot_before];
-  assign fill_after = slot_after == loop_slot ? loop_new_fill : slot_fill[slot_after];
-  assign victim_after = slot_after == loop_slot || slot_valid[slot_after];
+    slot_before = '0;
+    slot_after = '0;
+    fill_before = '0;
+    fill_after = '0;
+    victim_before = 1'b0;
+    victim_after = 1'b0;
+    for (int s = 0; s < 32; s++) begin
+      slot_before = slot_before | ({5{select_before[s]}} & 5'(s));
+      slot_after = slot_after | ({5{select_after[s]}} & 5'(s));
+      fill_before = fill_before | ({3{select_before[s]}} & slot_fill[s]);
+      fill_after = fill_after | ({3{select_after[s]}} & (loop_match[s] ? loop_new_fill : slot_fill[s]));
+      victim_before = victim_before || (select_before[s] && slot_valid[s]);
+      victim_after = victim_after || (select_after[s] && (slot_valid[s] || loop_match[s]));
+    end
+  end
 
   always_ff @(posedge clk)
     if (!rst_n)
@@ -207,7 +224,8 @@ module bin_bank #(
   assign new_tail = (loop_owned && !loop_full) ? old_tail : needs_block ? next_block : head_block;
   assign new_half = {1'b0, 1'b1, loop_slot, loop_new_fill, new_tail};
 
-  // Held word while the loop stage waits
+  // Held word while the loop stage waits. The read stage keeps reading its own word meanwhile,
+  // so the RAM output no longer belongs to the loop stage after the first cycle of a stall.
   logic held_clock;
 
   always_ff @(posedge clk)
@@ -226,7 +244,9 @@ module bin_bank #(
   always_ff @(posedge held_clock)
     held_word <= word;
 
-  // State write and its two forwarding copies
+  // State write and its two forwarding copies. The write leaves one cycle after the loop stage,
+  // and the RAM does not define a read of the word written at the same edge, so the loop stage
+  // takes the last two written words by word address (two bins share a word).
   always_ff @(posedge clk)
     if (!rst_n) begin
       forward_valid <= 1'b0;
@@ -333,6 +353,7 @@ module bin_bank #(
 
   always_ff @(posedge clk)
     if (!rst_n) begin
+      action_ram <= '0;
       action_write <= 1'b0;
       action_open <= 1'b0;
       action_drain <= 1'b0;
@@ -340,6 +361,7 @@ module bin_bank #(
       event_entry <= 1'b0;
       event_dropped <= 1'b0;
     end else begin
+      action_ram <= (move && !drop) ? demand_ram : 4'd0;
       action_write <= commit_append && !loop_full;
       action_open <= commit_append && (!loop_owned || loop_full);
       action_drain <= move && drain_now;
@@ -360,7 +382,8 @@ module bin_bank #(
     action_tail <= loop_head ? head_block : old_tail;
   end
 
-  // Requests that the loop stage would queue, for the stall check
+  // Requests that the loop stage queues. Only a drop, which needs the RAM data, makes the
+  // demand larger than what is queued, so the action record takes it as its request mask.
   logic [7:0] word_mask;
   logic [7:0] below_fill;
   logic [3:0] folded;
@@ -391,9 +414,14 @@ module bin_bank #(
 
   assign folded = word_mask[3:0] | word_mask[7:4];
 
-  for (genvar r = 0; r < 4; r++) begin : g_demand
-    assign demand_ram[r] = folded[2'(r) - loop_slot[1:0]];
-  end
+  // Word k of the slot lies in RAM (k + slot) mod 4. The rotation is written as an AND-OR so
+  // that an idle loop stage with an unset slot still gives no demand in four-state simulation.
+  always_comb
+    for (int r = 0; r < 4; r++) begin
+      demand_ram[r] = 1'b0;
+      for (int k = 0; k < 4; k++)
+        demand_ram[r] = demand_ram[r] || (folded[k] && 2'(k) + loop_slot[1:0] == 2'(r));
+    end
 
   assign demand_descriptor = (loop_full && !pool_empty)
                           || (loop_append && !loop_owned)

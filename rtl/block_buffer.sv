@@ -1,7 +1,7 @@
 // Block buffer: the four block RAMs that hold the open blocks of all 128 slots, each behind an
 // in-order request queue. Every bank action becomes at most one request per RAM, made of up to
 // two drain reads of one slot followed by one write, so a drain sees every earlier write to its
-// slot and none later. Drain reads return in order into a word FIFO per RAM, and word 7 into a
+// slot and none later. The bank marks the RAMs that its action uses. Drain reads return in order into a word FIFO per RAM, and word 7 into a
 // block index FIFO per RAM, which the write master empties.
 
 module block_buffer #(
@@ -13,6 +13,7 @@ module block_buffer #(
   input  logic                              rst_n,
   input  logic                              scan_en,
 
+  input  logic [3:0][3:0]                   action_ram,
   input  logic [3:0]                        action_write,
   input  logic [3:0]                        action_open,
   input  logic [3:0]                        action_drain,
@@ -79,7 +80,7 @@ module block_buffer #(
         push_request[b].entry = !write_open[b];
         push_request[b].data = write_open[b] ? {3'd0, action_block[b]} : {action_inner[b], action_prim};
 
-        push_valid[b] = push_request[b].read_low || push_request[b].read_high || push_request[b].write;
+        push_valid[b] = action_ram[b][r];
         pushed = pushed + 3'(push_valid[b]);
       end
     end

@@ -45,7 +45,7 @@ module list_builder (
 );
 
   localparam int QUEUE_DEPTH      = 8;
-  localparam int DESCRIPTOR_DEPTH = 8;
+  localparam int DESCRIPTOR_DEPTH = 16;
 
   localparam logic [1:0] COMMAND_NONE   = 2'd0;
   localparam logic [1:0] COMMAND_APPEND = 2'd1;
@@ -167,6 +167,7 @@ module list_builder (
   logic [3:0][3:0]  demand_ram;
   logic [3:0]       demand_descriptor;
   logic [3:0]       bank_busy;
+  logic [3:0][3:0]  action_ram;
   logic [3:0]       action_write;
   logic [3:0]       action_open;
   logic [3:0]       action_drain;
@@ -217,6 +218,7 @@ module list_builder (
       .demand_ram        (demand_ram[b]),
       .demand_descriptor (demand_descriptor[b]),
       .busy              (bank_busy[b]),
+      .action_ram        (action_ram[b]),
       .action_write      (action_write[b]),
       .action_open       (action_open[b]),
       .action_drain      (action_drain[b]),
@@ -253,6 +255,7 @@ module list_builder (
     .clk               (clk),
     .rst_n             (rst_n),
     .scan_en           (scan_en),
+    .action_ram        (action_ram),
     .action_write      (action_write),
     .action_open       (action_open),
     .action_drain      (action_drain),

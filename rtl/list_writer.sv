@@ -76,7 +76,6 @@ module list_writer #(
   logic [3:0]              push_valid;
   logic [2:0]              pushed;
   logic [COUNT-1:0]        count;
-  logic [POINTER-1:0]      head;
   descriptor_t [DEPTH-1:0] entries;
   logic                    pop;
 
@@ -111,16 +110,21 @@ module list_writer #(
     .push_data  (push_descriptor),
     .pop        (pop),
     .count      (count),
-    .head       (head),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .head       (),
+    /* verilator lint_on PINCONNECTEMPTY */
     .entries    (entries)
   );
 
   assign descriptor_space = COUNT'(DEPTH) - count - COUNT'(pushed);
 
-  // Progress of each channel, in entries past the head
+  // Progress of each channel, in entries past the head. The pointers are kept in their own
+  // flops, equal to head plus the count, to keep the adder off the paths to the AXI registers.
   logic [COUNT-1:0]   aw_done;
   logic [COUNT-1:0]   w_done;
   logic [PENDING-1:0] outstanding;
+  logic [POINTER-1:0] aw_pointer;
+  logic [POINTER-1:0] w_pointer;
   logic               aw_issue;
   logic               aw_finish;
   logic               w_issue;
@@ -133,15 +137,18 @@ module list_writer #(
     if (!rst_n) begin
       aw_done <= '0;
       w_done <= '0;
+      aw_pointer <= '0;
+      w_pointer <= '0;
       outstanding <= '0;
     end else begin
+      aw_pointer <= aw_pointer + POINTER'(aw_finish);
+      w_pointer <= w_pointer + POINTER'(w_finish);
       aw_done <= aw_done + COUNT'(aw_finish) - COUNT'(pop);
       w_done <= w_done + COUNT'(w_finish) - COUNT'(pop);
       outstanding <= outstanding + PENDING'(aw_issue) - PENDING'(b_fire);
     end
 
   // Address channel
-  logic [POINTER-1:0] aw_pointer;
   logic        aw_entry_drain;
   logic        aw_entry_patch;
   logic        aw_entry_known;
@@ -155,7 +162,6 @@ module list_writer #(
   logic [21:0] aw_block;
   logic [26:0] aw_sum;
 
-  assign aw_pointer = head + POINTER'(aw_done);
   assign aw_entry_drain = entries[aw_pointer].drain;
   assign aw_entry_patch = entries[aw_pointer].patch;
   assign aw_entry_known = entries[aw_pointer].known;
@@ -198,7 +204,6 @@ module list_writer #(
   assign m_axi_awburst = 2'b01;
 
   // Data channel
-  logic [POINTER-1:0] w_pointer;
   logic               w_entry_drain;
   logic               w_entry_patch;
   logic               w_entry_link;
@@ -220,7 +225,6 @@ module list_writer #(
   logic [3:0]         w_word_ready;
   logic [3:0][31:0]   w_word;
 
-  assign w_pointer = head + POINTER'(w_done);
   assign w_entry_drain = entries[w_pointer].drain;
   assign w_entry_patch = entries[w_pointer].patch;
   assign w_entry_link = entries[w_pointer].link;
