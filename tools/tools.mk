@@ -1,0 +1,19 @@
+# Tool commands of the flow. Only this folder names the tools.
+
+SYNTH_EXE := gatesyn
+LAYOUT_EXE := /usr/local/bin/laypnr
+EQUIV_EXE := eqcheck
+PICTURE_EXE := openroad
+
+TOOL_THREADS ?= 8
+
+# Synthesis: $(call synthesize,OUTPUT_FOLDER,SDC,SOURCES)
+synthesize = SYNTH_THREADS=$(TOOL_THREADS) $(SYNTH_EXE) $(PROJECT_DIR)/tools/synth.tcl $(1) $(2) $(3) \
+	> $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; false; }
+
+# Equivalence of a netlist with the RTL: $(call equivalence,FOLDER,NETLIST,STAGES,SOURCES)
+equivalence = $(PROJECT_DIR)/tools/equiv.sh $(1) $(2) $(3) $(4)
+
+# Layout steps in the flow's environment
+FLOW_TOOL_VARS := OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(TOOL_THREADS)
+PICTURE_TOOL_VARS := OPENROAD_EXE=$(shell command -v $(PICTURE_EXE)) QT_QPA_PLATFORM=offscreen
