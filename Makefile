@@ -1,0 +1,46 @@
+# Mures-TLR: build, check and sign off the tiler block
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+SIGNOFF_CONFIG := signoff/tiler.toml
+SIGNOFF_THREADS ?= 4
+
+include tools/tools.mk
+include tools/ci.mk
+include tools/sim.mk
+include tb/bench.mk
+include model/model.mk
+include flow/flow.mk
+
+.PHONY: ci test cases-check model-test bench-signoff mutants early
+
+# Everything that CI runs on each landing
+ci: tools-check cases-check model-test bench-signoff floorplan-check floorplan-check-selftest placed-check placed-check-selftest equivalence early-signoff
+
+test: ci
+
+# Reference model and its generated cases
+cases-check:
+	python3 model/gen_cases.py --check
+
+model-test:
+	python3 tests/test_model.py
+
+# Lock, design, bench, coverage and mutant checks of the sign-off
+bench-signoff:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/bench
+
+# Placed design: legal macros and cells, connected supplies, no unconstrained endpoint
+PLACED_CHECK = $(FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/check_placed.tcl $(PICTURE_TOOL_VARS)
+
+.PHONY: placed-check placed-check-selftest
+
+placed-check: place
+	$(PLACED_CHECK) DEF_FILE=$(PLACE_DIR)/tiler.def
+
+# The check must fail once two state RAMs overlap
+placed-check-selftest: place
+	python3 -c 'import re,sys; text=open(sys.argv[1]).read(); \
+	  text=re.sub(r"(g_bank\\\\\[1\\\\\]\.u_bank\.u_state_ram\.u_macro \S+ \+ FIXED \( )\d+", r"\g<1>66000", text, count=1); \
+	  open(sys.argv[2],"w").write(text)' $(PLACE_DIR)/tiler.def $(PLACE_DIR)/overlap.def
+	! $(PLACED_CHECK) DEF_FILE=$(PLACE_DIR)/overlap.def > $(PLACE_DIR)/overlap.log 2>&1
+	grep "^FAIL  macros: .* overlaps" $(PLACE_DIR)/overlap.log
