@@ -290,8 +290,14 @@ module list_writer #(
     if (w_issue) begin
       m_axi_wdata <= w_word;
       m_axi_wstrb <= w_patch ? 16'hF000 : 16'hFFFF;
-      m_axi_wlast <= w_patch || w_second;
     end
+
+  // wlast is a control output, so it leaves reset known like wvalid
+  always_ff @(posedge clk)
+    if (!rst_n)
+      m_axi_wlast <= 1'b0;
+    else if (w_issue)
+      m_axi_wlast <= w_patch || w_second;
 
   // Response channel
   always_ff @(posedge clk)
