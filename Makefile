@@ -10,6 +10,7 @@ include tools/sim.mk
 include tb/bench.mk
 include model/model.mk
 include flow/flow.mk
+include checks/checks.mk
 
 .PHONY: ci test cases-check model-test bench-signoff mutants early
 
