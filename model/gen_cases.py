@@ -105,6 +105,28 @@ def area_of(vertices):
     return (x1 - x0) * (y2 - y0) - (x2 - x0) * (y1 - y0)
 
 
+def corner_triangles():
+    """Right triangles whose legs run along the first or last row and column of pixel centers of a bin.
+
+    Legs through the least corner are top and left edges, so the bins along them are inner with
+    E_min exactly 0. Legs through the far corner are bottom and right edges, where E_min == 0 is
+    outside. Each triangle comes with negative area in all three vertex rotations, so that every
+    edge slot carries a leg after normalization, and once with positive area for comparison.
+    """
+    triangles = []
+    for bx, by, legs in ((2, 3, 200), (9, 1, 130), (20, 12, 64), (5, 22, 330)):
+        near = point(64 * bx + 0.5, 64 * by + 0.5)
+        far = point(64 * bx + 63.5, 64 * by + 63.5)
+        for corner, sign in ((near, 1), (far, -1)):
+            along_x = (corner[0] + sign * raw(legs), corner[1])
+            along_y = (corner[0], corner[1] + sign * raw(legs))
+            negative = oriented((corner, along_x, along_y), positive=False)
+            for rotation in range(3):
+                triangles.append(negative[rotation:] + negative[:rotation])
+            triangles.append(oriented(negative, positive=True))
+    return triangles
+
+
 def random_triangle(rng, radius_pixels, center_low=0, center_high=2048, winding=None):
     """Three vertices within radius_pixels of a random center, so no edge exceeds twice the radius."""
     radius = raw(radius_pixels)
@@ -301,6 +323,14 @@ def case_geometry():
     case.triangle(((0xFFFF, 0), (0, 0), (0, 100)))
     case.triangle(((0, 0), (100, 0), (0, -0x10000)))
     case.triangle((point(low, low), point(-200, low), point(low, -200)))
+    case.finish_pass()
+
+    case.label("back-facing triangles, culling off, legs through the corner pixel centers of whole bins")
+    case.configure(tiler.CTRL_ENABLE, FULL_TARGET, 0x00880000, 64)
+    following = case.primitive
+    for index, vertices in enumerate(corner_triangles()):
+        case.triangle(vertices, primitive=0x800 + index)
+    case.primitive = following
     case.finish_pass()
 
     case.label("render target of 1000 x 700 pixels")
@@ -534,6 +564,19 @@ def case_axil_reset():
     for _ in range(3):
         case.triangle(random_triangle(rng, 96))
     case.finish_pass()
+
+    case.label("register-slave reset with irq raised by PASS_DONE")
+    case.write(tiler.CTRL, tiler.CTRL_ENABLE | tiler.CTRL_IRQ_ENABLE)
+    case.triangle(random_triangle(rng, 96))
+    case.marker()
+    case.command("IDLE", PASS_CYCLES)
+    case.read(tiler.STATUS)
+    case.command("AXIL_RESET")
+    case.read(tiler.STATUS, tiler.CTRL)
+    case.write(tiler.CTRL, tiler.CTRL_IRQ_ENABLE)
+    case.read(tiler.STATUS)
+    case.write(tiler.STATUS, tiler.STATUS_PASS_DONE)
+    case.read(tiler.STATUS)
     return case
 
 

@@ -9,10 +9,12 @@ module tiler_tb;
   localparam int INIT_CYCLES = 128;
   localparam int POLL_GAP = 8;
   localparam int DIFF_LINES = 8;
+  localparam int HOLD_LIMIT = 12;
 
   localparam logic [11:0] ADDRESS_ID = 12'h000;
   localparam logic [11:0] ADDRESS_CTRL = 12'h004;
   localparam logic [11:0] ADDRESS_STATUS = 12'h008;
+  localparam logic [11:0] ADDRESS_ENTRY_COUNT = 12'h02C;
 
   // Run settings
   string test_name;
@@ -421,6 +423,7 @@ module tiler_tb;
     logic [31:0] data;
     logic [3:0] strobe;
     bit prompt;
+    int hold;
   } access_t;
 
   typedef enum {MASTER_IDLE, MASTER_WRITE, MASTER_READ} master_state_t;
@@ -486,7 +489,14 @@ module tiler_tb;
             end else begin
               lite_aw_delay = draw(STREAM_LITE, 3);
               lite_w_delay = draw(STREAM_LITE, 3);
-              lite_response_delay = draw(STREAM_LITE, 3);
+              // One access in four keeps its response waiting for up to
+              // HOLD_LIMIT cycles, so the slave must hold the response stable.
+              if (current_access.hold >= 0)
+                lite_response_delay = current_access.hold;
+              else if (draw(STREAM_LITE, 4) == 0)
+                lite_response_delay = 1 + draw(STREAM_LITE, HOLD_LIMIT);
+              else
+                lite_response_delay = draw(STREAM_LITE, 2);
             end
             lite_aw_done = 1'b0;
             lite_w_done = 1'b0;
@@ -527,7 +537,7 @@ module tiler_tb;
             s_axil_bready <= 1'b0;
             master_state = MASTER_IDLE;
             accesses_done++;
-          end else if (!s_axil_bready) begin
+          end else if (!s_axil_bready && s_axil_bvalid) begin
             lite_response_delay--;
             s_axil_bready <= lite_response_delay <= 0;
           end
@@ -543,7 +553,7 @@ module tiler_tb;
             s_axil_rready <= 1'b0;
             master_state = MASTER_IDLE;
             accesses_done++;
-          end else if (!s_axil_rready) begin
+          end else if (!s_axil_rready && s_axil_rvalid) begin
             lite_response_delay--;
             s_axil_rready <= lite_response_delay <= 0;
           end
@@ -553,25 +563,112 @@ module tiler_tb;
   end
 
   task automatic register_access(input bit write, input logic [11:0] address, input logic [31:0] data,
-                                 input logic [3:0] strobe, input bit prompt, output logic [31:0] result);
+                                 input logic [3:0] strobe, input bit prompt, input int hold,
+                                 output logic [31:0] result);
     access_t access;
     longint ticket;
+    bit control;
     access.write = write;
     access.address = address;
     access.data = data;
     access.strobe = strobe;
     access.prompt = prompt;
+    access.hold = hold;
+    control = write && address[11:2] == ADDRESS_CTRL[11:2] && strobe[0];
+    if (control)
+      irq_enable_open = 1'b1;
     access_queue.push_back(access);
     accesses_issued++;
     ticket = accesses_issued;
     while (accesses_done < ticket)
       @(posedge axil_clk);
     result = access_result;
-    if (write && address[11:2] == ADDRESS_CTRL[11:2] && strobe[0]) begin
+    if (control) begin
       enable_shadow = data[0];
       irq_enable_shadow = data[3];
+      irq_enable_open = 1'b0;
+      irq_enable_edges = 0;
     end
   endtask
+
+  // Interrupt
+  // IRQ_EN is known from our own CTRL writes, and irq must follow it one
+  // register-slave cycle after the write response. PASS_DONE and BUS_ERROR
+  // are learned from STATUS reads. While a read waits for its data they can
+  // only rise, since our master has no W1C in flight, so a read that shows
+  // neither bit means irq was low at its address handshake, and a read that
+  // shows one means irq is high one cycle after the data. A core reset inside
+  // the read clears the bits and skips the check.
+  bit irq_enable_open;
+  int irq_enable_edges;
+  int core_resets;
+  bit status_read_open;
+  bit status_irq_enabled;
+  logic status_irq;
+  int status_core_resets;
+  bit irq_due;
+  logic [31:0] irq_due_status;
+  bit irq_stuck_shown;
+
+  initial begin
+    irq_enable_open = 1'b0;
+    irq_enable_edges = 0;
+    core_resets = 0;
+    status_read_open = 1'b0;
+    status_irq_enabled = 1'b0;
+    status_irq = 1'b0;
+    status_core_resets = 0;
+    irq_due = 1'b0;
+    irq_due_status = '0;
+    irq_stuck_shown = 1'b0;
+  end
+
+  function automatic bit irq_enable_settled(bit value);
+    return !irq_enable_open && irq_enable_edges >= 2 && irq_enable_shadow == value;
+  endfunction
+
+  always @(negedge rst_n)
+    core_resets++;
+
+  always @(posedge axil_clk) begin
+    if (!axil_rst_n) begin
+      irq_enable_edges = 0;
+      status_read_open = 1'b0;
+      irq_due = 1'b0;
+    end else begin
+      if (irq_due) begin
+        irq_due = 1'b0;
+        if (rst_n && core_resets == status_core_resets && irq !== 1'b1)
+          mismatch($sformatf("irq is %b one cycle after STATUS read %h with IRQ_EN set", irq, irq_due_status));
+      end
+
+      // Reported once for each stretch, to keep the log short
+      if (irq_enable_settled(1'b0) && irq !== 1'b0 && !irq_stuck_shown)
+        mismatch($sformatf("irq is %b with IRQ_EN clear", irq));
+      irq_stuck_shown = irq_enable_settled(1'b0) && irq !== 1'b0;
+
+      if (s_axil_rvalid && s_axil_rready && status_read_open) begin
+        status_read_open = 1'b0;
+        if (status_irq_enabled && irq_enable_settled(1'b1) && rst_n && core_resets == status_core_resets) begin
+          if (s_axil_rdata[0] || s_axil_rdata[2]) begin
+            irq_due = 1'b1;
+            irq_due_status = s_axil_rdata;
+          end else if (status_irq !== 1'b0) begin
+            mismatch($sformatf("irq was %b at the address of a STATUS read that returned %h", status_irq, s_axil_rdata));
+          end
+        end
+      end
+
+      if (s_axil_arvalid && s_axil_arready) begin
+        status_read_open = s_axil_araddr[11:2] == ADDRESS_STATUS[11:2];
+        status_irq_enabled = irq_enable_settled(1'b1);
+        status_irq = irq;
+        status_core_resets = core_resets;
+      end
+
+      irq_enable_edges++;
+    end
+  end
 
   // Write master protocol
   bit core_reset_seen;
@@ -915,7 +1012,7 @@ module tiler_tb;
 
   task automatic play_read(logic [11:0] address, bit prompt);
     logic [31:0] result;
-    register_access(1'b0, address, '0, 4'hF, prompt, result);
+    register_access(1'b0, address, '0, 4'hF, prompt, -1, result);
     if (read_index >= expected_read_data.size()) begin
       mismatch($sformatf("READ %h at line %0d has no R line left", address, command_line[command_index]));
     end else if (expected_read_address[read_index] != address) begin
@@ -931,29 +1028,22 @@ module tiler_tb;
   task automatic play_wait_pass();
     logic [31:0] status;
     logic [31:0] ignored;
+
+    // A counter read whose data waits while the triangles still stream
+    if (beat_queue.size() != 0)
+      register_access(1'b0, ADDRESS_ENTRY_COUNT, '0, 4'hF, 1'b0, HOLD_LIMIT, ignored);
+
     forever begin
-      register_access(1'b0, ADDRESS_STATUS, '0, 4'hF, 1'b0, status);
+      register_access(1'b0, ADDRESS_STATUS, '0, 4'hF, 1'b0, -1, status);
       if (status[0])
         break;
       wait_axil_cycles(POLL_GAP);
     end
-
-    // irq may follow the status read by a few register-slave cycles
-    if (irq_enable_shadow) begin
-      int waited;
-      waited = 0;
-      while (irq !== 1'b1 && waited < 4) begin
-        @(posedge axil_clk);
-        waited++;
-      end
-      if (irq !== 1'b1)
-        mismatch($sformatf("irq is %b with PASS_DONE set and IRQ_EN on", irq));
-    end
-    register_access(1'b1, ADDRESS_STATUS, 32'h1, 4'hF, 1'b0, ignored);
+    register_access(1'b1, ADDRESS_STATUS, 32'h1, 4'hF, 1'b0, -1, ignored);
 
     // Later reads would see STATUS.INIT for a while, so wait for it to end.
     forever begin
-      register_access(1'b0, ADDRESS_STATUS, '0, 4'hF, 1'b0, status);
+      register_access(1'b0, ADDRESS_STATUS, '0, 4'hF, 1'b0, -1, status);
       if (!status[9])
         break;
       wait_axil_cycles(POLL_GAP);
@@ -1046,6 +1136,7 @@ module tiler_tb;
     access.data = '0;
     access.strobe = 4'hF;
     access.prompt = 1'b1;
+    access.hold = 0;
     access_queue.push_back(access);
     accesses_issued++;
     @(posedge axil_clk);
@@ -1067,7 +1158,7 @@ module tiler_tb;
     if (next_is_access()) begin
       next_access_prompt = 1'b1;
     end else begin
-      register_access(1'b0, ADDRESS_ID, '0, 4'hF, 1'b1, identity);
+      register_access(1'b0, ADDRESS_ID, '0, 4'hF, 1'b1, -1, identity);
       if (identity[31:8] !== 24'h544C52 || identity[7:4] !== 4'h0 || !(identity[3:0] inside {4'd2, 4'd4, 4'd6, 4'd8}))
         mismatch($sformatf("ID read in the first cycle after the register-slave reset returned %h", identity));
     end
@@ -1084,7 +1175,7 @@ module tiler_tb;
       "W", "WSTRB": begin
         if (!prompt)
           wait_for_beats();
-        register_access(1'b1, command_value[index][11:0], command_data[index], command_strobe[index], prompt, ignored);
+        register_access(1'b1, command_value[index][11:0], command_data[index], command_strobe[index], prompt, -1, ignored);
       end
       "T":
         beat_queue.push_back(command_value[index]);

@@ -164,6 +164,16 @@ class TopLeftRule(unittest.TestCase):
         self.assertEqual(block(model, base), [0x81000001, 0, 0, 0, 0, 0, 0, 0])
         self.assertEqual(block(model, base + 32), [0x80000001, 0x81000002, 0, 0, 0, 0, 0, 0])
 
+    def test_back_facing_legs_on_corner_centers(self):
+        near = (point(128.5, 192.5), point(128.5, 392.5), point(328.5, 192.5))
+        far = (point(191.5, 255.5), point(191.5, 55.5), point(-8.5, 255.5))
+        for vertices, inner in ((near, True), (far, False)):
+            self.assertLess(tiler.setup_triangle(vertices, False, False, 2048, 2048).kind and
+                            (vertices[1][0] - vertices[0][0]) * (vertices[2][1] - vertices[0][1])
+                            - (vertices[2][0] - vertices[0][0]) * (vertices[1][1] - vertices[0][1]), 0)
+            setup = tiler.setup_triangle(vertices, False, False, 2048, 2048)
+            self.assertEqual(tiler.test_bin(setup.edges, 2, 3), (True, inner))
+
     def test_edge_flags(self):
         top = tiler.Edge((0, 0), (16, 0))
         left = tiler.Edge((0, 16), (0, 0))
