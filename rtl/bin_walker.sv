@@ -16,7 +16,7 @@ module bin_walker #(
   output logic             in_take,
   input  logic             in_marker,
   input  logic [23:0]      in_prim,
-  input  logic [2:0][33:0] in_edge_max,
+  input  logic [2:0][23:0] in_edge_max,
   input  logic [2:0][33:0] in_edge_min,
   input  logic [2:0][16:0] in_step_x,
   input  logic [2:0][16:0] in_step_y,
@@ -51,9 +51,9 @@ module bin_walker #(
   logic [2:0][16:0]        row_step;
   logic [4:0]              bin_x;
   logic [4:0]              bin_y;
-  logic [2:0][33:0]        anchor_max;
+  logic [2:0][23:0]        anchor_max;
   logic [2:0][33:0]        anchor_min;
-  logic [2:0][33:0]        row_max;
+  logic [2:0][23:0]        row_max;
   logic [2:0][33:0]        row_min;
 
   // Step control
@@ -153,16 +153,19 @@ module bin_walker #(
     .gated_clk   (row_clk)
   );
 
+  // A step moves E by whole bins, so the shifts count in units of 1024. They
+  // add to E_max, which keeps bits 33:10 only, as they are, and to E_min with
+  // ten zero bits below.
   for (genvar k = 0; k < 3; k++) begin : g_edge_step
-    logic [33:0] row_shift;
-    logic [33:0] column_shift;
-    logic [33:0] next_row_max;
+    logic [23:0] row_shift;
+    logic [23:0] column_shift;
+    logic [23:0] next_row_max;
     logic [33:0] next_row_min;
 
-    assign row_shift    = {{6{row_step[k][16]}}, row_step[k], 11'd0};
-    assign column_shift = {{5{column_step[k][18]}}, column_step[k], 10'd0};
+    assign row_shift    = {{6{row_step[k][16]}}, row_step[k], 1'b0};
+    assign column_shift = {{5{column_step[k][18]}}, column_step[k]};
     assign next_row_max = row_max[k] + row_shift;
-    assign next_row_min = row_min[k] + row_shift;
+    assign next_row_min = row_min[k] + {row_shift, 10'd0};
 
     always_ff @(posedge anchor_clk) begin
       if (take) begin
@@ -173,7 +176,7 @@ module bin_walker #(
         anchor_min[k] <= next_row_min;
       end else begin
         anchor_max[k] <= anchor_max[k] + column_shift;
-        anchor_min[k] <= anchor_min[k] + column_shift;
+        anchor_min[k] <= anchor_min[k] + {column_shift, 10'd0};
       end
     end
 

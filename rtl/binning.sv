@@ -66,7 +66,7 @@ module binning #(
   logic             setup_drop;
   logic             setup_marker;
   logic [23:0]      setup_prim;
-  logic [2:0][33:0] setup_edge_max;
+  logic [2:0][23:0] setup_edge_max;
   logic [2:0][33:0] setup_edge_min;
   logic [2:0][16:0] setup_step_x;
   logic [2:0][16:0] setup_step_y;
@@ -110,7 +110,7 @@ module binning #(
   logic             queue_take;
   logic             queue_marker;
   logic [23:0]      queue_prim;
-  logic [2:0][33:0] queue_edge_max;
+  logic [2:0][23:0] queue_edge_max;
   logic [2:0][33:0] queue_edge_min;
   logic [2:0][16:0] queue_step_x;
   logic [2:0][16:0] queue_step_y;

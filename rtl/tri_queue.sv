@@ -16,7 +16,7 @@ module tri_queue (
   input  logic             in_drop,
   input  logic             in_marker,
   input  logic [23:0]      in_prim,
-  input  logic [2:0][33:0] in_edge_max,
+  input  logic [2:0][23:0] in_edge_max,
   input  logic [2:0][33:0] in_edge_min,
   input  logic [2:0][16:0] in_step_x,
   input  logic [2:0][16:0] in_step_y,
@@ -30,7 +30,7 @@ module tri_queue (
   output logic             out_valid,
   output logic             out_marker,
   output logic [23:0]      out_prim,
-  output logic [2:0][33:0] out_edge_max,
+  output logic [2:0][23:0] out_edge_max,
   output logic [2:0][33:0] out_edge_min,
   output logic [2:0][16:0] out_step_x,
   output logic [2:0][16:0] out_step_y,
@@ -42,7 +42,10 @@ module tri_queue (
 );
 
   localparam int DEPTH = 8;
-  localparam int WIDTH = 1 + 24 + 6 * 34 + 6 * 17 + 3 + 4 * 5;
+
+  // E_max comes as bits 33:10 only, since its low bits never change a lane's
+  // drop test.
+  localparam int WIDTH = 1 + 24 + 3 * 24 + 3 * 34 + 6 * 17 + 3 + 4 * 5;
   localparam int INDEX = $clog2(DEPTH);
 
   // Credits

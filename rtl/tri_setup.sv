@@ -29,7 +29,7 @@ module tri_setup (
   output logic                out_drop,
   output logic                out_marker,
   output logic [23:0]         out_prim,
-  output logic [2:0][33:0]    out_edge_max,
+  output logic [2:0][23:0]    out_edge_max,
   output logic [2:0][33:0]    out_edge_min,
   output logic [2:0][16:0]    out_step_x,
   output logic [2:0][16:0]    out_step_y,
@@ -387,6 +387,7 @@ module tri_setup (
   for (genvar k = 0; k < 3; k++) begin : g_normalize
     logic signed [27:0] corner_for_max;
     logic signed [27:0] corner_for_min;
+    logic [33:0]        most;
     logic               a_positive;
     logic               a_zero;
     logic               b_positive;
@@ -394,7 +395,10 @@ module tri_setup (
     assign corner_for_max = negative_area ? stage4_corner_negative[k] : stage4_corner_positive[k];
     assign corner_for_min = negative_area ? stage4_corner_positive[k] : stage4_corner_negative[k];
 
-    assign out_edge_max[k] = (stage4_edge_first[k] ^ flip) + (34'(corner_for_max) ^ flip) + {32'd0, negative_area, 1'b0};
+    // Only bits 33:10 of E_max go on, because the lanes add whole bins
+    // (multiples of 1024) to it and test nothing but its sign.
+    assign most            = (stage4_edge_first[k] ^ flip) + (34'(corner_for_max) ^ flip) + {32'd0, negative_area, 1'b0};
+    assign out_edge_max[k] = 24'(most >> 10);
     assign out_edge_min[k] = (stage4_edge_first[k] ^ flip) + (34'(corner_for_min) ^ flip) + {32'd0, negative_area, 1'b0};
     assign out_step_x[k]   = negative_area ? -stage4_a[k] : stage4_a[k];
     assign out_step_y[k]   = negative_area ? -stage4_b[k] : stage4_b[k];
