@@ -8,7 +8,7 @@ registers kept, all three Vt flavours offered) and only the top parameter
 changed.
 
 Each run was ``make synth``'s synthesis step with the top parameter set to N
-(2, 4, 6 and 8) when the RTL is read, and its own output folder. All four runs used the RTL of commit ba49b32 (write queue of 16 places).
+(2, 4, 6 and 8) when the RTL is read, and its own output folder. All four runs used the RTL of commit ba49b32 (write queue of 16 places). The runs for 2, 6 and 8 used four threads and the run for 4 used eight. Synthesis does not give the same netlist at another thread count: LANES = 4 at four threads gave 49,138 cells on the RTL of commit 481dc41, which differs only by the reset of one flop, so the choice stands either way.
 
 =====  ======  =========  ==============  ======================
 LANES  cells   registers  area (um2)      distance from 49,000
