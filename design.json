@@ -58,7 +58,7 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
+      "+test=workload +latency_min=60",
       "+test=lists",
       "+test=geometry",
       "+test=overflow",

@@ -5,10 +5,9 @@ Mures-TLR design review
 The tiler's architecture was reviewed before design work for faults in
 ordinary operation, at limits and mode changes, and against its budgets. Each
 fault was shown with a concrete failing case, and the architecture was then
-fixed. The cover column names the testbench run, the reference model's own
-unit checks, or the later run that shows each fix. The testbench runs are
-workload, lists, geometry, overflow, passes, registers, core_reset,
-axil_reset and random.
+fixed. The cover column names the testbench runs, model checks, project
+checks and sign-off checks that show each fix. The testbench runs and the
+model checks are described in the Mures-TLR verification plan.
 
 
 Review findings
@@ -31,8 +30,9 @@ Review findings
      - serious
      - The slot table keeps each slot's fill. A drain reads only the words
        below it and word 7, and words fill to 6 leave as empty entries.
-     - passes (first pass after reset with one triangle), lists, gate-level
-       testbench runs from random RAM contents
+     - passes and core_reset (first pass after power-up with one triangle),
+       lists (slot evicted at fill 5, reused and evicted at fill 2), the
+       sign-off netlist simulation
    * - O2
      - One triangle repeated over more bins of one bank than it has slots
        (33) misses on every append, and each miss evicts the next bin. The
@@ -41,8 +41,9 @@ Review findings
      - serious
      - A drain takes its place in the write queue when it is queued, so writes
        leave in issue order.
-     - lists (repeated triangle over 33 bins of one bank), the write-order
-       model check
+     - lists (one triangle over 33 bins of bank 0, four times), the
+       write_order model check and its counterexample without a reserved
+       place
    * - O3
      - With the RAM chosen by fill mod 4, every block's first entry hit RAM 0
        and every word 7 RAM 3. At 2.57 accesses an entry these ran at 92% and
@@ -52,7 +53,7 @@ Review findings
      - Word w of slot g lies in RAM (w + g) mod 4, a drain reads only the words
        it needs, and each RAM queue holds about eight requests (about 0.94 in
        the queue model).
-     - workload, ``tri_per_kcycle`` at least 900
+     - workload, 965 triangles per 1000 cycles at commit 01b0a0f
    * - O4
      - The guard band's upper bound, as R4.
      - minor
@@ -65,8 +66,8 @@ Review findings
      - minor
      - The project writes its own two-port masked model behind ``state_ram``
        and its own block RAM model.
-     - lists (both bins of one word in consecutive cycles), gate-level
-       testbench runs
+     - lists (the two bins of one state word in turn), the sign-off netlist
+       simulation with the project's macro models
    * - R1
      - A bin fills block T with seven entries and keeps its slot. At the end of
        the pass its empty next block drains from that slot and repeats the
@@ -74,8 +75,8 @@ Review findings
      - serious
      - A drain carries the fill count, and words fill to 6 leave as empty
        entries.
-     - lists (bins of exactly 7 and 14 entries, eviction of a reused slot at
-       fill 2)
+     - lists (bins of 7 and 14 entries, a reused slot evicted at fill 2),
+       model unit checks
    * - R2
      - After ``rst_n`` in mid-pass, bin 5's state word still says touched,
        tail 5, fill 3 while the slot table is cleared. The next pass patches a
@@ -84,7 +85,8 @@ Review findings
      - serious
      - Initialization (128 cycles, ``tri_ready`` low) runs after every release
        of ``rst_n`` as well as at the end of each pass.
-     - core_reset, the four-state reset simulation
+     - core_reset (in mid-pass and during an end of pass), the reset-outputs
+       check in four states
    * - R3
      - Counters on ``axil_clk`` see a one-cycle core event only on even core
        edges, so two input errors in consecutive cycles count as one and an
@@ -92,15 +94,17 @@ Review findings
      - serious
      - Counters and sticky bits live on ``clk`` and are read as levels.
        Commands to the core become one-cycle pulses on ``clk``.
-     - registers (back-to-back input errors, an error response on an odd core
-       cycle, counters and ``irq`` checked)
+     - registers (input errors in consecutive beats, an error response on a
+       ``clk`` edge without an ``axil_clk`` edge, counters and ``irq``
+       checked)
    * - R4
      - With v0 = (-1024, 0) and v1 = (3072, 0), x1 - x0 is 65,536 sixteenths
        and wraps in 17 bits, so a front-facing triangle is culled or loses bins.
      - serious
      - The band is half-open, -1024 <= v < 3072, and a vertex at 3072 is an
        input error.
-     - geometry (-1024, 3072 - 1/16 and 3072 on both axes), model unit checks
+     - geometry (-1024, 3072 - 1/16 and 3072 on both axes), model unit
+       checks
    * - R5
      - At fill 6 with the pool used up, the append table said allocate and
        drain while the overflow rule said drop, and a dropped append to an
@@ -108,7 +112,8 @@ Review findings
      - serious
      - An append that needs a block is dropped before any other action when
        the pool is used up. The open block leaves later with link zero.
-     - overflow (small pool that overflows in mid-pass), model unit checks
+     - overflow (a pool of two blocks a bank that runs out in mid-pass),
+       registers (a pool of zero), model unit checks
    * - R6
      - ``rst_n`` falls 200 ps into a cycle with ``tri_valid`` and ``tri_ready``
        high. ``tri_ready`` stays high to the next edge, the front end counts
@@ -117,8 +122,8 @@ Review findings
      - serious
      - Every handshake output is forced low as soon as its domain's reset
        asserts. The front end and the L2 port are reset with ``rst_n``.
-     - core_reset and axil_reset (each reset asserted in mid-cycle during a
-       transfer)
+     - core_reset and axil_reset (each reset asserted inside a cycle with a
+       handshake due at the next edge), the testbench's reset assertions
    * - B1
      - With ``m_axi_wready`` high, beat 0 transfers at an edge where the ready
        has only reached its capture flop, so the output flops cannot advance
@@ -127,8 +132,8 @@ Review findings
      - Outputs still come from flops, but an incoming ready may enable its own
        channel's output register (420 ps outside and about 250 ps inside fit
        937.5 ps).
-     - workload and random (random back-pressure on every channel), the
-       testbench's AXI assertions, sign-off timing of the ``m_axi_`` ports
+     - workload (10% back-pressure) and random (30%), the testbench's AXI
+       assertions, sign-off timing of the ``m_axi_`` ports
    * - B2
      - Adding the full insertion delay (320 to 450 ps) to the 300 ps left
        inside makes ``tri_ready`` miss its budget.
@@ -137,7 +142,7 @@ Review findings
        cancels and the port flop's offset (at most 47 ps) remains. The
        insertion delay is published with the hand-off views. Further case 1
        takes this up again.
-     - sign-off port-skew and output-delay figures
+     - sign-off port-skew and output-delay figures, the clock-skew check
    * - B3
      - At about 1,000 cells a lane, six lanes land nearer 49,000 cells than
        four, although a 16-pixel mesh triangle never spans more than 2 x 2
@@ -145,7 +150,7 @@ Review findings
      - minor
      - No change. ``LANES`` is set to the value nearest 49,000 cells after the
        first synthesis, whose count replaces the estimate.
-     - cell count of the first synthesis
+     - the synthesis for each ``LANES`` value (48,699 cells with four lanes)
    * - B4
      - With 32-bit register addresses the north edge carries about 190 pins.
      - minor
@@ -168,7 +173,7 @@ requirements, and changed it as shown.
      - Failing case
      - Severity
      - Fix or decision
-     - Cover and status
+     - Status and cover
    * - 1
      - Port timing against the mean clock arrival cancels the insertion delay,
        which the requirements count inside the triangle bus's 300 ps at each
@@ -181,17 +186,22 @@ requirements, and changed it as shown.
        FF, and the bound on the tree's insertion is derived in the Mures-TLR
        specification, section Port budgets. The sign-off limits keep timing
        against the mean arrival.
-     - open until the pin-referenced figures pass, covered by the port-timing
-       script after clock-tree synthesis
+     - open. The project's port-timing check against the clock pins covers
+       it, and the case stands in the sign-off pending list until that check
+       passes on a clock tree of the flow.
    * - 2
      - Back-to-back appends to the two bins of one state word read a RAM word
        in the cycle it is written. The two-port macro gives no guarantee for
        that read, and a model that returns the old data hides the fault.
      - serious
-     - Each bank forwards whole 64-bit words, keyed by word address, from its
-       last two writes. Our behavioural RAM model returns unknown data on such
-       a read.
-     - lists (the O5 case) and the comparison with the model
+     - Each bank forwards whole 64-bit words, keyed by word address, youngest
+       first, from its last two writes. Our behavioural RAM model returns
+       unknown data on such a read.
+     - fixed. The append_loop model check gives a counterexample with one
+       bypass entry and one with a bypass keyed by bin. With either fault
+       planted in the RTL, workload, lists, geometry and overflow fail. Lists
+       holds the directed sequence (a word, another word, the first word
+       again).
    * - 3
      - Eight outstanding writes cannot sustain 0.9 triangles per cycle with an
        L2 response latency of 60 cycles. 8/60 writes per cycle is about 0.6
@@ -199,9 +209,9 @@ requirements, and changed it as shown.
      - serious
      - The L2 latency is stated (up to 60 cycles) and the limit is 32
        outstanding writes, kept by a counter because responses return in order
-       under one ID and no write is retried. The workload runs with that
-       latency.
-     - workload, ``tri_per_kcycle``
+       under one ID and no write is retried.
+     - fixed. Workload with response latencies up to 60 cycles, 965 triangles
+       per 1000 cycles.
    * - 4
      - It was open whether the end-of-pass beat also carries a triangle, and
        where the configuration of an empty pass is sampled.
@@ -209,4 +219,5 @@ requirements, and changed it as shown.
      - A beat with bit 127 set is a marker only and is never binned. An empty
        pass is one marker beat, and the configuration is sampled at the first
        beat of a pass, triangle or marker.
-     - passes (empty pass) and geometry
+     - fixed. Passes (an empty pass), geometry (a marker with its other bits
+       set).

@@ -5,8 +5,9 @@ Mures-TLR integration notes
 The tiler is delivered as one flat hard macro for the slot beside the
 geometry front end. Its west edge faces the front end's triangle bus, its east
 edge faces the L2 port, and the register slave, clocks, resets and scan pins
-sit on the north edge. The core is planned at about 158 x 113 um, an estimate
-that the first synthesis will replace. The ports and registers are specified
+sit on the north edge. The outline was sized from the first synthesis
+(48,699 cells with four lanes) and is published in the LEF view, together with
+the pin positions. The ports and registers are specified
 in the Mures-TLR interface, and the port budgets are derived in the Mures-TLR
 specification, section Port budgets.
 
@@ -66,7 +67,8 @@ response pending at the reset is never given.
 
 At power-up both resets are asserted with both clocks running and released in
 either order. After ``rst_n`` is released the core initializes its state for
-about 130 cycles with ``STATUS.INIT`` set, and software then programs the
+130 cycles (two synchronizer edges, then 128 cycles with ``STATUS.INIT`` set),
+and software then programs the
 configuration and sets ``CTRL.ENABLE``. Either reset may also be applied alone
 at any time. A core reset discards the open pass, so the L2 contents of that
 pass are not valid. A register-slave reset leaves the core to finish its pass,

@@ -83,13 +83,22 @@ bus from its last adder and samples ``tri_ready`` without a register, which is
 why ``tri_ready`` comes from a flop and the tiler keeps a two-entry skid
 buffer behind its input registers.
 
-``tri_ready`` is high only while all of these hold:
+``tri_ready`` is a flop, so it follows its conditions one ``clk`` cycle late.
+It is high only while all of these held in the cycle before:
 
 - ``CTRL.ENABLE`` is 1,
-- ``rst_n`` is high and initialization has ended,
-- no end of pass is in progress (from the acceptance of a marker until
-  initialization after the pass ends),
-- the skid buffer has room.
+- the core is ready (``rst_n`` high, initialization ended, and no end of pass
+  in progress),
+- no marker has been accepted whose pass has not yet ended,
+- the skid buffer is empty while ``tri_ready`` is high, or holds at most one
+  beat while it is low.
+
+A marker accepted at an edge drops ``tri_ready`` for the next cycle, because
+the marker bit and ``tri_valid`` reach the ready flop directly. The tiler
+takes a beat at every edge where ``tri_ready`` is high, and the skid buffer
+holds the beats that arrive while setup is closed. A beat accepted at edge n
+is binned from edge n + 7, as the Mures-TLR specification, section Front-end
+pipeline, gives in detail.
 
 Triangle beats are counted in ``TRI_COUNT`` whether they are binned, culled or
 rejected as input errors. Marker beats are not counted.
@@ -111,14 +120,17 @@ patch    old tail address + 16  0           1      16'hF000    ``wdata[127:96]``
 =======  =====================  ==========  =====  ==========  ==============================
 
 Block addresses are 32-byte aligned, so no burst crosses a 4 KB boundary.
-``m_axi_wlast`` marks the last beat of each write. Addresses leave in issue
-order and the data follows in the same order. The W channel may run ahead of
-or behind the AW channel as AXI4 allows. A write is outstanding from its
-address handshake to its response handshake, and the limit on outstanding
-writes is given in the Mures-TLR specification, section Write ordering.
-``m_axi_bready`` may be low at times, and the L2 holds ``m_axi_bvalid`` and
-``m_axi_bresp`` until the handshake. An error response is never retried, and
-it counts as answered for the end of a pass.
+``m_axi_wlast`` marks the last beat of each write and is 0 after reset, like
+``m_axi_wvalid``. Addresses leave in issue order and the data follows in the
+same order. The W channel may run ahead of or behind the AW channel as AXI4
+allows, because each channel walks the write queue on its own. At most 32
+writes have had their address issued without a response handshake. The
+counter behind this limit, and the order in which writes are issued, are
+given in the Mures-TLR specification, section Write ordering.
+``m_axi_bready`` is 1 from the first ``clk`` cycle after the core reset ends,
+so a response is taken at the first edge where ``m_axi_bvalid`` is high. An
+error response is never retried, and it counts as answered for the end of a
+pass.
 
 There is no read channel, and the tiler never reads the L2.
 
@@ -126,17 +138,41 @@ There is no read channel, and the tiler never reads the L2.
 Register slave
 ==============
 
-The slave decodes the full 12-bit address and ignores bits 1:0. A write to an
-unmapped address is ignored and a read returns 0. Both respond OKAY, as does
-every other access.
+The slave decodes the full 12-bit address and ignores bits 1:0. The addresses
+0x01C and 0x038 to 0xFFC are unmapped, so a write there is ignored and a read
+returns 0. Every response is OKAY.
 
-The slave may take the address and data of a write in either order or
-together, and it may hold any of its readies low for any number of cycles.
-A write is accepted at the later of its two handshakes and then answered on
-the B channel. A read is accepted at its address handshake. A write updates
-only the bytes of RW registers whose strobe is set. Whether strobes also gate
-the W1C bits of ``STATUS`` and the command bit of ``COMMAND`` is not settled,
-so software writes those two registers with every strobe set.
+The address and data of a write may arrive in either order, in the same
+cycle or in different cycles. The slave handles one write and one read at a
+time. All edges below are ``axil_clk`` edges.
+
+===============================  ===============================================
+Event                            Edge
+===============================  ===============================================
+write takes effect               first edge after the later of the AW and W
+                                 handshakes, where ``s_axil_bvalid`` rises
+``s_axil_awready``,              low from their own handshake, high again from
+``s_axil_wready``                the edge of the B handshake
+read samples its register        first edge after the AR handshake, where
+                                 ``s_axil_rvalid`` rises
+``s_axil_arready``               low from the AR handshake, high again from the
+                                 edge of the R handshake
+===============================  ===============================================
+
+A write therefore completes at most once every three ``axil_clk`` cycles, and
+so does a read. For example, with AW and W taken at edge 1, the register
+changes and ``s_axil_bvalid`` rises at edge 2, the B handshake can come at
+edge 3, and the next write can be taken at edge 4.
+
+A byte lane whose strobe is low leaves that byte unchanged in every writable
+register. That holds for the W1C bits of ``STATUS`` and for ``COMMAND`` too,
+whose bits all lie in byte 0. A W1C write or ``CLEAR_COUNTERS`` acts on the
+``clk`` domain at the ``clk`` edge one core period after the ``axil_clk`` edge
+where the write takes effect.
+
+A read of ``STATUS`` or of a counter returns the value left by the ``clk`` edge
+one core period before the ``axil_clk`` edge where ``s_axil_rvalid`` rises.
+Every other register is read at that ``axil_clk`` edge.
 
 
 Registers
@@ -206,8 +242,10 @@ The other configuration registers are sampled at the first beat of a pass, as
 the Mures-TLR specification, section Triangle word, states. ``ENABLE`` and
 ``IRQ_EN`` act at once.
 
-``irq`` is the output of an ``axil_clk`` flop that follows
-``IRQ_EN`` and (``PASS_DONE`` or ``BUS_ERROR``) one ``axil_clk`` cycle later.
+``irq`` is an ``axil_clk`` flop loaded at every edge with ``IRQ_EN`` and
+(``PASS_DONE`` or ``BUS_ERROR``). It rises at the first ``axil_clk`` edge after
+one of the two bits is set while ``IRQ_EN`` is 1, and it falls at the first
+``axil_clk`` edge after the bit is cleared or ``IRQ_EN`` is written 0.
 ``OVERFLOW`` and ``INPUT_ERROR`` raise no interrupt. Software clears ``irq`` by
 writing 1 to the sticky bits that caused it.
 
@@ -216,20 +254,38 @@ Resets at the ports
 ===================
 
 Each reset is asserted asynchronously and must be held low for at least four
-cycles of its own clock, with that clock running. Its handshake outputs drop in
-the same cycle through their AND gates, so no transfer completes in the cycle
-where the reset arrives.
+cycles of its own clock, with that clock running. Each handshake output is
+ANDed at the top with its domain's synchronized reset, whose synchronizer
+flops clear asynchronously. The outputs therefore drop in the same cycle as
+the reset pin, and no transfer completes in the cycle where the reset
+arrives.
 
-After ``rst_n`` is released, its synchronizer takes two ``clk`` edges, and then
-initialization runs for 128 cycles with ``STATUS.INIT`` set. ``tri_ready``
-rises after that if ``CTRL.ENABLE`` is 1. After ``axil_rst_n`` is released, the
-slave's readies stay low for the two edges of its synchronizer. A request
-offered in the first cycle after either release simply waits for its ready and
-then completes normally.
+===========================  ==================================  ==================================
+Effect                       ``rst_n`` alone                     ``axil_rst_n`` alone
+===========================  ==================================  ==================================
+handshake outputs            ``tri_ready``, ``m_axi_awvalid``,   the ``s_axil_`` readies and valids
+                             ``m_axi_wvalid``, ``m_axi_bready``  low at once, and an access in
+                             low at once                         flight gets no response
+configuration registers      kept                                0 from the first ``axil_clk`` edge
+                                                                 (``ENABLE`` too)
+sticky bits and counters     0 from the first ``clk`` edge       kept, and no clear reaches the core
+``STATUS.INIT``              1 from the first ``clk`` edge       follows the core
+``irq``                      falls at the next ``axil_clk``      0 from the first ``axil_clk`` edge
+                             edge if it was high
+W1C and ``COMMAND`` writes   no effect while the reset lasts     not accepted
+open pass                    dropped, as the Mures-TLR           goes on with its sampled
+                             specification, section Resets,      configuration
+                             gives
+===========================  ==================================  ==================================
 
-While ``rst_n`` is low, ``STATUS`` and the counters read 0 and the register
-slave keeps working. While ``axil_rst_n`` is low, ``irq`` is low from the first
-``axil_clk`` edge, and the core goes on with the configuration it sampled.
+After ``rst_n`` is released, its synchronizer takes two ``clk`` edges. Then
+``m_axi_bready`` rises at the next edge, and initialization runs for exactly
+128 cycles with ``STATUS.INIT`` set. ``tri_ready`` rises one cycle after that
+if ``CTRL.ENABLE`` is 1, and a beat offered then is taken at the first edge
+where ``tri_ready`` is high. After ``axil_rst_n`` is released, the slave's
+readies stay low for the two edges of its synchronizer and rise with the
+synchronized reset. An access offered in the first ``axil_clk`` cycle after
+that is accepted at the next edge.
 
 
 Where requests meet
@@ -265,31 +321,35 @@ the same clock edge.
        the core
    * - ``CLEAR_COUNTERS`` and an increment in one ``clk`` cycle
      - the counter holds that cycle's increment, counted from zero
-   * - a read and a write of one register in the same cycle
-     - the read returns the value before the write
-   * - a read after a write of one register
-     - a read accepted after the write response returns the new value, also for
-       W1C bits and ``CLEAR_COUNTERS``. Between the write's acceptance and its
-       response the order is free.
+   * - a read and a write of one register
+     - a read accepted at the edge of the later of the write's AW and W
+       handshakes returns the value before the write, and a read accepted one
+       edge later returns the new value, also for W1C bits and
+       ``CLEAR_COUNTERS``. A read accepted between the AW and W handshakes
+       returns the value before the write.
    * - a read of ``STATUS`` or a counter while the core updates it
-     - the read returns the value before or after the update, order free, and
-       never a mix of the two
+     - the read returns the value left by the ``clk`` edge one core period
+       before the edge where ``s_axil_rvalid`` rises, never a mix of two
+       values
    * - a transfer in the cycle a reset arrives
      - no transfer completes on that domain's ports. The front end and the L2
        are reset with ``rst_n``, and a register access in flight is lost.
    * - a core reset during an end of pass or during initialization
-     - the pass is discarded and initialization starts again after the release
+     - the pass is dropped as the Mures-TLR specification, section Resets,
+       gives, and initialization starts again after the release
    * - a register-slave reset during a pass
      - the core finishes the pass with its sampled configuration, the counters
        and sticky bits keep their values, and ``ENABLE`` returns to 0
    * - a write of ``CULL_BACK``, ``FRONT_CCW``, ``TARGET``, ``LIST_BASE`` or
        ``POOL_BLOCKS`` during a pass
      - takes effect at the first beat of the next pass
-   * - such a write accepted in the cycle of the first beat of a pass
-     - order free, the pass takes the old or the new value
-   * - a write of ``ENABLE`` during a pass
-     - ``tri_ready`` follows it no later than 8 ``clk`` cycles after the write
-       response. A beat offered before then may or may not be taken, order
-       free, and a beat taken is binned normally.
+   * - such a write and the first beat of a pass, accepted at ``clk`` edge n
+     - the pass takes the new ``CULL_BACK``, ``FRONT_CCW`` or ``TARGET`` if
+       the write took effect at edge n or before, and the new ``LIST_BASE`` or
+       ``POOL_BLOCKS`` if it took effect at edge n + 1 or before
+   * - a write of ``ENABLE``
+     - ``tri_ready`` follows at the ``clk`` edge one core period after the
+       edge where the write takes effect. A beat can still be taken at that
+       edge, and a beat taken is binned normally.
    * - a write of ``IRQ_EN``
-     - ``irq`` follows one ``axil_clk`` cycle later
+     - ``irq`` follows at the next ``axil_clk`` edge

@@ -20,34 +20,46 @@ predicts the final L2 image bit for bit.
 Design
 ======
 
-Triangles flow west to east through the units below. The cell counts are
-estimates, to be replaced by the first synthesis.
+Triangles flow west to east through the units below. The cell counts come
+from the synthesis of commit ba49b32 with four lanes (48,699 cells in all).
+Each count includes the unit's submodules, so the lanes are also counted in the
+walker and the wrappers in the units that use them.
 
-================  ======  ==============================================================
-Unit              Cells   Job
-================  ======  ==============================================================
-``tri_skid``      700     port registers for ``tri_valid`` and ``tri_data``, ``tri_ready``
-                          from a flop, two-entry skid buffer
-``tri_setup``     15,000  guard-band check, winding, culling, edge functions, bin range
-                          (about seven stages)
-``bin_walker``    3,500   steps the footprint over the bin range, holds the edge values
-``bin_lane``      4,000   drop and inner tests of one bin, one copy a lane (four planned)
-``bin_bank``      12,000  bin-state read-modify-write, slot table, block allocator (4 banks)
-``block_buffer``  5,000   four block RAMs with their request queues, and the drain
-``list_writer``   4,500   in-order write queue and the AXI4 write master
-``axil_regs``     2,500   AXI4-Lite slave, configuration, status, counters, ``irq``
-wrappers          300     ``state_ram``, ``block_ram``, ``clock_gate``, ``reset_sync``
-================  ======  ==============================================================
+==================  ======  ============================================================
+Unit                Cells   Job
+==================  ======  ============================================================
+``tri_skid``        548     port registers for ``tri_valid`` and ``tri_data``,
+                            ``tri_ready`` from a flop, two-entry skid buffer
+``tri_setup``       9,580   guard-band check, winding, culling, edge functions, bin
+                            range (four stages)
+``tri_queue``       4,611   eight set-up triangles between setup and the walker
+``bin_walker``      5,307   steps the footprint over the bin range, holds the edge
+                            values, and contains the lanes
+``bin_lane``        1,074   drop and inner tests of one bin, one copy a lane (four)
+``bin_bank``        10,522  bin-state read-modify-write, slot table, block allocator
+                            (four banks)
+``block_buffer``    8,539   four block RAMs with their request queues and read FIFOs
+``list_writer``     6,067   write queue and the AXI4 write master
+``pass_sequencer``  74      initialization, end-of-pass drains and head blocks
+``axil_regs``       1,623   AXI4-Lite slave, configuration, status, counters, ``irq``
+wrappers            1,016   ``state_ram``, ``block_ram``, ``clock_gate``,
+                            ``reset_sync``
+==================  ======  ============================================================
+
+The plan estimated 4,000 cells for the lanes and counted no queues. The lanes
+came out at about 270 cells each, because setup moves the first bin into the
+vertex distances, while the triangle queue and the request queues of the block
+buffer and the write queue take about 16,000.
 
 The parameter ``LANES`` is the number of bins tested per cycle (2, 4, 6 or 8).
-It is planned as 4, which gives about 47,500 cells. After the first synthesis
-we set it to the value whose cell count is nearest 49,000. The throughput
-target of 0.9 triangles per cycle holds for four lanes or more and scales down
-in proportion below four (0.45 with two lanes).
+It is 4, the value whose cell count at synthesis is nearest 49,000 (the run
+record Choice of LANES lists all four). The throughput target of 0.9
+triangles per cycle holds for four lanes or more and scales down in proportion
+below four (0.45 with two lanes).
 
 The front end (``tri_skid`` to ``bin_lane``) works per triangle and per step.
-The back end (``bin_bank`` to ``list_writer``) works per bank and never looks
-at geometry.
+The back end (``bin_bank`` to ``list_writer``, under ``list_builder``) works
+per bank and never looks at geometry.
 
 
 Triangle word
@@ -74,7 +86,7 @@ and its other bits are ignored. A pass begins with its first beat, triangle or
 marker, so an empty pass is a single marker beat. The pass configuration
 (``CTRL.CULL_BACK``, ``CTRL.FRONT_CCW``, ``TARGET``, ``LIST_BASE`` and
 ``POOL_BLOCKS``) is sampled at that first beat and holds to the end of the
-pass.
+pass. The exact edges are given under Front-end pipeline.
 
 Screen coordinates have x to the right and y down. Pixel (px, py) covers
 [px, px + 1) x [py, py + 1) and has its center at (16 px + 8, 16 py + 8) in
@@ -111,9 +123,12 @@ A triangle is front-facing when (A > 0) equals ``FRONT_CCW``. Note that
 A > 0 is counter-clockwise in the usual y-up sense, which appears clockwise on
 the y-down screen. Every culled triangle adds one to ``CULL_COUNT``.
 
-A triangle that survives with A < 0 is normalized by swapping vertices 1 and
-2, so A > 0 from here on. The lists do not depend on the vertex order, because
-the tests below use the same three edges with a consistent orientation.
+A triangle that survives with A < 0 is normalized as if vertices 1 and 2 were
+swapped, so A > 0 from here on. Swapping reverses every edge, and a reversed
+edge has exactly the negated E, so setup negates the three edge functions in
+place and keeps their order. At the ports the two are the same, because the
+lane tests treat the three edges alike. The top-left flags follow the negated
+edges.
 
 Edge functions
 --------------
@@ -130,9 +145,17 @@ is a top or left edge::
     tl_k = (ya > yb) or (ya = yb and xb > xa)
 
 In words, E grows with x (a left edge) or the edge is horizontal and E grows
-with y (a top edge). A, and every E at a pixel center of the 32 x 32 bins, fit
-in 34-bit two's complement. The lanes compare sums of about 36 bits once the
-walker's offsets are added.
+with y (a top edge).
+
+Inside the guard band every coordinate difference fits in 17 bits, at most
+65,535 sixteenths either way. The lanes see pixel centers of bins 0 to 34,
+because a footprint anchored near bin 31 can overhang the grid by up to three
+bins, so x - xa and y - ya stay within 52,216 sixteenths either way. E then
+stays below 2 x 65,535 x 52,216 < 2^33 in magnitude, and every edge value and
+lane sum is carried in 34 bits. The walker moves E in whole bins, which changes
+it by multiples of 1024, so the drop test only needs floor(E_max / 1024) and
+the lanes carry E_max in 24 bits (bits 33:10). The inner test keeps all 34
+bits of E_min, because it must tell zero from positive.
 
 Bin range and clipping
 ----------------------
@@ -166,6 +189,14 @@ footprint takes one step. The walker steps it in this order::
 Lane l = r W + c (r = 0 or 1, 0 <= c < W) tests bin (bx0 + c, by0 + r) when
 that bin lies inside the range, and is idle otherwise.
 
+The walker sends each step to the back end with one append bit, bin-in-bank
+index and inner bit for each bank. A step in which no lane keeps a bin is not
+sent at all. The only step without appends is the pass-end step, which
+follows every step of the pass. With four lanes every bin of a step lies in a
+different bank. With six or eight lanes a step whose third column lies in the
+range goes out as two beats, columns 0 and 1 first and then columns 2 and 3,
+so that no bank gets two bins in one beat.
+
 Lane tests
 ----------
 
@@ -196,10 +227,10 @@ Bits    Field
 
 An empty entry is zero.
 
-Appends reach a bank in triangle order, then step order, then lane order. With
-four lanes every bin of a step lies in a different bank. With six or eight
-lanes two bins of one step can share a bank, which takes them in lane order in
-two cycles.
+Appends reach a bank in triangle order, then step order, then lane order.
+Within one triangle a bank therefore gets its bins row by row, and from left
+to right within a row, whatever the footprint's width. The lists, and so the
+L2 image, do not depend on ``LANES``.
 
 
 Worked example
@@ -241,6 +272,42 @@ share state word 0 of bank 0 and are appended in consecutive steps, which is
 the case that the forwarding below exists for.
 
 
+Front-end pipeline
+==================
+
+The front end takes one beat per cycle. A beat accepted at edge n (``tri_data``
+sampled into the port flops) gives its first step at edge n + 7 when nothing
+waits:
+
+=====  ==============  ========================================================
+Edge   Stage           Work
+=====  ==============  ========================================================
+n      port capture    ``tri_data`` into the port flops
+n + 1  setup 1         guard band, bin range, edge coefficients
+n + 2  setup 2         partial products of the 17-bit multiplies
+n + 3  setup 3         area, E at the first bin, corner offsets
+n + 4  setup 4         culling and winding, then the cull and input-error
+                       events
+n + 5  queue           written into the triangle queue
+n + 6  walker          taken by the walker, first footprint tested by the lanes
+n + 7  step register   ``step_valid`` rises
+=====  ==============  ========================================================
+
+The pass configuration in the front end (``CULL_BACK``, ``FRONT_CCW``,
+``WIDTH`` and ``HEIGHT``) is taken at edge n + 1 after a pass's first beat is
+accepted at edge n. ``pass_start`` and ``STATUS.BUSY`` rise at the same edge,
+and the back end takes ``LIST_BASE`` and ``POOL_BLOCKS`` at the next edge
+(n + 2), while ``pass_start`` is high.
+
+Setup never stalls. A beat enters setup only while the triangle queue has a
+credit for it, and the credit counts every triangle in setup or in the queue.
+Culled triangles and input errors return their credit when they leave setup.
+The round trip of a credit is six cycles, so eight entries keep one triangle a
+cycle flowing. Beats that arrive while setup is closed wait in the two-entry
+skid buffer behind the port flops. When ``tri_ready`` rises and falls is
+given in the Mures-TLR interface, section Triangle bus.
+
+
 Lists in L2
 ===========
 
@@ -252,7 +319,9 @@ own. Bank b hands out block indices in order::
 
 The byte address of block t is (``LIST_BASE`` + 32 t) mod 2^32. ``LIST_BASE``
 has its low five bits zero, and software keeps 1024 + 4 ``POOL_BLOCKS``
-within 2^22 so that the tail field below can hold every index.
+within 2^22 so that the tail field below can hold every index. If it does not,
+block indices are cut to their low 22 bits and the addresses still wrap
+modulo 2^32, which the reference model does the same way.
 
 A block is 32 bytes. Word w lies at byte 4 w, little-endian. Words 0 to 6 are
 entries and word 7 is the link, the byte address of the next block, or zero
@@ -311,9 +380,13 @@ The slot table of each bank keeps, for each slot, a valid bit, the owner j
 pointer rr (5 bits), zero after initialization.
 
 Each block RAM serves its writes and drain reads in order from a queue of
-about eight requests. A drain therefore sees every earlier write to its slot
-and none later, and a slot can take a new block as soon as its drain is
-queued.
+eight requests, one access a cycle. The loop stage of each bank makes at most
+one request a cycle for each RAM (up to two drain reads of one slot, then one
+write), so a queue takes up to four requests a cycle. A drain therefore sees
+every earlier write to its slot and none later, and a slot can take a new
+block as soon as its drain is queued. Drain reads return in order into an
+eight-word FIFO for each RAM, and a word 7 read returns into a four-entry
+block-index FIFO, from which the write master takes the block's address.
 
 
 Appends
@@ -327,8 +400,8 @@ state.
 State                    Action
 =======================  ========================================================
 owned, fill < 6          write e at word fill, fill + 1
-owned, fill = 6          needs a block. Write e at word 6, allocate N, drain the
-                         block with link address(N), set tail to N and fill to
+owned, fill = 6          needs a block. Allocate N, drain the block with e as
+                         word 6 and link address(N), set tail to N and fill to
                          0, write word 7 = N, keep the slot
 not owned, not touched   take slot rr (rr + 1), evicting the block held there if
                          the slot is valid. Set tail to the head block i,
@@ -342,8 +415,10 @@ not owned, touched       needs a block. Take slot rr (rr + 1), evicting its
 
 A bin is owned when a valid slot-table entry of its bank has owner j. An
 eviction drains the victim block with link zero and the fill count from the
-slot table. The victim bin's state word is not touched, so its next append
-takes the last row and patches the evicted block.
+slot table. The victim bin's state word is not rewritten, so its slot and fill
+fields go stale. That is harmless, because ownership always comes from the
+slot table, and the bin's next append takes the last row and patches the
+evicted block through the tail field, which is still right.
 
 Pool overflow
 -------------
@@ -351,7 +426,9 @@ Pool overflow
 When an append needs a block and the bank has allocated all ``POOL_BLOCKS``,
 the append is dropped before any other action. It takes no slot, evicts
 nothing and changes no state. It sets ``STATUS.OVERFLOW`` and adds one to
-``DROP_COUNT``. Every other append adds one to ``ENTRY_COUNT``. A block left
+``DROP_COUNT``. It writes nothing to the state RAM and makes no forwarding
+entry (see The append loop). Every other append adds one to ``ENTRY_COUNT``.
+A block left
 open at fill 6 leaves later, at its eviction or at the end of the pass, with
 word 6 empty and link zero, so every list stays terminated. With
 ``POOL_BLOCKS`` = 0, for example, each bin keeps at most six entries in its
@@ -362,9 +439,15 @@ Drains and patches
 
 A drain of slot g with link L is one two-beat burst to the address of block
 (word 7 of the slot). Words 0 to fill - 1 come from the RAMs, words fill to 6
-leave as empty entries and word 7 carries L. Only the words below fill and
-word 7 are read, because a reused slot still holds its previous owner's
-entries. A block completed at fill 6 drains with all seven entries.
+leave as empty entries and word 7 carries L. An eviction or an end-of-pass
+drain reads only the words below fill and word 7, because a reused slot still
+holds its previous owner's entries.
+
+The completing append (owned, fill 6) takes a shorter way. Its entry is not
+written to the block RAM and goes straight into word 6 of the drain. The
+drain's address is the bin's tail from the state word, so word 7 is not read
+either, and only words 0 to 5 come from the RAMs. The L2 image is the same as
+if the entry had gone through the RAM.
 
 A patch is one beat to the old tail block at byte 16, writing only word 7
 with address(N). Its exact signalling is given in the Mures-TLR interface,
@@ -374,14 +457,27 @@ The append loop
 ---------------
 
 An append must see the state written by an append to any bin of the same
-state word in the cycles before. The state read, the choice of the latest
-word, the ownership check and the next-state logic form a single-cycle loop.
-The RAM gives no guarantee for a read of a word written at the same edge, so
-each bank keeps its last two written words, whole 64 bits with their word
-addresses, and takes the youngest match instead of the RAM output. The match
-is on the word address, not on the bin, because the partner bin's half must
-be current too. Ownership comes from the slot table (flops, compared on
-owner j), never from the read data.
+state word in the cycles before. Each bank handles an append in three stages:
+
+==============  ==============================================================
+Stage           Work
+==============  ==============================================================
+read            reads the state word, looks bin j up in the slot table
+loop            picks the youngest copy of the word, decides the row of the
+                append table, forms the next state and the slot-table update
+write register  holds the next-state word and writes it to the state RAM,
+                masked to the bin's own half
+==============  ==============================================================
+
+The loop stage is the single-cycle loop of the design, because its choice of
+word, its decision and its next state must settle in one period. Because the next-state word is registered before the RAM's
+write port, a word reaches the RAM one edge after it leaves the loop stage,
+and the RAM gives no guarantee for a read of a word written at the same edge.
+The loop stage therefore takes the youngest of three copies: the word in the
+write register, the word written at the edge before, and the RAM output.
+The bypass holds whole 64-bit words matched by word address, youngest first,
+not bins, because the partner bin's half must be current too. Ownership comes
+from the slot table (flops, compared on owner j), never from the read data.
 
 The project's behavioural model of the state RAM returns unknown data (X, or
 random bits in a two-state simulator) for a read of a word written at the same
@@ -391,16 +487,53 @@ edge, so a missing forward shows up as a mismatch.
 Write ordering
 ==============
 
-All writes use one AXI ID and leave the write queue in the order in which they
-were issued. A drain takes its place in the write queue when it is queued,
-before its RAM reads return. The patch of an evicted block is issued at least
-one step after its drain, so it can never overtake the block it patches. At
-most 32 writes are outstanding (address issued, response not yet received).
-Since responses return in order under one ID and no write is retried, a
-counter is enough to track them.
+All writes use one AXI ID and leave the write queue in the order in which the
+banks decided them. In one step that is bank 0 to bank 3, and in one append the
+eviction's drain comes before the patch. A drain takes its place in the write
+queue when it is decided, before its RAM reads return. The patch of an evicted
+block is decided at least one step after its drain, so it can never overtake
+the block it patches.
+
+The address and data channels each walk the write queue on their own, and an
+entry leaves the queue once both have sent it. An eviction's address waits for
+its word 7 from the block-index FIFO, and a drain's data beats wait for their
+words from the RAMs. At most 32 writes are outstanding. The count rises when
+the address register is loaded and falls at the edge after a response
+handshake (the handshake is registered). Since responses return in order
+under one ID and no write is retried, a counter is enough to track them.
 
 An error response sets ``STATUS.BUS_ERROR`` and raises ``irq`` if enabled.
 The write is not retried and the pass goes on.
+
+
+Back-end queues and stalls
+==========================
+
+A step from the front end waits in a two-entry skid buffer, and
+``step_ready`` means that this buffer is not full. From there the step enters
+the read stage of all four banks at once, and the banks move in lockstep.
+
+The loop stage's requests go into queues that never refuse them, because the
+whole back-end pipeline holds for a cycle whenever the worst case of the loop
+stage's requests does not fit the space left in the block-RAM queues or the
+write queue. The worst case is taken from flops, before the read data decides
+the append, so an append to a bin without a slot always counts as needing a
+write-queue place, even when it evicts nothing and patches nothing.
+
+=========================  =======================  ======  ================
+Queue                      Place                    Depth   Pushes a cycle
+=========================  =======================  ======  ================
+step skid buffer           ahead of the banks       2       1
+block-RAM request queue    one for each block RAM   8       up to 4
+data-word FIFO             one for each block RAM   8       1
+block-index FIFO           one for each block RAM   4       1
+write queue                ahead of the AXI master  16      up to 4
+outstanding writes         AXI master               32
+=========================  =======================  ======  ================
+
+A drain read is issued only when its FIFO has room for the word, counting the
+word still on its way from the RAM. The triangle queue of the front end is
+described under Front-end pipeline.
 
 
 End of pass and initialization
@@ -417,13 +550,30 @@ When the marker beat arrives, after every append of the pass, the core:
 5. initializes the state RAMs, clears the slot tables, and sets every rr and
    pool counter to zero.
 
-The writes of steps 1 and 2 go to distinct addresses, so their order is free.
-An empty pass writes 1024 empty head blocks, 32 KiB of zeros from
-``LIST_BASE``. In the example the pass ends with five drains and 1019 empty
-head blocks, 2048 beats in all.
+The pass-end step passes through the back end like any other step, so steps
+1 and 2 start after every append of the pass has been decided. Slots 0 to 31
+drain first, one slot number a cycle for all four banks in bank order. Then
+the head blocks follow for bins 0 to 255 of each bank, again four banks a
+cycle. The writes of steps 1 and 2 go to distinct addresses, so the L2 image
+does not depend on this order. An empty pass writes 1024 empty head blocks,
+32 KiB of zeros from ``LIST_BASE``. In the example the pass ends with five
+drains and 1019 empty head blocks, 2048 beats in all.
 
 Initialization writes all 128 words of each state RAM in 128 cycles, the four
-banks side by side. It also runs after every release of ``rst_n``.
+banks side by side. It also runs after every release of ``rst_n``. The
+back end's own signals mark these phases:
+
+===============  ==============================================================
+Signal           Behaviour
+===============  ==============================================================
+``core_ready``   falls when the pass-end step leaves the loop stage, rises when
+                 initialization ends
+``pass_done``    one-cycle pulse in the first cycle of initialization after the
+                 last write response
+``init_busy``    high during ``rst_n`` and for exactly 128 cycles after every
+                 reset release and every ``pass_done`` (``STATUS.INIT``)
+===============  ==============================================================
+
 ``tri_ready`` stays low from the acceptance of the marker until
 initialization ends.
 
@@ -447,7 +597,10 @@ arrives. No port accepts a transfer while the logic behind it is in reset.
 A core reset alone ends the pass, discards the open lists, empties every
 queue, returns the write master to idle, and clears the counters and sticky
 status bits. Initialization then runs as after a pass. The configuration
-registers keep their values. The front end and the L2 port must be reset with
+registers keep their values. A core reset during an end of pass drops that
+pass too. It sets no ``PASS_DONE`` and adds nothing to ``PASS_COUNT``, and
+the writes that already reached the L2 stay there without forming valid
+lists. The front end and the L2 port must be reset with
 ``rst_n``, because writes in flight and a beat on the bus are abandoned.
 
 A register-slave reset alone returns the configuration registers to their
@@ -456,7 +609,10 @@ it sampled at the first beat, and the counters and sticky status bits keep
 their values. Note that ``CTRL.ENABLE`` returns to 0, so the core accepts no
 further beats until software sets it again. A register-slave reset never
 causes a clear or a command in the core, even though a command crosses as a
-toggle that the reset returns to zero.
+toggle that the reset returns to zero. The clear pulses are masked by an
+``axil_clk`` flop that follows the synchronized register-slave reset, so they
+stay off from the first edge of that reset. What the reset does at the ports
+is given in the Mures-TLR interface, section Resets at the ports.
 
 
 Modes and clock gating
@@ -508,12 +664,25 @@ cycles, and it must be at least 900 with four lanes.
 Two rates decide the figure. The block RAMs see about 2.6 accesses for each
 entry (its write and its share of word-7 writes and drain reads). At about
 1.55 entries a triangle, the busiest RAM runs near 90% at 0.9 triangles per
-cycle, which is why the words are striped and the queues are about eight
+cycle, which is why the words are striped and the request queues are eight
 deep. The write master must also cover the response latency. At about 0.22
 writes a triangle, 0.9 triangles per cycle needs about 0.2 writes per cycle,
 or about 12 writes in flight over 60 cycles. A limit of 8 would cap the rate
 at 8/60 writes per cycle, about 0.6 triangles per cycle, while 32 leaves room
 for bursts of evictions.
+
+The write queue and the data-word FIFOs were sized on the workload:
+
+===========  ================  ================
+Write queue  Data-word FIFOs   ``tri_per_kcycle``
+===========  ================  ================
+8            4                 934
+8            8                 942
+16           8                 965
+===========  ================  ================
+
+We kept 16 and 8. The measured figure of the final RTL is recorded in the
+Mures-TLR verification plan.
 
 
 Floorplan and clocking

@@ -259,6 +259,15 @@ def case_lists():
         case.triangle(dot(2, 0, shift))
     for shift in range(9):
         case.triangle(dot(2, 2, shift))
+
+    # A word, another word, then the first word again: the third append reads the
+    # word written at its own read edge, so it needs the second bypass entry
+    for shift in range(4):
+        case.triangle(dot(0, 0, shift))
+        case.triangle(dot(4, 0, shift))
+        case.triangle(dot(2, 0, shift))
+        case.triangle(dot(6, 0, shift))
+        case.triangle(dot(0, 0, shift + 8))
     for row in range(3):
         case.triangle((point(10, 20 + row), point(250, 22 + row), point(10, 40 + row)))
     case.finish_pass()

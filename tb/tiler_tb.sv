@@ -22,6 +22,7 @@ module tiler_tb;
   int seed;
   int stall_percent;
   int latency_limit;
+  int latency_floor;
   real period_ns;
 
   typedef enum int {STREAM_AW, STREAM_W, STREAM_B, STREAM_LITE, STREAM_RESET} stream_t;
@@ -130,6 +131,8 @@ module tiler_tb;
       stall_percent = 10;
     if (!$value$plusargs("latency=%d", latency_limit))
       latency_limit = 60;
+    if (!$value$plusargs("latency_min=%d", latency_floor))
+      latency_floor = 1;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 0.9375;
 
@@ -305,7 +308,7 @@ module tiler_tb;
         if (l2_beat_index >= int'(burst.length)) begin
           void'(l2_bursts.pop_front());
           l2_beat_index = 0;
-          latency = 1 + draw(STREAM_B, latency_limit);
+          latency = latency_floor + draw(STREAM_B, latency_limit - latency_floor + 1);
           latency_sum += latency;
           l2_response_due.push_back(cycle + latency);
         end else begin

@@ -1,0 +1,258 @@
+============================
+Mures-TLR verification plan
+============================
+
+We verify the tiler against a transaction-level reference model. The model
+reads the same case files as the testbench and predicts every 32-bit word that
+a case writes to the L2 and every register read, bit for bit. The
+self-checking testbench plays each case on the RTL through its ports, with
+random back-pressure and resets placed inside a cycle, and compares the final
+L2 image and the reads with the model. The list protocol itself was
+model-checked in Murphi before the RTL was written.
+
+
+Reference model and cases
+=========================
+
+The model (``model/tiler_model.py``) follows the rules of the Mures-TLR
+specification per triangle and per append, with no notion of cycles. It
+predicts the final value of every L2 word and not the order of the writes,
+because that order is free at the L2 wherever two writes could meet. It
+refuses a command sequence whose outcome would depend on timing, such as a
+counter read while a pass may still be counting. A core reset discards the
+open pass, the counters, the sticky bits and the L2 image. A reset that lands
+during an end of pass therefore drops that pass, with no ``PASS_DONE`` and no
+``PASS_COUNT``. 22 unit checks (``tests/test_model.py``) hold the model to
+hand-worked examples, among them the same L2 image for every value of
+``LANES``. ``make model-test`` runs them and ``make cases-check`` regenerates
+the cases and compares them with the committed copies.
+
+``model/gen_cases.py`` writes the nine cases in ``tests/cases/`` from the
+model. Each case NAME has a command file NAME.case and its expected results
+NAME.exp. Numbers are hexadecimal without 0x, and ``#`` starts a comment line.
+
+=====================  ===========================================================
+Line                   Meaning
+=====================  ===========================================================
+``W addr data``        AXI4-Lite write with every strobe set
+``WSTRB addr data s``  AXI4-Lite write with strobes s
+``T data``             one 128-bit triangle-bus beat
+``READ addr``          register read, compared with the next R line
+``WAIT_PASS``          poll until ``STATUS.PASS_DONE`` is 1, then clear it
+``CORE_RESET``         pulse ``rst_n`` alone inside a cycle while traffic is in
+                       flight, and clear the recorded L2 image
+``AXIL_RESET``         pulse ``axil_rst_n`` alone inside a cycle during a read
+``BRESP_ERROR``        answer one of the next 16 writes with SLVERR, on a ``clk``
+                       edge that ``axil_clk`` does not share
+``IDLE n``             wait n ``clk`` cycles
+``M addr word``        (NAME.exp) an L2 word and its final value
+``R addr data``        (NAME.exp) the value of the next READ
+=====================  ===========================================================
+
+The testbench checks that the set of written L2 words equals the M lines
+exactly, so a missing, extra or wrong word fails the run.
+
+
+Testbench
+=========
+
+The testbench (``tb/tiler_tb.sv``) is the top of every run. Its L2 model holds
+``m_axi_awready``, ``m_axi_wready`` and ``m_axi_bvalid`` low each in a random
+share of cycles (10% unless a run sets another figure). It answers writes in
+order, each after a latency drawn from 1 to 60 ``clk`` cycles (30 on average).
+The workload run sets the least latency to 60 as well (``+latency_min=60``), so
+every response there comes 60 cycles after its write, the specification's
+worst case.
+Its models of the two SRAMs return unknown data for a read of a word written
+at the same edge and after an edge without a read. A run fails on any
+mismatch, any assertion below, or 20,000 cycles without progress.
+
+=============  ========================================================  ==============
+Run            What it covers                                            Findings
+=============  ========================================================  ==============
+workload       the sustained frame of 16,384 triangles, throughput       O3, B1, case 2,
+               figure and activity for power                             case 3
+lists          bins of 7 and 14 entries, a slot of bank 3 evicted at     O1, O2, O5, R1
+               fill 5, reused and evicted at fill 2, the two bins of
+               one state word in turn, one triangle over 33 bins of
+               bank 0 four times
+geometry       culling with both windings, the fill rule on edges        R4, case 2,
+               through pixel centers, the guard band at -1024,           case 4
+               3072 - 1/16 and 3072, corner triangles of whole bins,
+               clipped and oversized render targets, a marker with
+               its other bits set
+overflow       a pool of two blocks a bank that runs out in mid-pass,    R5, case 2
+               then the same triangles with a large pool
+passes         the first pass from power-up with one triangle,           O1, case 4
+               configuration written during a pass, an empty pass,
+               ``LIST_BASE`` near the top of the address space, a
+               render target of zero
+registers      reset values, read-back, unmapped addresses, partial      R3, R5
+               strobes, input errors in consecutive beats, W1C, an
+               error response, counter clear
+core_reset     a core reset in mid-pass and one during an end of pass,   O1, R2, R6
+               each followed by traffic at the first cycle it can be
+               taken
+axil_reset     register-slave resets during a pass, during an end of     R6
+               pass and with ``irq`` high, then an access in the first
+               cycle after the reset
+random         400 random triangles of every size with 30%               B1
+               back-pressure (seed 2)
+=============  ========================================================  ==============
+
+At commit 01b0a0f every run passes in Verilator, built as the sign-off bench
+check builds it (``make bench``). All nine last passed in the four-state
+simulator (``make bench-sim``) at commit ba49b32. The finding column names
+the findings of the Mures-TLR design review whose cases the run contains.
+
+Assertions
+----------
+
+The testbench checks the port protocols on every edge:
+
+- Handshake outputs are never unknown, and they are low while their domain's
+  reset is low and already 1 ps after the reset pin falls.
+- ``irq`` is low in a register-slave reset, follows ``IRQ_EN`` one
+  ``axil_clk`` cycle after the write, and agrees with every ``STATUS`` read.
+- AW and W hold their valid and payload until the handshake, a payload is
+  never unknown while its valid is high, and no write leaves after a core
+  reset before a beat has been taken.
+- Every write is a block (``awlen`` 1, ``wstrb`` 16'hFFFF) or a link patch
+  (``awlen`` 0, ``wstrb`` 16'hF000), ``wlast`` marks the last beat, and no
+  more than 32 writes are outstanding.
+- ``tri_ready`` takes no beat during initialization after a core reset, nor
+  after a marker before every write has been answered and initialization
+  has run.
+- The register slave answers only what it has accepted, holds B and R until
+  their handshakes, never returns unknown read data, and responds OKAY.
+
+
+Measured figures
+================
+
+===============================  ==============================  ==============
+Figure                           Result                          Limit
+===============================  ==============================  ==============
+workload ``tri_per_kcycle``      965 (commit 01b0a0f)            900
+line coverage                    100%                            90%
+branch coverage                  99.68%                          90%
+mutants caught, all logic        29 of 30                        85%
+mutants caught, control logic    19 of 20                        70%
+===============================  ==============================  ==============
+
+Coverage and mutants come from the sign-off bench checks. The one branch not
+covered is the ``scan_mode`` bypass of the reset synchronizer, which only the
+scan shift check uses. No RTL test can see the two surviving mutants:
+
+- One write-queue entry's clock gate inverted. The entry then loads half a
+  cycle early with the same data, so only netlist timing would see it.
+- The block buffer's idle flag stuck at 1. The pass cannot end early anyway,
+  because while a drain read is pending the write master still holds its
+  queue entry and is not idle.
+
+
+Model checking
+==============
+
+Two Murphi models in ``model/murphi/`` check the list protocol of one bank at
+the smallest size at which its requests collide. ``make model`` builds and
+runs them with a five-minute limit each. They are not part of CI.
+
+``write_order`` follows appends from the slot table through the block-RAM
+queue, the write queue and the L2 to the final image. It has three bins, two
+slots, a pool of three blocks, two entries a block, eight appends a pass, a
+RAM queue of six, a write queue of three and two outstanding writes. At every
+pass end it walks each bin's list and checks that the list ends, holds
+exactly that bin's entries in order, reaches no block twice and leaves no
+allocated block unused. It also checks that no block is written twice, no
+drain overwrites a patched link, every response has a write, and every pass
+completes. It leaves out cycle timing (each queue is served after any
+delay), the split of the address and data channels, the four RAMs (one
+in-order queue stands for them, because each word lives in one RAM) and the
+shortcut of the completing append, which it writes through the RAM.
+
+``append_loop`` follows the bank's append pipeline cycle by cycle: the read
+stage, the loop stage, the write register and the word written at the edge
+before, with the state RAM, the slot table and the pool. It has two state
+words of two bins each, two slots, a pool of three and two entries a block,
+and any bin or none may enter each cycle. It checks every append against a
+sequential reference, errors on a read of a word written at the same edge,
+and holds the slot table, the state words and the pool to each other. It
+leaves out the back end's hold, the block RAMs and the write queue.
+
+=============  ==========  ========  ======
+Model          States      Time (s)  Errors
+=============  ==========  ========  ======
+write_order    1,521,120   18        none
+append_loop    398,225     4         none
+=============  ==========  ========  ======
+
+Each model has a switch that plants one fault, and each fault gives a
+counterexample of four appends:
+
+==========================  ==========================  =============================
+Planted fault               Counterexample (bins)       Bench runs that fail on it
+==========================  ==========================  =============================
+one bypass entry            0, 3, 0, 0: the third       workload, lists, geometry,
+                            append reads word 0 at the  overflow
+                            edge where the first one's
+                            word lands, while the
+                            bypass holds word 1
+bypass keyed by bin         0, 2, 1, 0: bin 1 reads     workload, geometry, overflow
+                            word 0 as bin 0's word
+                            lands, and the older entry
+                            holding it is keyed to
+                            bin 0
+drain place not reserved    0, 1, 2, 0: the patch of    lists (one triangle over 33
+                            bin 0's evicted block       bins of bank 0), not seen to
+                            overtakes its drain, and    fail
+                            the drain overwrites the
+                            new link
+==========================  ==========================  =============================
+
+The two bypass faults were planted in the RTL of commit 01b0a0f. The
+workload, geometry and overflow runs then fail on the L2 image. The lists run
+has since gained the directed sequence (bins (0,0), (4,0), (2,0), (6,0), (0,0)
+of bank 0 in consecutive cycles), and it fails on the one-entry bypass too. The write queue of the RTL has no form of the
+third fault to plant, so lists covers it as the directed case of review
+finding O2 and has not been seen to fail on it.
+
+
+Project checks
+==============
+
+Besides the sign-off command, the project runs its own checks in
+``checks/``. Each prints one PASS or FAIL line, fails when it cannot run, and
+was seen to fail once on a bad input. The run record Own sign-off checks
+holds their latest figures.
+
+=================  ==========================================================
+Check              What it covers
+=================  ==========================================================
+scan shift         a pattern shifted through each of the 16 chains of the
+                   netlist, chains traced from the DEF
+reset outputs      four-state simulation of the RTL and of the netlist, in
+                   which no control output is unknown after power-up, after a
+                   core reset alone or after a register-slave reset alone
+Vt mix             SLVT and RVT shares by cell count and TT leakage, before and
+                   after Vt recovery
+clock skew         insertion delay and skew of each clock and interface at SS
+                   and FF, port registers within 5% of the period from the
+                   mean arrival
+port timing        every port timed against its clock pin with the
+                   propagated insertion counted, at SS and FF
+floorplan          the floorplan and scan targets on the latest layout
+=================  ==========================================================
+
+In CI the flow through placement also runs a floorplan check and a
+placed-design check (``flow/``), each with a self-test on a bad input.
+
+
+Not run
+=======
+
+Gate-level runs of the testbench are the sign-off command's netlist
+simulation, and the project has no netlist bench of its own. The RTL has no
+formal proof beyond the equivalence of each netlist with it. The Murphi models
+check abstractions of the protocol, not the RTL. Only the workload run
+holds every response at the full 60 cycles; the others draw from 1 to 60.
