@@ -8,7 +8,8 @@ export PLATFORM = asap7
 
 # Netlist and constraints
 # Synthesis runs outside the flow, and its netlist and a copy of the functional SDC
-# are put in place as the flow's first results.
+# are put in place as the flow's first results. The flow drops SDC_FILE after the
+# floorplan, so the hooks that read the constraints again take PROJECT_SDC.
 export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/flow/synth/tiler.v
 export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
 export PROJECT_SDC = $(PROJECT_DIR)/constraints/func.sdc
@@ -26,13 +27,13 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
 
 # Floorplan
-# The core holds the first synthesis at 53% utilization in a 1.4:1 rectangle:
-# (7,442 um2 of cells + 2,528 um2 of SRAMs) / 0.53 = 18,812 um2, or 162.3 x 115.9 um.
-# That is rounded to 3,005 sites by 429 rows, 162.27 x 115.83 um, and the die adds
-# 2.16 um all round.
-export FIRST_SYNTH_CELL_AREA = 7442
-export CORE_AREA = 2.16 2.16 164.43 117.99
-export DIE_AREA = 0 0 166.59 120.15
+# The core holds the synthesis of the current RTL at 53% utilization in a 1.4:1
+# rectangle: (7,905 um2 of cells + 2,528 um2 of SRAMs) / 0.53 = 19,685 um2, or
+# 166.0 x 118.6 um. That is rounded to 3,074 sites by 439 rows, 166.00 x 118.53 um,
+# and the die adds 2.16 um all round.
+export FIRST_SYNTH_CELL_AREA = 7905
+export CORE_AREA = 2.16 2.16 168.156 120.69
+export DIE_AREA = 0 0 170.316 122.85
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export TAPCELL_TCL = $(FLOW_DIR)/taps.tcl
@@ -48,7 +49,26 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 # Placement
 export PLACE_DENSITY = 0.58
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/reset_gates.tcl
 
-# Routing layers
+# Clock tree
+# Timing repair waits for POST_CTS_TCL, which reads the constraints again once the
+# port delays can refer to the built tree.
+export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
+
+# Timing repair, after the tree and after global routing
+# The SRAMs ask for about 50 ps of hold on every input at both corners.
+export SETUP_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = 10
+export TNS_END_PERCENT = 100
+
+# Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Final views
+# The platform has no layout of the fake register file, so the merge leaves it empty.
+export GDS_ALLOW_EMPTY = fake.*

@@ -1,4 +1,4 @@
-# Synthesis, floorplan and placement of tiler
+# Synthesis, layout and sign-off of tiler
 # Include from the project's Makefile. Every stage keeps its database in build/flow,
 # and a later call starts again from the first stage whose inputs changed.
 
@@ -9,7 +9,11 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW_BUILD := $(PROJECT_DIR)/build/flow
 SYNTH_DIR := $(FLOW_BUILD)/synth
 PLACE_DIR := $(FLOW_BUILD)/place
+ROUTE_DIR := $(FLOW_BUILD)/route
+FINAL_DIR := $(FLOW_BUILD)/final
 FLOW_RESULTS := $(FLOW_BUILD)/results/asap7/tiler/base
+FLOW_LOGS := $(FLOW_BUILD)/logs/asap7/tiler/base
+FLOW_REPORTS := $(FLOW_BUILD)/reports/asap7/tiler/base
 RTL_FILES := $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_DIR)/design.json))
 FUNC_SDC := $(PROJECT_DIR)/constraints/func.sdc
 
@@ -23,39 +27,57 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	$(FLOW_TOOL_VARS) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
 	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-# The flow tracks its own scripts but not the hooks or the design settings, so a
-# stage whose hook or settings changed loses its database and runs again, with
-# every stage after it.
-restart_after = for hook in $(2); do \
-	if [ $(FLOW_RESULTS)/$(1) -ot $$hook ]; then rm -f $(FLOW_RESULTS)/$(1); fi; done
+# Stage restarts
+# The flow by itself compares file dates and does not track the hooks. Each stage
+# has a stamp of its settings, the content of its hooks and the stamp of the stage
+# before it. A stage whose stamp changed loses its results, with every later stage,
+# and the results that are kept get dates that make accepts as they are.
+STAGE_SETTINGS := SYNTH_NETLIST_FILES PLATFORM ASAP7_USE_VT ADDITIONAL_LEFS ADDITIONAL_LIBS \
+	DONT_USE_CELLS LAYER_PARASITICS_FILE CORNERS CORE_AREA DIE_AREA POST_FLOORPLAN_TCL \
+	MACRO_PLACEMENT_TCL TAPCELL_TCL MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y PDN_TCL \
+	PLACE_DENSITY POST_GLOBAL_PLACE_SKIP_IO_TCL IO_PLACER_H IO_PLACER_V PRE_IO_PLACEMENT_TCL \
+	GLOBAL_PLACEMENT_ARGS POST_RESIZE_TCL PRE_CTS_TCL POST_CTS_TCL PROJECT_SDC \
+	SKIP_CTS_REPAIR_TIMING CTS_BUF_LIST CTS_ARGS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN \
+	TNS_END_PERCENT MIN_ROUTING_LAYER MAX_ROUTING_LAYER PRE_GLOBAL_ROUTE_TCL \
+	POST_GLOBAL_ROUTE_TCL GLOBAL_ROUTE_ARGS ROUTING_LAYER_ADJUSTMENT SKIP_INCREMENTAL_REPAIR \
+	PRE_DETAIL_ROUTE_TCL POST_DETAIL_ROUTE_TCL DETAILED_ROUTE_ARGS DETAILED_ROUTE_END_ITERATION \
+	FILL_CELLS USE_FILL PRE_FINAL_REPORT_TCL GDS_ALLOW_EMPTY
+STAGE_STAMPS := $(FLOW_BUILD)/stamps
 
-.PHONY: synth floorplan place floorplan-check floorplan-check-selftest early-signoff equivalence
+define restart_stages
+	mkdir -p $(STAGE_STAMPS)
+	$(FLOW) $(addprefix print-,$(STAGE_SETTINGS)) > $(STAGE_STAMPS)/settings.txt
+	echo "SYNTH_INPUTS: $(RTL_FILES) $(PROJECT_DIR)/design.json $(FUNC_SDC) $(PROJECT_DIR)/tools/synth.tcl $(FLOW_TOOL_VARS)" \
+		>> $(STAGE_STAMPS)/settings.txt
+	python3 $(PROJECT_DIR)/flow/stage_stamps.py --settings $(STAGE_STAMPS)/settings.txt \
+		--results $(FLOW_RESULTS) --logs $(FLOW_LOGS) --stamps $(STAGE_STAMPS)
+endef
+
+.PHONY: synth floorplan place cts grt route final final-views layout-signoff signoff \
+	floorplan-check floorplan-check-selftest early-signoff equivalence
 
 # Synthesis
-synth: $(FLOW_RESULTS)/1_2_yosys.v
+synth:
+	$(restart_stages)
+	$(MAKE) --no-print-directory -f $(PROJECT_DIR)/flow/flow.mk $(FLOW_RESULTS)/1_2_yosys.v
 
 $(SYNTH_DIR)/tiler.v: $(RTL_FILES) $(PROJECT_DIR)/design.json $(FUNC_SDC) $(PROJECT_DIR)/tools/synth.tcl
 	mkdir -p $(SYNTH_DIR)
 	$(call synthesize,$(SYNTH_DIR),$(FUNC_SDC),$(RTL_FILES))
 	python3 $(PROJECT_DIR)/tools/cell_counts.py $(SYNTH_DIR)/cells_by_module.txt > $(SYNTH_DIR)/cell_counts.rst
 
-# The flow is told never to remake its synthesis results, so it would not see a new
-# netlist either: its first database goes, and every later stage follows.
+# The flow is told never to remake its synthesis results, so they are put in place here.
 $(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_DIR)/tiler.v
 	mkdir -p $(FLOW_RESULTS)
 	cp $(FUNC_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
 	cp $< $@
-	rm -f $(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS)/1_synth.sdc
 
 # Floorplan, SRAMs, taps, power grid and scan flops
 floorplan: synth
-	$(call restart_after,2_1_floorplan.odb,$(addprefix $(PROJECT_DIR)/flow/,config.mk floorplan.tcl scan_swap.tcl))
 	$(FLOW) floorplan
 
 # Placement, then the placed DEF, netlist and timing, and a picture
 place: floorplan
-	$(call restart_after,3_1_place_gp_skip_io.odb,$(PROJECT_DIR)/flow/scan_stitch.tcl)
-	$(call restart_after,3_2_place_iop.odb,$(PROJECT_DIR)/flow/pins.tcl)
 	$(FLOW) place
 	$(MAKE) --no-print-directory -f $(PROJECT_DIR)/flow/flow.mk $(PLACE_DIR)/tiler.png
 
@@ -67,6 +89,45 @@ $(PLACE_DIR)/tiler.def: $(FLOW_RESULTS)/3_place.odb $(PROJECT_DIR)/flow/placed_r
 $(PLACE_DIR)/tiler.png: $(PLACE_DIR)/tiler.def $(PROJECT_DIR)/flow/picture.tcl
 	$(FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/picture.tcl $(PICTURE_TOOL_VARS) \
 		DEF_FILE=$(PLACE_DIR)/tiler.def IMAGE_FILE=$(PLACE_DIR)/tiler.png > $(PLACE_DIR)/picture.log 2>&1
+
+# Clock trees and timing repair, then global routing with its repair
+cts: place
+	$(FLOW) cts
+
+grt: cts
+	$(FLOW) grt
+
+# Detailed routing, fill cells, metal fill, final report and the merged GDS
+route: grt
+	$(FLOW) route
+
+final: route
+	$(FLOW) final
+	$(FLOW) gds
+
+# Final views where the sign-off configuration looks for them, with pictures
+final-views: final
+	mkdir -p $(FINAL_DIR)
+	cp $(FLOW_RESULTS)/6_final.def $(FINAL_DIR)/tiler.def
+	cp $(FLOW_RESULTS)/6_final.gds $(FINAL_DIR)/tiler.gds
+	cp $(FLOW_RESULTS)/6_final.odb $(FINAL_DIR)/tiler.odb
+	cp $(FLOW_RESULTS)/6_final.v $(FINAL_DIR)/tiler.v
+	cp $(FLOW_RESULTS)/6_final.spef $(FINAL_DIR)/tiler.spef
+	cp $(FLOW_RESULTS)/6_final.sdc $(FINAL_DIR)/tiler.sdc
+	$(FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/stage_report.tcl STAGE_DB=6_final.odb STAGE_SDC=6_final.sdc \
+		REPORT_DIR=$(FINAL_DIR) > $(FINAL_DIR)/report.log 2>&1 || { tail -20 $(FINAL_DIR)/report.log; false; }
+	$(FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/picture.tcl $(PICTURE_TOOL_VARS) \
+		DEF_FILE=$(FINAL_DIR)/tiler.def IMAGE_FILE=$(FINAL_DIR)/tiler.png > $(FINAL_DIR)/picture.log 2>&1
+	head -6 $(FINAL_DIR)/timing.txt
+
+# Sign-off of the routed block. layout-signoff is the short check between layouts.
+SIGNOFF_OUT := $(PROJECT_DIR)/build/signoff/tiler
+
+signoff: final-views
+	cd $(PROJECT_DIR) && signoff run signoff/tiler.toml -j 4 --out $(SIGNOFF_OUT)
+
+layout-signoff: final-views
+	cd $(PROJECT_DIR) && signoff run signoff/tiler.toml -j 4 --only slack,electrical --out $(FLOW_BUILD)/signoff-layout
 
 # Floorplan targets held against the placed design and the flow's settings
 floorplan-check: place

@@ -22,7 +22,7 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 # Vias between M6 and M7 and between M8 and M9 are spread out, because the default
 # arrays break the cut spacing rules of V6 (0.045 um) and V8.
-add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 

@@ -5,7 +5,12 @@ foreach lef $::env(ADDITIONAL_LEFS) {
   read_lef $lef
 }
 read_def $::env(DEF_FILE)
-save_image -width 720 \
+
+set width 720
+if {[info exists ::env(IMAGE_WIDTH)]} {
+  set width $::env(IMAGE_WIDTH)
+}
+save_image -width $width \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   $::env(IMAGE_FILE)

@@ -22,3 +22,10 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 set_io_pin_constraint -region left:* -pin_names $west
 set_io_pin_constraint -region right:* -pin_names $east
 set_io_pin_constraint -region top:* -pin_names $north
+
+# The register slave's reset pin stands among the handshake outputs that it forces
+# low, because that path has only 97.5 ps once the outside's 840 ps is taken off the
+# one-period bound of the reset.
+set_io_pin_constraint -group -order -pin_names {
+  s_axil_awready s_axil_wready s_axil_bvalid axil_rst_n s_axil_arready s_axil_rvalid
+}

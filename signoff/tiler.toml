@@ -1,6 +1,10 @@
 include = "signoff/tiler.limits.toml"
 design = "design.json"
 
+# axil_clk is clk divided by two outside the block, with rising edges on rising
+# edges of clk, so paths between them are timed as synchronous.
+related_clocks = [["axil_clk", "clk"]]
+
 [files]
 synth = "build/flow/synth/tiler.v"
 def = "build/flow/final/tiler.def"
@@ -37,3 +41,25 @@ input_ns = [0.0, 0.375]
 output_ns = [0.0, 0.375]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
+
+[[allow]]
+what = "constant_output"
+names = ["m_axi_awburst", "m_axi_awsize", "s_axil_bresp", "s_axil_rresp"]
+reason = "every write burst is INCR of 16-byte beats, and the register slave answers every access with OKAY, so these outputs are tied"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "tri_data[126]"]
+reason = "registers are 32-bit words, so address bits 1:0 are ignored, and bit 126 of a triangle word is reserved"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2"]
+reason = "the core reset asserts asynchronously and is released through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["axil_rst_n"]
+to = ["u_axil_reset.stage1", "u_axil_reset.stage2"]
+reason = "the register-slave reset asserts asynchronously and is released through a two-flop synchronizer"

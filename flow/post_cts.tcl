@@ -1,0 +1,82 @@
+# SRAM clock pins, constraints against the built tree, and timing repair
+
+global sram_clock_pins
+set block [ord::get_db_block]
+
+# A leaf net of the tree reaches the clock port through buffers and inverters alone,
+# so registers behind a clock gate do not count.
+proc ungated_from {net root} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {[$net getName] eq $root} {
+      return 1
+    }
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![regexp {^(BUF|INV|CKINV|HB)} [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+# SRAM clock pins onto the nearest ungated leaf net of the register tree. Most
+# registers sit behind clock gates, so the inputs of the gates count as leaves too.
+set leaves {}
+foreach inst [$block getInsts] {
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || ![regexp {DFF|ICG} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [$clock_pin getNet]
+  if {$net ne "NULL"} {
+    lassign [$inst getLocation] x y
+    lappend leaves [list $x $y $net]
+  }
+}
+set checked [dict create]
+foreach entry $sram_clock_pins {
+  lassign $entry iterm root
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set best "NULL"
+  set best_distance 1e18
+  foreach leaf $leaves {
+    lassign $leaf x y net
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance >= $best_distance} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $checked $name]} {
+      dict set checked $name [ungated_from $net $root]
+    }
+    if {[dict get $checked $name]} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq "NULL"} {
+    error "post_cts: no register leaf of $root for [[$iterm getInst] getName]"
+  }
+  $iterm connect $best
+  puts "post_cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName], [format %.1f [ord::dbu_to_microns $best_distance]] um away"
+}
+estimate_parasitics -placement
+
+# Port delays now refer to the register nearest the mean clock arrival
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_SDC)
+# The flow times scan_en as free, as at the floorplan, so hold repair sees the shift paths.
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+repair_timing_helper
+detailed_placement
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
