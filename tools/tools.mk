@@ -5,15 +5,17 @@ LAYOUT_EXE := /usr/local/bin/laypnr
 EQUIV_EXE := eqcheck
 PICTURE_EXE := openroad
 
-TOOL_THREADS ?= 8
+# Thread counts are fixed, because the router's results depend on them.
+SYNTH_THREADS := 4
+LAYOUT_THREADS := 8
 
 # Synthesis: $(call synthesize,OUTPUT_FOLDER,SDC,SOURCES)
-synthesize = SYNTH_THREADS=$(TOOL_THREADS) $(SYNTH_EXE) $(PROJECT_DIR)/tools/synth.tcl $(1) $(2) $(3) \
+synthesize = SYNTH_THREADS=$(SYNTH_THREADS) $(SYNTH_EXE) $(PROJECT_DIR)/tools/synth.tcl $(1) $(2) $(3) \
 	> $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; false; }
 
 # Equivalence of a netlist with the RTL: $(call equivalence,FOLDER,NETLIST,STAGES,SOURCES)
 equivalence = $(PROJECT_DIR)/tools/equiv.sh $(1) $(2) $(3) $(4)
 
 # Layout steps in the flow's environment
-FLOW_TOOL_VARS := OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(TOOL_THREADS)
+FLOW_TOOL_VARS := OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(LAYOUT_THREADS)
 PICTURE_TOOL_VARS := OPENROAD_EXE=$(shell command -v $(PICTURE_EXE)) QT_QPA_PLATFORM=offscreen
