@@ -72,10 +72,43 @@ that the plan had not counted separately.
 Outline
 -------
 
-At 53% starting utilization the core needs (7,442 + 2,528) / 0.53 = 18,812 um2,
+The outline below was first derived from this synthesis. It was derived again
+from the synthesis of the RTL of commit ba49b32, which deepened the write queue
+(see the section below), and the flow now uses that second outline.
+
+At 53% starting utilization the core needed (7,442 + 2,528) / 0.53 = 18,812 um2,
 which is 162.3 x 115.9 um at 1.4:1. In whole sites (0.054 um) and rows (0.27 um)
-that is 3,005 sites by 429 rows, 162.27 x 115.83 um, for 53.0% and 1.401:1. The
-die adds 2.16 um on every side, 166.59 x 120.15 um.
+that was 3,005 sites by 429 rows, 162.27 x 115.83 um, for 53.0% and 1.401:1. The
+die added 2.16 um on every side, 166.59 x 120.15 um.
+
+Synthesis of the current RTL
+----------------------------
+
+The same command was run again on the RTL of commit ba49b32, the last change to
+the RTL, with the same script, constraints and ``LANES = 4``. The figures above
+stay as the record of commit c34887c.
+
+========================================  ===============  ===============
+Figure                                    c34887c          ba49b32
+========================================  ===============  ===============
+cells (ties and clock gates included)     45,701           48,699
+registers                                 12,858           13,515
+cell area                                 7,442 um2        7,905 um2
+Vt mix by cell count (RVT / LVT / SLVT)   75.4 / 16.2 /    78.2 / 13.0 /
+                                          8.4%             8.8%
+========================================  ===============  ===============
+
+The cell area is the synthesis area of 10,381.6 um2 less the eight SRAMs at their
+Liberty area (2,476.7 um2). The request queues (11,378 cells with the deeper write
+queue) account for most of the growth, and the cell counts by module are those of
+the choice of ``LANES``. The synthesis report's own slack estimate (-395 ps) comes
+from an unbuffered net of fanout 32 at the state RAM's write mask, with wires
+taken from fanout alone, and means nothing before placement.
+
+The core now needs (7,905 + 2,528) / 0.53 = 19,685 um2, which is 166.0 x 118.6 um
+at 1.4:1. In whole sites and rows that is 3,074 sites by 439 rows, 166.00 x
+118.53 um, for 53.0% and 1.400:1. The die adds 2.16 um on every side, 170.32 x
+122.85 um. ``flow/config.mk`` holds these figures.
 
 Not checked
 -----------

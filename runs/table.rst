@@ -1,0 +1,22 @@
+Runs
+====
+
+One row per stage of each layout run. Setup figures are at the slow corner and hold
+at the fast corner, as the flow reports them: placement parasitics and ideal clocks
+up to placement, placement parasitics after the clock tree, and global route
+parasitics from then on. Area is the movable cell area, without SRAMs and taps.
+
+=========================  ==============  ========  ========  ========  ========  =========  ==========
+Run                        Stage reached   WNS (ps)  TNS (ps)  Hold WNS  Overflow  DRC count  Area (um2)
+                                                               (ps)
+=========================  ==============  ========  ========  ========  ========  =========  ==========
+first placement (c34887c)  placement       -31.7     -162.2    -4.8      not run   not run    8,520
+first route (ba49b32)      placement       -45.9     -286.2    -2.8      not run   not run    9,089
+first route (ba49b32)      clock tree      -29.0     -140.3    +4.3      not run   not run    9,832
+first route (ba49b32)      global route    -28.4     -134.0    +10.1     0         not run    9,913
+first route (ba49b32)      detailed route  -28.4     -134.0    +10.1     0         883        9,913
+=========================  ==============  ========  ========  ========  ========  =========  ==========
+
+The first placement's area follows from its placed utilization (58.8% of 18,796 um2,
+less 2,528 um2 of SRAMs). The detailed route row repeats the global route timing,
+because the final report stopped before extraction (see the first route).
