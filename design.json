@@ -3,6 +3,7 @@
   "files": [
     "rtl/clock_gate.sv",
     "rtl/reset_sync.sv",
+    "rtl/reset_gate.sv",
     "rtl/state_ram.sv",
     "rtl/block_ram.sv",
     "rtl/tri_skid.sv",

@@ -229,15 +229,59 @@ module tiler #(
   // Reset gating of handshake outputs
   // The synchronizer flops clear asynchronously, so a handshake drops in the
   // same cycle as its reset pin and no transfer completes at that edge.
-  assign tri_ready      = tri_ready_ungated      & core_reset_n;
-  assign m_axi_awvalid  = m_axi_awvalid_ungated  & core_reset_n;
-  assign m_axi_wvalid   = m_axi_wvalid_ungated   & core_reset_n;
-  assign m_axi_bready   = m_axi_bready_ungated   & core_reset_n;
-  assign s_axil_awready = s_axil_awready_ungated & axil_reset_n;
-  assign s_axil_wready  = s_axil_wready_ungated  & axil_reset_n;
-  assign s_axil_bvalid  = s_axil_bvalid_ungated  & axil_reset_n;
-  assign s_axil_arready = s_axil_arready_ungated & axil_reset_n;
-  assign s_axil_rvalid  = s_axil_rvalid_ungated  & axil_reset_n;
+  reset_gate u_tri_ready_gate (
+    .data    (tri_ready_ungated),
+    .reset_n (core_reset_n),
+    .gated   (tri_ready)
+  );
+
+  reset_gate u_m_axi_awvalid_gate (
+    .data    (m_axi_awvalid_ungated),
+    .reset_n (core_reset_n),
+    .gated   (m_axi_awvalid)
+  );
+
+  reset_gate u_m_axi_wvalid_gate (
+    .data    (m_axi_wvalid_ungated),
+    .reset_n (core_reset_n),
+    .gated   (m_axi_wvalid)
+  );
+
+  reset_gate u_m_axi_bready_gate (
+    .data    (m_axi_bready_ungated),
+    .reset_n (core_reset_n),
+    .gated   (m_axi_bready)
+  );
+
+  reset_gate u_s_axil_awready_gate (
+    .data    (s_axil_awready_ungated),
+    .reset_n (axil_reset_n),
+    .gated   (s_axil_awready)
+  );
+
+  reset_gate u_s_axil_wready_gate (
+    .data    (s_axil_wready_ungated),
+    .reset_n (axil_reset_n),
+    .gated   (s_axil_wready)
+  );
+
+  reset_gate u_s_axil_bvalid_gate (
+    .data    (s_axil_bvalid_ungated),
+    .reset_n (axil_reset_n),
+    .gated   (s_axil_bvalid)
+  );
+
+  reset_gate u_s_axil_arready_gate (
+    .data    (s_axil_arready_ungated),
+    .reset_n (axil_reset_n),
+    .gated   (s_axil_arready)
+  );
+
+  reset_gate u_s_axil_rvalid_gate (
+    .data    (s_axil_rvalid_ungated),
+    .reset_n (axil_reset_n),
+    .gated   (s_axil_rvalid)
+  );
 
   // Scan chains are stitched after placement
   assign scan_out = '0;

@@ -5,8 +5,8 @@ BENCH_BUILD := build/tb
 BENCH_TOP := tiler_tb
 BENCH_FILES := tb/tiler_tb.sv
 
-# The kit's clock gate has no model of its own outside sign-off, so tb/cells stands in.
-BENCH_MODELS := $(wildcard tb/macros/*.sv) tb/cells/ICGx1_ASAP7_75t_R.sv
+# Kit cells in the RTL have no models of their own outside sign-off, so tb/cells stands in.
+BENCH_MODELS := $(wildcard tb/macros/*.sv) $(wildcard tb/cells/*.sv)
 
 BENCH_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(BENCH_DESIGN)"))["files"]))')
 BENCH_PERIOD := $(shell python3 -c 'import json; print(json.load(open("$(BENCH_DESIGN)"))["clocks"][0]["period_ns"])')
