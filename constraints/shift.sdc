@@ -39,9 +39,18 @@ set_input_delay {*}$register_clock -min 0 $slave_inputs
 set_output_delay {*}$register_clock -max 4000 $slave_outputs
 set_output_delay {*}$register_clock -min 0 $slave_outputs
 
-# All other ports, resets and chains included
+# Resets
+# With scan_mode high the pins reach the flops' resets straight, but they still assert
+# asynchronously, so they keep the bound of functional mode and no hold or removal check.
+set reset_inputs [get_ports {rst_n axil_rst_n}]
+set_max_delay 937.5 -ignore_clock_latency -from $reset_inputs
+set_false_path -hold -from $reset_inputs
+# The bound ends at the handshake gates' reset pins, as in functional mode.
+set_max_delay 937.5 -ignore_clock_latency -from $reset_inputs -to [get_pins {u_*_gate.u_cell/B}]
+
+# All other ports and the chains
 set core_inputs [get_ports * -filter "direction == input"]
-set core_inputs [delete_from_list $core_inputs [get_ports {clk axil_clk s_axil_*}]]
+set core_inputs [delete_from_list $core_inputs [get_ports {clk axil_clk s_axil_* rst_n axil_rst_n}]]
 set core_outputs [get_ports * -filter "direction == output"]
 set core_outputs [delete_from_list $core_outputs [get_ports {s_axil_* irq}]]
 set_input_delay {*}$core_clock -max 4000 $core_inputs
