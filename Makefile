@@ -4,6 +4,9 @@ PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 SIGNOFF_CONFIG := signoff/tiler.toml
 SIGNOFF_THREADS ?= 4
 
+# Installed flow scripts, also read by the synthesis script
+export FLOW_HOME ?= /opt/orfs/flow
+
 include tools/tools.mk
 include tools/ci.mk
 include tools/sim.mk
