@@ -43,8 +43,8 @@ placed-check: place
 
 # The check must fail once two state RAMs overlap
 placed-check-selftest: place
-	python3 -c 'import re,sys; text=open(sys.argv[1]).read(); \
-	  text=re.sub(r"(g_bank\\\\\[1\\\\\]\.u_bank\.u_state_ram\.u_macro \S+ \+ FIXED \( )\d+", r"\g<1>66000", text, count=1); \
-	  open(sys.argv[2],"w").write(text)' $(PLACE_DIR)/tiler.def $(PLACE_DIR)/overlap.def
+	python3 flow/overlap_macro.py $(PLACE_DIR)/tiler.def \
+	  'u_list_builder.g_bank\[1\].u_bank.u_state_ram.u_macro' \
+	  'u_list_builder.g_bank\[0\].u_bank.u_state_ram.u_macro' > $(PLACE_DIR)/overlap.def
 	! $(PLACED_CHECK) DEF_FILE=$(PLACE_DIR)/overlap.def > $(PLACE_DIR)/overlap.log 2>&1
 	grep "^FAIL  macros: .* overlaps" $(PLACE_DIR)/overlap.log
