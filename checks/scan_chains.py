@@ -12,6 +12,10 @@ CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 BUFFER = re.compile(r"(BUF|HB|INV|CKINV)")
 INVERTER = re.compile(r"(INV|CKINV)")
 
+# A lockup latch where a chain changes clock is open while its clock is low, so it
+# passes the bit within the shift cycle and adds no length.
+LOCKUP = re.compile(r"DLL")
+
 
 def read_def(path):
     """Masters of the components and the pins on each net."""
@@ -50,11 +54,11 @@ def read_def(path):
 
 
 def trace(chain, masters, nets):
-    """Length and number of inversions of one chain, or an error text."""
+    """Length, number of inversions and lockup latches of one chain, or an error text."""
     driven = {}
     for net, pins in nets.items():
         for inst, pin in pins:
-            if inst != "PIN" and pin in ("Y", "QN"):
+            if inst != "PIN" and pin in ("Y", "Q", "QN"):
                 driven[(inst, pin)] = net
     net_of_port = {}
     for net, pins in nets.items():
@@ -65,10 +69,11 @@ def trace(chain, masters, nets):
     start = f"scan_in[{chain}]"
     end = f"scan_out[{chain}]"
     if start not in net_of_port or end not in net_of_port:
-        return None, None, f"no net on {start} or {end}"
+        return None, None, 0, f"no net on {start} or {end}"
 
     length = 0
     inversions = 0
+    latches = []
     net = net_of_port[start]
     while True:
         # Repair may have put buffers and inverters into the chain, and a flop's QN
@@ -90,16 +95,19 @@ def trace(chain, masters, nets):
                     flops.append((inst, parity))
                 elif pin == "A" and BUFFER.match(master) and (inst, "Y") in driven:
                     pending.append((driven[(inst, "Y")], parity ^ bool(INVERTER.match(master))))
+                elif pin == "D" and LOCKUP.match(master) and (inst, "Q") in driven:
+                    pending.append((driven[(inst, "Q")], parity))
+                    latches.append(inst)
         if reached_end is not None and not flops:
-            return length, (inversions + reached_end) % 2, None
+            return length, (inversions + reached_end) % 2, len(latches), None
         if len(flops) != 1 or reached_end is not None:
-            return None, None, f"{len(flops)} scan loads after {length} flops"
+            return None, None, len(latches), f"{len(flops)} scan loads after {length} flops"
         inst, parity = flops[0]
         length += 1
         inversions += parity + 1
         net = driven.get((inst, "QN"))
         if net is None or length > len(masters):
-            return None, None, f"chain ends at {inst} after {length} flops"
+            return None, None, len(latches), f"chain ends at {inst} after {length} flops"
 
 
 def main():
@@ -114,17 +122,20 @@ def main():
 
     plusargs = [f"+chains={CHAIN_COUNT}"]
     lengths = []
+    lockups = 0
     for chain in range(CHAIN_COUNT):
-        length, inversions, error = trace(chain, masters, nets)
+        length, inversions, latches, error = trace(chain, masters, nets)
         if error:
             sys.exit(f"scan_chains: chain {chain}: {error}")
         plusargs.append(f"+length_{chain}={length}")
         plusargs.append(f"+invert_{chain}={inversions}")
         lengths.append(length)
+        lockups += latches
 
     with open(arguments.output, "w") as output:
         output.write("\n".join(plusargs) + "\n")
-    print(f"scan_chains: {sum(lengths)} flops in {CHAIN_COUNT} chains of {min(lengths)} to {max(lengths)}")
+    print(f"scan_chains: {sum(lengths)} flops in {CHAIN_COUNT} chains of {min(lengths)} to {max(lengths)}, "
+          f"{lockups} lockup latches")
 
 
 if __name__ == "__main__":

@@ -34,6 +34,7 @@ check "core aspect" [expr {abs($aspect - 1.4) <= 0.014}] [format "%.1f x %.1f um
 
 # Starting utilization
 # The core was sized from the first synthesis, whose cell area the flow's settings record.
+# Taps, fill and decap cells are left out, so the routed design reads like the placed one.
 set macro_area 0.0
 set cell_area 0.0
 set macros {}
@@ -43,7 +44,7 @@ foreach inst [$block getInsts] {
   if {[$master isBlock]} {
     lappend macros $inst
     set macro_area [expr {$macro_area + $area}]
-  } elseif {[$master getType] ne "CORE_WELLTAP"} {
+  } elseif {[$master getType] ni {CORE_WELLTAP CORE_SPACER}} {
     set cell_area [expr {$cell_area + $area}]
   }
 }
@@ -196,7 +197,8 @@ check "signal layers" [expr {$signal_layers eq "M2-M7"}] "$signal_layers (M2-M7)
 check "supply pin layers" [expr {[dict keys $supply_layers] eq "M9"}] "[dict keys $supply_layers] (M9)"
 
 # Scan chains: from each scan_in[k] through QN and SI to scan_out[k]
-# Repair may have put buffers and inverter pairs into a chain, so the walk passes through them.
+# Repair may have put buffers, inverter pairs and clock inverters into a chain, and a
+# lockup latch joins the clocks where a chain changes clock, so the walk passes through them.
 proc chain_loads {net} {
   set flops {}
   set ports {}
@@ -214,8 +216,10 @@ proc chain_loads {net} {
       set master_name [[$inst getMaster] getName]
       if {[[$iterm getMTerm] getName] eq "SI"} {
         lappend flops $inst
-      } elseif {[regexp {^(BUF|HB|INV)} $master_name]} {
+      } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master_name]} {
         lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[string match DLL* $master_name] && [[$iterm getMTerm] getName] eq "D"} {
+        lappend nets [[$inst findITerm Q] getNet]
       }
     }
   }
@@ -250,6 +254,9 @@ for {set chain 0} {$chain < 16} {incr chain} {
 }
 check "scan chains" [expr {[llength $broken] == 0 && $chained == $scan_flops}] \
   "$chained of $scan_flops scan flops in 16 chains of [lsort -integer $lengths] flops, broken: [llength $broken] $broken"
+set lengths [lsort -integer $lengths]
+check "scan balance" [expr {[lindex $lengths end] - [lindex $lengths 0] <= 1}] \
+  "chains of [lindex $lengths 0] to [lindex $lengths end] flops (at most one apart)"
 
 if {$failures} {
   puts "floorplan check: $failures failed"

@@ -63,3 +63,8 @@ scheme = "reset"
 from = ["axil_rst_n"]
 to = ["u_axil_reset.stage1", "u_axil_reset.stage2"]
 reason = "the register-slave reset asserts asynchronously and is released through a two-flop synchronizer"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where a scan chain changes from clk to axil_clk, open while its clock is low so that the next clock's first flop takes the bit half a period later"
