@@ -20,7 +20,23 @@ module reset_sync (
     end
   end
 
-  // Scan test drives the reset straight from the pin
-  assign rst_n_out = scan_mode ? rst_n_in : stage2;
+  // Scan test drives the reset straight from the pin. The select is built from
+  // kit cells because a synthesized multiplexer may add the consensus term
+  // (pin and second stage), which lets the raw pin reach the logic past the
+  // synchronizer even with scan_mode held at 0.
+  logic functional;
+
+  INVx1_ASAP7_75t_R u_mode_invert (
+    .A (scan_mode),
+    .Y (functional)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (scan_mode),
+    .A2 (rst_n_in),
+    .B1 (functional),
+    .B2 (stage2),
+    .Y  (rst_n_out)
+  );
 
 endmodule
