@@ -49,7 +49,6 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 # Placement
 export PLACE_DENSITY = 0.58
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
-export POST_RESIZE_TCL = $(FLOW_DIR)/reset_gates.tcl
 
 # Clock tree
 # Timing repair waits for POST_CTS_TCL, which reads the constraints again once the
@@ -68,6 +67,7 @@ export TNS_END_PERCENT = 100
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pin_guards.tcl
 
 # Final views
 # The platform has no layout of the fake register file, so the merge leaves it empty.

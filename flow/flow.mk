@@ -121,10 +121,13 @@ final-views: final
 	head -6 $(FINAL_DIR)/timing.txt
 
 # Sign-off of the routed block. layout-signoff is the short check between layouts.
+# After a change that moves the main figures, SIGNOFF_ARGS=--record renews
+# runs/signoff.csv, which is then committed.
 SIGNOFF_OUT := $(PROJECT_DIR)/build/signoff/tiler
+SIGNOFF_ARGS ?=
 
 signoff: final-views
-	cd $(PROJECT_DIR) && signoff run signoff/tiler.toml -j 4 --out $(SIGNOFF_OUT)
+	cd $(PROJECT_DIR) && signoff run signoff/tiler.toml -j 4 $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)
 
 layout-signoff: final-views
 	cd $(PROJECT_DIR) && signoff run signoff/tiler.toml -j 4 --only slack,electrical --out $(FLOW_BUILD)/signoff-layout

@@ -3,6 +3,15 @@
 global sram_clock_pins
 set block [ord::get_db_block]
 
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return "NULL"
+}
+
 # A leaf net of the tree reaches the clock port through buffers and inverters alone,
 # so registers behind a clock gate do not count.
 proc ungated_from {net root} {
@@ -10,12 +19,7 @@ proc ungated_from {net root} {
     if {[$net getName] eq $root} {
       return 1
     }
-    set driver "NULL"
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
+    set driver [driver_of $net]
     if {$driver eq "NULL" || ![regexp {^(BUF|INV|CKINV|HB)} [[$driver getMaster] getName]]} {
       return 0
     }
@@ -24,12 +28,14 @@ proc ungated_from {net root} {
   return 0
 }
 
-# SRAM clock pins onto the nearest ungated leaf net of the register tree. Most
-# registers sit behind clock gates, so the inputs of the gates count as leaves too.
+# SRAM clock pins onto the nearest net into the clock gates that no gate drives.
+# These nets arrive about 80 ps ahead of the registers, and the early read of the
+# state RAMs is worth more to the append loop than the time it takes from the
+# SRAM inputs.
 set leaves {}
 foreach inst [$block getInsts] {
   set clock_pin [$inst findITerm CLK]
-  if {$clock_pin eq "NULL" || ![regexp {DFF|ICG} [[$inst getMaster] getName]]} {
+  if {$clock_pin eq "NULL" || ![string match ICG* [[$inst getMaster] getName]]} {
     continue
   }
   set net [$clock_pin getNet]
@@ -39,6 +45,7 @@ foreach inst [$block getInsts] {
   }
 }
 set checked [dict create]
+set sram_loads [dict create]
 foreach entry $sram_clock_pins {
   lassign $entry iterm root
   lassign [$iterm getAvgXY] found pin_x pin_y
@@ -63,7 +70,22 @@ foreach entry $sram_clock_pins {
     error "post_cts: no register leaf of $root for [[$iterm getInst] getName]"
   }
   $iterm connect $best
+  dict lappend sram_loads [$best getName] [get_full_name [sta::db_to_sta_pin $iterm]]
   puts "post_cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName], [format %.1f [ord::dbu_to_microns $best_distance]] um away"
+}
+
+# Every SRAM clock pin (25 fF) takes its own buffer next to the driver of its net.
+# Hung straight on that net, the pins and their wire slowed every gated branch
+# below it, by up to 100 ps at the slow corner.
+set count 0
+dict for {name pins} $sram_loads {
+  set driver [[driver_of [$block findNet $name]] getLocation]
+  foreach pin $pins {
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins [get_pins $pin] \
+      -location [lmap value $driver {ord::dbu_to_microns $value}] \
+      -buffer_name sram_clock_$count -net_name sram_clock_$count
+    incr count
+  }
 }
 estimate_parasitics -placement
 
