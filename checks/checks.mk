@@ -76,7 +76,7 @@ scan-shift-selftest: $(CELL_MODELS)
 reset-outputs: $(CELL_MODELS)
 	@mkdir -p $(CHECKS_BUILD)/reset
 	@status=0; \
-	$(call check_simulation,reset_tb,$(CHECKS_DIR)/reset_tb.sv $(RTL_FILES) $(MACRO_MODELS) $(PROJECT_DIR)/tb/cells/ICGx1_ASAP7_75t_R.sv,$(CHECKS_BUILD)/reset/cache-rtl,,+design=RTL) \
+	$(call check_simulation,reset_tb,$(CHECKS_DIR)/reset_tb.sv $(RTL_FILES) $(MACRO_MODELS) $(wildcard $(PROJECT_DIR)/tb/cells/*.sv),$(CHECKS_BUILD)/reset/cache-rtl,,+design=RTL) \
 		> $(CHECKS_BUILD)/reset/rtl.log 2>&1; $(call verdict,reset outputs,$(CHECKS_BUILD)/reset/rtl.log) || status=1; \
 	$(call check_netlist_simulation,reset_tb,$(CHECKS_DIR)/reset_tb.sv $(CHECK_NETLIST) $(CELL_MODELS) $(MACRO_MODELS),$(CHECKS_BUILD)/reset/cache-netlist,,+design=netlist) \
 		> $(CHECKS_BUILD)/reset/netlist.log 2>&1; $(call verdict,reset outputs,$(CHECKS_BUILD)/reset/netlist.log) || status=1; \
@@ -88,7 +88,7 @@ reset-outputs-selftest:
 	@mkdir -p $(CHECKS_BUILD)/reset-selftest
 	@sed "0,/s_axil_bvalid  *<= 1'b0;/{//d}" $(PROJECT_DIR)/rtl/axil_regs.sv > $(PLANTED_RTL)
 	@! cmp -s $(PROJECT_DIR)/rtl/axil_regs.sv $(PLANTED_RTL)
-	@$(call check_simulation,reset_tb,$(CHECKS_DIR)/reset_tb.sv $(subst $(PROJECT_DIR)/rtl/axil_regs.sv,$(PLANTED_RTL),$(RTL_FILES)) $(MACRO_MODELS) $(PROJECT_DIR)/tb/cells/ICGx1_ASAP7_75t_R.sv,$(CHECKS_BUILD)/reset-selftest/cache,,+design=RTL) \
+	@$(call check_simulation,reset_tb,$(CHECKS_DIR)/reset_tb.sv $(subst $(PROJECT_DIR)/rtl/axil_regs.sv,$(PLANTED_RTL),$(RTL_FILES)) $(MACRO_MODELS) $(wildcard $(PROJECT_DIR)/tb/cells/*.sv),$(CHECKS_BUILD)/reset-selftest/cache,,+design=RTL) \
 		> $(CHECKS_BUILD)/reset-selftest/run.log 2>&1; $(call expect_failure,$(CHECKS_BUILD)/reset-selftest/run.log,^FAIL  reset outputs:.* s_axil_bvalid)
 
 # Vt mix by cell count and TT leakage, before and after Vt recovery
