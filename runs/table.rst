@@ -15,8 +15,15 @@ first route (ba49b32)      placement       -45.9     -286.2    -2.8      not run
 first route (ba49b32)      clock tree      -29.0     -140.3    +4.3      not run   not run    9,832
 first route (ba49b32)      global route    -28.4     -134.0    +10.1     0         not run    9,913
 first route (ba49b32)      detailed route  -28.4     -134.0    +10.1     0         883        9,913
+clean route (495974d)      placement       +10.8     0.0       -7.4      not run   not run    9,205
+clean route (495974d)      clock tree      +11.0     0.0       +9.9      not run   not run    9,832
+clean route (495974d)      global route    +17.4     0.0       +10.0     0         not run    9,941
+clean route (495974d)      detailed route  +27.0     0.0       +7.7      0         0          9,941
 =========================  ==============  ========  ========  ========  ========  =========  ==========
 
 The first placement's area follows from its placed utilization (58.8% of 18,796 um2,
 less 2,528 um2 of SRAMs). The detailed route row repeats the global route timing,
 because the final report stopped before extraction (see the first route).
+
+From the clean route on, the detailed route row is timed on the extracted
+parasitics of the final report, with the SPEF read for each corner.
