@@ -586,7 +586,11 @@ Each clock domain has its own active-low reset (``rst_n`` for ``clk``,
 released through a two-flop synchronizer in its own domain. The logic behind
 it uses synchronous reset, because ASAP7 scan flops have no reset pin. In
 ``scan_mode`` the synchronizer is bypassed and the pin drives the reset
-directly. Registers that take a reset value are either ungated or have their
+directly. The bypass select and each handshake output's reset gate are kit
+cells under fixed names (an AND-OR gate with an inverter, and an AND gate),
+because a synthesized multiplexer can keep a consensus term that lets the raw
+pin reach the logic with ``scan_mode`` at 0, and because the constraints end
+the reset's bound at the gate's reset pin. Registers that take a reset value are either ungated or have their
 clock gate enabled while the reset is asserted, since a synchronous reset
 needs clock edges.
 

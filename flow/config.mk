@@ -63,6 +63,9 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
 export SETUP_SLACK_MARGIN = 5
 export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100
+# Repair must keep the port buffers: the last build lost the input buffers of
+# m_axi_awready and m_axi_wready, which then met logic straight from the pins.
+export SKIP_BUFFER_REMOVAL = 1
 
 # Routing
 export MIN_ROUTING_LAYER = M2
