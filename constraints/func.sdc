@@ -67,12 +67,9 @@ set_output_delay {*}$register_clock -min 0 $slave_outputs
 set reset_inputs [get_ports {rst_n axil_rst_n}]
 set_max_delay 937.5 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
-# A reset forces the handshake outputs low through one AND cell each. Its bound ends at
-# that cell's reset pin, so the timer stops there, and the path on to the port is the
-# cell and the port buffer that the handshake's own clocked path already times. Timed to
-# the port, the register slave's 840 ps outside budget would leave 97.5 ps for the
-# synchronizer, its scan bypass, the gate and the buffer together.
-set_max_delay 937.5 -ignore_clock_latency -from $reset_inputs -to [get_pins {u_*_gate.u_cell/B}]
+# With scan_mode at 0 a reset reaches the handshake gates only through the clear of
+# its synchronizer's flops, which the timer does not follow, so the bound ends at those
+# flops and the gates are timed from the second flop's clock.
 
 # Scan chain ends
 # They carry no functional data, but keep the share of the period that shift mode gives them.

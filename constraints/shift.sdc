@@ -45,7 +45,10 @@ set_output_delay {*}$register_clock -min 0 $slave_outputs
 set reset_inputs [get_ports {rst_n axil_rst_n}]
 set_max_delay 937.5 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
-# The bound ends at the handshake gates' reset pins, as in functional mode.
+# A reset forces the handshake outputs low through one AND cell each. Its bound ends at
+# that cell's reset pin, so the timer stops there, and the path on to the port is the
+# cell and the port buffer that the handshake's own clocked path already times. Timed to
+# the port, the 4 ns outside budget of shift mode would leave nothing of the bound.
 set_max_delay 937.5 -ignore_clock_latency -from $reset_inputs -to [get_pins {u_*_gate.u_cell/B}]
 
 # All other ports and the chains
