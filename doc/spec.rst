@@ -692,8 +692,9 @@ Mures-TLR verification plan.
 Floorplan and clocking
 ======================
 
-The figures in this section are estimates from the cell counts above and the
-macros' LEF sizes. The first synthesis replaces them.
+The outline is derived from the synthesis of the RTL at ``LANES = 4``
+(48,699 cells, 7,905 um2 of cells) and the macros' LEF sizes, at 53% starting
+utilization in a 1.4:1 rectangle.
 
 Size
 ----
@@ -701,18 +702,19 @@ Size
 ==========================================  ==============
 Item                                        Area (um2)
 ==========================================  ==============
-49,000 cells at 0.14 um2                    6,860
+48,699 cells at synthesis                   7,905
 4 x ``fakeregfile_128x64``, 8.36 x 33.6 um  1,124
 4 x ``fakeram7_256x32``, 8.36 x 42.0 um     1,404
-Total                                       9,388
-Core at 53% utilization                     17,713
+Total                                       10,433
+Core at 53% utilization                     19,685
 ==========================================  ==============
 
-At 1.4:1 the core is 157.5 x 112.5 um, which we round to 158 x 113 um
-(17,854 um2, 52.6%). That gives 418 rows of 0.27 um. Every RAM input needs
-about 50 ps of hold, about five buffers. For 744 RAM inputs that is about
-3,700 buffers, about 270 um2 at 0.073 um2 each, which brings utilization to
-about 54%.
+At 1.4:1 the core is 166.0 x 118.6 um. In whole sites (0.054 um) and rows
+(0.27 um) that is 3,074 sites by 439 rows, 166.00 x 118.53 um (19,676 um2,
+53.0%, 1.400:1), and the die adds 2.16 um on every side, 170.32 x 122.85 um.
+Every RAM input needs about 50 ps of hold, about five buffers, so the layout
+adds several thousand hold buffers (about 6,600 in the routed block), and the
+routed utilization with taps and SRAMs is about 63%.
 
 Macro placement
 ---------------
@@ -724,7 +726,7 @@ The four block RAMs form a 2 x 2 group near the east edge, with their pins
 facing a shared channel that holds the request queues and the drain. The
 write queue and the master lie between that group and the east edge. Channels
 in front of macro pins are at least 10 um wide to hold the hold buffers. A
-column of two block RAMs is 84 um tall, which leaves 29 um of the core height.
+column of two block RAMs is 84 um tall, which leaves 34.5 um of the core height.
 Signals may cross the macros on M5 to M7.
 
 ::
