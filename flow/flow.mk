@@ -126,8 +126,13 @@ final-views: final
 SIGNOFF_OUT := $(PROJECT_DIR)/build/signoff/tiler
 SIGNOFF_ARGS ?=
 
+# The project's own checks run on the same views even when the sign-off fails, and
+# either failure fails the target.
 signoff: final-views
-	cd $(PROJECT_DIR) && signoff run signoff/tiler.toml -j 4 $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)
+	cd $(PROJECT_DIR) && signoff run signoff/tiler.toml -j 4 $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT); \
+	status=$$?; \
+	$(MAKE) --no-print-directory -C $(PROJECT_DIR) own-checks || status=1; \
+	exit $$status
 
 layout-signoff: final-views
 	cd $(PROJECT_DIR) && signoff run signoff/tiler.toml -j 4 --only slack,electrical --out $(FLOW_BUILD)/signoff-layout
