@@ -20,6 +20,7 @@ clean route (495974d)      clock tree      +11.0     0.0       +9.9      not run
 clean route (495974d)      global route    +17.4     0.0       +10.0     0         not run    9,941
 clean route (495974d)      detailed route  +27.0     0.0       +7.7      0         0          9,941
 second sign-off (f42c77c)  sign-off        +22.8     0.0       +8.1      0         0          9,751
+third sign-off (f980a20)   sign-off        +32.4     0.0       +2.3      0         0          9,750
 =========================  ==============  ========  ========  ========  ========  =========  ==========
 
 The first placement's area follows from its placed utilization (58.8% of 18,796 um2,
