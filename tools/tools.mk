@@ -19,3 +19,6 @@ equivalence = $(PROJECT_DIR)/tools/equiv.sh $(1) $(2) $(3) $(4)
 # Layout steps in the flow's environment
 FLOW_TOOL_VARS := OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(LAYOUT_THREADS)
 PICTURE_TOOL_VARS := OPENROAD_EXE=$(shell command -v $(PICTURE_EXE)) QT_QPA_PLATFORM=offscreen
+
+# The hand-off SPEF is extracted in the open tool, as the sign-off extracts it
+EXTRACTION_TOOL_VARS := OPENROAD_EXE=$(shell command -v $(PICTURE_EXE))
