@@ -32,10 +32,14 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeregfile_128x64 */fakeram7_256x32}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeregfile_128x64 */fakeram7_256x32}]
 
-# Port budgets count from the mean clock arrival at the registers
+# Port budgets
+# The GPU delivers each clock to our pin unbalanced, so the functional port delays
+# count from the edge at the clock pin and our own insertion is spent inside the
+# block's share of the period. Only the scan ports count from the mean arrival.
 source /opt/signoff/sdc.tcl
-set core_clock [at_mean_arrival clk]
-set register_clock [at_mean_arrival axil_clk]
+set core_clock [list -clock clk]
+set register_clock [list -clock axil_clk]
+set scan_clock [at_mean_arrival clk]
 
 # Triangle input
 set triangle_inputs [get_ports {tri_valid tri_data[*]}]
@@ -71,9 +75,20 @@ set_false_path -hold -from $reset_inputs
 # its synchronizer's flops, which the timer does not follow, so the bound ends at those
 # flops and the gates are timed from the second flop's clock.
 
+# Reset release at the core's handshake gates
+# The second synchronizer stage rises at an edge at which every core handshake flop
+# still loads its reset value of 0, so each gate stays low for that cycle whatever
+# the release's arrival, and the release has two periods to reach the pins. The
+# testbench checks at the pins, which show these flops once the gates are open,
+# that they are low in that cycle.
+set release_start [get_cells u_core_reset.stage2*]
+set release_gates [get_pins {u_tri_ready_gate.u_cell/B u_m_axi_awvalid_gate.u_cell/B u_m_axi_wvalid_gate.u_cell/B u_m_axi_bready_gate.u_cell/B}]
+set_multicycle_path 2 -setup -from $release_start -through $release_gates
+set_multicycle_path 1 -hold -from $release_start -through $release_gates
+
 # Scan chain ends
 # They carry no functional data, but keep the share of the period that shift mode gives them.
-set_input_delay {*}$core_clock -max 375 [get_ports scan_in[*]]
-set_input_delay {*}$core_clock -min 0 [get_ports scan_in[*]]
-set_output_delay {*}$core_clock -max 375 [get_ports scan_out[*]]
-set_output_delay {*}$core_clock -min 0 [get_ports scan_out[*]]
+set_input_delay {*}$scan_clock -max 375 [get_ports scan_in[*]]
+set_input_delay {*}$scan_clock -min 0 [get_ports scan_in[*]]
+set_output_delay {*}$scan_clock -max 375 [get_ports scan_out[*]]
+set_output_delay {*}$scan_clock -min 0 [get_ports scan_out[*]]

@@ -19,8 +19,10 @@ FUNC_SDC := $(PROJECT_DIR)/constraints/func.sdc
 
 # The platform sets its own list of barred cells, so ours goes on the command line.
 # DFFHQx4 and DFFLQx4 have no scan twin, and scan flops and clock gates are placed
-# only by our scripts.
-FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ*
+# only by our scripts. The weak xp cells stay barred except the hold buffers HB1 to
+# HB4, which give every port input the hold delay of its capture flop's insertion.
+WEAK_CELLS := A2O1A1Ixp A2O1A1O1Ixp AOI*xp HAxp INVxp MAJIxp NAND*xp NOR*xp O2A1O1Ixp OAI*xp XNOR2xp XOR2xp
+FLOW_DONT_USE := *x1p*_ASAP7* $(addsuffix *_ASAP7*,$(WEAK_CELLS)) SDF* ICG* DFFHQx4* DFFLQ*
 
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk WORK_HOME=$(FLOW_BUILD) \

@@ -29,3 +29,9 @@ set_io_pin_constraint -region top:* -pin_names $north
 set_io_pin_constraint -group -order -pin_names {
   s_axil_awready s_axil_wready s_axil_bvalid axil_rst_n s_axil_arready s_axil_rvalid
 }
+
+# tri_ready has the least time of any output, so its pin sits at the top of the
+# west edge, and the clock pin, where the port registers' early branches start,
+# stands on the west half of the north edge.
+place_pin -pin_name clk -layer M5 -location {64.8 122.85} -force_to_die_boundary
+place_pin -pin_name tri_ready -layer M4 -location {0 118.0} -force_to_die_boundary

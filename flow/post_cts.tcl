@@ -89,7 +89,10 @@ dict for {name pins} $sram_loads {
 }
 estimate_parasitics -placement
 
-# Port delays now refer to the register nearest the mean clock arrival
+# Early branches for the output port registers
+source [file join [file dirname [info script]] port_clock.tcl]
+
+# Constraints against the built tree
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_SDC)
 # The flow times scan_en as free, as at the floorplan, so hold repair sees the shift paths.

@@ -42,12 +42,16 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
 
+# Functional port budgets count from the clock edge at the block's clock pin, so the
+# block's own clock insertion is spent inside its share of each period.
+
 # Triangle input from the geometry front end.
 [[timing.port]]
 name = ["tri_*"]
 modes = ["func"]
 input_ns = [0.0, 0.610]
 output_ns = [0.0, 0.610]
+against = "pin"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
@@ -57,6 +61,7 @@ name = ["m_axi_*"]
 modes = ["func"]
 input_ns = [0.0, 0.420]
 output_ns = [0.0, 0.420]
+against = "pin"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
@@ -66,6 +71,7 @@ name = ["s_axil_*", "irq"]
 modes = ["func"]
 input_ns = [0.0, 0.840]
 output_ns = [0.0, 0.840]
+against = "pin"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
@@ -88,3 +94,9 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_tri_per_kcycle"
 min = 900
+
+# Outline at RTL freeze: 53% starting utilization in a 1.4:1 rectangle,
+# die 170.32 x 122.85 um.
+[[goal]]
+figure = "die_area_um2"
+max = 20930

@@ -68,3 +68,17 @@ reason = "the register-slave reset asserts asynchronously and is released throug
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latch where a scan chain changes from clk to axil_clk, open while its clock is low so that the next clock's first flop takes the bit half a period later"
+
+# Port registers on early branches of clk, taken from the clock pin ahead of the
+# register tree, so that their insertion fits the port budgets counted from the pin
+[[timing.offset]]
+name = ["u_binning.u_skid.tri_ready*"]
+reason = "tri_ready leaves its flop and reaches the pin within 299.5 ps of the edge at clk, insertion included, which the register tree's insertion alone exceeds"
+
+[[timing.offset]]
+name = ["u_binning.u_skid.capture_*", "u_binning.u_skid.marker_hold*"]
+reason = "the triangle inputs have a minimum delay of 0 ps, so each needs the insertion of its capture flop in hold delay; with the register tree's insertion that delay no longer fits the input's setup at SS, while from an early branch the rest of the hold delay goes inside, where setup has most of a period"
+
+[[timing.offset]]
+name = ["u_list_builder.u_writer.m_axi_*"]
+reason = "the write master's output registers reach their pins within 489.5 ps of the edge at clk, insertion included, so their branch is set between that budget and the paths into them from the register tree"
