@@ -46,3 +46,24 @@ bench-sim:
 			> $$log 2>&1 || status=1; \
 		$(bench_verdict); \
 	done; exit $$status; }
+
+# The release check must fire on RTL where m_axi_bready leaves reset at 1
+RELEASE_SELFTEST_BUILD := $(BENCH_BUILD)/release-selftest
+RELEASE_PLANTED_RTL := $(RELEASE_SELFTEST_BUILD)/list_writer.sv
+RELEASE_SELFTEST_LOG := $(RELEASE_SELFTEST_BUILD)/run.test=core_reset.log
+
+.PHONY: bench-release-selftest
+
+bench-release-selftest:
+	@mkdir -p $(RELEASE_SELFTEST_BUILD)/verilator
+	@sed "/if (!rst_n) begin/,/end else begin/s/m_axi_bready <= 1'b0;/m_axi_bready <= 1'b1;/" rtl/list_writer.sv > $(RELEASE_PLANTED_RTL)
+	@! cmp -s rtl/list_writer.sv $(RELEASE_PLANTED_RTL)
+	@verilator $(BENCH_VERILATOR_FLAGS) --top-module $(BENCH_TOP) --Mdir $(RELEASE_SELFTEST_BUILD)/verilator -o bench \
+		$(BENCH_MODELS) $(subst rtl/list_writer.sv,$(RELEASE_PLANTED_RTL),$(BENCH_RTL)) $(BENCH_FILES) \
+		> $(RELEASE_SELFTEST_BUILD)/verilator/build.log 2>&1 \
+		|| { grep -E '^%Error' $(RELEASE_SELFTEST_BUILD)/verilator/build.log | head -20; false; }
+	@$(RELEASE_SELFTEST_BUILD)/verilator/bench +verilator+seed+1 +test=core_reset +period_ns=$(BENCH_PERIOD) \
+		> $(RELEASE_SELFTEST_LOG) 2>&1; status=$$?; \
+	grep -E 'first cycle after the core reset release|^BENCH ' $(RELEASE_SELFTEST_LOG); \
+	test $$status -ne 0 && ! grep -q '^BENCH PASS$$' $(RELEASE_SELFTEST_LOG) \
+		&& grep -q 'handshake output high in the first cycle after the core reset release: .* bready 1' $(RELEASE_SELFTEST_LOG)

@@ -744,6 +744,58 @@ module tiler_tb;
                                tri_ready, m_axi_awvalid, m_axi_wvalid, m_axi_bready));
   end
 
+  // Core reset release
+  // The release reaches the handshake gates as a two-cycle path. That is only
+  // safe because the synchronizer lets go at a clk edge where every handshake
+  // flop still loads its reset value. The gates are open from that edge on, so
+  // the pins show the flops themselves and must all be 0 at the next edge.
+  // m_axi_bready rises one edge later, which ties the release to the second
+  // edge after rst_n rises, as the bench counts it.
+  int release_edge;
+  int core_releases;
+  int release_checks;
+  realtime clock_rise_time;
+
+  initial begin
+    release_edge = -1;
+    core_releases = 0;
+    release_checks = 0;
+    clock_rise_time = 0.0;
+  end
+
+  always @(posedge rst_n) begin
+    core_releases++;
+    release_edge = 0;
+  end
+
+  always @(negedge rst_n)
+    release_edge = -1;
+
+  always @(posedge clk) begin
+    clock_rise_time = $realtime;
+    if (rst_n && release_edge >= 0) begin
+      release_edge++;
+      if (release_edge == 3 && {tri_ready, m_axi_awvalid, m_axi_wvalid, m_axi_bready} !== 4'b0000)
+        protocol_error($sformatf("handshake output high in the first cycle after the core reset release: tri_ready %b awvalid %b wvalid %b bready %b",
+                                 tri_ready, m_axi_awvalid, m_axi_wvalid, m_axi_bready));
+      if (release_edge == 4) begin
+        if (m_axi_bready !== 1'b1)
+          protocol_error($sformatf("m_axi_bready is %b at the fourth edge after rst_n rose, so the core reset was not released at the second",
+                                   m_axi_bready));
+        else
+          release_checks++;
+        release_edge = -1;
+      end
+    end
+  end
+
+  // A rise between edges would mean a gate opened on a release that no clk
+  // edge launched.
+  always @(posedge tri_ready or posedge m_axi_awvalid or posedge m_axi_wvalid or posedge m_axi_bready)
+    if (cycle >= 2 && $realtime != clock_rise_time)
+      protocol_error($sformatf("handshake output rose between clk edges: tri_ready %b awvalid %b wvalid %b bready %b",
+                               tri_ready, m_axi_awvalid, m_axi_wvalid, m_axi_bready));
+
   always @(negedge axil_rst_n) begin
     axil_reset_seen = 1'b1;
     #0.001;
@@ -1287,6 +1339,11 @@ module tiler_tb;
       if (l2_responses != 0)
         $display("L2 ready low on %0d%% of AW and %0d%% of W cycles, mean response latency %0d cycles",
                  100 * aw_stalls / l2_cycles, 100 * w_stalls / l2_cycles, latency_sum / l2_responses);
+
+      // Every run has at least the power-up release.
+      $display("release checks: %0d of %0d core reset releases", release_checks, core_releases);
+      if (release_checks == 0 || release_checks != core_releases)
+        protocol_error($sformatf("%0d of %0d core reset releases checked", release_checks, core_releases));
     end
     finish_run("");
   end
