@@ -19,8 +19,8 @@ module scan_shift_tb;
   tiler dut (
     .clk            (clk),
     .axil_clk       (clk),
-    .rst_n          (1'b1),
-    .axil_rst_n     (1'b1),
+    .rst_n          (1'b0),
+    .axil_rst_n     (1'b0),
     .tri_valid      (1'b0),
     .tri_ready      (),
     .tri_data       ('0),

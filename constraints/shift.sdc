@@ -40,16 +40,10 @@ set_output_delay {*}$register_clock -max 4000 $slave_outputs
 set_output_delay {*}$register_clock -min 0 $slave_outputs
 
 # Resets
-# With scan_mode high the pins reach the flops' resets straight, but they still assert
-# asynchronously, so they keep the bound of functional mode and no hold or removal check.
-set reset_inputs [get_ports {rst_n axil_rst_n}]
-set_max_delay 937.5 -ignore_clock_latency -from $reset_inputs
-set_false_path -hold -from $reset_inputs
-# A reset forces the handshake outputs low through one AND cell each. Its bound ends at
-# that cell's reset pin, so the timer stops there, and the path on to the port is the
-# cell and the port buffer that the handshake's own clocked path already times. Timed to
-# the port, the 4 ns outside budget of shift mode would leave nothing of the bound.
-set_max_delay 937.5 -ignore_clock_latency -from $reset_inputs -to [get_pins {u_*_gate.u_cell/B}]
+# Both resets are held asserted while the chains shift. With scan_mode high they
+# reach the handshake gates straight, so every handshake output stays low during
+# shift, and the early-clocked tri_ready cannot change ahead of the mean arrival.
+set_case_analysis 0 [get_ports {rst_n axil_rst_n}]
 
 # All other ports and the chains
 set core_inputs [get_ports * -filter "direction == input"]

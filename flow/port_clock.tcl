@@ -73,7 +73,7 @@ proc new_buffer {name master x y} {
   $inst setLocation [expr {int($x)}] [expr {int($y)}]
   $inst setPlacementStatus PLACED
   $inst setSourceType TIMING
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_clock]
   $net setSigType CLOCK
   [$inst findITerm Y] connect $net
   return $inst
@@ -174,6 +174,18 @@ proc worst_setup {args} {
   return [tcl::mathfunc::min {*}[lmap {match slack} $slacks {set slack}]]
 }
 
+proc earliest_arrival {args} {
+  with_output_to_variable text [list report_checks {*}$args -path_delay min -scene slow -group_path_count 1 -digits 1]
+  set times [regexp -all -inline {(-?[0-9.]+)\s+data arrival time} $text]
+  if {![llength $times]} {
+    error "port_clock: no path for $args"
+  }
+  # The slack summary repeats each arrival with a minus sign
+  return [tcl::mathfunc::min {*}[lmap {match time} $times {expr {abs($time)}}]]
+}
+
+set ::port_clock_shift_margin 15.0
+
 proc mean_insertion {registers} {
   set total 0.0
   foreach iterm $registers {
@@ -200,6 +212,16 @@ foreach {name registers} [list east [dict get $groups east]] {
   set wanted [expr {$start + ($out_slack - $in_slack) / 2.0}]
   puts [format "port_clock: %s branch at %.1f ps, slack %.1f ps to the pins and %.1f ps into the registers" \
     $name $start $out_slack $in_slack]
+
+  # Scan shift times these outputs against the tree's mean arrival with a minimum
+  # of 0 ps, so the branch must not change them before that mean, late, plus the
+  # hold uncertainty. Repair later speeds the outputs up, hence the margin.
+  set mean [mean_clock_arrival clk slow]
+  set earliest [earliest_arrival -from $cells -to $ports]
+  set floor [expr {$start + (1.05 * $mean + 8.0 - $earliest) / 0.95 + $::port_clock_shift_margin}]
+  puts [format "port_clock: %s outputs change from %.1f ps at SS, against a tree mean of %.1f ps, so the branch needs %.1f ps" \
+    $name $earliest $mean $floor]
+  set wanted [expr {max($wanted, $floor)}]
   set top [dict get $tops $name]
   set count 0
   set insertion $start
