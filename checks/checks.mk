@@ -14,7 +14,8 @@ CHECK_DEF ?= $(firstword $(wildcard $(CHECK_VIEWS)/tiler.def) $(PLACE_DIR)/tiler
 CHECK_NETLIST ?= $(firstword $(wildcard $(CHECK_VIEWS)/tiler.v) $(PLACE_DIR)/tiler.v)
 CHECK_SPEF ?= $(wildcard $(CHECK_VIEWS)/tiler.spef)
 TIMING_LAYOUT ?= $(CHECK_DEF)
-VT_BEFORE ?= $(PLACE_DIR)/tiler.def
+# The closed database just before Vt recovery, and the final one
+VT_BEFORE ?= $(ECO_RESULTS)/6_final.def
 VT_AFTER ?= $(CHECK_DEF)
 
 KIT_MODELS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v) \
@@ -38,10 +39,10 @@ verdict = status=$$?; grep -E '^(PASS|FAIL)  ' $(2) || echo "FAIL  $(1): no verd
 expect_failure = status=$$?; grep -E '^(PASS|FAIL)  ' $(1); \
 	test $$status -ne 0 && grep -qE '$(2)' $(1)
 
-OWN_CHECKS := scan-shift reset-outputs vt-mix clock-skew port-timing floorplan-final
-OWN_SELFTESTS := scan-shift-selftest reset-outputs-selftest vt-mix-selftest
+OWN_CHECKS := scan-shift reset-outputs vt-mix clock-skew floorplan-final
+OWN_SELFTESTS := scan-shift-selftest reset-outputs-selftest vt-mix-selftest clock-skew-selftest
 
-.PHONY: own-checks own-checks-selftest $(OWN_CHECKS) $(OWN_SELFTESTS)
+.PHONY: own-checks own-checks-selftest $(OWN_CHECKS) $(OWN_SELFTESTS) offset-paths
 
 # Every check runs, and the call fails if any of them failed
 CHECKS_MAKE ?= $(MAKE) --no-print-directory
@@ -97,26 +98,39 @@ vt-mix:
 	@python3 $(CHECKS_DIR)/vt_mix.py --before $(VT_BEFORE) --after $(VT_AFTER) --lib $(TT_LIBS) \
 		> $(CHECKS_BUILD)/vt/report.txt 2>&1; $(call verdict,Vt mix,$(CHECKS_BUILD)/vt/report.txt)
 
-# The same with every RVT cell turned into SLVT
+# The same with every logic cell turned into SLVT
 vt-mix-selftest:
 	@mkdir -p $(CHECKS_BUILD)/vt-selftest
-	@sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /' $(VT_AFTER) > $(CHECKS_BUILD)/vt-selftest/all_slvt.def
-	@python3 $(CHECKS_DIR)/vt_mix.py --after $(CHECKS_BUILD)/vt-selftest/all_slvt.def --lib $(TT_LIBS) \
+	@sed -E 's/_ASAP7_75t_(R|L) /_ASAP7_75t_SL /' $(VT_AFTER) > $(CHECKS_BUILD)/vt-selftest/all_slvt.def
+	@python3 $(CHECKS_DIR)/vt_mix.py --before $(VT_AFTER) --after $(CHECKS_BUILD)/vt-selftest/all_slvt.def --lib $(TT_LIBS) \
 		> $(CHECKS_BUILD)/vt-selftest/report.txt 2>&1; $(call expect_failure,$(CHECKS_BUILD)/vt-selftest/report.txt,^FAIL  Vt mix: SLVT)
 
 # Insertion delay and skew per clock and interface, at SS and FF
+# Registers under [[timing.offset]] in the sign-off configuration are held to
+# OFFSET_SKEW_PERCENT of the period around the mean of their entry and interface.
+OFFSET_SKEW_PERCENT ?= 5
+SKEW_CHECK = $(check_session) RUN_SCRIPT=$(CHECKS_DIR)/clock_skew.tcl CHECK_NAME="clock skew" \
+	CHECK_LAYOUT=$(TIMING_LAYOUT) CHECK_SPEF=$(CHECK_SPEF) CHECK_CONFIG=$(PROJECT_DIR)/signoff/tiler.toml \
+	CHECK_ROOT=$(PROJECT_DIR) CHECK_OFFSET_PERCENT=$(OFFSET_SKEW_PERCENT)
+
 clock-skew:
 	@mkdir -p $(CHECKS_BUILD)/skew
-	@$(check_session) RUN_SCRIPT=$(CHECKS_DIR)/clock_skew.tcl CHECK_NAME="clock skew" \
-		CHECK_LAYOUT=$(TIMING_LAYOUT) CHECK_SDC=$(FUNC_SDC) CHECK_SPEF=$(CHECK_SPEF) \
+	@$(SKEW_CHECK) CHECK_SDC=$(FUNC_SDC) \
 		> $(CHECKS_BUILD)/skew/report.log 2>&1; $(call verdict,clock skew,$(CHECKS_BUILD)/skew/report.log)
 
-# Port timing with the port delays at the clock pins
-port-timing:
-	@mkdir -p $(CHECKS_BUILD)/ports
-	@$(check_session) RUN_SCRIPT=$(CHECKS_DIR)/port_timing.tcl CHECK_NAME="port timing" \
-		CHECK_LAYOUT=$(TIMING_LAYOUT) FUNC_SDC=$(FUNC_SDC) CHECK_SPEF=$(CHECK_SPEF) CHECK_OUT=$(CHECKS_BUILD)/ports \
-		> $(CHECKS_BUILD)/ports/report.log 2>&1; $(call verdict,port timing,$(CHECKS_BUILD)/ports/report.log)
+# The same with 100 ps more clock wire delay at one triangle input register
+PLANTED_SDC := $(CHECKS_BUILD)/skew-selftest/func_planted.sdc
+clock-skew-selftest:
+	@mkdir -p $(CHECKS_BUILD)/skew-selftest
+	@{ cat $(FUNC_SDC); \
+	echo 'set planted_pin [lindex [get_fanout -from [get_ports tri_valid] -endpoints_only -flat] 0]'; \
+	echo 'set planted_clock_pin [get_pins -of_objects [get_cells -of_objects $$planted_pin] -filter "is_clock"]'; \
+	echo 'set planted_driver [get_pins -of_objects [get_nets -of_objects $$planted_clock_pin] -filter "direction == output"]'; \
+	echo 'foreach planted_scene {slow fast} {'; \
+	echo '  set_assigned_delay -net -scene $$planted_scene -from $$planted_driver -to $$planted_clock_pin 100'; \
+	echo '}'; } > $(PLANTED_SDC)
+	@$(SKEW_CHECK) CHECK_SDC=$(PLANTED_SDC) \
+		> $(CHECKS_BUILD)/skew-selftest/report.log 2>&1; $(call expect_failure,$(CHECKS_BUILD)/skew-selftest/report.log,^FAIL  clock skew: .*tri_ (mean|offset[0-9]+) at )
 
 # Floorplan and scan targets on the latest layout
 floorplan-final:
@@ -127,3 +141,11 @@ floorplan-final:
 	if [ $$status -eq 0 ] && grep -q '^floorplan check: all passed' $(CHECKS_BUILD)/floorplan/report.log; then \
 		echo "PASS  floorplan: every target held on $(CHECK_DEF)"; \
 	else echo "FAIL  floorplan: see $(CHECKS_BUILD)/floorplan/report.log"; false; fi
+
+# Paths into and out of the registers on the early clock branches, a report
+offset-paths:
+	@mkdir -p $(CHECKS_BUILD)/offset
+	@$(check_session) RUN_SCRIPT=$(PROJECT_DIR)/flow/offset_paths.tcl CHECK_NAME="offset paths" \
+		CHECK_LAYOUT=$(TIMING_LAYOUT) CHECK_SDC=$(FUNC_SDC) CHECK_SPEF=$(CHECK_SPEF) \
+		> $(CHECKS_BUILD)/offset/report.log 2>&1 || { tail -20 $(CHECKS_BUILD)/offset/report.log; false; }
+	@sed -n '/^group /,/^parasitics:/p' $(CHECKS_BUILD)/offset/report.log

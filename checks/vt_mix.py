@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
-"""Vt mix by cell count and total leakage at TT, of a DEF or a netlist."""
+"""Vt mix by cell count and TT leakage, before Vt recovery and after."""
 
 import argparse
 import gzip
+import os
 import re
 import sys
 
@@ -13,105 +14,155 @@ PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 UNITS = {"1pW": 1e-12, "1nW": 1e-9, "1uW": 1e-6, "1mW": 1e-3}
 
 
+class Unreadable(Exception):
+    pass
+
+
 def read_leakage(paths):
-    """Leakage of each cell in watts: the state-independent value, else the mean over states."""
+    """Leakage of each cell in watts, the Liberty's value without a state."""
     leakage = {}
     for path in paths:
+        if not os.path.isfile(path):
+            raise Unreadable(f"no Liberty file {path}")
         opener = gzip.open if path.endswith(".gz") else open
         with opener(path, "rt") as library:
             text = library.read()
         unit = re.search(r'leakage_power_unit\s*:\s*"?(\w+)"?', text)
         if not unit or unit.group(1) not in UNITS:
-            sys.exit(f"vt_mix: no leakage unit in {path}")
+            raise Unreadable(f"no leakage unit in {path}")
         scale = UNITS[unit.group(1)]
-        cells = re.split(r"\n\s*cell\s*\(\s*\"?([\w]+)\"?\s*\)", text)
+        cells = re.split(r"\n\s*cell\s*\(\s*\"?(\w+)\"?\s*\)", text)
         for name, body in zip(cells[1::2], cells[2::2]):
             single = re.search(r"cell_leakage_power\s*:\s*([-\d.eE+]+)", body)
             plain = []
             by_state = []
             for group in re.finditer(r"leakage_power\s*\(\s*\)\s*\{(.*?)\}", body, re.DOTALL):
-                value = float(re.search(r"value\s*:\s*([-\d.eE+]+)", group.group(1)).group(1))
-                (by_state if "when" in group.group(1) else plain).append(value)
-            if plain:
+                value = re.search(r"value\s*:\s*([-\d.eE+]+)", group.group(1))
+                if not value:
+                    raise Unreadable(f"a leakage group of {name} in {path} has no value")
+                (by_state if "when" in group.group(1) else plain).append(float(value.group(1)))
+            if single:
+                leakage[name] = float(single.group(1)) * scale
+            elif plain:
                 leakage[name] = sum(plain) * scale
             elif by_state:
-                # One group per state and supply pin, with zero on ground
+                # One group per state and supply pin, the ground pin's at zero
                 nonzero = [value for value in by_state if value != 0] or [0.0]
                 leakage[name] = sum(nonzero) / len(nonzero) * scale
-            elif single:
-                leakage[name] = float(single.group(1)) * scale
     return leakage
 
 
 def read_masters(path):
-    """Master of every instance, from a DEF's COMPONENTS or a Verilog netlist."""
-    masters = []
+    """Master of every component of a DEF."""
+    if not os.path.isfile(path):
+        raise Unreadable(f"no DEF at {path}")
     with open(path) as design:
         text = design.read()
-    if re.search(r"^COMPONENTS\s+\d+", text, re.MULTILINE):
-        section = text.split("\nCOMPONENTS", 1)[1].split("\nEND COMPONENTS", 1)[0]
-        masters = re.findall(r"^\s*-\s+\S+\s+(\S+)", section, re.MULTILINE)
-    else:
-        masters = re.findall(r"^\s*(\w+_ASAP7_75t_\w+|fake\w+)\s+\S+\s*\(", text, re.MULTILINE)
+    header = re.search(r"^COMPONENTS\s+(\d+)\s*;", text, re.MULTILINE)
+    if not header:
+        raise Unreadable(f"no COMPONENTS section in {path}")
+    end = text.find("\nEND COMPONENTS", header.end())
+    if end < 0:
+        raise Unreadable(f"COMPONENTS section of {path} has no end")
+    masters = []
+    for entry in text[header.end():end].split(";"):
+        words = entry.split()
+        if not words:
+            continue
+        if words[0] != "-" or len(words) < 3:
+            raise Unreadable(f"unparsed component in {path}: {' '.join(words)[:80]}")
+        masters.append(words[2])
+    if len(masters) != int(header.group(1)):
+        raise Unreadable(f"{path} declares {header.group(1)} components and lists {len(masters)}")
     return masters
 
 
 def mix(path, leakage):
-    masters = read_masters(path)
-    if not masters:
-        sys.exit(f"vt_mix: no instances in {path}")
     counts = {flavour: 0 for flavour in FLAVOURS.values()}
-    excluded = {"physical": 0, "macros": 0}
+    physical = 0
+    macros = 0
     cell_watts = 0.0
     macro_watts = 0.0
     missing = set()
-    for master in masters:
-        flavour = re.search(r"_ASAP7_75t_(R|L|SL)$", master)
-        if not flavour:
-            excluded["macros"] += 1
-            if master not in leakage:
-                missing.add(master)
-            macro_watts += leakage.get(master, 0.0)
-            continue
+    for master in read_masters(path):
         if PHYSICAL.match(master):
-            excluded["physical"] += 1
+            physical += 1
             continue
-        counts[FLAVOURS[flavour.group(1)]] += 1
         if master not in leakage:
             missing.add(master)
-        cell_watts += leakage.get(master, 0.0)
+            continue
+        flavour = re.search(r"_ASAP7_75t_(R|L|SL)$", master)
+        if flavour:
+            counts[FLAVOURS[flavour.group(1)]] += 1
+            cell_watts += leakage[master]
+        else:
+            macros += 1
+            macro_watts += leakage[master]
     if missing:
-        sys.exit(f"vt_mix: no TT leakage for {' '.join(sorted(missing))}")
-    return counts, excluded, cell_watts, macro_watts
+        raise Unreadable(f"no TT leakage for {' '.join(sorted(missing))}")
+    if not sum(counts.values()):
+        raise Unreadable(f"no logic cells in {path}")
+    return {"counts": counts, "cells": sum(counts.values()), "physical": physical, "macros": macros,
+            "cell_uw": cell_watts * 1e6, "macro_uw": macro_watts * 1e6}
+
+
+def share(figures, flavour):
+    return 100.0 * figures["counts"][flavour] / figures["cells"]
+
+
+def row(label, figures):
+    columns = [f"{label:8}", f"{figures['cells']:7d}"]
+    for flavour in ("RVT", "LVT", "SLVT"):
+        columns.append(f"{figures['counts'][flavour]:7d} {share(figures, flavour):5.1f}%")
+    columns.append(f"{figures['cell_uw']:9.1f} uW")
+    columns.append(f"{figures['macro_uw']:9.1f} uW")
+    return "  ".join(columns)
+
+
+def change_row(before, after):
+    columns = [f"{'change':8}", f"{after['cells'] - before['cells']:+7d}"]
+    for flavour in ("RVT", "LVT", "SLVT"):
+        columns.append(f"{after['counts'][flavour] - before['counts'][flavour]:+7d} "
+                       f"{share(after, flavour) - share(before, flavour):+5.1f}%")
+    columns.append(f"{after['cell_uw'] - before['cell_uw']:+9.1f} uW")
+    columns.append(f"{after['macro_uw'] - before['macro_uw']:+9.1f} uW")
+    return "  ".join(columns)
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--before", help="the design before Vt recovery")
-    parser.add_argument("--after", required=True, help="the design that is checked")
-    parser.add_argument("--lib", nargs="+", required=True, help="TT Liberty files of every flavour and the macros")
+    parser.add_argument("--before", required=True, help="DEF of the closed database before Vt recovery")
+    parser.add_argument("--after", required=True, help="DEF of the final database, which is held to the targets")
+    parser.add_argument("--lib", nargs="+", required=True, help="TT Liberty files of every flavour and the SRAMs")
     arguments = parser.parse_args()
 
-    leakage = read_leakage(arguments.lib)
-    designs = [("before", arguments.before)] if arguments.before else []
-    designs.append(("after", arguments.after))
+    try:
+        leakage = read_leakage(arguments.lib)
+        before = mix(arguments.before, leakage)
+        after = mix(arguments.after, leakage)
+    except (Unreadable, OSError, UnicodeDecodeError) as error:
+        print(f"FAIL  Vt mix: {error}")
+        sys.exit(1)
 
-    print(f"{'design':8} {'cells':>7} {'RVT':>7} {'LVT':>7} {'SLVT':>7} {'cell leakage':>13} {'SRAM leakage':>13}  file")
-    for label, path in designs:
-        counts, excluded, cell_watts, macro_watts = mix(path, leakage)
-        total = sum(counts.values())
-        shares = {flavour: 100.0 * count / total for flavour, count in counts.items()}
-        print(f"{label:8} {total:7d} {shares['RVT']:6.1f}% {shares['LVT']:6.1f}% {shares['SLVT']:6.1f}% "
-              f"{cell_watts * 1e6:10.1f} uW {macro_watts * 1e6:10.1f} uW  {path}")
-    print(f"excluded from the mix: {excluded['physical']} taps, fill and decap cells, {excluded['macros']} SRAMs")
+    print(f"{'design':8}  {'cells':>7}  {'RVT':>13}  {'LVT':>13}  {'SLVT':>13}  {'cell leakage':>12}  {'SRAM leakage':>12}")
+    print(row("before", before))
+    print(row("after", after))
+    print(change_row(before, after))
+    print(f"before: {arguments.before}")
+    print(f"after:  {arguments.after}")
+    print(f"Logic cells only: {after['physical']} tap, fill and decap cells and {after['macros']} SRAMs are left out "
+          "of the counts. Leakage is the TT Liberty's value without a state. The SRAM leakage comes from "
+          "their typical-only view and is an estimate.")
 
-    # The last design is the one held to the target
-    passed = shares["SLVT"] <= SLVT_MAX and shares["RVT"] >= RVT_MIN
-    verdict = "PASS" if passed else "FAIL"
-    print(f"{verdict}  Vt mix: SLVT {shares['SLVT']:.1f}% (at most {SLVT_MAX:.0f}%), RVT {shares['RVT']:.1f}% "
-          f"(at least {RVT_MIN:.0f}%) of {total} cells, TT leakage {(cell_watts + macro_watts) * 1e6:.1f} uW "
-          f"({cell_watts * 1e6:.1f} uW cells, {macro_watts * 1e6:.1f} uW SRAMs)")
-    sys.exit(0 if passed else 1)
+    slvt = share(after, "SLVT")
+    rvt = share(after, "RVT")
+    saving = before["cell_uw"] - after["cell_uw"]
+    verdict = "PASS" if slvt <= SLVT_MAX and rvt >= RVT_MIN else "FAIL"
+    print(f"{verdict}  Vt mix: SLVT {slvt:.1f}% (at most {SLVT_MAX:.0f}%), RVT {rvt:.1f}% (at least {RVT_MIN:.0f}%) "
+          f"of {after['cells']} cells, TT cell leakage {after['cell_uw']:.1f} uW, {saving:.1f} uW "
+          f"({100.0 * saving / before['cell_uw']:.0f}%) below the database before Vt recovery, "
+          f"SRAMs {after['macro_uw']:.1f} uW (estimate)")
+    sys.exit(0 if verdict == "PASS" else 1)
 
 
 if __name__ == "__main__":

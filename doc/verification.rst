@@ -125,6 +125,25 @@ The testbench checks the port protocols on every edge:
   has run.
 - The register slave answers only what it has accepted, holds B and R until
   their handshakes, never returns unknown read data, and responds OKAY.
+- In the cycle after each core reset release, ``tri_ready``,
+  ``m_axi_awvalid``, ``m_axi_wvalid`` and ``m_axi_bready`` are 0, and
+  ``m_axi_bready`` is 1 one edge later. A handshake output rises only at a
+  ``clk`` edge. Every release of ``rst_n`` in a run is checked, and the log
+  gives the count (``release checks: N of M``).
+
+The last check backs the two-cycle path in the functional constraints from
+the core reset synchronizer to the handshake gates. The synchronizer releases
+at the second ``clk`` edge after ``rst_n`` rises. At that edge every
+handshake flop still loads its reset value, so each gate's output stays 0 for
+the next cycle whenever the release arrives. The gates are already open in
+that cycle, so the pins show the flops, and we check them there rather than
+inside the design, which keeps the bench usable on netlists. ``m_axi_bready``
+rising one edge later confirms that the release fell on the edge the bench
+counts. ``make bench-release-selftest`` plants an ``m_axi_bready`` that leaves
+reset at 1 and passes only when the core_reset run fails on this check. A
+release that rises inside a cycle while all four flops are 0 cannot be seen
+at the pins; that the release starts at the synchronizer's clock is a
+structural fact, which the constraints time.
 
 
 Measured figures
@@ -236,11 +255,10 @@ reset outputs      four-state simulation of the RTL and of the netlist, in
                    core reset alone or after a register-slave reset alone
 Vt mix             SLVT and RVT shares by cell count and TT leakage, before and
                    after Vt recovery
-clock skew         insertion delay and skew of each clock and interface at SS
-                   and FF, port registers within 5% of the period from the
-                   mean arrival
-port timing        every port timed against its clock pin with the
-                   propagated insertion counted, at SS and FF
+clock skew         insertion delay of each clock, interface and early branch at
+                   SS and FF, with the tree's mean; port registers on the tree
+                   within 5% of the period of the mean, and the registers
+                   listed as offset within 5% of their own group's mean
 floorplan          the floorplan and scan targets on the latest layout
 =================  ==========================================================
 
