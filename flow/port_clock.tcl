@@ -44,6 +44,80 @@ proc port_registers {patterns with_inputs} {
   return $registers
 }
 
+# A register behind a clock gate keeps its gate: the gate's clock pin moves to the
+# branch instead, with the gated subtree that the tree builder made below it.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return "NULL"
+}
+
+proc clock_gate_of {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return $driver
+    }
+    if {![regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      error "port_clock: [[$iterm getInst] getName] is clocked through $master"
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  error "port_clock: no clock source for [[$iterm getInst] getName]"
+}
+
+proc gated_registers {gate} {
+  set found {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } else {
+        lappend found $iterm
+      }
+    }
+  }
+  return $found
+}
+
+proc branch_sinks {registers} {
+  set sinks {}
+  set gates {}
+  foreach iterm $registers {
+    set gate [clock_gate_of $iterm]
+    if {$gate eq ""} {
+      lappend sinks $iterm
+    } elseif {$gate ni $gates} {
+      lappend gates $gate
+    }
+  }
+  foreach gate $gates {
+    foreach iterm [gated_registers $gate] {
+      if {$iterm ni $registers} {
+        error "port_clock: [$gate getName] also clocks [[$iterm getInst] getName], which is no port register"
+      }
+    }
+    puts "port_clock: [$gate getName] moves with its [llength [gated_registers $gate]] registers"
+    lappend sinks [$gate findITerm CLK]
+  }
+  return $sinks
+}
+
 proc location_of {iterm} {
   lassign [$iterm getAvgXY] found x y
   if {!$found} {
@@ -154,7 +228,7 @@ foreach {name registers} $groups {
   if {![llength $registers]} {
     error "port_clock: no $name port registers found"
   }
-  dict set tops $name [build_branch $name $registers [$root findITerm Y] $pin_x $root_y 16 45]
+  dict set tops $name [build_branch $name [branch_sinks $registers] [$root findITerm Y] $pin_x $root_y 16 45]
 }
 
 # The east branch is then delayed until the slack of its registers' paths to the
