@@ -13,6 +13,8 @@ include tools/sim.mk
 include tb/bench.mk
 include model/model.mk
 include flow/flow.mk
+include flow/handoff.mk
+include flow/picture.mk
 include checks/checks.mk
 
 .PHONY: ci test cases-check model-test bench-signoff mutants early
