@@ -181,14 +181,12 @@ requirements, and changed it as shown.
        450 ps after the ``clk`` pin edge, and an input with 0 ps minimum delay
        would fail hold by the insertion.
      - serious
-     - The requirements hold. Our own port-timing report times the ports
-       against the ``clk`` pin with the propagated insertion counted, at SS and
-       FF, and the bound on the tree's insertion is derived in the Mures-TLR
-       specification, section Port budgets. The sign-off limits keep timing
-       against the mean arrival.
-     - open. The project's port-timing check against the clock pins covers
-       it, and the case stands in the sign-off pending list until that check
-       passes on a clock tree of the flow.
+     - The requirements hold. The sign-off limits now time every functional
+       port against its clock pin, and the port registers get early clock
+       branches, derived in the Mures-TLR specification, section Clock plan
+       for the port registers.
+     - fixed. The sign-off's port budgets in ``func`` at SS and FF cover it,
+       and the clock plan's own review follows below.
    * - 2
      - Back-to-back appends to the two bins of one state word read a RAM word
        in the cycle it is written. The two-port macro gives no guarantee for
@@ -221,3 +219,119 @@ requirements, and changed it as shown.
        beat of a pass, triangle or marker.
      - fixed. Passes (an empty pass), geometry (a marker with its other bits
        set).
+
+
+Clock plan review
+=================
+
+The clock plan for the port registers changes the clock architecture, so it
+was read by a reviewer who had no part in it and had only the requirements
+and the specification. Figures in the failing cases are the reviewer's hand
+arithmetic on the plan's numbers. The status names the run or check that
+covers each case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 9 29 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or decision
+     - Status and cover
+   * - C1
+     - Scan chains are stitched by location before the branches exist, so a
+       chain can step between a branch flop and a tree flop many times. A
+       shift from a west capture flop (87 ps at FF) into a tree flop (178 ps)
+       needs about 117 ps of hold delay, about 160 from ``tri_ready``.
+     - serious
+     - Kept the chain order. The flow repairs hold with ``scan_en`` free, so
+       every such step gets its hold delay, and the shift-mode constraints
+       time it at every corner.
+     - covered by the sign-off's shift-mode hold at SS, TT and FF.
+   * - C2
+     - The triangle bus budget adds up to the whole period, so any skew
+       between the front end's clock pin and ours comes out of the 28 ps
+       uncertainty. A top that balances our clock pin to our published
+       insertion would clock us 337 ps early.
+     - serious
+     - The integration notes state that ``clk`` reaches our pin with at most
+       the uncertainty's skew against the front end and the L2, that our
+       clock pins must not be balanced to our internal insertion, and that
+       ``axil_clk`` rises with ``clk`` at our pins.
+     - fixed in the Mures-TLR integration notes, section Clocks.
+   * - C3
+     - The plan's table leaves out paths into and out of the branch flops:
+       ``tri_ready``'s own flop into the acceptance logic, the synchronized
+       reset, ``CTRL.ENABLE`` from ``axil_clk``, and the write data into the
+       ``wdata`` flops.
+     - medium
+     - Every class of path into and out of each offset group is reported at
+       SS and FF by ``make offset-paths`` and given in the specification.
+     - covered by the offset-paths timing run.
+   * - C4
+     - Hold at FF is not shown for paths out of the early flops. A padding of
+       delay cells, which lose more at FF, could leave the west capture flops
+       12 ps short there.
+     - medium
+     - The specification gives the FF hold of every class.
+     - covered by the offset-paths timing run and the sign-off's hold at FF.
+   * - C5
+     - The formulas derate the insertion but not the data path, which the
+       sign-off derates by 5% too.
+     - medium
+     - The delays in the tables are those the timer reports, with the derate
+       already in. The specification now says so, and the input table gives
+       the early path delay that hold needs.
+     - fixed in the specification.
+   * - C6
+     - The write master's output slack (about 40 ps) and the paths into its
+       flops (43 ps) are thin against Vt recovery.
+     - medium
+     - Vt recovery leaves the branch buffers, the port registers, the reset
+       gates and the port buffers as they are.
+     - covered by the sign-off after Vt recovery.
+   * - C7
+     - No output minimum is stated for the receivers' hold. ``tri_ready`` can
+       change about 120 ps after our pin's edge at FF.
+     - medium
+     - The limits set every output minimum at 0 ps against the pin, which the
+       sign-off holds. The integration notes give each interface's earliest
+       output change at FF, from the hand-off timing models.
+     - covered by the sign-off's output hold and the hand-off view comparison.
+   * - C8
+     - ``m_axi_awready`` and ``m_axi_wready`` also reach the early east flops.
+       Hold delay for the tree placed at the pin lies ahead of the enable
+       fanout and can break its setup.
+     - minor
+     - The input table gives the two kinds of endpoint apart. Repair places
+       the hold delay, and the timing ECO mends what is left.
+     - covered by the sign-off's setup at SS.
+   * - C9
+     - The offset between the ``axil_clk`` tree and the ``clk`` tree is not
+       shown on the crossings between them.
+     - minor
+     - The offset-paths run includes the paths to and from ``axil_clk``
+       registers.
+     - covered by the offset-paths timing run.
+   * - C10
+     - The branches are built after the tree, which then has leaves with less
+       load, a root buffer on the ``clk`` net and delay buffers in the east
+       branch.
+     - minor
+     - Kept. The sign-off's clock checks cover slew, propagation and skew at
+       the port registers.
+     - covered by the sign-off's clocks and electrical checks.
+   * - C11
+     - The spread within each branch is not given.
+     - minor
+     - The own clock-skew check reports each branch's least and greatest
+       insertion at SS and FF.
+     - covered by the clock-skew check.
+   * - C12
+     - The append-loop budget ends at the RAM write pins, while the append
+       loop closes at the write register and its bypass.
+     - minor
+     - The table is conservative. It is left as it is.
+     - no change.
+

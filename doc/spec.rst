@@ -776,21 +776,111 @@ All figures are in ps. The write master's ready path, from ``m_axi_wready``
 through its fanout to the enables of about 150 output flops, takes about
 250 ps of the 489.5. The reset inputs are bounded by one core period.
 
-The locked sign-off limits time the ports against the mean clock arrival at
-the registers, so the insertion delay cancels and the port flop's offset from
-the mean counts, which must stay within 5% of the period (47 ps). The
-requirements count the insertion inside the triangle bus's 300 ps at each
-end, so we also time the ports against the ``clk`` pin with the propagated
-insertion included, at SS and FF. For ``tri_ready`` the insertion I to the
-port flop, plus clock-to-output (about 60 ps) and the output buffer and wire
-(about 60 ps), must fit 299.5 ps, so I must stay below about 170 ps at SS
-after 5% OCV. With the port flops within 47 ps of the mean, the mean
-insertion of the tree must stay below about 215 ps. For inputs the external
-minimum delay is 0 ps, so each input path needs about the FF insertion plus
-the flop hold in delay, and its SS delay must fit 299.5 ps plus I. The inputs
-have room for that, so the outputs set the bound. The pin-referenced check is
-open until it passes after clock-tree synthesis, as recorded in the Mures-TLR
-design review, section Further cases.
+Every functional budget counts from the clock edge at the block's clock pin,
+because the GPU delivers ``clk`` and ``axil_clk`` to the front end and to us
+unbalanced. Our own insertion is therefore spent inside the figures above.
+The scan ports keep their budgets against the mean arrival at the registers.
+
+Clock plan for the port registers
+---------------------------------
+
+An output register with insertion I and a delay D from its clock pin through
+the reset gate and the port buffer to the pin meets its budget when 1.05 I + D
+fits the inside figure, where D is the late delay as the timer reports it,
+with the 5% OCV derate already in. An input with the outside minimum of 0 ps
+needs an early path delay (0.95 of the nominal) of at least 1.05 I + t_hold +
+8 ps to its capture flop, where I is that flop's insertion and 8 ps is the hold
+uncertainty. The delays D below are measured on the routed block of commit
+8d8a22e (flow's own extraction), so they include the buffering that repair
+gave each port. D and I are rounded to the picosecond:
+
+=========================  =====  ====  ===========  ====  ====  ==========
+Outputs                    D (ps)       Largest I (ps)    I as built (ps)
+-------------------------  -----------  -----------------  ----------------
+interface                  SS     FF    SS           FF    SS    FF
+=========================  =====  ====  ===========  ====  ====  ==========
+``tri_ready``              150    84    142          205   66    42
+write master               200    108   276          363   237   147
+register slave, ``irq``    264    118   708          847   171   85
+=========================  =====  ====  ===========  ====  ====  ==========
+
+The register tree of ``clk`` has a mean insertion of 337 ps at SS and 178 ps
+at FF, which ``tri_ready`` cannot afford and the write master misses at SS.
+``axil_clk`` has a small tree of its own and needs nothing more.
+
+==============================  ===================  ======================
+Inputs                          capture I, SS / FF   early delay, SS / FF
+==============================  ===================  ======================
+``tri_valid``, ``tri_data``     133 / 87             about 160 / 105
+``m_axi_*`` into the tree       337 / 178            about 375 / 200
+``m_axi_*ready`` into the east  237 / 147            about 270 / 165
+branch (output enables)
+``s_axil_*``                    171 / 85             about 200 / 100
+==============================  ===================  ======================
+
+The hold delay must also fit the input's setup at SS, 299.5 ps plus 0.95 I for
+the triangle bus. A delay cell is slower by about 2.8 at SS than at FF, while
+the tree, which is mostly wire and large buffers, is slower by about 1.9, so
+the triangle inputs cannot take the register tree's insertion in hold delay.
+
+We therefore give the port registers clock branches of their own. Right after
+the tree is built, ``flow/port_clock.tcl`` puts a root buffer at the ``clk``
+pin and three branches below it, each built by recursive bisection with a
+buffer at the centre of every group of 16 registers and of every four
+buffers above:
+
+* ``ready``: the ``tri_ready`` flop alone, two levels, 66 ps at SS.
+* ``west``: the capture flops of ``tri_valid`` and ``tri_data``, with
+  ``marker_hold``, five levels, 133 ps at SS.
+* ``east``: the write master's 188 output flops, seven levels and two delay
+  buffers, 237 ps at SS.
+
+The ``clk`` pin stands at x = 64.8 um on the north edge and ``tri_ready`` at
+the top of the west edge, so the ``ready`` branch is about 60 um long. The
+east branch is delayed after it is built until the slack of its outputs and
+that of the paths into its flops from the register tree are about equal.
+These registers are listed under ``[[timing.offset]]`` in the sign-off
+configuration, each with its reason, since they stand well apart from the
+mean arrival on purpose.
+
+Paths from the register tree into an early flop lose the difference in
+insertion, and paths out of it gain it on setup and lose it on hold. The
+tree's mean is 271 ps later than ``ready``, 204 ps later than ``west`` and
+100 ps later than ``east`` at SS. ``make offset-paths`` reports every class of
+path into and out of each group. On the routed block of commit ec57350 (flow's
+own extraction) the worst slacks are these, in ps:
+
+======  ==========================  ========  =======  ========  =======
+Group   Paths                       Setup SS  Hold SS  Setup FF  Hold FF
+======  ==========================  ========  =======  ========  =======
+ready   from the ``clk`` tree       +160.3    +225.8   +527.6    +114.5
+ready   from ``axil_clk`` flops     +556.9    +222.5   +745.7    +95.5
+ready   from input ports            +40.7     +129.9   +180.5    +46.8
+ready   to the ``clk`` tree         +543.5    +112.0   +748.9    +48.4
+ready   to output ports             +77.6     +181.8   +170.4    +101.6
+west    from the ``clk`` tree       +253.7    +204.7   +589.3    +74.9
+west    from input ports            +3.6      +111.1   +190.6    +26.3
+west    among themselves            +582.7    +57.6    +755.6    +19.0
+west    to the ``clk`` tree         +257.0    +48.8    +583.6    +30.9
+east    from the ``clk`` tree       +43.2     +98.6    +436.2    +19.3
+east    from input ports            +43.5     +132.9   +292.1    +32.6
+east    among themselves            +159.1    +53.4    +528.0    +16.0
+east    to the ``clk`` tree         +89.6     +42.7    +474.4    +27.9
+east    to output ports             +27.2     +314.5   +216.6    +181.8
+======  ==========================  ========  =======  ========  =======
+
+The skid's ready logic, the synchronized reset and ``CTRL.ENABLE`` reach the
+``ready`` flop from the two trees, and the write master's address, data and
+enables reach the ``east`` flops from the tree. No early group sends to the
+``axil_clk`` registers. The ``tri_data`` capture flops sit behind the skid's
+clock gate, which moves to the west branch with the gated subtree that the
+tree builder made below it, so the gate still enables them.
+
+The release of the core reset passes the handshake gates (``u_*_gate``)
+between the handshake flops and their pins. The synchronizer's second stage
+rises at an edge at which every core handshake flop still loads its reset
+value, so the gate stays low for that cycle and the release is timed over two
+cycles. The testbench checks each release at the pins.
 
 Append-loop budget
 ------------------
