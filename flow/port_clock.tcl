@@ -95,6 +95,44 @@ proc gated_registers {gate} {
   return $found
 }
 
+# The tree builder delays a gated subtree to match the rest of the tree, so the
+# gate's registers get a shallow subtree of their own below a larger gate, and
+# the old subtree's buffers are removed.
+proc rebuild_gated {gate} {
+  set output [[$gate findITerm GCLK] getNet]
+  set old {}
+  set nets [list $output]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isOutputSignal] && [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
+        lappend old $inst
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  $gate swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+  set name port_clock_[string map {. _} [$gate getName]]
+  set sinks [lmap iterm [gated_registers $gate] {concat [list $iterm] [location_of $iterm]}]
+  set sinks [build_level ${name}_leaf $sinks 24 BUFx12f_ASAP7_75t_SL]
+  set level 1
+  while {[llength $sinks] > 1} {
+    set sinks [build_level ${name}_level$level $sinks 6 BUFx16f_ASAP7_75t_SL]
+    incr level
+  }
+  foreach inst $old {
+    set net [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL" && [llength [$net getITerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
+  }
+  [lindex [lindex $sinks 0] 0] connect $output
+  puts "port_clock: [$gate getName] drives a subtree of $level levels in place of [llength $old] buffers"
+}
+
 proc branch_sinks {registers} {
   set sinks {}
   set gates {}
@@ -113,6 +151,7 @@ proc branch_sinks {registers} {
       }
     }
     puts "port_clock: [$gate getName] moves with its [llength [gated_registers $gate]] registers"
+    rebuild_gated $gate
     lappend sinks [$gate findITerm CLK]
   }
   return $sinks

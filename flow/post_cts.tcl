@@ -89,8 +89,9 @@ dict for {name pins} $sram_loads {
 }
 estimate_parasitics -placement
 
-# Early branches for the output port registers
+# Early branches for the port registers, and hold delay for the inputs
 source [file join [file dirname [info script]] port_clock.tcl]
+source [file join [file dirname [info script]] input_delay.tcl]
 
 # Constraints against the built tree
 set ::clock_tree_built 1
