@@ -297,7 +297,8 @@ covers each case.
      - medium
      - The limits set every output minimum at 0 ps against the pin, which the
        sign-off holds. The integration notes give each interface's earliest
-       output change at FF, from the hand-off timing models.
+       output change at FF, from flat timing of the block, which the hand-off
+       timing models match.
      - covered by the sign-off's output hold and the hand-off view comparison.
    * - C8
      - ``m_axi_awready`` and ``m_axi_wready`` also reach the early east flops.

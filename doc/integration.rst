@@ -2,77 +2,225 @@
 Mures-TLR integration notes
 ===========================
 
-The tiler is delivered as one flat hard macro for the slot beside the
-geometry front end. Its west edge faces the front end's triangle bus, its east
-edge faces the L2 port, and the register slave, clocks, resets and scan pins
-sit on the north edge. The outline was sized from the first synthesis
-(48,699 cells with four lanes) and is published in the LEF view, together with
-the pin positions. The ports and registers are specified
-in the Mures-TLR interface, and the port budgets are derived in the Mures-TLR
-specification, section Port budgets.
+The tiler is one flat hard macro of 170.32 x 122.85 um for the slot between
+the geometry front end and the L2 port. Triangles enter on its west edge, bin
+lists leave on its east edge through the AXI4 write master, and the register
+slave, clocks, resets and scan pins sit on the north edge. The ports and
+registers are specified in the Mures-TLR interface, and the budgets and the
+clock plan are derived in the Mures-TLR specification, section Floorplan and
+clocking.
+
+The timing figures below come from the routed views of run r10 (commit
+5a54864), timed at SS and FF in ``func``, and the power figures from the third
+sign-off (commit f980a20). All of them will be replaced by those of the final
+sign-off run.
+
+
+Pins
+====
+
+==========  ==========================================  ====  =====
+Edge        Ports                                       Pins  Layer
+==========  ==========================================  ====  =====
+west        ``tri_valid``, ``tri_ready``, ``tri_data``  130   M4
+east        ``m_axi_*``                                 198   M4
+north       ``s_axil_*``, ``irq``, ``clk``,             145   M5
+            ``axil_clk``, ``rst_n``, ``axil_rst_n``,
+            ``scan_en``, ``scan_mode``, ``scan_in``,
+            ``scan_out``
+==========  ==========================================  ====  =====
+
+The ``clk`` pin stands at x = 64.8 um on the north edge, where the early
+clock branches of the port registers start. ``tri_ready`` has the least time
+of any output, so its pin sits at the top of the west edge (y = 118.0 um),
+close to the clock pin. The pin placer orders the other pins along their
+edges and may move them from one run to the next, so the top takes every
+position from the LEF of the hand-off it uses.
+
+Signals route on M2 to M7 inside the block. M8 and M9 carry only the supply
+grid, so the top routes no signals across the block.
+
+
+Port budgets
+============
+
+Every output comes from a flop next to its pin, and every data input is
+captured in a flop next to its pin. The only logic between a handshake flop
+and its pin is the reset gate. The block meets the outside budgets below in
+each direction, counted from the clock edge at its own clock pin, with a
+minimum delay of 0 ps outside. These are the locked limits of the sign-off.
+The block keeps the period less the outside budget and the 28 ps setup
+uncertainty.
+
+======================  ===================  ============  ========  =======  ===========
+Interface               Ports                Clock         Period    Outside  Inside, SS
+======================  ===================  ============  ========  =======  ===========
+triangle bus            ``tri_*``            ``clk``       937.5     610      299.5
+write master            ``m_axi_*``          ``clk``       937.5     420      489.5
+register slave          ``s_axil_*``,        ``axil_clk``  1875      840      1007
+                        ``irq``
+every port in           all                  both          10,000    4000     5972
+``shift``
+======================  ===================  ============  ========  =======  ===========
+
+All figures are in ps. In ``shift`` every port counts from the mean clock
+arrival at the registers instead of the pin, and so do ``scan_in`` and
+``scan_out`` in ``func``, with 375 ps outside.
+
+.. table:: Worst port slack in ps, run r10 (commit 5a54864), flow's own extraction
+
+   ========================  =========  ========  =======  ========  =======
+   Interface                 Direction  Setup SS  Hold SS  Setup FF  Hold FF
+   ========================  =========  ========  =======  ========  =======
+   triangle bus              inputs     +12.6     +73.7    +161.7    +19.8
+   triangle bus              output     +73.6     +184.4   +169.5    +103.2
+   write master              inputs     +5.3      +60.9    +230.5    +30.2
+   write master              outputs    +30.8     +314.1   +218.9    +181.3
+   register slave, ``irq``   inputs     +368.2    +42.5    +711.7    +15.4
+   register slave, ``irq``   outputs    +534.4    +302.0   +789.9    +142.3
+   ========================  =========  ========  =======  ========  =======
+
+The tightest paths are ``m_axi_wready`` into the counter of a data-word FIFO
+and ``tri_data`` into its capture flops, both at SS. These margins hold only
+while the top delivers the clocks as the next section asks.
 
 
 Clocks
 ======
 
-=============  ===========  ===========  ====================================
-Pin            ``func``     ``shift``    Source
-=============  ===========  ===========  ====================================
-``clk``        937.5 ps     10 ns        GPU fabric clock
-``axil_clk``   1875 ps      10 ns        the GPU's divide-by-two of ``clk``
-=============  ===========  ===========  ====================================
+==============  ===========  ===========  ==============================
+Pin             ``func``     ``shift``    Source
+==============  ===========  ===========  ==============================
+``clk``         937.5 ps     10 ns        GPU fabric clock
+``axil_clk``    1875 ps      10 ns        the GPU's divide-by-two of
+                                          ``clk``
+==============  ===========  ===========  ==============================
 
-The rising edges of ``axil_clk`` must coincide with every second rising edge
-of ``clk`` at our pins. The two clocks are timed together, and paths between
-them get one core period. What is left of the alignment at our pins enters our
-SDC as uncertainty between the two clocks. We propose 28 ps for setup and 8 ps
-for hold, the same figures that the requirements give within each clock. The
-GPU top must then hold the two clock pins' rising edges within 8 ps of each
-other, either way, at every corner. If it can only guarantee a wider
-tolerance, that tolerance is added to both figures and the block is timed
-again.
+The GPU delivers ``clk`` to the front end, to the L2 port and to our pin
+unbalanced, and every functional port budget counts from the edge at our pin.
+Our own insertion is therefore spent inside the block. The port registers
+hang on early branches of ``clk`` taken at the pin, and the other registers
+on the register tree (the Mures-TLR specification, section Clock plan for the
+port registers). Each figure below is the arrival at the register's clock pin
+after the edge at our clock pin, midway between its early and late value with
+the 5% derate.
 
-The register slave and ``irq`` are timed against ``axil_clk`` at our pin, and
-everything else against ``clk``. In ``shift`` the tester drives both pins at
-100 MHz in phase.
+.. table:: Clock insertion in ps, run r10 (commit 5a54864), flow's own extraction
 
-Clock insertion delay
----------------------
+   ==============================  =================  ======  ==============  ==============
+   Registers                       Clock path         Flops   SS              FF
+   ==============================  =================  ======  ==============  ==============
+   ``tri_ready``                   ready branch       1       65.6            41.7
+   ``tri_valid`` capture and       west branch        2       72.6            46.0
+   marker hold
+   ``tri_data`` capture, behind    west branch        127     168.5 to 179.8  105.5 to 113.0
+   the skid's clock gate
+   write master outputs            east branch        188     233.4 to 249.7  144.6 to 155.2
+   capture of the write master's   register tree      78      321.6 to 342.1  172.1 to 180.4
+   inputs
+   every ``clk`` flop, mean        all                13,046  332.7           176.5
+   register slave ports            ``axil_clk`` tree  95      165.1 to 167.0  81.0 to 82.7
+   every ``axil_clk`` flop, mean   ``axil_clk`` tree  177     169.3           84.1
+   ==============================  =================  ======  ==============  ==============
 
-Each clock has its own tree inside the block. The hand-off publishes, for SS
-and FF, the insertion delay from each clock pin to the port flops (smallest
-and largest) and the mean over all registers. The Liberty view carries the
-insertion inside its clock-to-output and setup and hold arcs, so the GPU top
-times our ports against our clock pins without a model of our trees.
+What the top must provide:
 
-The triangle bus leaves about 300 ps inside the block at each end, with the
-insertion counted, so the insertion to the port flops has an upper bound
-(derived in the Mures-TLR specification, section Port budgets). Until the
-first clock tree is built that bound is all we can give.
+* The skew between ``clk`` at our pin and the clock at the front end's and
+  the L2 port's registers must stay within the uncertainty of our
+  constraints, 28 ps for setup and 8 ps for hold. No other margin is left,
+  because the triangle bus budget adds up to the whole period. The same holds
+  for ``axil_clk`` against the register master.
+* Our clock pins must not be balanced to our internal insertion. A top that
+  starts our clock early by its insertion, as for a macro timed from its
+  registers, takes that much setup from our inputs and that much hold from
+  the receivers of our outputs. For example, ``tri_ready`` changes 111.2 ps
+  after the edge at our pin at FF. With our ``clk`` advanced by the tree's
+  mean of 176.5 ps it would change about 65 ps before the front end's edge.
+  The timing models carry the insertion as clock-tree arcs, which count only
+  with propagated clocks, and the top's clock tree must not balance to them
+  (see Hand-off views).
+* The rising edges of ``axil_clk`` must coincide with every second rising
+  edge of ``clk`` at our pins, because paths between the two clocks are timed
+  over one core period with the same uncertainty. The two pins' rising edges
+  must stay within 8 ps of each other, either way, at every corner. A wider
+  tolerance would be added to both uncertainties and the block timed again.
+
+Every input is timed with a minimum delay of 0 ps outside, as the locked
+limits give. The block holds each input even when it changes
+right at the edge at our pin, so the top adds no hold delay in front of our
+inputs as long as the skew above is met.
+
+The constraints hold every output at least the 8 ps hold uncertainty after the
+edge at our pin. In the layout the outputs change much later, which the receivers
+can count on for their hold, less the skew of their clock against ours.
+
+.. table:: Earliest output change after the edge at our clock pin in ps, run r10 (commit 5a54864), flow's own extraction
+
+   ==================  =====================  =====  =====
+   Interface           Fastest output         SS     FF
+   ==================  =====================  =====  =====
+   triangle bus        ``tri_ready``          192.4  111.2
+   write master        ``m_axi_awlen[2]``     322.1  189.3
+   register slave      ``s_axil_rdata[10]``   310.0  150.3
+   ==================  =====================  =====  =====
+
+These figures have 5 fF on each output and the 5% derate.
+
+
+Power
+=====
+
+The supply pins are the block's M9 straps, where the GPU grid lands. They run
+the height of the core, from y = 2.15 to 120.70 um. The LEF also gives the M8
+straps below them as pins of the same nets.
+
+=======  =====  ======  ==========  =====  =====  ======================
+Net      Layer  Straps  Direction   Width  Pitch  Centres
+=======  =====  ======  ==========  =====  =====  ======================
+``VDD``  M9     15      vertical    1.6    10.8   x = 7.46 to 158.66 um
+``VSS``  M9     16      vertical    1.6    10.8   x = 4.86 to 166.86 um
+``VDD``  M8     11      horizontal  1.6    10.8   y = 7.46 to 115.46 um
+``VSS``  M8     11      horizontal  1.6    10.8   y = 4.86 to 112.86 um
+=======  =====  ======  ==========  =====  =====  ======================
+
+Widths and pitches are in um. The ``VDD`` and ``VSS`` straps stand in pairs,
+2.6 um apart from centre to centre.
+
+Static drop must stay within 2% of each rail at the workload's power, taking
+2.0 mW for each state RAM and 1.5 mW for each block RAM. The block's own drop
+from its M9 straps was 1.51% (10.6 mV of 0.7 V) at the third sign-off
+(commit f980a20), where it drew 69.2 mW at the workload. The GPU grid up to
+our M9 straps therefore keeps the remaining 0.49% (3.4 mV).
 
 
 Resets
 ======
 
-Both resets are active low, asserted asynchronously, and may be released at
-any point of a cycle, because each is synchronized inside. The shortest pulse
-is given in the Mures-TLR interface, section Resets at the ports. The reset
-pins are timed within one core period.
+Both resets are active low, assert asynchronously and are released through a
+two-flop synchronizer in their own domain, so the top may release them at any
+point of a cycle. Each must stay low for at least four cycles of its own
+clock with that clock running (the Mures-TLR interface, section Resets at the
+ports). The reset pins are bounded by one core period inside the block.
 
-The geometry front end and the L2 port must be reset with ``rst_n``. Our
-handshake outputs drop in the same cycle as the reset, so a beat or a write in
-flight is abandoned on our side and must be abandoned on theirs. For the same
-reason the register master should be reset with ``axil_rst_n``, since a
-response pending at the reset is never given.
+Each handshake output is forced low through an AND gate as soon as its
+domain's reset asserts, so no transfer completes in the cycle where the reset
+arrives. A beat, a write or a register access in flight is abandoned on our
+side. The geometry front end and the L2 port must therefore be reset with
+``rst_n``, and the register master should be reset with ``axil_rst_n``.
 
-At power-up both resets are asserted with both clocks running and released in
-either order. After ``rst_n`` is released the core initializes its state for
-130 cycles (two synchronizer edges, then 128 cycles with ``STATUS.INIT`` set),
-and software then programs the
-configuration and sets ``CTRL.ENABLE``. Either reset may also be applied alone
-at any time. A core reset discards the open pass, so the L2 contents of that
-pass are not valid. A register-slave reset leaves the core to finish its pass,
-but it clears ``CTRL.ENABLE``, so software must set it again.
+The release of ``rst_n`` reaches the handshake gates over two cycles. The
+second synchronizer stage rises at an edge at which every core handshake flop
+still loads its reset value, so the gates open one cycle before any of those
+flops can rise. The constraints time that path as a two-cycle path, and the
+testbench checks each release at the pins.
+
+At power-up both resets are asserted with both clocks running, and they may
+be released in either order. After ``rst_n`` is released the core initializes
+its state for 130 cycles (two synchronizer edges, then 128 cycles with
+``STATUS.INIT`` set). Software then programs the configuration and sets
+``CTRL.ENABLE``. Either reset may also be applied alone. A core reset discards
+the open pass. A register-slave reset lets the core finish its pass but
+clears ``CTRL.ENABLE``, which software must set again.
 
 
 Scan
@@ -83,58 +231,91 @@ Port                Width  Use
 ==================  =====  ===================================================
 ``scan_en``         1      shift enable, also the test enable of every clock
                            gate
-``scan_mode``       1      test mode, the reset pins drive the resets directly
+``scan_mode``       1      test mode, the reset pins bypass their
+                           synchronizers
 ``scan_in``         16     chain inputs
 ``scan_out``        16     chain outputs
 ==================  =====  ===================================================
 
-=========  ===========  =============  ============================================
-Mode       ``scan_en``  ``scan_mode``  Clocks
-=========  ===========  =============  ============================================
-``func``   0            0              as above
-``shift``  1            1              both pins at 100 MHz in phase
-=========  ===========  =============  ============================================
+=========  ===========  =============  ====================  ===========================
+Mode       ``scan_en``  ``scan_mode``  Reset pins            Clocks
+=========  ===========  =============  ====================  ===========================
+``func``   0            0              driven by the GPU     as above
+``shift``  1            1              held low              both pins at 100 MHz in
+                                                             phase
+=========  ===========  =============  ====================  ===========================
 
 Full scan uses 16 chains, ``scan_in[k]`` to ``scan_out[k]``, stitched by
-location, with lockup latches where a chain changes clock. The chain order is
-in the final netlist. Both resets are held high during shift. Every scan port
-has 4 ns of the 10 ns period outside the block in each direction. Only
-``func`` and ``shift`` are timed, so a capture cycle at the functional clock
-rate is not covered by our sign-off.
+location with lockup latches where a chain changes clock. The chain order is
+in the final netlist.
 
-
-Pins and power
-==============
-
-The ``tri_*`` pins are on the west edge, the ``m_axi_*`` pins on the east edge,
-and all other pins on the north edge. Signals use M2 to M7 inside the block and
-M8 and M9 carry its power straps, so the GPU top routes no signals across it.
-
-The supply pins (``VDD`` and ``VSS``) are the block's M9 straps, where the GPU
-grid lands. Static drop inside the block is held within 2% of each rail from
-those pins down, at the workload's power with 2.0 mW for each state RAM and
-1.5 mW for each block RAM. The drop of the GPU grid up to our M9 pins adds to
-ours, so it must be budgeted at the top.
+The tester holds both reset pins low while the chains shift. With
+``scan_mode`` at 1 the pins reach the handshake gates directly, so every
+handshake output stays low in ``shift`` and the neighbours see no transfer.
+This also keeps ``tri_ready``, whose flop is clocked early, from changing
+ahead of the mean clock arrival from which ``shift`` counts its port budgets.
+Only ``func`` and ``shift`` are timed, so a capture cycle at the functional
+clock rate is not covered by our sign-off.
 
 
 Hand-off views
 ==============
 
-The Makefile builds every view from the final routed database. None of them is
-committed.
+``make handoff`` builds the views into ``build/handoff`` from the final
+routed views, and first remakes those if they are out of date.
+``make handoff-compare`` also times five port arcs at each corner on the flat
+block and on each timing model, and ``make handoff-selftest`` shows that each
+check of the views fails on a planted fault. The views are never committed.
 
-===========  ===============================================================
-View         Contents
-===========  ===============================================================
-GDS          the merged layout
-LEF          abstract with the outline, pins, supply straps and obstructions
-Liberty      timing model at SS and FF for ``func``, with the clock insertion
-             inside its arcs
-netlist      final Verilog netlist with the scan chains
-SPEF         parasitics of the final layout at maximum and minimum RC
-SDC          the constraints of ``func`` and ``shift`` used at sign-off
-===========  ===============================================================
+======================  ============================================================
+File                    Contents
+======================  ============================================================
+``tiler.gds``           the final GDS
+``tiler.lef``           abstract with the outline, the signal pins, the M8 and M9
+                        supply straps as pins, and obstructions cut back to the
+                        pins
+``tiler.v``             the final netlist with the scan chains
+``tiler_ss.spef``       parasitics at maximum RC for SS
+``tiler_ff.spef``       parasitics at minimum RC for FF
+``tiler_func.sdc``      the functional constraints as read after the tree, with
+                        the functional ports at the clock pins
+``tiler_func_ss.lib``   timing model of ``func`` at SS
+``tiler_func_ff.lib``   timing model of ``func`` at FF
+======================  ============================================================
 
-The RAM macros have typical-only timing views, which the block is timed with
-a 10% derate. Figures that rest on them, including the Liberty arcs through
-the RAMs and the published insertion delay, are estimates in that sense.
+ASAP7 has one set of extraction rules, so both SPEF files hold the same
+extraction, made from the final DEF the way the sign-off extracts. The
+hand-off holds no ``shift`` constraints.
+
+Each timing model is written in a session of its own with only its corner's
+libraries loaded, from a copy of the functional constraints without their
+``set_driving_cell`` line. With both corners loaded, the fast model took the
+slow corner's minimum period. The driving cell is left out so that no driver
+of ours can enter the arcs.
+
+The top must time each model with propagated clocks and its usual 5% derate
+on the model's instance. The clock-tree arcs of the model apply only with
+propagated clocks, and its delay arcs carry no derate, while its setup and
+hold arcs already hold the block's own. On the database of the run record
+Hand-off views, the late ``tri_ready`` arc at SS read 187.2 ps with ideal
+clocks and 493.3 ps propagated, and it matched flat timing (517.9 ps) only
+with the derate.
+
+The model writer leaves out exceptions with ``-through``. The two-cycle
+release of the core reset at the handshake gates would then count as one cycle
+in the late clock-to-output arcs of ``tri_ready``, ``m_axi_awvalid``,
+``m_axi_wvalid`` and ``m_axi_bready`` (642 ps in place of 205 ps for
+``tri_ready`` at SS on run r10). The models are therefore written from
+constraints in which that exception starts at the synchronizer and has no
+``-through`` list, which changes no port arc other than these four, and the
+run record Hand-off views compares them with flat timing.
+
+
+Estimates
+=========
+
+The SRAMs have typical-only timing and power views, which the block is timed
+with at a 10% derate. Every figure that rests on them is an estimate. That
+covers paths through the SRAMs, the block's power (49.7 mW of the 69.2 mW at
+the third sign-off is in the SRAMs), its leakage (1.09 mW at the third
+sign-off) and the static drop. The port figures above pass through no SRAM.

@@ -76,8 +76,12 @@ name = ["u_binning.u_skid.tri_ready*"]
 reason = "tri_ready leaves its flop and reaches the pin within 299.5 ps of the edge at clk, insertion included, which the register tree's insertion alone exceeds"
 
 [[timing.offset]]
-name = ["u_binning.u_skid.capture_*", "u_binning.u_skid.marker_hold*"]
-reason = "the triangle inputs have a minimum delay of 0 ps, so each needs the insertion of its capture flop in hold delay; with the register tree's insertion that delay no longer fits the input's setup at SS, while from an early branch the rest of the hold delay goes inside, where setup has most of a period"
+name = ["u_binning.u_skid.capture_data*", "u_binning.u_skid.capture_marker*"]
+reason = "the triangle inputs have a minimum delay of 0 ps, so each needs the insertion of its capture flop in hold delay; with the register tree's insertion that delay no longer fits the input's setup at SS, while from an early branch, here through the skid's capture gate, the rest of the hold delay goes inside, where setup has most of a period"
+
+[[timing.offset]]
+name = ["u_binning.u_skid.capture_valid*", "u_binning.u_skid.marker_hold*"]
+reason = "tri_valid's capture flop and the marker flop take the early branch straight, without the capture gate, for the same hold delay as the data's capture flops"
 
 [[timing.offset]]
 name = ["u_list_builder.u_writer.m_axi_*"]
