@@ -13,6 +13,7 @@ include tools/sim.mk
 include tb/bench.mk
 include model/model.mk
 include flow/flow.mk
+include flow/post_route.mk
 include flow/handoff.mk
 include flow/picture.mk
 include checks/checks.mk

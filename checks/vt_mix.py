@@ -156,11 +156,11 @@ def main():
 
     slvt = share(after, "SLVT")
     rvt = share(after, "RVT")
-    saving = before["cell_uw"] - after["cell_uw"]
+    change = after["cell_uw"] - before["cell_uw"]
     verdict = "PASS" if slvt <= SLVT_MAX and rvt >= RVT_MIN else "FAIL"
     print(f"{verdict}  Vt mix: SLVT {slvt:.1f}% (at most {SLVT_MAX:.0f}%), RVT {rvt:.1f}% (at least {RVT_MIN:.0f}%) "
-          f"of {after['cells']} cells, TT cell leakage {after['cell_uw']:.1f} uW, {saving:.1f} uW "
-          f"({100.0 * saving / before['cell_uw']:.0f}%) below the database before Vt recovery, "
+          f"of {after['cells']} cells, TT cell leakage {after['cell_uw']:.1f} uW, {change:+.1f} uW "
+          f"({100.0 * change / before['cell_uw']:+.0f}%) against the database before Vt recovery, "
           f"SRAMs {after['macro_uw']:.1f} uW (estimate)")
     sys.exit(0 if verdict == "PASS" else 1)
 

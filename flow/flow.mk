@@ -107,16 +107,18 @@ final: route
 	$(FLOW) final
 	$(FLOW) gds
 
-# Final views where the sign-off configuration looks for them, with pictures
-final-views: final
+# Final views where the sign-off configuration looks for them, with pictures. They
+# come from the last post-route stage (flow/post_route.mk): the timing ECO, then
+# Vt recovery.
+final-views: vt-recovery
 	mkdir -p $(FINAL_DIR)
-	cp $(FLOW_RESULTS)/6_final.def $(FINAL_DIR)/tiler.def
-	cp $(FLOW_RESULTS)/6_final.gds $(FINAL_DIR)/tiler.gds
-	cp $(FLOW_RESULTS)/6_final.odb $(FINAL_DIR)/tiler.odb
-	cp $(FLOW_RESULTS)/6_final.v $(FINAL_DIR)/tiler.v
-	cp $(FLOW_RESULTS)/6_final.spef $(FINAL_DIR)/tiler.spef
-	cp $(FLOW_RESULTS)/6_final.sdc $(FINAL_DIR)/tiler.sdc
-	$(FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/stage_report.tcl STAGE_DB=6_final.odb STAGE_SDC=6_final.sdc \
+	cp $(VT_RESULTS)/6_final.def $(FINAL_DIR)/tiler.def
+	cp $(VT_RESULTS)/6_final.gds $(FINAL_DIR)/tiler.gds
+	cp $(VT_RESULTS)/6_final.odb $(FINAL_DIR)/tiler.odb
+	cp $(VT_RESULTS)/6_final.v $(FINAL_DIR)/tiler.v
+	cp $(VT_RESULTS)/6_final.spef $(FINAL_DIR)/tiler.spef
+	cp $(VT_RESULTS)/6_final.sdc $(FINAL_DIR)/tiler.sdc
+	$(VT_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/stage_report.tcl STAGE_DB=6_final.odb STAGE_SDC=6_final.sdc \
 		REPORT_DIR=$(FINAL_DIR) > $(FINAL_DIR)/report.log 2>&1 || { tail -20 $(FINAL_DIR)/report.log; false; }
 	$(FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/picture.tcl $(PICTURE_TOOL_VARS) \
 		DEF_FILE=$(FINAL_DIR)/tiler.def IMAGE_FILE=$(FINAL_DIR)/tiler.png > $(FINAL_DIR)/picture.log 2>&1
@@ -128,12 +130,13 @@ final-views: final
 SIGNOFF_OUT := $(PROJECT_DIR)/build/signoff/tiler
 SIGNOFF_ARGS ?=
 
-# The project's own checks run on the same views even when the sign-off fails, and
-# either failure fails the target.
+# The project's own checks and the hand-off views follow on the same views even
+# when the sign-off fails, and any failure fails the target.
 signoff: final-views
 	cd $(PROJECT_DIR) && signoff run signoff/tiler.toml -j 4 $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT); \
 	status=$$?; \
 	$(MAKE) --no-print-directory -C $(PROJECT_DIR) own-checks || status=1; \
+	$(MAKE) --no-print-directory -C $(PROJECT_DIR) handoff-views || status=1; \
 	exit $$status
 
 layout-signoff: final-views

@@ -1,0 +1,92 @@
+# Timing ECO and Vt recovery on the routed database, included after flow/flow.mk
+
+ECO_WORK ?= $(FLOW_BUILD)/eco
+ECO_RESULTS = $(ECO_WORK)/results/asap7/tiler/base
+VT_WORK ?= $(FLOW_BUILD)/vt
+VT_RESULTS = $(VT_WORK)/results/asap7/tiler/base
+
+# The routed and filled database with its constraints and extraction
+ECO_INPUT ?= $(FLOW_RESULTS)/6_final
+
+# Margins in ps
+# The ECO repairs to the margins of the flow's own repair. Hold keeps 10 ps because
+# the SRAM inputs need about 50 ps of hold and their view is typical only.
+ECO_SETUP_MARGIN ?= 5
+ECO_HOLD_MARGIN ?= 10
+# A swap to a higher threshold must leave this much setup slack at SS. The flow's
+# extraction reads the worst register path of the reference 6 ps under sign-off, so
+# 15 ps here is about 21 ps at sign-off, room for a later ECO round.
+VT_SETUP_MARGIN ?= 15
+# The triangle bus and the append loop keep 40 ps: the ordinary 15 ps plus 10% of
+# the state RAM's 240 ps read, since that read rests on a typical-only view.
+VT_GUARDED_MARGIN ?= 40
+# No swap may take hold slack at FF below the flow's hold margin, and a pin that is
+# already below it may lose none.
+VT_HOLD_MARGIN ?= 10
+
+ECO_FLOW = $(FLOW) WORK_HOME=$(ECO_WORK)
+VT_FLOW = $(FLOW) WORK_HOME=$(VT_WORK)
+
+.PHONY: eco vt-recovery post-route-force
+
+eco: final
+	$(MAKE) --no-print-directory -C $(PROJECT_DIR) $(ECO_RESULTS)/6_final.gds
+
+vt-recovery: eco
+	$(MAKE) --no-print-directory -C $(PROJECT_DIR) $(VT_RESULTS)/6_final.gds
+
+# A stage runs again when its margins change
+ECO_SETTINGS = $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN)
+VT_SETTINGS = $(VT_SETUP_MARGIN) $(VT_GUARDED_MARGIN) $(VT_HOLD_MARGIN)
+
+$(ECO_WORK)/settings.txt: post-route-force
+	mkdir -p $(@D)
+	echo "$(ECO_SETTINGS)" | cmp -s - $@ || echo "$(ECO_SETTINGS)" > $@
+
+$(VT_WORK)/settings.txt: post-route-force
+	mkdir -p $(@D)
+	echo "$(VT_SETTINGS)" | cmp -s - $@ || echo "$(VT_SETTINGS)" > $@
+
+post-route-force:
+
+# Each stage works in a flow folder of its own and writes 6_1_fill.odb there. The
+# flow's final report and GDS merge then give it the same views as the flow (DEF,
+# netlist, SPEF, GDS), and its timing is reported from them.
+# $(call finish_stage,FLOW,WORK,RESULTS,INPUT_SDC)
+define finish_stage
+	cp $(4) $(3)/6_1_fill.sdc
+	cp $(4) $(3)/6_final.sdc
+	$(1) do-6_report do-gds > $(2)/final.log 2>&1 || { tail -20 $(2)/final.log; false; }
+	$(1) run RUN_SCRIPT=$(PROJECT_DIR)/flow/stage_report.tcl STAGE_DB=6_final.odb STAGE_SDC=6_final.sdc \
+		REPORT_DIR=$(2)/report > $(2)/report.log 2>&1 || { tail -20 $(2)/report.log; false; }
+	head -4 $(2)/report/timing.txt
+endef
+
+# Timing ECO
+$(ECO_RESULTS)/6_final.gds: $(ECO_INPUT).odb $(ECO_INPUT).sdc $(ECO_INPUT).spef \
+		$(PROJECT_DIR)/flow/eco.tcl $(ECO_WORK)/settings.txt
+	rm -rf $(ECO_WORK)/results $(ECO_WORK)/logs $(ECO_WORK)/reports $(ECO_WORK)/objects $(ECO_WORK)/report
+	mkdir -p $(ECO_RESULTS)
+	cp $(ECO_INPUT).odb $(ECO_RESULTS)/eco_input.odb
+	cp $(ECO_INPUT).sdc $(ECO_RESULTS)/eco_input.sdc
+	cp $(ECO_INPUT).spef $(ECO_RESULTS)/eco_input.spef
+	$(ECO_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+		SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) \
+		> $(ECO_WORK)/eco.log 2>&1 || { tail -20 $(ECO_WORK)/eco.log; false; }
+	grep '^eco: ' $(ECO_WORK)/eco.log
+	$(call finish_stage,$(ECO_FLOW),$(ECO_WORK),$(ECO_RESULTS),$(ECO_RESULTS)/eco_input.sdc)
+
+# Vt recovery on the closed database
+# Swapped cells keep their footprint and pin shapes, so the wires stay as they are
+# and the stage writes its database without routing.
+$(VT_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.gds $(PROJECT_DIR)/flow/vt_recovery.tcl $(VT_WORK)/settings.txt
+	rm -rf $(VT_WORK)/results $(VT_WORK)/logs $(VT_WORK)/reports $(VT_WORK)/objects $(VT_WORK)/report
+	mkdir -p $(VT_RESULTS)
+	cp $(ECO_RESULTS)/6_final.odb $(VT_RESULTS)/vt_input.odb
+	cp $(ECO_RESULTS)/6_final.sdc $(VT_RESULTS)/vt_input.sdc
+	cp $(ECO_RESULTS)/6_final.spef $(VT_RESULTS)/vt_input.spef
+	$(VT_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/vt_recovery.tcl RUN_LOG_NAME_STEM=6_vt \
+		VT_SETUP_MARGIN=$(VT_SETUP_MARGIN) VT_GUARDED_MARGIN=$(VT_GUARDED_MARGIN) VT_HOLD_MARGIN=$(VT_HOLD_MARGIN) \
+		> $(VT_WORK)/vt.log 2>&1 || { tail -20 $(VT_WORK)/vt.log; false; }
+	grep '^vt: ' $(VT_WORK)/vt.log
+	$(call finish_stage,$(VT_FLOW),$(VT_WORK),$(VT_RESULTS),$(VT_RESULTS)/vt_input.sdc)
