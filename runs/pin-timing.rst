@@ -106,3 +106,51 @@ meet that and its own budget in ``func`` at once, so both resets are held
 asserted while the chains shift, which keeps every handshake output low. The
 east branch gets a floor from the same rule: its earliest output must change
 after the tree's mean arrival, late, plus 8 ps, with 15 ps of margin.
+
+Run 7: the capture gate
+-----------------------
+
+The ``tri_data`` capture flops are clocked through the skid's clock gate,
+and the branch script had taken them off its gated net, so they would have
+loaded every cycle. Run 7 (commit 812a06b) moves the gate's clock pin to the
+west branch instead, with the subtree that the tree builder made below it.
+Its sign-off (run s7, on the run's own views) passed equivalence and every
+timing check but one:
+
+.. code-block:: text
+
+   PASS  equiv, rtl, crossings, parasitics, electrical, clocks, sdc,
+         constrained, exceptions
+   FAIL  slack  setup/func/SS: -0.07 ps, tri_data[39] to
+         u_binning.u_skid.capture_data[39]$_DFF_P_/D; 1 of 27369 endpoints
+
+Holding both resets during shift cleared the 168 output-hold misses of
+``shift``, and the branch nets, now named apart from their buffers, carry
+their parasitics. The capture flops sat at 198 ps at SS behind the gate,
+because the tree builder had delayed the gated subtree to match the tree.
+
+Runs 8 to 10: the capture window
+--------------------------------
+
+Run 8 gives the gate a subtree of its own below it, which left the triangle
+inputs at -1.7 ps. Run 9 put a chain of RVT buffers on each triangle and
+write-master input before repair, sized to the FF hold slack with a 15 ps
+margin; the chains came out one buffer short at FF, repair topped them up
+with an HB3, and the inputs fell to -4.7 ps. Run 10 (commit 5a54864) sizes
+the chains with 11 ps a buffer and a 12 ps margin, so that repair adds
+nothing, and makes the gate an ICGx4 with a two-level subtree. Flow's timing
+of run 10:
+
+=========================  ========  =======  ========  =======
+Worst slack (ps)           Setup SS  Hold SS  Setup FF  Hold FF
+=========================  ========  =======  ========  =======
+triangle inputs            +12.6     +73.7    +170.9    +19.8
+``tri_ready``              +73.6     +184.4   +169.5    +103.2
+write master inputs        +74.5     +91.8    +282.0    +30.2
+write master outputs       +30.8     +314.1   +218.9    +181.3
+=========================  ========  =======  ========  =======
+
+The whole block has +5.3 ps of setup at SS and +4.1 ps of hold at FF.
+
+The sign-off of run 10 (run s10) passed slack in both modes at every corner,
+with parasitics, electrical and corners.

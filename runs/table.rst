@@ -21,6 +21,13 @@ clean route (495974d)      global route    +17.4     0.0       +10.0     0      
 clean route (495974d)      detailed route  +27.0     0.0       +7.7      0         0          9,941
 second sign-off (f42c77c)  sign-off        +22.8     0.0       +8.1      0         0          9,751
 third sign-off (f980a20)   sign-off        +32.4     0.0       +2.3      0         0          9,750
+pin timing 1               detailed route  -6.8      -29.5     -6.5      1         0          9,770
+pin timing 2               detailed route  -13.8     -33.6     +4.1      3         0          9,841
+pin timing 3 (8d8a22e)     detailed route  -3.2      -3.2      +6.2      3         0          9,814
+pin timing 7 (812a06b)     detailed route  -4.1      -6.8      +7.3      1         0          9,828
+pin timing 8               detailed route  -1.7      -1.7      +5.4      3         0          9,802
+pin timing 9               detailed route  -10.3     -23.4     +3.0      2         0          9,873
+pin timing 10 (5a54864)    detailed route  +5.3      0.0       +4.1      5         0          9,877
 =========================  ==============  ========  ========  ========  ========  =========  ==========
 
 The first placement's area follows from its placed utilization (58.8% of 18,796 um2,
@@ -29,3 +36,9 @@ because the final report stopped before extraction (see the first route).
 
 From the clean route on, the detailed route row is timed on the extracted
 parasitics of the final report, with the SPEF read for each corner.
+
+The pin timing runs time every functional port against its clock pin
+(Port timing from the clock pins). Their overflow is that of global routing,
+a few tracks left on single gcell edges, which detailed routing cleared. Runs without a commit were working trees
+between two commits, and their record says what each changed.
+
