@@ -790,19 +790,19 @@ fits the inside figure, where D is the late delay as the timer reports it,
 with the 5% OCV derate already in. An input with the outside minimum of 0 ps
 needs an early path delay (0.95 of the nominal) of at least 1.05 I + t_hold +
 8 ps to its capture flop, where I is that flop's insertion and 8 ps is the hold
-uncertainty. The delays D below are measured on the routed block of commit
-8d8a22e (flow's own extraction), so they include the buffering that repair
-gave each port. D and I are rounded to the picosecond:
+uncertainty. The delays D below were measured on the routed block of commit
+8d8a22e, the insertions as built on that of commit 5a54864 (flow's own
+extraction), so they include the buffering that repair gave each port. D and
+I are rounded to the picosecond:
 
-=========================  =====  ====  ===========  ====  ====  ==========
-Outputs                    D (ps)       Largest I (ps)    I as built (ps)
--------------------------  -----------  -----------------  ----------------
-interface                  SS     FF    SS           FF    SS    FF
-=========================  =====  ====  ===========  ====  ====  ==========
-``tri_ready``              150    84    142          205   66    42
-write master               200    108   276          363   237   147
-register slave, ``irq``    264    118   708          847   171   85
-=========================  =====  ====  ===========  ====  ====  ==========
+=========================  ======  ======  =========  =========  ========  ========
+Outputs                    D SS    D FF    Largest I  Largest I  I built   I built
+                                           SS         FF         SS        FF
+=========================  ======  ======  =========  =========  ========  ========
+``tri_ready``              150     84      142        205        66        42
+write master               200     108     276        363        250       155
+register slave, ``irq``    264     118     708        847        171       85
+=========================  ======  ======  =========  =========  ========  ========
 
 The register tree of ``clk`` has a mean insertion of 337 ps at SS and 178 ps
 at FF, which ``tri_ready`` cannot afford and the write master misses at SS.
@@ -811,7 +811,8 @@ at FF, which ``tri_ready`` cannot afford and the write master misses at SS.
 ==============================  ===================  ======================
 Inputs                          capture I, SS / FF   early delay, SS / FF
 ==============================  ===================  ======================
-``tri_valid``, ``tri_data``     133 / 87             about 160 / 105
+``tri_data`` behind the gate    180 / 113            about 210 / 130
+``tri_valid``                   73 / 46              about 95 / 60
 ``m_axi_*`` into the tree       337 / 178            about 375 / 200
 ``m_axi_*ready`` into the east  237 / 147            about 270 / 165
 branch (output enables)
@@ -819,9 +820,13 @@ branch (output enables)
 ==============================  ===================  ======================
 
 The hold delay must also fit the input's setup at SS, 299.5 ps plus 0.95 I for
-the triangle bus. A delay cell is slower by about 2.8 at SS than at FF, while
-the tree, which is mostly wire and large buffers, is slower by about 1.9, so
-the triangle inputs cannot take the register tree's insertion in hold delay.
+the triangle bus. The kit's hold buffers are about 2.8 times slower at SS than
+at FF and a BUFx2 about 2.5 times, while the tree, which is mostly wire and
+large buffers, is slower by about 1.9, so the triangle inputs cannot take the
+register tree's insertion in hold delay. Before repair, ``flow/input_delay.tcl``
+puts a chain of BUFx2 on each triangle and write-master input, sized to its
+hold slack at FF with 12 ps to spare, so that repair adds no hold buffers
+there.
 
 We therefore give the port registers clock branches of their own. Right after
 the tree is built, ``flow/port_clock.tcl`` puts a root buffer at the ``clk``
@@ -830,10 +835,12 @@ buffer at the centre of every group of 16 registers and of every four
 buffers above:
 
 * ``ready``: the ``tri_ready`` flop alone, two levels, 66 ps at SS.
-* ``west``: the capture flops of ``tri_valid`` and ``tri_data``, with
-  ``marker_hold``, five levels, 133 ps at SS.
+* ``west``: the capture flops of ``tri_valid`` and ``marker_hold``, 73 ps at
+  SS, and the skid's capture gate, which becomes an ICGx4 with a two-level
+  subtree of its own for the 127 ``tri_data`` capture flops, 169 to 180 ps at
+  SS.
 * ``east``: the write master's 188 output flops, seven levels and two delay
-  buffers, 237 ps at SS.
+  buffers, 233 to 250 ps at SS.
 
 The ``clk`` pin stands at x = 64.8 um on the north edge and ``tri_ready`` at
 the top of the west edge, so the ``ready`` branch is about 60 um long. The
@@ -845,28 +852,28 @@ mean arrival on purpose.
 
 Paths from the register tree into an early flop lose the difference in
 insertion, and paths out of it gain it on setup and lose it on hold. The
-tree's mean is 271 ps later than ``ready``, 204 ps later than ``west`` and
-100 ps later than ``east`` at SS. ``make offset-paths`` reports every class of
-path into and out of each group. On the routed block of commit ec57350 (flow's
-own extraction) the worst slacks are these, in ps:
+tree's mean of 333 ps at SS is 267 ps later than ``ready``, 153 to 260 ps later
+than ``west`` and 83 to 100 ps later than ``east``. ``make offset-paths``
+reports every class of path into and out of each group. On the routed block of
+commit 5a54864 (flow's own extraction) the worst slacks are these, in ps:
 
 ======  ==========================  ========  =======  ========  =======
 Group   Paths                       Setup SS  Hold SS  Setup FF  Hold FF
 ======  ==========================  ========  =======  ========  =======
-ready   from the ``clk`` tree       +160.3    +225.8   +527.6    +114.5
-ready   from ``axil_clk`` flops     +556.9    +222.5   +745.7    +95.5
-ready   from input ports            +40.7     +129.9   +180.5    +46.8
-ready   to the ``clk`` tree         +543.5    +112.0   +748.9    +48.4
-ready   to output ports             +77.6     +181.8   +170.4    +101.6
-west    from the ``clk`` tree       +253.7    +204.7   +589.3    +74.9
-west    from input ports            +3.6      +111.1   +190.6    +26.3
-west    among themselves            +582.7    +57.6    +755.6    +19.0
-west    to the ``clk`` tree         +257.0    +48.8    +583.6    +30.9
-east    from the ``clk`` tree       +43.2     +98.6    +436.2    +19.3
-east    from input ports            +43.5     +132.9   +292.1    +32.6
-east    among themselves            +159.1    +53.4    +528.0    +16.0
-east    to the ``clk`` tree         +89.6     +42.7    +474.4    +27.9
-east    to output ports             +27.2     +314.5   +216.6    +181.8
+ready   from the ``clk`` tree       +166.3    +135.3    +535.8   +60.5
+ready   from ``axil_clk`` flops     +556.1    +242.0    +744.1   +106.2
+ready   from input ports            +52.0     +108.4    +161.7   +37.6
+ready   to the ``clk`` tree         +524.8    +118.0    +741.2   +52.4
+ready   to output ports             +73.6     +184.4    +169.5   +103.2
+west    from the ``clk`` tree       +308.9    +143.7    +599.1   +66.4
+west    from input ports            +12.6     +73.7     +170.9   +19.8
+west    among themselves            +657.2    +59.1     +773.5   +18.1
+west    to the ``clk`` tree         +192.2    +48.5     +572.9   +27.9
+east    from the ``clk`` tree       +59.5     +97.3     +441.1   +18.9
+east    from input ports            +74.5     +91.8     +282.0   +30.2
+east    among themselves            +248.5    +52.0     +575.0   +16.4
+east    to the ``clk`` tree         +220.4    +51.8     +545.0   +31.8
+east    to output ports             +30.8     +314.1    +218.9   +181.3
 ======  ==========================  ========  =======  ========  =======
 
 The skid's ready logic, the synchronized reset and ``CTRL.ENABLE`` reach the
