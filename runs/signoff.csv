@@ -1,16 +1,17 @@
 name,figure,value
 tiler,bench_cycles,18164
 tiler,bench_tri_per_kcycle,965
-tiler,cell_area_um2,9749.95
+tiler,cell_area_um2,9877.35
 tiler,core_area_um2,19675.5
 tiler,die_area_um2,20923.3
-tiler,excepted_endpoints,1909
+tiler,excepted_endpoints,20
 tiler,exceptions,9
-tiler,hold_slack_ns,0.002253
+tiler,hold_slack_ns,0.008265
 tiler,max_delays_ns,0.9375
+tiler,multicycles,3
 tiler,period_ns,0.9375
-tiler,power_mw,69.1607
-tiler,setup_slack_ns,0.032437
+tiler,power_mw,69.339
+tiler,setup_slack_ns,0.007587
 tiler,synth_cells,48596
-tiler,timed_endpoints,55239
-tiler,wire_length_um,380135
+tiler,timed_endpoints,54286
+tiler,wire_length_um,378888
