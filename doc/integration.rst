@@ -11,9 +11,12 @@ clock plan are derived in the Mures-TLR specification, section Floorplan and
 clocking.
 
 The timing figures below come from the routed views of run r10 (commit
-5a54864), timed at SS and FF in ``func``, and the power figures from the third
-sign-off (commit f980a20). All of them will be replaced by those of the final
-sign-off run.
+5a54864), timed at SS and FF in ``func`` on the flow's own extraction. The
+release views of commit 0d411dd (Fourth sign-off) are the same layout with
+Vt recovery after it, which leaves the port registers, reset gates and port
+buffers as they are, and the sign-off timed them with +7.6 ps of setup at SS
+and +8.7 ps of hold at FF over the whole block. The power figures are those
+of the fourth sign-off.
 
 
 Pins
@@ -188,9 +191,10 @@ Widths and pitches are in um. The ``VDD`` and ``VSS`` straps stand in pairs,
 
 Static drop must stay within 2% of each rail at the workload's power, taking
 2.0 mW for each state RAM and 1.5 mW for each block RAM. The block's own drop
-from its M9 straps was 1.51% (10.6 mV of 0.7 V) at the third sign-off
-(commit f980a20), where it drew 69.2 mW at the workload. The GPU grid up to
-our M9 straps therefore keeps the remaining 0.49% (3.4 mV).
+from its M9 straps was 1.22% (8.6 mV of 0.7 V) at the fourth sign-off
+(commit 0d411dd), where it drew 69.3 mW at the workload (an estimate, since
+the SRAMs have typical-only views). The GPU grid up to our M9 straps
+therefore keeps the remaining 0.78% (5.4 mV).
 
 
 Resets
@@ -301,14 +305,14 @@ Hand-off views, the late ``tri_ready`` arc at SS read 187.2 ps with ideal
 clocks and 493.3 ps propagated, and it matched flat timing (517.9 ps) only
 with the derate.
 
-The model writer leaves out exceptions with ``-through``. The two-cycle
-release of the core reset at the handshake gates would then count as one cycle
-in the late clock-to-output arcs of ``tri_ready``, ``m_axi_awvalid``,
-``m_axi_wvalid`` and ``m_axi_bready`` (642 ps in place of 205 ps for
-``tri_ready`` at SS on run r10). The models are therefore written from
-constraints in which that exception starts at the synchronizer and has no
-``-through`` list, which changes no port arc other than these four, and the
-run record Hand-off views compares them with flat timing.
+The model writer keeps no path exceptions. The two-cycle release of the core
+reset at the handshake gates would then count as one cycle in the late
+clock-to-output arcs of ``tri_ready``, ``m_axi_awvalid``, ``m_axi_wvalid`` and
+``m_axi_bready`` (641 ps in place of 205 ps for ``tri_ready`` at SS). The
+models are therefore written from constraints in which the synchronizer's
+clock arc is cut, while the reset's asynchronous assertion through the same
+flop stays. Every compared arc then agrees with flat timing within 0.4 ps on
+the release views (run record Hand-off views).
 
 
 Estimates
@@ -316,6 +320,6 @@ Estimates
 
 The SRAMs have typical-only timing and power views, which the block is timed
 with at a 10% derate. Every figure that rests on them is an estimate. That
-covers paths through the SRAMs, the block's power (49.7 mW of the 69.2 mW at
-the third sign-off is in the SRAMs), its leakage (1.09 mW at the third
-sign-off) and the static drop. The port figures above pass through no SRAM.
+covers paths through the SRAMs, the block's power (49.7 mW of the 69.3 mW at
+the fourth sign-off is in the SRAMs), its leakage (1.07 mW at the sign-off's
+power corner) and the static drop. The port figures above pass through no SRAM.
