@@ -154,3 +154,10 @@ The whole block has +5.3 ps of setup at SS and +4.1 ps of hold at FF.
 
 The sign-off of run 10 (run s10) passed slack in both modes at every corner,
 with parasitics, electrical and corners.
+
+The whole sign-off of run 10's views (run s10, without Vt recovery) passed
+28 checks and failed only its record, since ``runs/signoff.csv`` still held
+the third sign-off's figures (setup 7.6 ps against 32.4 ps recorded, 20
+excepted endpoints against 1,909, and a new figure for the multicycle paths).
+The rebuild of commit 0d411dd with the timing ECO and Vt recovery then passed
+with ``--record`` (Fourth sign-off).
