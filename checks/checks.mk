@@ -42,7 +42,7 @@ expect_failure = status=$$?; grep -E '^(PASS|FAIL)  ' $(1); \
 OWN_CHECKS := scan-shift reset-outputs vt-mix clock-skew floorplan-final
 OWN_SELFTESTS := scan-shift-selftest reset-outputs-selftest vt-mix-selftest clock-skew-selftest
 
-.PHONY: own-checks own-checks-selftest $(OWN_CHECKS) $(OWN_SELFTESTS) offset-paths
+.PHONY: own-checks own-checks-selftest $(OWN_CHECKS) $(OWN_SELFTESTS) offset-paths port-slacks
 
 # Every check runs, and the call fails if any of them failed
 CHECKS_MAKE ?= $(MAKE) --no-print-directory
@@ -141,6 +141,22 @@ floorplan-final:
 	if [ $$status -eq 0 ] && grep -q '^floorplan check: all passed' $(CHECKS_BUILD)/floorplan/report.log; then \
 		echo "PASS  floorplan: every target held on $(CHECK_DEF)"; \
 	else echo "FAIL  floorplan: see $(CHECKS_BUILD)/floorplan/report.log"; false; fi
+
+# Worst port slack per interface at SS and FF, a report for the integration notes.
+# It times the final views with the sign-off's own extraction and the constraints as
+# the sign-off wrote them back, one corner a session.
+PORT_SIGNOFF ?= $(SIGNOFF_OUT)
+
+port-slacks:
+	@mkdir -p $(CHECKS_BUILD)/ports
+	@for corner in slow:SS fast:FF; do \
+		name=$${corner%%:*}; short=$${corner##*:}; \
+		$(check_session) RUN_SCRIPT=$(PROJECT_DIR)/flow/port_slacks.tcl PORT_CORNER=$$name \
+			PORT_LAYOUT=$(CHECK_DEF) PORT_SPEF=$(PORT_SIGNOFF)/parasitics/$$short.spef \
+			PORT_SDC=$(PORT_SIGNOFF)/timing/func/$$short/effective.sdc PORT_SDC_NS=1 \
+			> $(CHECKS_BUILD)/ports/$$name.log 2>&1 || { tail -5 $(CHECKS_BUILD)/ports/$$name.log; exit 1; }; \
+	done
+	@grep -h '^slack ' $(CHECKS_BUILD)/ports/slow.log $(CHECKS_BUILD)/ports/fast.log
 
 # Paths into and out of the registers on the early clock branches, a report
 offset-paths:

@@ -70,18 +70,27 @@ All figures are in ps. In ``shift`` every port counts from the mean clock
 arrival at the registers instead of the pin, and so do ``scan_in`` and
 ``scan_out`` in ``func``, with 375 ps outside.
 
-.. table:: Worst port slack in ps, run r10 (commit 5a54864), flow's own extraction
+.. table:: Worst port slack in ps, release 1.0 views (release run of commit 04ae691), sign-off's extraction
 
    ========================  =========  ========  =======  ========  =======
    Interface                 Direction  Setup SS  Hold SS  Setup FF  Hold FF
    ========================  =========  ========  =======  ========  =======
-   triangle bus              inputs     +12.6     +73.7    +161.7    +19.8
-   triangle bus              output     +73.6     +184.4   +169.5    +103.2
-   write master              inputs     +5.3      +60.9    +230.5    +30.2
-   write master              outputs    +30.8     +314.1   +218.9    +181.3
-   register slave, ``irq``   inputs     +368.2    +42.5    +711.7    +15.4
-   register slave, ``irq``   outputs    +534.4    +302.0   +789.9    +142.3
+   triangle bus              inputs     +14.8     +80.9    +158.6    +22.1
+   triangle bus              output     +73.0     +185.0   +168.9    +103.7
+   write master              inputs     +6.6      +89.2    +231.6    +33.4
+   write master              outputs    +28.8     +313.8   +216.7    +181.5
+   register slave, ``irq``   inputs     +372.3    +43.3    +713.3    +16.0
+   register slave, ``irq``   outputs    +543.8    +298.1   +793.8    +140.6
+   scan, from the mean       inputs     +194.3    +27.8    +384.4    +9.9
+   scan, from the mean       outputs    +210.5    +99.0    +374.6    +38.4
    ========================  =========  ========  =======  ========  =======
+
+The sign-off's report gives only the worst path of each kind, so the table
+comes from ``make port-slacks``, which times the final views at one corner a
+session with the sign-off's own parasitics and the constraints as the
+sign-off wrote them back. Where the sign-off names a port path, the two agree
+within 1 ps (``m_axi_wready`` setup at SS, +7.6 ps in the sign-off's report,
+from a slightly different input slew on the same path).
 
 The tightest paths are ``m_axi_wready`` into the counter of a data-word FIFO
 and ``tri_data`` into its capture flops, both at SS. These margins hold only
