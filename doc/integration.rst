@@ -88,9 +88,12 @@ arrival at the registers instead of the pin, and so do ``scan_in`` and
 The sign-off's report gives only the worst path of each kind, so the table
 comes from ``make port-slacks``, which times the final views at one corner a
 session with the sign-off's own parasitics and the constraints as the
-sign-off wrote them back. Where the sign-off names a port path, the two agree
-within 1 ps (``m_axi_wready`` setup at SS, +7.6 ps in the sign-off's report,
-from a slightly different input slew on the same path).
+sign-off wrote them back. Where the sign-off names a functional port path,
+the two agree within 1 ps (``m_axi_wready`` setup at SS reads +7.6 ps in the
+sign-off's report, with a slightly different input slew on the same path).
+The scan outputs, which count from the mean arrival, read up to 16 ps less
+hold here than in the sign-off (``scan_out[2]`` at FF, +40.7 against +56.3),
+so the table's scan figures are the lower ones.
 
 The tightest paths are ``m_axi_wready`` into the counter of a data-word FIFO
 and ``tri_data`` into its capture flops, both at SS. These margins hold only
