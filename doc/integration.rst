@@ -36,9 +36,17 @@ north       ``s_axil_*``, ``irq``, ``clk``,             145   M5
 The ``clk`` pin stands at x = 64.8 um on the north edge, where the early
 clock branches of the port registers start. ``tri_ready`` has the least time
 of any output, so its pin sits at the top of the west edge (y = 118.0 um),
-close to the clock pin. The pin placer orders the other pins along their
-edges and may move them from one run to the next, so the top takes every
-position from the LEF of the hand-off it uses.
+close to the clock pin.
+
+Every signal pin keeps the position, layer and size that it has in the LEF of
+release 1.0, so a top built on that LEF takes later releases without change.
+The layout fixes each pin from a pin map (``flow/pin_map.tcl``), which
+``make pin-map`` generates from release 1.0's abstract (commit 04ae691), and
+the pin placer is left nothing to move. The hand-off LEF check holds the built
+LEF against the map. Every signal pin must be present on its layer with the
+same rectangle to the database unit, no other signal pin may appear, and the
+outline must stay 170.316 x 122.85 um. The supply pins come from the power
+grid and are unchanged as well.
 
 Signals route on M2 to M7 inside the block. M8 and M9 carry only the supply
 grid, so the top routes no signals across the block.

@@ -42,8 +42,11 @@ export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 
 # Pins
+# Every signal pin is fixed from the map of release 1.0's abstract. The layers
+# still go to the flow's pin placer, which then finds nothing to place.
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
+export PIN_MAP = $(FLOW_DIR)/pin_map.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 
 # Placement

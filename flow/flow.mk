@@ -37,7 +37,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 STAGE_SETTINGS := SYNTH_NETLIST_FILES PLATFORM ASAP7_USE_VT ADDITIONAL_LEFS ADDITIONAL_LIBS \
 	DONT_USE_CELLS LAYER_PARASITICS_FILE CORNERS CORE_AREA DIE_AREA POST_FLOORPLAN_TCL \
 	MACRO_PLACEMENT_TCL TAPCELL_TCL MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y PDN_TCL \
-	PLACE_DENSITY POST_GLOBAL_PLACE_SKIP_IO_TCL IO_PLACER_H IO_PLACER_V PRE_IO_PLACEMENT_TCL \
+	PLACE_DENSITY POST_GLOBAL_PLACE_SKIP_IO_TCL IO_PLACER_H IO_PLACER_V PIN_MAP PRE_IO_PLACEMENT_TCL \
 	GLOBAL_PLACEMENT_ARGS POST_RESIZE_TCL PRE_CTS_TCL POST_CTS_TCL PROJECT_SDC \
 	SKIP_CTS_REPAIR_TIMING CTS_BUF_LIST CTS_ARGS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN \
 	TNS_END_PERCENT MIN_ROUTING_LAYER MAX_ROUTING_LAYER PRE_GLOBAL_ROUTE_TCL \
@@ -56,7 +56,7 @@ define restart_stages
 endef
 
 .PHONY: synth floorplan place cts grt route final final-views layout-signoff signoff \
-	floorplan-check floorplan-check-selftest early-signoff equivalence
+	floorplan-check floorplan-check-selftest early-signoff equivalence pin-map
 
 # Synthesis
 synth:
@@ -154,6 +154,14 @@ floorplan-check-selftest: place
 		DEF_FILE=$(PLACE_DIR)/moved_pin.def > $(PLACE_DIR)/moved_pin.log 2>&1 || true
 	grep "pin sides" $(PLACE_DIR)/moved_pin.log
 	grep -q "^FAIL  pin sides: 1 misplaced tri_valid (not west)" $(PLACE_DIR)/moved_pin.log
+
+# Pin map from the abstract of a release, outside the build. PIN_MAP_VIEWS is the
+# folder that holds that release's tiler.lef, and the new map is committed.
+PIN_MAP_RELEASE ?= release 1.0 (commit 04ae691)
+
+pin-map:
+	@test -n "$(PIN_MAP_VIEWS)" || { echo "pin-map: PIN_MAP_VIEWS must name the folder of the release's tiler.lef"; false; }
+	tclsh $(PROJECT_DIR)/flow/write_pin_map.tcl $(PIN_MAP_VIEWS)/tiler.lef $(PROJECT_DIR)/flow/pin_map.tcl '$(PIN_MAP_RELEASE)'
 
 early-signoff: place
 	cd $(PROJECT_DIR) && signoff run signoff/tiler.toml -j 4 --early $(PLACE_DIR)/tiler.def --out $(FLOW_BUILD)/signoff-early

@@ -42,7 +42,8 @@ $(HANDOFF_DIR)/tiler.v: $(HANDOFF_FROM)/tiler.v
 	cp $< $@
 
 # Abstract, held against the database
-$(HANDOFF_DIR)/tiler.lef: $(HANDOFF_FROM)/tiler.odb $(PROJECT_DIR)/flow/handoff_lef.tcl $(PROJECT_DIR)/flow/handoff_lef_check.tcl
+$(HANDOFF_DIR)/tiler.lef: $(HANDOFF_FROM)/tiler.odb $(PROJECT_DIR)/flow/handoff_lef.tcl $(PROJECT_DIR)/flow/handoff_lef_check.tcl \
+		$(PROJECT_DIR)/flow/pin_map.tcl
 	mkdir -p $(HANDOFF_WORK)
 	$(call handoff_session,handoff_lef.tcl,$(HANDOFF_WORK)/lef.log,HANDOFF_ODB=$< \
 		HANDOFF_RAW_LEF=$(HANDOFF_WORK)/tiler_raw.lef HANDOFF_LEF=$(HANDOFF_WORK)/tiler.lef)
@@ -107,9 +108,9 @@ $(HANDOFF_COMPARE)/compare_%.txt: $(HANDOFF_DIR)/tiler_func_%.lib $(HANDOFF_DIR)
 		HANDOFF_MODEL_SDC=$(HANDOFF_WORK)/func_no_driver.sdc HANDOFF_MODEL_LIB=$<)
 
 # Each check of the hand-off must fail once on a planted fault: a second driver
-# line, the writer's own abstract, a triangle port timed from a register, the
-# writer's own constraints read with the fast libraries, and vias left without
-# their resistance
+# line, the writer's own abstract, an abstract with tri_ready moved up four tracks
+# and one with clk on M6, a triangle port timed from a register, the writer's own
+# constraints read with the fast libraries, and vias left without their resistance
 HANDOFF_PLANTED := $(HANDOFF_WORK)/planted
 
 handoff-planted: $(HANDOFF_DIR)/tiler.lef $(HANDOFF_DIR)/tiler_func.sdc
@@ -121,6 +122,17 @@ handoff-planted: $(HANDOFF_DIR)/tiler.lef $(HANDOFF_DIR)/tiler_func.sdc
 	@! $(call handoff_session,handoff_lef_check.tcl,$(HANDOFF_PLANTED)/lef_check.log,HANDOFF_ODB=$(HANDOFF_FROM)/tiler.odb \
 		HANDOFF_LEF=$(HANDOFF_WORK)/tiler_raw.lef) > /dev/null
 	@grep '^FAIL  LEF pin access: [1-9]' $(HANDOFF_PLANTED)/lef_check.log
+	@awk '/^  PIN tri_ready$$/ {pin = 1} pin && $$1 == "RECT" {$$3 += 0.192; $$5 += 0.192; pin = 0} {print}' \
+		$(HANDOFF_WORK)/tiler.lef > $(HANDOFF_PLANTED)/moved_pin.lef
+	@! cmp -s $(HANDOFF_WORK)/tiler.lef $(HANDOFF_PLANTED)/moved_pin.lef
+	@! $(call handoff_session,handoff_lef_check.tcl,$(HANDOFF_PLANTED)/moved_pin.log,HANDOFF_ODB=$(HANDOFF_FROM)/tiler.odb \
+		HANDOFF_LEF=$(HANDOFF_PLANTED)/moved_pin.lef) > /dev/null
+	@grep '^FAIL  LEF pin map: .* moved 1 (tri_ready), on another layer 0,' $(HANDOFF_PLANTED)/moved_pin.log
+	@sed '/^  PIN clk$$/,/^  END clk$$/s/LAYER M5 ;/LAYER M6 ;/' $(HANDOFF_WORK)/tiler.lef > $(HANDOFF_PLANTED)/pin_layer.lef
+	@! cmp -s $(HANDOFF_WORK)/tiler.lef $(HANDOFF_PLANTED)/pin_layer.lef
+	@! $(call handoff_session,handoff_lef_check.tcl,$(HANDOFF_PLANTED)/pin_layer.log,HANDOFF_ODB=$(HANDOFF_FROM)/tiler.odb \
+		HANDOFF_LEF=$(HANDOFF_PLANTED)/pin_layer.lef) > /dev/null
+	@grep '^FAIL  LEF pin map: .* moved 0, on another layer 1 (clk M6),' $(HANDOFF_PLANTED)/pin_layer.log
 	@sed '0,/^\(set_output_delay .*\) \(\[get_ports {tri_ready}\]\)$$/s//\1 -reference_pin [get_pins {u_port_register\/CLK}] \2/' \
 		$(HANDOFF_DIR)/tiler_func.sdc > $(HANDOFF_PLANTED)/tiler_func.sdc
 	@! cmp -s $(HANDOFF_DIR)/tiler_func.sdc $(HANDOFF_PLANTED)/tiler_func.sdc

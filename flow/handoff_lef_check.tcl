@@ -1,4 +1,4 @@
-# Abstract LEF held against the routed database it was written from
+# Abstract LEF held against the routed database it was written from and the pin map
 # Prints one line a check and exits 1 if any fails.
 
 read_db $::env(HANDOFF_ODB)
@@ -162,6 +162,50 @@ check "LEF pins" [expr {[llength $missing] + [llength $wrong] + [llength $extra]
   "[llength [$master getMTerms]] in the LEF, [llength [$block getBTerms]] in the block, missing [listed $missing], differing [listed $wrong], extra [listed $extra]"
 check "LEF pin edges" [expr {[llength $off_edge] == 0 && [dict size $sides] > 0}] \
   "[join $side_text {, }], off the edge [listed $off_edge]"
+
+# Outline and signal pins against the pin map of release 1.0, to the database unit
+source $::env(PIN_MAP)
+lassign $pin_map_outline map_width map_height
+check "LEF outline" [expr {[$master getWidth] == [ord::microns_to_dbu $map_width] && [$master getHeight] == [ord::microns_to_dbu $map_height]}] \
+  "[um [$master getWidth]] x [um [$master getHeight]] um (map $map_width x $map_height um)"
+
+set absent {}
+set moved {}
+set other_layer {}
+set wrong_direction {}
+set mapped {}
+foreach row $pin_map {
+  lassign $row name direction layer x_low y_low x_high y_high
+  dict set mapped $name 1
+  set mterm [$master findMTerm $name]
+  if {$mterm eq "NULL"} {
+    lappend absent $name
+    continue
+  }
+  if {[$mterm getIoType] ne $direction} {
+    lappend wrong_direction $name
+  }
+  set shapes [master_shapes $mterm]
+  if {[dict keys $shapes] ne [list $layer]} {
+    lappend other_layer "$name [dict keys $shapes]"
+    continue
+  }
+  set box {}
+  foreach value [list $x_low $y_low $x_high $y_high] {
+    lappend box [ord::microns_to_dbu $value]
+  }
+  if {[dict get $shapes $layer] ne [list $box]} {
+    lappend moved $name
+  }
+}
+set unmapped {}
+foreach mterm [$master getMTerms] {
+  if {[$mterm getSigType] ni {POWER GROUND} && ![dict exists $mapped [$mterm getName]]} {
+    lappend unmapped [$mterm getName]
+  }
+}
+check "LEF pin map" [expr {[llength $absent] + [llength $moved] + [llength $other_layer] + [llength $wrong_direction] + [llength $unmapped] == 0 && [dict size $mapped] > 0}] \
+  "[dict size $mapped] pins in the map, missing [listed $absent], moved [listed $moved], on another layer [listed $other_layer], of another direction [listed $wrong_direction], not in the map [listed $unmapped]"
 
 # Supply pins: every strap of the block's own grid on the top two layers
 set supply_layers {M8 M9}

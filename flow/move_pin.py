@@ -9,7 +9,7 @@ def main():
     die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
     x0, y0, x1, y1 = map(int, die.groups())
     target = {"west": (x0, None), "east": (x1, None), "north": (None, y1), "south": (None, y0)}[edge]
-    entry = re.compile(r"(- " + re.escape(pin) + r" \+ NET .*?\+ PLACED \( )(-?\d+) (-?\d+)( \))", re.S)
+    entry = re.compile(r"(- " + re.escape(pin) + r" \+ NET .*?\+ (?:PLACED|FIXED) \( )(-?\d+) (-?\d+)( \))", re.S)
     match = entry.search(text)
     if not match:
         sys.exit(f"{path}: no placed pin {pin}")

@@ -25,7 +25,7 @@ STEPS = [
     ("3_1_place_gp_skip_io", ["3_1_place_gp_skip_io.odb"],
      ["PLACE_DENSITY", "POST_GLOBAL_PLACE_SKIP_IO_TCL"], []),
     ("3_2_place_iop", ["3_2_place_iop.odb"],
-     ["IO_PLACER_H", "IO_PLACER_V", "PRE_IO_PLACEMENT_TCL"], []),
+     ["IO_PLACER_H", "IO_PLACER_V", "PIN_MAP", "PRE_IO_PLACEMENT_TCL"], []),
     ("3_3_place_gp", ["3_3_place_gp.odb"], ["PLACE_DENSITY", "GLOBAL_PLACEMENT_ARGS"], []),
     ("3_4_place_resized", ["3_4_place_resized.odb"], ["POST_RESIZE_TCL"], []),
     ("3_5_place_dp", ["3_5_place_dp.odb", "3_place.odb", "3_place.sdc"], [], []),
