@@ -16,6 +16,7 @@ include flow/flow.mk
 include flow/post_route.mk
 include flow/handoff.mk
 include flow/picture.mk
+include flow/counts.mk
 include checks/checks.mk
 
 .PHONY: ci test cases-check model-test bench-signoff mutants early
