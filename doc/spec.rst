@@ -640,9 +640,127 @@ pulse on ``clk``.
 
 Clock gates (the kit's integrated clock gate behind ``clock_gate``) enable each
 setup stage, the walker, the slot tables, the registers and the counters.
-``scan_en`` drives the test enable of every gate. Full scan uses 16 chains,
-stitched by location after global placement, with lockup latches where a
-chain changes clock. In the RTL ``scan_out`` is tied low.
+``scan_en`` drives the test enable of every gate. Full scan uses 16 chains of
+825 or 826 flops, ``scan_in[k]`` to ``scan_out[k]``. In the RTL ``scan_out`` is
+tied low.
+
+Scan chains
+-----------
+
+The scan flops are swapped in after the floorplan and first stitched by
+location after the first global placement, so that placement and its checks
+see 16 whole chains. That order knows nothing of the clock tree. Once the tree
+and the early port branches exist, ``flow/scan_restitch.tcl`` stitches the
+chains again from the timer's propagated clock arrivals, just before repair.
+
+A shift hop from flop a to flop b needs no hold delay when, at FF::
+
+    E(a) + P(a, b) >= L(b) - t
+
+where E(a) is the early arrival at a's clock pin and L(b) the late arrival at
+b's, both with the 5% derate, and P(a, b) is the pessimism that the timer
+gives back on the clock path the two share (late less early arrival at their
+last common clock pin). The tolerance t is the early clock-to-QN of the
+launching SDFHx1 (1.44 fF, 10 ps clock slew) less the SI hold time, the hold
+uncertainty (8 ps) and repair's hold margin (10 ps), rounded down:
+
+==============  ================  ===========  ========  ========
+Launching flop  Clock-to-QN, FF   SI hold, FF  t at FF   t at SS
+==============  ================  ===========  ========  ========
+RVT             38.4              6.0          12        50
+LVT             30.8              4.8          6         30
+SLVT            26.1              6.4          0         17
+==============  ================  ===========  ========  ========
+
+All figures are in ps, and t at SS is the same sum with the SS tables. We
+order the chains by the FF rule, where hold binds, and only count the hops
+that miss it at SS. Note that the rule compares the two clocks below their
+common pin. Two flops on one leaf net pass whichever of them is clocked first,
+while two flops with the same arrival on different branches of the tree fail
+by the derate on their separate paths, about 10 ps at FF for the last two
+levels. A chain therefore keeps neighbours on one branch where it can, and
+where it cannot, it steps from the later flop to the earlier one.
+
+The flops are cut by x into 16 strips of equal count, and chain k takes the
+strip under its pins, since the scan pins run from west to east with k along
+the north edge. The chains of the first stitch are not kept, because the
+placement after it spreads most of them over half the block's width or more.
+Within its strip a chain takes its flops in this order:
+
+1. The flops of the early branches (``ready``, ``west`` with the capture gate,
+   and ``east``), latest first. The scan_in pins are timed from the register
+   tree's mean arrival, which is later than any early flop's clock, so these
+   hops need no hold delay.
+2. A lockup latch (``scan_lockup_k_0``, a DLLx1) beside the last early flop and
+   on that flop's own clock net. It is open while that clock is low, so the
+   first flop of the register tree takes the bit at the next edge however late
+   its own clock is, and the wire on to the tree loads the latch rather than a
+   port register.
+3. The register tree's flops, split by x into a west and an east column. The
+   west column comes first, then the southern and the northern half of the
+   east column, so that the chain ends near its scan_out pin.
+4. The ``axil_clk`` flops. A latch on ``axil_clk`` would open as ``clk`` rises
+   in functional timing, because ``axil_clk`` falls at every second rising
+   edge of ``clk``, so these flops take their bit straight from the later
+   register tree. They lie at the north edge beside the scan_out pins.
+
+Each part is walked depth first along its clock tree, so that neighbours share
+most of their clock path. At a tree node the subtrees left are taken latest
+first where their mean arrivals at FF differ by more than t, and nearest first
+otherwise, and among the nearest, one whose first flop passes the rule comes
+first. The flops of one leaf net are taken nearest first, again preferring one
+that passes. A hop that still misses the rule by more than 50 ps at FF, the
+delay of the four HB1 buffers that take a latch's area, would also get a
+latch. None does in the present layout, so every latch is one of step 2.
+
+Each new SI hangs where the launching flop's former successor hung, on its QN
+net or behind the buffers that placement repair put there to keep the SI wire
+off the functional loads. The first SI net of a chain stays on its scan_in
+pin, and the scan_out buffer takes the new last flop. No chain ends on a
+synchronizer, since the flops of the reset synchronizers have no scan twin.
+
+The chains of the build of commit 2ae2a3a with the re-stitch (run record Scan
+chains along the clock tree) are these. Hops are counted within the rule, short
+of it at FF (left to repair) and short of it at SS, and the wire is the sum of
+the flop-to-flop distances on the placement after the tree:
+
+=====  =====  =====  ============  ======  =====  ========  =====  ==========
+Chain  Flops  Early  ``axil_clk``  Within  Short  Short SS  Latch  Wire (um)
+=====  =====  =====  ============  ======  =====  ========  =====  ==========
+0      826    122    0             796     28     6         1      2,270
+1      826    3      0             779     45     4         1      2,697
+2      826    0      0             789     36     1         0      3,005
+3      826    0      0             794     31     1         0      4,901
+4      826    1      0             792     32     3         1      4,170
+5      826    3      0             785     39     3         1      4,451
+6      826    1      0             785     39     2         1      3,672
+7      826    0      0             793     32     0         0      2,380
+8      826    0      0             815     10     1         0      1,801
+9      826    1      21            806     18     4         1      1,984
+10     826    1      154           801     23     3         1      2,212
+11     825    0      0             791     33     1         0      2,654
+12     825    0      0             781     43     0         0      3,109
+13     825    4      0             790     33     2         1      3,367
+14     825    53     0             792     31     2         1      3,882
+15     825    129    0             797     26     1         1      3,061
+All    13211  318    175           12686   499    34        10     49,616
+=====  =====  =====  ============  ======  =====  ========  =====  ==========
+
+A hold buffer counts as on a scan path when its output reaches an SI pin
+through buffers alone. Against the release build of commit 04ae691, which has
+the same RTL and flow, the same run gives:
+
+=============================================  ===========  ===========
+Figure                                         Release      Re-stitched
+=============================================  ===========  ===========
+worst hold before repair after the tree (ps)   -247.8 (SI)  -154.9 (D)
+hold buffers after the tree, scan paths        3,606        193
+hold buffers after the tree, all               4,872        1,501
+hold buffers after layout, scan paths          5,086        451
+hold buffers after layout, all                 6,487        2,302
+cells after layout                             62,261       58,053
+chain wire (um)                                46,445       49,616
+=============================================  ===========  ===========
 
 
 Throughput

@@ -93,6 +93,9 @@ estimate_parasitics -placement
 source [file join [file dirname [info script]] port_clock.tcl]
 source [file join [file dirname [info script]] input_delay.tcl]
 
+# Scan chains along the built tree
+source [file join [file dirname [info script]] scan_restitch.tcl]
+
 # Constraints against the built tree
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_SDC)

@@ -31,7 +31,7 @@ STEPS = [
     ("3_5_place_dp", ["3_5_place_dp.odb", "3_place.odb", "3_place.sdc"], [], []),
     ("4_1_cts", ["4_1_cts.odb", "4_cts.odb", "4_cts.sdc"],
      ["PRE_CTS_TCL", "POST_CTS_TCL", "PROJECT_SDC", "SKIP_CTS_REPAIR_TIMING", "CTS_BUF_LIST",
-      "CTS_ARGS", "SETUP_SLACK_MARGIN", "HOLD_SLACK_MARGIN", "TNS_END_PERCENT"], ["port_clock.tcl", "input_delay.tcl"]),
+      "CTS_ARGS", "SETUP_SLACK_MARGIN", "HOLD_SLACK_MARGIN", "TNS_END_PERCENT"], ["port_clock.tcl", "input_delay.tcl", "scan_restitch.tcl"]),
     ("5_1_grt", ["5_1_grt.odb", "5_1_grt.sdc"],
      ["MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER", "PRE_GLOBAL_ROUTE_TCL", "POST_GLOBAL_ROUTE_TCL",
       "GLOBAL_ROUTE_ARGS", "ROUTING_LAYER_ADJUSTMENT", "SKIP_INCREMENTAL_REPAIR",

@@ -67,7 +67,7 @@ reason = "the register-slave reset asserts asynchronously and is released throug
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "lockup latch where a scan chain changes from clk to axil_clk, open while its clock is low so that the next clock's first flop takes the bit half a period later"
+reason = "lockup latch where a scan chain passes from the early branches of clk into the register tree, open while its launching flop's clock is low so that the first flop on the later tree takes the bit half a period later"
 
 # Port registers on early branches of clk, taken from the clock pin ahead of the
 # register tree, so that their insertion fits the port budgets counted from the pin
