@@ -63,7 +63,15 @@ global_route -start_incremental
 if {$design_misses} {
   repair_design_helper
 }
-repair_timing_helper
+# Only the kind of slack that misses is repaired. A setup miss of 1.9 ps once
+# brought hold repair to every endpoint under the hold margin as well, 1,268
+# buffers on endpoints that already met hold.
+if {[dict get $before setup] < 0} {
+  repair_timing_helper -setup
+}
+if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < 0} {
+  repair_timing_helper -hold
+}
 set repaired [eco_figures]
 eco_log "repaired" $repaired
 
