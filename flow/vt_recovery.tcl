@@ -381,14 +381,21 @@ set undone 0
 for {set round 1} {$round <= 20} {incr round} {
   set failing [failing_ends]
   set undo [dict create]
+  set widening 0
   dict for {key path_end} $failing {
     dict incr reach $key
     if {[dict get $reach $key] <= 4} {
+      incr widening
       set undo [dict merge $undo [swaps_within [path_cells $path_end] [dict get $reach $key]]]
     }
   }
-  if {[dict size $undo] == 0} {
+  if {$widening == 0} {
     break
+  }
+
+  # No swap within this reach: the next round looks one cell further out
+  if {[dict size $undo] == 0} {
+    continue
   }
   dict for {name inst} $undo {
     $inst swapMaster [$db findMaster [dict get $swaps $name]]
