@@ -59,7 +59,10 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_BUF_LIST = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
+# The tree is built of LVT buffers, because an RVT BUFx12 takes about 45 ps a level at
+# SS even when lightly loaded, and seven such levels gave 336 ps of insertion. SLVT
+# buffers would save about 35 ps more but draw about 0.9 mW more clock power at TT.
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 
 # Timing repair, after the tree and after global routing
 # The SRAMs ask for about 50 ps of hold on every input at both corners.

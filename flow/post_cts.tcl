@@ -29,9 +29,9 @@ proc ungated_from {net root} {
 }
 
 # SRAM clock pins onto the nearest net into the clock gates that no gate drives.
-# These nets arrive about 80 ps ahead of the registers, and the early read of the
-# state RAMs is worth more to the append loop than the time it takes from the
-# SRAM inputs.
+# With the gates at ICGx5 these nets arrive only a few ps ahead of the registers,
+# so the state RAMs' read is no longer early. The append loop keeps over 100 ps
+# at SS without it.
 set leaves {}
 foreach inst [$block getInsts] {
   set clock_pin [$inst findITerm CLK]

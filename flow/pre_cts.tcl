@@ -26,3 +26,26 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "pre_cts: [llength $sram_clock_pins] SRAM clock pins taken off their nets"
+
+# Clock gates up to ICGx5
+# The clock gate wrapper names an ICGx1, which can drive only a single buffer, so
+# every gated subtree took an extra level. The gates become LVT ICGx5 before the tree
+# is built and then drive the leaf buffers themselves.
+set gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
+if {$gate_master eq "NULL"} {
+  error "pre_cts: no master ICGx5_ASAP7_75t_L"
+}
+set gate_count 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
+    incr gate_count
+  }
+}
+puts "pre_cts: $gate_count clock gates now ICGx5_ASAP7_75t_L"
+
+# Root of the tree
+# The early branches of the port registers hang on the clk pin's net beside the
+# tree's root, so the root is a plain BUFx12 with half the input capacitance of
+# the tree's BUFx12f, and the pin's net stays as fast as the branches assume.
+set_cts_config -root_buf BUFx12_ASAP7_75t_L

@@ -73,7 +73,7 @@ reason = "lockup latch where a scan chain passes from the early branches of clk 
 # register tree, so that their insertion fits the port budgets counted from the pin
 [[timing.offset]]
 name = ["u_binning.u_skid.tri_ready*"]
-reason = "tri_ready leaves its flop and reaches the pin within 299.5 ps of the edge at clk, insertion included, which the register tree's insertion alone exceeds"
+reason = "tri_ready leaves its flop and reaches the pin within 299.5 ps of the edge at clk, insertion included, which the register tree's insertion of about 250 ps at SS and the flop and port buffer after it exceed"
 
 [[timing.offset]]
 name = ["u_binning.u_skid.capture_data*", "u_binning.u_skid.capture_marker*"]
