@@ -719,48 +719,47 @@ off the functional loads. The first SI net of a chain stays on its scan_in
 pin, and the scan_out buffer takes the new last flop. No chain ends on a
 synchronizer, since the flops of the reset synchronizers have no scan twin.
 
-The chains of the build of commit 2ae2a3a with the re-stitch (run record Scan
-chains along the clock tree) are these. Hops are counted within the rule, short
-of it at FF (left to repair) and short of it at SS, and the wire is the sum of
-the flop-to-flop distances on the placement after the tree:
+The chains of release 1.1 (the combined build of commit 229eeb1, with the
+register tree of section Clock and power structure) are these. Hops are
+counted within the rule, short of it at FF (left to repair) and short of it at
+SS, and the wire is the sum of the flop-to-flop distances on the placement
+after the tree:
 
 =====  =====  =====  ============  ======  =====  ========  =====  ==========
 Chain  Flops  Early  ``axil_clk``  Within  Short  Short SS  Latch  Wire (um)
 =====  =====  =====  ============  ======  =====  ========  =====  ==========
-0      826    122    0             796     28     6         1      2,270
-1      826    3      0             779     45     4         1      2,697
-2      826    0      0             789     36     1         0      3,005
-3      826    0      0             794     31     1         0      4,901
-4      826    1      0             792     32     3         1      4,170
-5      826    3      0             785     39     3         1      4,451
-6      826    1      0             785     39     2         1      3,672
-7      826    0      0             793     32     0         0      2,380
-8      826    0      0             815     10     1         0      1,801
-9      826    1      21            806     18     4         1      1,984
-10     826    1      154           801     23     3         1      2,212
-11     825    0      0             791     33     1         0      2,654
-12     825    0      0             781     43     0         0      3,109
-13     825    4      0             790     33     2         1      3,367
-14     825    53     0             792     31     2         1      3,882
-15     825    129    0             797     26     1         1      3,061
-All    13211  318    175           12686   499    34        10     49,616
+0      826    122    0             814     10     1         1      2,334
+1      826    3      0             799     25     1         1      2,696
+2      826    0      0             811     14     0         0      2,921
+3      826    0      0             813     12     0         0      3,819
+4      826    1      0             814     10     2         1      3,854
+5      826    3      0             815     9      2         1      3,851
+6      826    1      0             819     5      1         1      3,073
+7      826    0      0             813     12     0         0      2,406
+8      826    0      0             816     9      0         0      1,812
+9      826    1      21            812     12     2         1      2,107
+10     826    1      154           816     8      1         1      2,203
+11     825    0      0             816     8      0         0      2,688
+12     825    0      0             816     8      1         0      3,336
+13     825    4      0             812     11     1         1      3,454
+14     825    53     0             809     14     2         1      3,917
+15     825    129    0             816     7      1         1      3,141
+All    13211  318    175           13011   174    15        10     47,612
 =====  =====  =====  ============  ======  =====  ========  =====  ==========
 
 A hold buffer counts as on a scan path when its output reaches an SI pin
-through buffers alone. Against the release build of commit 04ae691, which has
-the same RTL and flow, the same run gives:
+through buffers alone (``make layout-counts``). Release 1.0 (commit 04ae691),
+the re-stitch alone on release 1.0's tree (run record Scan chains along the
+clock tree) and release 1.1 compare as follows:
 
-=============================================  ===========  ===========
-Figure                                         Release      Re-stitched
-=============================================  ===========  ===========
-worst hold before repair after the tree (ps)   -247.8 (SI)  -154.9 (D)
-hold buffers after the tree, scan paths        3,606        193
-hold buffers after the tree, all               4,872        1,501
-hold buffers after layout, scan paths          5,086        451
-hold buffers after layout, all                 6,487        2,302
-cells after layout                             62,261       58,053
-chain wire (um)                                46,445       49,616
-=============================================  ===========  ===========
+========================================  ===========  ===========  ===========
+Figure                                    Release 1.0  Re-stitch    Release 1.1
+========================================  ===========  ===========  ===========
+hold buffers after layout, scan paths     5,065        451          146
+hold buffers after layout, all            6,487        2,302        1,646
+cells after layout                        62,261       58,053       56,813
+chain wire (um)                           46,445       49,616       47,612
+========================================  ===========  ===========  ===========
 
 
 Throughput
@@ -922,25 +921,27 @@ write master               200     108     276        363        250       155
 register slave, ``irq``    264     118     708        847        171       85
 =========================  ======  ======  =========  =========  ========  ========
 
-The register tree of ``clk`` has a mean insertion of 337 ps at SS and 178 ps
-at FF, which ``tri_ready`` cannot afford and the write master misses at SS.
+The register tree of ``clk`` has a mean insertion of 245 ps at SS and 147 ps
+at FF (release 1.1, section Clock and power structure; release 1.0 had 337
+and 178), which ``tri_ready`` cannot afford. On the tree the write master's
+outputs would keep about 1 ps at SS, so they keep a branch of their own.
 ``axil_clk`` has a small tree of its own and needs nothing more.
 
 ==============================  ===================  ======================
 Inputs                          capture I, SS / FF   early delay, SS / FF
 ==============================  ===================  ======================
-``tri_data`` behind the gate    180 / 113            about 210 / 130
-``tri_valid``                   73 / 46              about 95 / 60
-``m_axi_*`` into the tree       337 / 178            about 375 / 200
-``m_axi_*ready`` into the east  237 / 147            about 270 / 165
+``tri_data`` behind the gate    182 / 115            about 215 / 140
+``tri_valid``                   74 / 47              about 100 / 65
+``m_axi_*`` into the tree       249 / 151            about 285 / 180
+``m_axi_*ready`` into the east  220 / 140            about 255 / 165
 branch (output enables)
-``s_axil_*``                    171 / 85             about 200 / 100
+``s_axil_*``                    131 / 75             about 160 / 100
 ==============================  ===================  ======================
 
 The hold delay must also fit the input's setup at SS, 299.5 ps plus 0.95 I for
 the triangle bus. The kit's hold buffers are about 2.8 times slower at SS than
-at FF and a BUFx2 about 2.5 times, while the tree, which is mostly wire and
-large buffers, is slower by about 1.9, so the triangle inputs cannot take the
+at FF and a BUFx2 about 2.5 times, while the tree, which is mostly large
+buffers, is slower by about 1.7, so the triangle inputs cannot take the
 register tree's insertion in hold delay. Before repair, ``flow/input_delay.tcl``
 puts a chain of BUFx2 on each triangle and write-master input, sized to its
 hold slack at FF with 12 ps to spare, so that repair adds no hold buffers
@@ -953,12 +954,11 @@ buffer at the centre of every group of 16 registers and of every four
 buffers above:
 
 * ``ready``: the ``tri_ready`` flop alone, two levels, 66 ps at SS.
-* ``west``: the capture flops of ``tri_valid`` and ``marker_hold``, 73 ps at
-  SS, and the skid's capture gate, which becomes an ICGx4 with a two-level
-  subtree of its own for the 127 ``tri_data`` capture flops, 169 to 180 ps at
-  SS.
-* ``east``: the write master's 188 output flops, seven levels and two delay
-  buffers, 233 to 250 ps at SS.
+* ``west``: the capture flops of ``tri_valid`` and ``marker_hold``, 74 ps at
+  SS, and the skid's capture gate, which becomes an ICGx4 with a subtree of
+  its own for the 127 ``tri_data`` capture flops, 169 to 182 ps at SS.
+* ``east``: the write master's 188 output flops, seven levels and one delay
+  buffer, 202 to 220 ps at SS.
 
 The ``clk`` pin stands at x = 64.8 um on the north edge and ``tri_ready`` at
 the top of the west edge, so the ``ready`` branch is about 60 um long. The
@@ -970,28 +970,29 @@ mean arrival on purpose.
 
 Paths from the register tree into an early flop lose the difference in
 insertion, and paths out of it gain it on setup and lose it on hold. The
-tree's mean of 333 ps at SS is 267 ps later than ``ready``, 153 to 260 ps later
-than ``west`` and 83 to 100 ps later than ``east``. ``make offset-paths``
-reports every class of path into and out of each group. On the routed block of
-commit 5a54864 (flow's own extraction) the worst slacks are these, in ps:
+tree's mean of 245 ps at SS is 179 ps later than ``ready``, 63 to 171 ps later
+than ``west`` and 25 to 44 ps later than ``east``. ``make offset-paths``
+reports every class of path into and out of each group. On the combined build
+of release 1.1 (commit 229eeb1, flow's own extraction) the worst slacks are
+these, in ps:
 
 ======  ==========================  ========  =======  ========  =======
 Group   Paths                       Setup SS  Hold SS  Setup FF  Hold FF
 ======  ==========================  ========  =======  ========  =======
-ready   from the ``clk`` tree       +166.3    +135.3    +535.8   +60.5
-ready   from ``axil_clk`` flops     +556.1    +242.0    +744.1   +106.2
-ready   from input ports            +52.0     +108.4    +161.7   +37.6
-ready   to the ``clk`` tree         +524.8    +118.0    +741.2   +52.4
-ready   to output ports             +73.6     +184.4    +169.5   +103.2
-west    from the ``clk`` tree       +308.9    +143.7    +599.1   +66.4
-west    from input ports            +12.6     +73.7     +170.9   +19.8
-west    among themselves            +657.2    +59.1     +773.5   +18.1
-west    to the ``clk`` tree         +192.2    +48.5     +572.9   +27.9
-east    from the ``clk`` tree       +59.5     +97.3     +441.1   +18.9
-east    from input ports            +74.5     +91.8     +282.0   +30.2
-east    among themselves            +248.5    +52.0     +575.0   +16.4
-east    to the ``clk`` tree         +220.4    +51.8     +545.0   +31.8
-east    to output ports             +30.8     +314.1    +218.9   +181.3
+ready   from the ``clk`` tree       +149.3    +133.5    +538.4   +59.2
+ready   from ``axil_clk`` flops     +611.5    +187.3    +763.1   +86.1
+ready   from input ports            +28.4     +123.4    +153.1   +45.1
+ready   to the ``clk`` tree         +364.9    +58.5     +399.8   +25.2
+ready   to output ports             +62.3     +193.4    +162.7   +109.0
+west    from the ``clk`` tree       +351.5    +145.5    +617.9   +66.9
+west    from input ports            +10.6     +71.3     +161.7   +25.3
+west    among themselves            +646.0    +60.5     +773.8   +20.7
+west    to the ``clk`` tree         +28.5     +65.8     +246.0   +24.7
+east    from the ``clk`` tree       +17.1     +112.2    +416.0   +42.4
+east    from input ports            +22.5     +84.0     +261.5   +25.0
+east    among themselves            +276.3    +57.8     +591.0   +19.1
+east    to the ``clk`` tree         +124.2    +67.1     +364.4   +26.4
+east    to output ports             +43.3     +305.5    +232.1   +176.3
 ======  ==========================  ========  =======  ========  =======
 
 The skid's ready logic, the synchronized reset and ``CTRL.ENABLE`` reach the
@@ -1037,6 +1038,18 @@ Clock and power structure
 ``clk`` has one tree for every register, with the RAM clock pins hung on the
 same tree rather than on a macro tree of their own. ``axil_clk`` has a small
 tree. The insertion delay of both is published with the hand-off views.
+
+Both trees are built of LVT BUFx12f and BUFx16f with a BUFx12 root, and every
+clock gate becomes an LVT ICGx5 before the tree is built, so that it drives its
+leaf buffers itself. Release 1.0 built the tree of RVT BUFx4 to BUFx12 below
+ICGx1 gates, and each of its seven levels cost 44 to 59 ps at SS, almost all of
+it in the cells, while each ICGx1 needed a repeater. The new tree has 479
+buffers where that one had 971, and a mean insertion of 245 ps at SS and 147 ps
+at FF where that one had 337 and 178. The state RAMs' clock pins now arrive
+with the registers, so their read is no longer early. On the tree's trial
+build the worst path out of the state RAMs kept 132 ps at SS (167 ps on
+release 1.0), and the worst path into them 52 ps (18 ps), as the run record
+Register clock tree gives.
 
 The grid uses M1 and M2 rails, M5 and M6 straps with macro straps on M5 over
 each RAM, sparse M7 straps that only carry vias, and M8 and M9 straps. The
