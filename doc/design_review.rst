@@ -336,3 +336,85 @@ covers each case.
      - The table is conservative. It is left as it is.
      - no change.
 
+
+Release 1.1 clock plan review
+=============================
+
+Release 1.1 rebuilt the register tree (LVT buffers below ICGx5 gates, 245 ps
+of mean insertion at SS in place of 337), which moved the offsets of the early
+branches and the SRAM clock pins, and stitched the scan chains again along
+the tree. The changed plan was read by one reviewer who had no part in it and
+had only the requirements and the specification. The reviewer found no path
+that fails on the specification's figures. The six cases below are where the
+specification's reasoning or tables did not hold, all minor.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 9 29 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or decision
+     - Status and cover
+   * - C13
+     - The outputs table still gave the east branch as built on release 1.0
+       (250 ps at SS), which puts the east flops 5 ps after the new tree's mean
+       rather than 25 to 44 ps ahead, and the text's "about 1 ps" left on the
+       tree does not follow from the table's D of 200 ps (28 ps would).
+     - minor
+     - The insertions as built now come from release 1.1. The case for the
+       east branch is made from the measured output slack (+43.3 ps at SS,
+       lost in full on the tree), since D from commit 8d8a22e predates later
+       repair. The skid's gate is stated to be an ICGx4.
+     - specification corrected; covered by the sign-off's port budgets at SS
+       and FF.
+   * - C14
+     - The east branch is not balanced on the routed block: its outputs keep
+       +43.3 ps at SS and the paths from the tree into it +17.1 ps, so about
+       13 ps more delay at its root would lift both to about 29.5 ps.
+     - minor
+     - Kept for release 1.1. The branch is balanced on placement parasitics,
+       and the routed block moves the two sides apart. Both meet their
+       budgets.
+     - open, listed in the README; covered by the sign-off's setup at SS and
+       ``make offset-paths``.
+   * - C15
+     - The scan_in pins are timed from the tree's mean, 147 ps at FF, which
+       is no later than the latest east flop's clock once derated, so a chain
+       that starts on an east flop has no clock margin at its first hop.
+     - minor
+     - The specification no longer claims these hops need no hold delay.
+       Repair pads them (5 hold buffers behind scan_in pins).
+     - specification corrected; covered by the sign-off's shift-mode hold
+       at FF.
+   * - C16
+     - Now that the SRAM clock pins arrive with the registers on separate
+       branches, the append-loop budget lacks a term for the derate between
+       them (about 20 ps at SS), and its endpoint does not match the pipeline.
+     - minor
+     - The budget gains a clock row and leaves about 130 ps. It states its
+       endpoint and quotes the measured 132 ps at SS as an estimate.
+     - specification corrected; covered by the sign-off's setup at SS.
+   * - C17
+     - Five hold buffers on every RAM input would come to over 2,300 buffers,
+       more than the 1,500 off the scan paths, so the size estimate of about
+       6,600 hold buffers rested on the scan paths, not the RAMs.
+     - minor
+     - The specification's size paragraph gives the counts that
+       ``make layout-counts`` reports (360 hold buffers on RAM inputs of
+       1,646 in release 1.1).
+     - specification corrected; covered by the sign-off's hold at FF.
+   * - C18
+     - The chain table shows early-branch flops in the middle strips, so at
+       least ten port flops are not next to their pins as the port budgets
+       section said.
+     - minor
+     - The specification and the integration notes now name the exceptions
+       (the ``tri_ready``, ``tri_valid`` and marker flops and one
+       ``tri_data`` capture flop 44 to 55 um in from the west edge, six
+       write-master flops up to 76 um from the east edge). No placement
+       constraint was added in release 1.1, and no check holds the
+       distance.
+     - open, listed in the README; the budgets are covered by the sign-off's
+       port budgets at SS and FF.

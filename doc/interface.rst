@@ -64,7 +64,7 @@ Port                    Dir    Width  Clock         Description
 ``scan_out``            out    16                   chain outputs, low in the RTL
 ======================  =====  =====  ============  ===========================================
 
-Every output comes from a flop next to its pin. The handshake outputs
+Every output comes from a flop. The handshake outputs
 (``tri_ready``, ``m_axi_awvalid``, ``m_axi_wvalid``, ``m_axi_bready``,
 ``s_axil_awready``, ``s_axil_wready``, ``s_axil_bvalid``, ``s_axil_arready``
 and ``s_axil_rvalid``) pass through one AND gate with their domain's reset on

@@ -689,8 +689,11 @@ Within its strip a chain takes its flops in this order:
 
 1. The flops of the early branches (``ready``, ``west`` with the capture gate,
    and ``east``), latest first. The scan_in pins are timed from the register
-   tree's mean arrival, which is later than any early flop's clock, so these
-   hops need no hold delay.
+   tree's mean arrival, which at FF is only about 7 ps later than the latest
+   east flop's clock before the derate and no later after it, so a chain that
+   starts on an east flop can miss hold at its first hop. Repair pads those
+   hops (5 hold buffers behind scan_in pins in release 1.1), and the
+   sign-off's shift-mode hold at FF covers them.
 2. A lockup latch (``scan_lockup_k_0``, a DLLx1) beside the last early flop and
    on that flop's own clock net. It is open while that clock is low, so the
    first flop of the register tree takes the bit at the next edge however late
@@ -873,8 +876,14 @@ Signals route on M2 to M7. M8 and M9 carry power only.
 Port budgets
 ------------
 
-Every output comes from a flop next to its pin and every data input is
-captured in a flop next to its pin. The only logic between a handshake flop
+Every output comes from a flop and every data input is captured in a flop,
+and the placer puts nearly all of them next to their pins. The exceptions in
+release 1.1 (same placement as release 1.0) are the ``tri_ready`` flop, the
+``tri_valid`` and marker capture flops and one ``tri_data`` capture flop,
+which lie 44 to 55 um in from the west edge beside the skid's logic, and six
+write-master flops (``m_axi_bready``, ``m_axi_awvalid``, ``m_axi_awlen[1]``,
+``m_axi_awaddr[5]``, ``[6]`` and ``[17]``) up to 76 um from the east edge.
+Their budgets are met with the rest. The only logic between a handshake flop
 and its pin is the reset gating. An incoming ready may enable its own
 channel's output register, because a valid must hold until its handshake.
 What is left inside the block at SS follows from the period, the outside
@@ -908,23 +917,26 @@ with the 5% OCV derate already in. An input with the outside minimum of 0 ps
 needs an early path delay (0.95 of the nominal) of at least 1.05 I + t_hold +
 8 ps to its capture flop, where I is that flop's insertion and 8 ps is the hold
 uncertainty. The delays D below were measured on the routed block of commit
-8d8a22e, the insertions as built on that of commit 5a54864 (flow's own
-extraction), so they include the buffering that repair gave each port. D and
-I are rounded to the picosecond:
+8d8a22e and the insertions as built on release 1.1 (combined build of commit
+229eeb1, flow's own extraction), so D includes the buffering that repair gave
+each port on that block, and repair has resized some of it since. D and I are
+rounded to the picosecond:
 
 =========================  ======  ======  =========  =========  ========  ========
 Outputs                    D SS    D FF    Largest I  Largest I  I built   I built
                                            SS         FF         SS        FF
 =========================  ======  ======  =========  =========  ========  ========
 ``tri_ready``              150     84      142        205        66        42
-write master               200     108     276        363        250       155
-register slave, ``irq``    264     118     708        847        171       85
+write master               200     108     276        363        220       140
+register slave, ``irq``    264     118     708        847        131       75
 =========================  ======  ======  =========  =========  ========  ========
 
 The register tree of ``clk`` has a mean insertion of 245 ps at SS and 147 ps
 at FF (release 1.1, section Clock and power structure; release 1.0 had 337
-and 178), which ``tri_ready`` cannot afford. On the tree the write master's
-outputs would keep about 1 ps at SS, so they keep a branch of their own.
+and 178), which ``tri_ready`` cannot afford. The write master's outputs
+keep +43.3 ps at SS on their branch at a mean of 204 ps. On the tree, 41 ps
+later, they would lose 1.05 x 41 = 43 ps of it, so they keep a branch of
+their own.
 ``axil_clk`` has a small tree of its own and needs nothing more.
 
 ==============================  ===================  ======================
@@ -1011,8 +1023,12 @@ cycles. The testbench checks each release at the pins.
 Append-loop budget
 ------------------
 
-The loop runs from the state RAM's read data to its write pins in one core
-period. The RAM's view is typical-only, so its figures carry a 10% derate.
+The loop runs from the state RAM's read data through the append decision to
+the forwarding register that feeds the RAM's write port, in one core period.
+The RAM's view is typical-only, so its figures carry a 10% derate. The table
+is the plan's estimate from before the RTL. Its last rows (wire, hold buffers
+and write setup at the RAM pins) belong to the next cycle's path from that
+register into the RAM, and stay here as a bound.
 
 ================================================  ============
 Step                                              SS (ps)
@@ -1026,11 +1042,17 @@ hold buffers at the RAM inputs (about five)       100
 RAM write setup (50 + 10%)                        55
 setup uncertainty                                 28
 5% OCV on cell and wire delays                    30
-Total                                             783
+clock skew and derate, RAM clock against capture  20
+Total                                             803
 ================================================  ============
 
-That leaves about 150 ps, which Vt recovery will take from this path first.
-The ownership check runs beside the read, from flops.
+That leaves about 130 ps, which Vt recovery will take from this path first.
+Since release 1.1 the RAM clock pins are clocked with the registers on
+separate branches of the tree, so the derate on those branches counts against
+the loop. The tree's trial build measured 132 ps at SS on the worst path out
+of the state RAMs (run record Register clock tree), an estimate because the
+RAM's view is typical-only. The ownership check runs beside the read, from
+flops.
 
 Clock and power structure
 -------------------------
@@ -1041,7 +1063,8 @@ tree. The insertion delay of both is published with the hand-off views.
 
 Both trees are built of LVT BUFx12f and BUFx16f with a BUFx12 root, and every
 clock gate becomes an LVT ICGx5 before the tree is built, so that it drives its
-leaf buffers itself. Release 1.0 built the tree of RVT BUFx4 to BUFx12 below
+leaf buffers itself. The port clock script later makes the skid's capture
+gate an ICGx4 on the west branch. Release 1.0 built the tree of RVT BUFx4 to BUFx12 below
 ICGx1 gates, and each of its seven levels cost 44 to 59 ps at SS, almost all of
 it in the cells, while each ICGx1 needed a repeater. The new tree has 479
 buffers where that one had 971, and a mean insertion of 245 ps at SS and 147 ps
