@@ -1,17 +1,17 @@
 name,figure,value
 tiler,bench_cycles,18164
 tiler,bench_tri_per_kcycle,965
-tiler,cell_area_um2,9877.35
+tiler,cell_area_um2,9518.12
 tiler,core_area_um2,19675.5
 tiler,die_area_um2,20923.3
 tiler,excepted_endpoints,20
 tiler,exceptions,9
-tiler,hold_slack_ns,0.008265
+tiler,hold_slack_ns,0.008884
 tiler,max_delays_ns,0.9375
 tiler,multicycles,3
 tiler,period_ns,0.9375
-tiler,power_mw,69.339
-tiler,setup_slack_ns,0.007587
+tiler,power_mw,69.3822
+tiler,setup_slack_ns,0.013403
 tiler,synth_cells,48596
-tiler,timed_endpoints,54286
-tiler,wire_length_um,378888
+tiler,timed_endpoints,54304
+tiler,wire_length_um,399655
