@@ -10,13 +10,10 @@ registers are specified in the Mures-TLR interface, and the budgets and the
 clock plan are derived in the Mures-TLR specification, section Floorplan and
 clocking.
 
-The timing figures below come from the routed views of run r10 (commit
-5a54864), timed at SS and FF in ``func`` on the flow's own extraction. The
-release views of commit 0d411dd (Fourth sign-off) are the same layout with
-Vt recovery after it, which leaves the port registers, reset gates and port
-buffers as they are, and the sign-off timed them with +7.6 ps of setup at SS
-and +8.7 ps of hold at FF over the whole block. The power figures are those
-of the fourth sign-off.
+The figures below are those of release 1.1, from the views of its record run
+(commit e70cf68, a clean rebuild that the sign-off passed with +13.4 ps of
+setup at SS and +8.9 ps of hold at FF over the whole block). Port slacks are
+timed with the sign-off's own extraction, insertion with the flow's.
 
 
 Pins
@@ -82,33 +79,35 @@ All figures are in ps. In ``shift`` every port counts from the mean clock
 arrival at the registers instead of the pin, and so do ``scan_in`` and
 ``scan_out`` in ``func``, with 375 ps outside.
 
-.. table:: Worst port slack in ps, release 1.0 views (release run of commit 04ae691), sign-off's extraction
+.. table:: Worst port slack in ps, release 1.1 (record run of commit e70cf68), sign-off's extraction
 
    ========================  =========  ========  =======  ========  =======
    Interface                 Direction  Setup SS  Hold SS  Setup FF  Hold FF
    ========================  =========  ========  =======  ========  =======
-   triangle bus              inputs     +14.8     +80.9    +158.6    +22.1
-   triangle bus              output     +73.0     +185.0   +168.9    +103.7
-   write master              inputs     +6.6      +89.2    +231.6    +33.4
-   write master              outputs    +28.8     +313.8   +216.7    +181.5
-   register slave, ``irq``   inputs     +372.3    +43.3    +713.3    +16.0
-   register slave, ``irq``   outputs    +543.8    +298.1   +793.8    +140.6
-   scan, from the mean       inputs     +194.3    +27.8    +384.4    +9.9
-   scan, from the mean       outputs    +210.5    +99.0    +374.6    +38.4
+   triangle bus              inputs     +13.3     +92.6    +153.3    +28.2
+   triangle bus              output     +64.0     +191.7   +163.3    +108.3
+   write master              inputs     +22.0     +91.9    +249.7    +33.0
+   write master              outputs    +45.7     +304.8   +231.7    +176.1
+   register slave, ``irq``   inputs     +542.8    +124.1   +799.4    +40.9
+   register slave, ``irq``   outputs    +593.5    +268.6   +802.0    +136.0
+   scan, from the mean       inputs     +168.4    +34.4    +356.7    +9.5
+   scan, from the mean       outputs    +206.6    +93.0    +360.4    +31.1
    ========================  =========  ========  =======  ========  =======
 
 The sign-off's report gives only the worst path of each kind, so the table
 comes from ``make port-slacks``, which times the final views at one corner a
 session with the sign-off's own parasitics and the constraints as the
-sign-off wrote them back. Where the sign-off names a functional port path,
-the two agree within 1 ps (``m_axi_wready`` setup at SS reads +7.6 ps in the
-sign-off's report, with a slightly different input slew on the same path).
-The scan outputs, which count from the mean arrival, read up to 16 ps less
-hold here than in the sign-off (``scan_out[2]`` at FF, +40.7 against +56.3),
-so the table's scan figures are the lower ones.
+sign-off wrote them back. On release 1.0's views, where the sign-off named a
+functional port path, the two agreed within 1 ps (``m_axi_wready`` setup at
+SS, +6.6 here against +7.6 in the sign-off's report, with a slightly
+different input slew on the same path). The scan outputs, which count from
+the mean arrival, read up to 16 ps less hold here than in the sign-off
+(``scan_out[2]`` at FF, +40.7 against +56.3), so the table's scan figures are
+the lower ones. On release 1.1 the sign-off names ``tri_data[127]`` setup at
+SS, +13.4 ps, and ``m_axi_awaddr[17]`` output setup at SS, +45.7 ps.
 
-The tightest paths are ``m_axi_wready`` into the counter of a data-word FIFO
-and ``tri_data`` into its capture flops, both at SS. These margins hold only
+The tightest paths are ``tri_data`` into the skid's capture flops and
+``m_axi_wready`` into the write master's data-word counters, both at SS. These margins hold only
 while the top delivers the clocks as the next section asks.
 
 
@@ -132,22 +131,22 @@ port registers). Each figure below is the arrival at the register's clock pin
 after the edge at our clock pin, midway between its early and late value with
 the 5% derate.
 
-.. table:: Clock insertion in ps, run r10 (commit 5a54864), flow's own extraction
+.. table:: Clock insertion in ps, release 1.1 (record run of commit e70cf68), flow's own extraction
 
    ==============================  =================  ======  ==============  ==============
    Registers                       Clock path         Flops   SS              FF
    ==============================  =================  ======  ==============  ==============
-   ``tri_ready``                   ready branch       1       65.6            41.7
-   ``tri_valid`` capture and       west branch        2       72.6            46.0
+   ``tri_ready``                   ready branch       1       66.0            42.1
+   ``tri_valid`` capture and       west branch        2       73.8            47.0
    marker hold
-   ``tri_data`` capture, behind    west branch        127     168.5 to 179.8  105.5 to 113.0
+   ``tri_data`` capture, behind    west branch        127     168.9 to 181.7  105.9 to 114.6
    the skid's clock gate
-   write master outputs            east branch        188     233.4 to 249.7  144.6 to 155.2
-   capture of the write master's   register tree      78      321.6 to 342.1  172.1 to 180.4
+   write master outputs            east branch        188     201.5 to 219.7  127.9 to 139.8
+   capture of the write master's   register tree      78      229.7 to 249.2  137.8 to 151.0
    inputs
-   every ``clk`` flop, mean        all                13,046  332.7           176.5
-   register slave ports            ``axil_clk`` tree  95      165.1 to 167.0  81.0 to 82.7
-   every ``axil_clk`` flop, mean   ``axil_clk`` tree  177     169.3           84.1
+   every ``clk`` flop, mean        all                13,046  245.1           147.0
+   register slave ports            ``axil_clk`` tree  95      128.5 to 130.0  73.8 to 75.3
+   every ``axil_clk`` flop, mean   ``axil_clk`` tree  177     130.0           74.0
    ==============================  =================  ======  ==============  ==============
 
 What the top must provide:
@@ -181,17 +180,18 @@ The constraints hold every output at least the 8 ps hold uncertainty after the
 edge at our pin. In the layout the outputs change much later, which the receivers
 can count on for their hold, less the skew of their clock against ours.
 
-.. table:: Earliest output change after the edge at our clock pin in ps, run r10 (commit 5a54864), flow's own extraction
+.. table:: Earliest output change after the edge at our clock pin in ps, release 1.1 (record run of commit e70cf68), sign-off's extraction
 
-   ==================  =====================  =====  =====
-   Interface           Fastest output         SS     FF
-   ==================  =====================  =====  =====
-   triangle bus        ``tri_ready``          192.4  111.2
-   write master        ``m_axi_awlen[2]``     322.1  189.3
-   register slave      ``s_axil_rdata[10]``   310.0  150.3
-   ==================  =====================  =====  =====
+   ==================  =====  =====
+   Interface           SS     FF
+   ==================  =====  =====
+   triangle bus        199.7  116.3
+   write master        312.8  184.1
+   register slave      276.6  144.0
+   ==================  =====  =====
 
-These figures have 5 fF on each output and the 5% derate.
+These figures are each interface's output hold slack from ``make port-slacks``
+plus the 8 ps hold uncertainty, with 5 fF on each output and the 5% derate.
 
 
 Power
@@ -215,8 +215,8 @@ Widths and pitches are in um. The ``VDD`` and ``VSS`` straps stand in pairs,
 
 Static drop must stay within 2% of each rail at the workload's power, taking
 2.0 mW for each state RAM and 1.5 mW for each block RAM. The block's own drop
-from its M9 straps was 1.22% (8.6 mV of 0.7 V) at the fourth sign-off
-(commit 0d411dd), where it drew 69.3 mW at the workload (an estimate, since
+from its M9 straps was 1.22% (8.6 mV of 0.7 V) in release 1.1's record run
+(commit e70cf68), where it drew 69.4 mW at the workload (an estimate, since
 the SRAMs have typical-only views). The GPU grid up to our M9 straps
 therefore keeps the remaining 0.78% (5.4 mV).
 
@@ -344,6 +344,6 @@ Estimates
 
 The SRAMs have typical-only timing and power views, which the block is timed
 with at a 10% derate. Every figure that rests on them is an estimate. That
-covers paths through the SRAMs, the block's power (49.7 mW of the 69.3 mW at
-the fourth sign-off is in the SRAMs), its leakage (1.07 mW at the sign-off's
+covers paths through the SRAMs, the block's power (49.7 mW of the 69.4 mW in
+release 1.1 is in the SRAMs), its leakage (1.07 mW at the sign-off's
 power corner) and the static drop. The port figures above pass through no SRAM.

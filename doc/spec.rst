@@ -832,9 +832,11 @@ Core at 53% utilization                     19,685
 At 1.4:1 the core is 166.0 x 118.6 um. In whole sites (0.054 um) and rows
 (0.27 um) that is 3,074 sites by 439 rows, 166.00 x 118.53 um (19,676 um2,
 53.0%, 1.400:1), and the die adds 2.16 um on every side, 170.32 x 122.85 um.
-Every RAM input needs about 50 ps of hold, about five buffers, so the layout
-adds several thousand hold buffers (about 6,600 in the routed block), and the
-routed utilization with taps and SRAMs is about 63%.
+Every RAM input needs about 50 ps of hold, which repair gives only the inputs
+whose paths are short: release 1.1 has 360 hold buffers on RAM inputs of its
+1,646 (``make layout-counts``). Release 1.0 had 6,487, most of them on scan
+paths. The routed utilization with taps and SRAMs is 61.7% in release 1.1
+(63.6% in release 1.0).
 
 Macro placement
 ---------------

@@ -29,6 +29,8 @@ pin timing 8               detailed route  -1.7      -1.7      +5.4      3      
 pin timing 9               detailed route  -10.3     -23.4     +3.0      2         0          9,873
 pin timing 10 (5a54864)    detailed route  +5.3      0.0       +4.1      5         0          9,877
 fourth sign-off (0d411dd)  sign-off        +7.6      0.0       +8.7      5         0          9,877
+release 1.1 record         sign-off        +13.4     0.0       +8.9      1         0          9,518
+(e70cf68)
 =========================  ==============  ========  ========  ========  ========  =========  ==========
 
 The first placement's area follows from its placed utilization (58.8% of 18,796 um2,
