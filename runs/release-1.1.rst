@@ -15,6 +15,20 @@ fresh clone with an empty ``build``, at 4 synthesis and 8 layout threads:
 * Release 1.1: the record run of commit e70cf68 with ``SIGNOFF_ARGS=--record``,
   which wrote ``runs/signoff.csv``. It gave SIGNOFF PASS with 28 checks, and
   every own check passed. The commits after it change documents only.
+* Release 1.1 itself: ``make signoff SIGNOFF_ARGS=--release`` on a clean clone
+  of commit 7f57cc4 (tag v1.1), which holds that record. It gave SIGNOFF PASS
+  with the release bars, 29 checks with the record (18 of 18 figures within
+  their bounds, each equal to the recorded one), nothing left out, and every
+  own check passed. The release passed with the power row standing in
+  ``signoff/pending``, which is the project's own.
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS tiler: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  scan shift: 16 chains, 13211 flops, 1045 bits compared at scan_out
+   PASS  Vt mix: SLVT 4.2% (at most 28%), RVT 85.5% (at least 35%) of 56813 cells, TT cell leakage 52.4 uW, -32.1 uW (-38%) against the database before Vt recovery, SRAMs 1031.2 uW (estimate)
+   PASS  LEF pin map: 473 pins in the map, missing 0, moved 0, on another layer 0, of another direction 0, not in the map 0
 
 Counts come from ``make layout-counts`` on each run's final views, power from
 the sign-off's report (``make power-breakdown``), and the split by cell class

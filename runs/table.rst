@@ -31,6 +31,7 @@ pin timing 10 (5a54864)    detailed route  +5.3      0.0       +4.1      5      
 fourth sign-off (0d411dd)  sign-off        +7.6      0.0       +8.7      5         0          9,877
 release 1.1 record         sign-off        +13.4     0.0       +8.9      1         0          9,518
 (e70cf68)
+release 1.1 (7f57cc4)      sign-off        +13.4     0.0       +8.9      1         0          9,518
 =========================  ==============  ========  ========  ========  ========  =========  ==========
 
 The first placement's area follows from its placed utilization (58.8% of 18,796 um2,
