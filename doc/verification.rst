@@ -265,6 +265,14 @@ floorplan          the floorplan and scan targets on the latest layout
 In CI the flow through placement also runs a floorplan check and a
 placed-design check (``flow/``), each with a self-test on a bad input.
 
+The hand-off LEF check compares the built abstract with the pin map of
+release 1.0 (outline, every pin, its layer and rectangle), and
+``make handoff-selftest`` shows it failing on a LEF with ``tri_ready`` moved
+and on one with ``clk`` on M6. The cell and clock counts of
+``make layout-counts`` are a report, and ``make layout-counts-selftest``
+shows the counting failing on a layout whose ``clk`` drives nothing and on a
+sign-off report without its power figures.
+
 
 Not run
 =======
