@@ -207,14 +207,15 @@ bits not listed below read 0.
 
 ``CTRL``
 
-=====  =============  =============================================================
-Bit    Name           Meaning
-=====  =============  =============================================================
-0      ``ENABLE``     the tiler may take beats (``tri_ready`` is low while 0)
-1      ``CULL_BACK``  cull back-facing triangles
-2      ``FRONT_CCW``  a triangle with positive area is front-facing
-3      ``IRQ_EN``     enable ``irq``
-=====  =============  =============================================================
+=====  ================  ==========================================================
+Bit    Name              Meaning
+=====  ================  ==========================================================
+0      ``ENABLE``        the tiler may take beats (``tri_ready`` is low while 0)
+1      ``CULL_BACK``     cull back-facing triangles
+2      ``FRONT_CCW``     a triangle with positive area is front-facing
+3      ``IRQ_EN``        enable ``irq``
+4      ``IRQ_OVERFLOW``  let ``OVERFLOW`` raise ``irq`` (release 1.2 and later)
+=====  ================  ==========================================================
 
 ``STATUS``
 
@@ -239,15 +240,26 @@ Bits     Name        Meaning
 =======  ==========  ============================================
 
 The other configuration registers are sampled at the first beat of a pass, as
-the Mures-TLR specification, section Triangle word, states. ``ENABLE`` and
-``IRQ_EN`` act at once.
+the Mures-TLR specification, section Triangle word, states. ``ENABLE``,
+``IRQ_EN`` and ``IRQ_OVERFLOW`` act at once.
 
 ``irq`` is an ``axil_clk`` flop loaded at every edge with ``IRQ_EN`` and
-(``PASS_DONE`` or ``BUS_ERROR``). It rises at the first ``axil_clk`` edge after
-one of the two bits is set while ``IRQ_EN`` is 1, and it falls at the first
-``axil_clk`` edge after the bit is cleared or ``IRQ_EN`` is written 0.
-``OVERFLOW`` and ``INPUT_ERROR`` raise no interrupt. Software clears ``irq`` by
-writing 1 to the sticky bits that caused it.
+(``PASS_DONE`` or ``BUS_ERROR`` or (``IRQ_OVERFLOW`` and ``OVERFLOW``)). At
+``axil_clk`` edge n it takes the ``CTRL`` bits as they stand after edge n - 1,
+and the sticky bits as the ``clk`` edge one core period before edge n left
+them, as a read of ``STATUS`` would see them. It therefore rises at the first
+``axil_clk`` edge after one of its causes is set while ``IRQ_EN`` is 1, and it
+falls at the first ``axil_clk`` edge after the last cause is cleared, or
+``IRQ_EN`` is written 0. ``INPUT_ERROR`` raises no interrupt. Software clears
+``irq`` by writing 1 to the sticky bits that caused it, or by writing 0 to the
+enable bits.
+
+With ``IRQ_OVERFLOW`` at 0, ``OVERFLOW`` raises no interrupt and the block
+behaves at every port, cycle for cycle, as release 1.1, which has no bit 4
+(there it reads 0 and a write to it is ignored). For example, with ``IRQ_EN``
+and ``IRQ_OVERFLOW`` both 1 and an append dropped at ``clk`` edge k, ``OVERFLOW``
+is 1 after edge k and ``irq`` rises at the first ``axil_clk`` edge at least
+one core period after edge k, that is one or two core periods after it.
 
 
 Resets at the ports
@@ -351,5 +363,30 @@ the same clock edge.
      - ``tri_ready`` follows at the ``clk`` edge one core period after the
        edge where the write takes effect. A beat can still be taken at that
        edge, and a beat taken is binned normally.
-   * - a write of ``IRQ_EN``
-     - ``irq`` follows at the next ``axil_clk`` edge
+   * - a write of ``IRQ_EN`` or ``IRQ_OVERFLOW``
+     - ``irq`` follows at the next ``axil_clk`` edge. Writing
+       ``IRQ_OVERFLOW`` with 0 while ``OVERFLOW`` is its only cause drops
+       ``irq`` there, and ``OVERFLOW`` stays set.
+   * - a W1C of ``OVERFLOW`` while it is the only cause of ``irq``
+     - ``OVERFLOW`` clears at the ``clk`` edge one core period after the edge
+       where the write takes effect, and ``irq`` falls at the next
+       ``axil_clk`` edge, two core periods after that edge
+   * - a W1C of ``OVERFLOW`` and the core setting ``OVERFLOW`` in one ``clk``
+       cycle
+     - the set wins, ``OVERFLOW`` stays 1, and ``irq`` stays high while
+       ``IRQ_EN`` and ``IRQ_OVERFLOW`` are 1
+   * - a write of ``CTRL`` and the core setting ``OVERFLOW``, both at the
+       ``axil_clk`` edge n
+     - ``irq`` at edge n + 1 takes the written ``CTRL`` bits and the new
+       ``OVERFLOW``, so it rises there if the write leaves ``IRQ_EN`` and
+       ``IRQ_OVERFLOW`` at 1
+   * - ``rst_n`` alone with an overflow interrupt pending
+     - ``STATUS`` clears from the first ``clk`` edge of the reset, ``irq``
+       falls at the next ``axil_clk`` edge, and ``CTRL`` keeps
+       ``IRQ_OVERFLOW``. A write of ``CTRL`` during that reset takes effect
+       as usual.
+   * - ``axil_rst_n`` alone with an overflow interrupt pending
+     - ``CTRL`` clears, ``IRQ_OVERFLOW`` too, and ``irq`` is 0 from the first
+       ``axil_clk`` edge of the reset, while ``STATUS`` keeps ``OVERFLOW``
+       and an append dropped meanwhile still sets it. ``irq`` stays 0 after
+       the release until ``IRQ_EN`` and ``IRQ_OVERFLOW`` are written 1 again.
