@@ -18,6 +18,7 @@ include flow/handoff.mk
 include flow/picture.mk
 include flow/counts.mk
 include checks/checks.mk
+include eco/eco.mk
 
 .PHONY: ci test cases-check model-test bench-signoff mutants early
 
