@@ -19,6 +19,12 @@ eco-sources:
 
 ECO_RTL_FILES = $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_SRC)/design.json))
 
+# Lock, design and bench of the ECO's configuration on the patched copy, for CI
+.PHONY: eco-bench-signoff
+
+eco-bench-signoff: eco-sources
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench --out build/signoff/eco-bench
+
 # The step must refuse a patch whose context is not in the frozen sources
 ECO_SELFTEST := $(ECO_BUILD)/patch-selftest
 
@@ -36,3 +42,108 @@ eco-synth: eco-sources
 $(ECO_SYNTH)/tiler.v: $(ECO_SRC)/design.json $(wildcard $(ECO_SRC)/rtl/*.sv) $(FUNC_SDC) $(PROJECT_DIR)/tools/synth.tcl
 	mkdir -p $(ECO_SYNTH)
 	$(call synthesize,$(ECO_SYNTH),$(FUNC_SDC),$(ECO_RTL_FILES))
+
+# Plan of the ECO
+# Release 1.1's final database after Vt recovery is the start. The plan compares
+# every register input of the patched netlist with the database's, and lists the
+# cells that carry the changed cones over.
+ECO_BASE := $(VT_RESULTS)/6_final
+ECO_LAYOUT := $(PROJECT_DIR)/$(ECO_BUILD)/layout
+ECO_LAYOUT_RESULTS := $(ECO_LAYOUT)/results/asap7/tiler/base
+ECO_FINAL := $(PROJECT_DIR)/$(ECO_BUILD)/final
+ECO_LIBERTY := $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,\
+	asap7sc7p5t_*_RVT_SS_nldm_2*.lib* asap7sc7p5t_*_LVT_SS_nldm_2*.lib* asap7sc7p5t_*_SLVT_SS_nldm_2*.lib* fake*.lib)
+ECO_FLOW = $(FLOW) WORK_HOME=$(ECO_LAYOUT)
+
+.PHONY: eco-plan eco-layout eco-views
+
+eco-plan: eco-synth vt-recovery
+	$(MAKE) --no-print-directory -C $(PROJECT_DIR) $(ECO_LAYOUT)/plan.tcl
+
+$(ECO_LAYOUT)/plan.tcl: $(ECO_SYNTH)/tiler.v $(ECO_BASE).v $(ECO_BASE).def $(PROJECT_DIR)/flow/eco_plan.py
+	mkdir -p $(ECO_LAYOUT)
+	date +%s > $(ECO_LAYOUT)/plan_start.txt
+	python3 $(PROJECT_DIR)/flow/eco_plan.py --synth $(ECO_SYNTH)/tiler.v --base $(ECO_BASE).v \
+		--def $(ECO_BASE).def --liberty $(ECO_LIBERTY) --inserted 'scan_out*' \
+		--plan $@.new --report $(ECO_LAYOUT)/plan.txt
+	mv $@.new $@
+	echo "eco-plan: took $$(( $$(date +%s) - $$(cat $(ECO_LAYOUT)/plan_start.txt) )) s" | tee -a $(ECO_LAYOUT)/plan.txt
+
+# The ECO stage
+# It writes 6_1_fill.odb in a flow folder of its own, and the flow's final report
+# and GDS merge give the views, as for the post-route stages of release 1.1.
+eco-layout: eco-plan
+	$(MAKE) --no-print-directory -C $(PROJECT_DIR) $(ECO_LAYOUT_RESULTS)/6_final.gds
+
+$(ECO_LAYOUT_RESULTS)/6_final.gds: $(ECO_LAYOUT)/plan.tcl $(ECO_BASE).odb $(ECO_BASE).sdc $(ECO_BASE).spef \
+		$(PROJECT_DIR)/flow/functional_eco.tcl
+	rm -rf $(ECO_LAYOUT)/results $(ECO_LAYOUT)/logs $(ECO_LAYOUT)/reports $(ECO_LAYOUT)/objects $(ECO_LAYOUT)/report
+	mkdir -p $(ECO_LAYOUT_RESULTS)
+	cp $(ECO_BASE).odb $(ECO_LAYOUT_RESULTS)/func_input.odb
+	cp $(ECO_BASE).sdc $(ECO_LAYOUT_RESULTS)/func_input.sdc
+	cp $(ECO_BASE).spef $(ECO_LAYOUT_RESULTS)/func_input.spef
+	date +%s > $(ECO_LAYOUT)/start.txt
+	$(ECO_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/functional_eco.tcl RUN_LOG_NAME_STEM=6_func_eco \
+		ECO_PLAN=$(ECO_LAYOUT)/plan.tcl > $(ECO_LAYOUT)/eco.log 2>&1 || { tail -20 $(ECO_LAYOUT)/eco.log; false; }
+	grep '^eco: ' $(ECO_LAYOUT)/eco.log
+	$(call finish_stage,$(ECO_FLOW),$(ECO_LAYOUT),$(ECO_LAYOUT_RESULTS),$(ECO_LAYOUT_RESULTS)/func_input.sdc)
+	echo "eco: stage and views, database in to GDS out, in $$(( $$(date +%s) - $$(cat $(ECO_LAYOUT)/start.txt) )) s" | tee $(ECO_LAYOUT)/time.txt
+
+# Views of the ECO where its sign-off configuration looks for them
+# A timing repair round, release 1.1's timing ECO stage in a folder of its own,
+# runs only when the ECO's own report shows a setup or hold miss.
+ECO_REPAIR := $(PROJECT_DIR)/$(ECO_BUILD)/repair
+ECO_REPAIR_RESULTS := $(ECO_REPAIR)/results/asap7/tiler/base
+
+eco-views: eco-layout
+	mkdir -p $(ECO_FINAL)
+	if awk '/^worst slack (max|min) / { if ($$4 < 0) miss = 1 } END { exit !miss }' $(ECO_LAYOUT)/report/timing.txt; then \
+		echo "eco: the ECO's slack misses, so a timing repair round follows"; \
+		$(MAKE) --no-print-directory -C $(PROJECT_DIR) $(ECO_REPAIR_RESULTS)/6_final.gds \
+			ECO_WORK=$(ECO_REPAIR) ECO_INPUT=$(ECO_LAYOUT_RESULTS)/6_final || exit 1; \
+		from=$(ECO_REPAIR_RESULTS); report=$(ECO_REPAIR)/report; \
+	else \
+		echo "eco: the ECO's slack meets, so no timing repair round"; \
+		from=$(ECO_LAYOUT_RESULTS); report=$(ECO_LAYOUT)/report; \
+	fi; \
+	for view in def gds odb v spef sdc; do cp $$from/6_final.$$view $(ECO_FINAL)/tiler.$$view || exit 1; done; \
+	cp $$report/timing.txt $(ECO_FINAL)/timing.txt
+	$(FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/picture.tcl $(PICTURE_TOOL_VARS) \
+		DEF_FILE=$(ECO_FINAL)/tiler.def IMAGE_FILE=$(ECO_FINAL)/tiler.png > $(ECO_FINAL)/picture.log 2>&1
+	head -4 $(ECO_FINAL)/timing.txt
+
+# Own checks and hand-off views on the ECO's views
+ECO_CHECKS := $(PROJECT_DIR)/$(ECO_BUILD)/checks
+ECO_HANDOFF := $(PROJECT_DIR)/$(ECO_BUILD)/handoff
+ECO_VIEW_VARIABLES = CHECK_VIEWS=$(ECO_FINAL) VT_BEFORE=$(ECO_RESULTS)/6_final.def CHECKS_BUILD=$(ECO_CHECKS) \
+	RTL_FILES="$(ECO_RTL_FILES)" HANDOFF_DIR=$(ECO_HANDOFF) HANDOFF_FROM=$(ECO_FINAL)
+
+.PHONY: eco-own-checks eco-handoff eco-handoff-compare signoff
+
+eco-own-checks:
+	$(MAKE) --no-print-directory own-checks $(ECO_VIEW_VARIABLES)
+
+eco-handoff:
+	$(MAKE) --no-print-directory handoff-views $(ECO_VIEW_VARIABLES)
+
+eco-handoff-compare: eco-handoff
+	$(MAKE) --no-print-directory handoff-table $(ECO_VIEW_VARIABLES)
+
+# Release 1.2: release 1.1 rebuilt and signed off with its own configuration, then
+# the ECO on its database with the ECO's configuration. The two sign-off runs go
+# side by side, and the own checks and hand-off views of the ECO follow even when
+# a sign-off fails. Any failure fails the target.
+ECO_SIGNOFF_OUT := $(PROJECT_DIR)/build/signoff/tiler_$(ECO_NAME)
+
+signoff: final-views eco-views
+	cd $(PROJECT_DIR) && { \
+		signoff run signoff/tiler.toml -j 4 $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) > $(PROJECT_DIR)/build/signoff-base.log 2>&1 & \
+		base=$$!; \
+		signoff run $(ECO_SIGNOFF_CONFIG) -j 4 $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF_OUT) > $(PROJECT_DIR)/build/signoff-eco.log 2>&1; \
+		eco_status=$$?; wait $$base; base_status=$$?; \
+		echo "== release 1.1 (signoff/tiler.toml)"; cat $(PROJECT_DIR)/build/signoff-base.log; \
+		echo "== release 1.2 ($(ECO_SIGNOFF_CONFIG))"; cat $(PROJECT_DIR)/build/signoff-eco.log; \
+		status=0; test $$base_status -eq 0 || status=1; test $$eco_status -eq 0 || status=1; \
+		$(MAKE) --no-print-directory -C $(PROJECT_DIR) eco-own-checks || status=1; \
+		$(MAKE) --no-print-directory -C $(PROJECT_DIR) eco-handoff-compare || status=1; \
+		exit $$status; }
