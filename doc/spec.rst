@@ -1081,3 +1081,54 @@ each RAM, sparse M7 straps that only carry vias, and M8 and M9 straps. The
 block's supply pins are its M9 straps, where the GPU grid lands. Static drop
 must stay within 2% of each rail at the workload's power, taking 2.0 mW for
 each state RAM and 1.5 mW for each block RAM.
+
+
+Functional ECO of release 1.2
+-----------------------------
+
+Release 1.2 adds ``CTRL.IRQ_OVERFLOW`` (the Mures-TLR interface, section
+Registers) without rebuilding the layout. Release 1.1's RTL, testbench,
+constraints, flow and sign-off configuration stay as they are, so ``make``
+still rebuilds release 1.1's routed database exactly. The change is a patch in
+``eco/``, and ``make eco-sources`` applies it to a copy under ``build/``. The
+patch step takes no fuzz, so a patch written for other sources fails there
+and does not half apply. The copy is synthesized with release 1.1's
+synthesis script and constraints.
+
+The ECO then works on release 1.1's final database, after Vt recovery, in
+three steps.
+
+1. ``flow/eco_plan.py`` finds what changed. It simulates the patched netlist
+   and the routed netlist over 8,192 random patterns, with register, macro
+   and port outputs as free inputs, and compares every register input, clock
+   gate enable, macro input and output port by name. A register input
+   differs when its function does, or when its cone reads a register that
+   only the patched netlist has. The second rule catches a wide decode that
+   random patterns can miss (a read of one address among 1,024, say).
+2. The plan carries each changed cone over gate by gate from the register
+   input backwards. A net whose function already exists in the database,
+   as a net or as its complement, is taken from there (the nearest such
+   net, and not a hold or repair buffer's output where a logic net serves),
+   so only the missing gates are added, as RVT cells. A new register keeps
+   its name, becomes the scan flop of the same drive, and takes the clock net
+   of the nearest register that shares its clock in the patched netlist.
+   Cells of the old cones that are left without loads are removed.
+3. ``flow/functional_eco.tcl`` makes the change on the database. Every start
+   cell is locked, the new cells start at the middle of the pins they connect
+   to and are legalized into free sites, fill is placed again, and only the
+   nets whose pins changed lose their wires and are routed again. A new
+   register joins the scan chain behind the nearest scan flop on its own clock
+   net, and the hold buffers on that flop's scan path move to the new hop, so
+   that chain grows by one flop.
+
+Random patterns prove nothing, so the sign-off's equivalence check of the ECO's
+netlist with the patched synthesis is the proof that every changed cone was
+found. The ECO has its own sign-off configuration
+(``signoff/tiler_overflow_irq.toml``) with the same limits and a ``[frozen]``
+table that holds the pins, pin order, outline, placement and clock tree of
+release 1.1. A timing repair round follows only when the ECO's slack misses.
+
+For the overflow interrupt the plan finds two changed register inputs (``irq``
+and bit 4 of ``s_axil_rdata``) and one new register (``irq_overflow``). It adds
+nine gates and the flop, and removes five gates of the old read multiplexer
+and ``irq`` logic.

@@ -20,7 +20,17 @@ gds = "build/eco/overflow_irq/final/tiler.gds"
 start = "build/flow/final/tiler.def"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "a functional ECO on release 1.1's routed database moves no placed cell, pin or clock-tree cell"
-except = ["u_regs.irq_overflow*"]
+# The new register joins the clock tree of the register slave's clock gate. The five
+# gates are the old cones of irq and of bit 4 of the read data, which the new cones
+# replace, so they are left without loads and removed.
+except = [
+  "u_regs.irq_overflow*",
+  "u_regs._1671_",
+  "u_regs._1676_",
+  "u_regs._1677_",
+  "u_regs._1678_",
+  "u_regs._2825_",
+]
 
 [[mode]]
 name = "func"
@@ -98,3 +108,24 @@ reason = "tri_valid's capture flop and the marker flop take the early branch str
 [[timing.offset]]
 name = ["u_list_builder.u_writer.m_axi_*"]
 reason = "the write master's output registers reach their pins within 489.5 ps of the edge at clk, insertion included, so their branch is set between that budget and the paths into them from the register tree"
+
+# Release 1.2's own targets for the ECO
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.010
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005
+
+[[goal]]
+figure = "cells_added"
+max = 100
+
+[[goal]]
+figure = "cells_removed"
+max = 100
+
+[[goal]]
+figure = "cells_moved"
+max = 0
