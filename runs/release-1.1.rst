@@ -16,7 +16,7 @@ fresh clone with an empty ``build``, at 4 synthesis and 8 layout threads:
   which wrote ``runs/signoff.csv``. It gave SIGNOFF PASS with 28 checks, and
   every own check passed. The commits after it change documents only.
 * Release 1.1 itself: ``make signoff SIGNOFF_ARGS=--release`` on a clean clone
-  of commit 7f57cc4 (tag v1.1), which holds that record. It gave SIGNOFF PASS
+  of commit 7f57cc4, which holds that record. It gave SIGNOFF PASS
   with the release bars, 29 checks with the record (18 of 18 figures within
   their bounds, each equal to the recorded one), nothing left out, and every
   own check passed. The release passed with the power row standing in
