@@ -1109,7 +1109,13 @@ three steps.
    input backwards. A net whose function already exists in the database,
    as a net or as its complement, is taken from there (the nearest such
    net, and not a hold or repair buffer's output where a logic net serves),
-   so only the missing gates are added, as RVT cells. A new register keeps
+   so only the missing gates are added, as RVT cells. The random patterns
+   only propose such a net. It is taken once a simulation of every value of
+   the free inputs of both cones (at most 20 of them) proves it equal, and a
+   net that cannot be proved this way is built again instead. The first trial
+   of the stage took proposals on the patterns alone and reused a reset term
+   that differs only when a write decodes one address, which the sign-off's
+   equivalence check found. A new register keeps
    its name, becomes the scan flop of the same drive, and takes the clock net
    of the nearest register that shares its clock in the patched netlist.
    Cells of the old cones that are left without loads are removed.
@@ -1117,18 +1123,26 @@ three steps.
    cell is locked, the new cells start at the middle of the pins they connect
    to and are legalized into free sites, fill is placed again, and only the
    nets whose pins changed lose their wires and are routed again. A new
-   register joins the scan chain behind the nearest scan flop on its own clock
-   net, and the hold buffers on that flop's scan path move to the new hop, so
-   that chain grows by one flop.
+   register joins one of the shortest scan chains, so the chains stay within
+   one flop of each other. It goes between two flops of its own clock where
+   such a pair exists (on its own clock net first, so the hops add no skew),
+   and otherwise at the end of a chain, behind the chain's last flop and ahead
+   of the scan output. Hold buffers on the scan path that moves go with it.
 
-Random patterns prove nothing, so the sign-off's equivalence check of the ECO's
-netlist with the patched synthesis is the proof that every changed cone was
-found. The ECO has its own sign-off configuration
+Random patterns can still miss a changed register input whose cone reads no
+new register, so the sign-off's equivalence check of the ECO's netlist with the
+patched synthesis is the proof that every changed cone was found. The ECO has its own sign-off configuration
 (``signoff/tiler_overflow_irq.toml``) with the same limits and a ``[frozen]``
 table that holds the pins, pin order, outline, placement and clock tree of
 release 1.1. A timing repair round follows only when the ECO's slack misses.
 
 For the overflow interrupt the plan finds two changed register inputs (``irq``
 and bit 4 of ``s_axil_rdata``) and one new register (``irq_overflow``). It adds
-nine gates and the flop, and removes five gates of the old read multiplexer
-and ``irq`` logic.
+ten gates and the flop, and removes five gates of the old read multiplexer
+and ``irq`` logic. The chains that are one flop short (11 to 15) hold no
+``axil_clk`` flop, so ``irq_overflow`` goes to the end of one of them. The hop
+into it then runs from a ``clk`` flop to an ``axil_clk`` flop, which needs no
+lockup latch because the ``axil_clk`` tree is the shorter one (about 75 ps of
+insertion at FF against 147 ps), so the capturing clock arrives first. Between
+two ``clk`` flops the new flop's early clock would miss hold on the hop out by
+about 54 ps, which the first trial of the stage showed.

@@ -130,6 +130,69 @@ foreach net_name [dict keys $touched] {
   }
 }
 
+# Places
+# Each new cell starts at the middle of the cells it connects to, twice over so
+# that a chain of new cells settles between its ends.
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+set placed [dict create]
+foreach round {1 2} {
+  foreach inst $added {
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [[$iterm getMTerm] getName] eq "CLK"} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        if {$neighbour eq $inst} {
+          continue
+        }
+        if {[lsearch -exact $added $neighbour] >= 0 && ![dict exists $placed [$neighbour getName]]} {
+          continue
+        }
+        lassign [inst_centre $neighbour] cx cy
+        set sum_x [expr {$sum_x + $cx}]
+        set sum_y [expr {$sum_y + $cy}]
+        incr count
+      }
+    }
+    if {$count == 0} {
+      error "eco: [$inst getName] has no placed neighbour"
+    }
+    $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    $inst setPlacementStatus PLACED
+    dict set placed [$inst getName] 1
+  }
+}
+
+# Every cell of the start stays where it is, and only the new cells are legalized
+set locked {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $added $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+global_connect
+foreach inst $added {
+  lassign [$inst getLocation] x y
+  puts [format "eco: placed %-40s %-22s at %.3f %.3f" [$inst getName] [[$inst getMaster] getName] \
+    [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+  foreach iterm [$inst getITerms] {
+    touch [$iterm getNet]
+  }
+}
+
 # Scan stitching
 proc scan_path_cell {iterm} {
   set master [[[$iterm getInst] getMaster] getName]
@@ -309,7 +372,7 @@ foreach pair $new_registers {
   lassign $pair inst sibling
   set clock [[$inst findITerm CLK] getNet]
   set root [clock_root $clock]
-  lassign [$sibling getLocation] x y
+  lassign [$inst getLocation] x y
   set best ""
   set best_cost 1e30
 
@@ -382,69 +445,6 @@ foreach pair $new_registers {
   touch [[$inst findITerm SE] getNet]
   puts "eco: scan chain $chain ([dict get $chain_length $chain] flops, one more now):\
     [$flop getName] ([[[$flop findITerm CLK] getNet] getName]) -> [$inst getName] -> $next_name"
-}
-
-# Places
-# Each new cell starts at the middle of the cells it connects to, twice over so
-# that a chain of new cells settles between its ends.
-proc inst_centre {inst} {
-  set box [$inst getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-set placed [dict create]
-foreach round {1 2} {
-  foreach inst $added {
-    set sum_x 0
-    set sum_y 0
-    set count 0
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [[$iterm getMTerm] getName] eq "CLK"} {
-        continue
-      }
-      foreach other [$net getITerms] {
-        set neighbour [$other getInst]
-        if {$neighbour eq $inst} {
-          continue
-        }
-        if {[lsearch -exact $added $neighbour] >= 0 && ![dict exists $placed [$neighbour getName]]} {
-          continue
-        }
-        lassign [inst_centre $neighbour] cx cy
-        set sum_x [expr {$sum_x + $cx}]
-        set sum_y [expr {$sum_y + $cy}]
-        incr count
-      }
-    }
-    if {$count == 0} {
-      error "eco: [$inst getName] has no placed neighbour"
-    }
-    $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
-    $inst setPlacementStatus PLACED
-    dict set placed [$inst getName] 1
-  }
-}
-
-# Every cell of the start stays where it is, and only the new cells are legalized
-set locked {}
-foreach inst [$block getInsts] {
-  if {[lsearch -exact $added $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-global_connect
-foreach inst $added {
-  lassign [$inst getLocation] x y
-  puts [format "eco: placed %-40s %-22s at %.3f %.3f" [$inst getName] [[$inst getMaster] getName] \
-    [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
-  foreach iterm [$inst getITerms] {
-    touch [$iterm getNet]
-  }
 }
 
 # Start cells that moved, which must be none
