@@ -255,8 +255,9 @@ falls at the first ``axil_clk`` edge after the last cause is cleared, or
 enable bits.
 
 With ``IRQ_OVERFLOW`` at 0, ``OVERFLOW`` raises no interrupt and the block
-behaves at every port, cycle for cycle, as release 1.1, which has no bit 4
-(there it reads 0 and a write to it is ignored). For example, with ``IRQ_EN``
+behaves in ``func`` mode at every port, cycle for cycle, as release 1.1, which
+has no bit 4 (there it reads 0 and a write to it is ignored). In scan shift the
+new flop lengthens one chain, as the integration notes, section Scan, give. For example, with ``IRQ_EN``
 and ``IRQ_OVERFLOW`` both 1 and an append dropped at ``clk`` edge k, ``OVERFLOW``
 is 1 after edge k and ``irq`` rises at the first ``axil_clk`` edge at least
 one core period after edge k, that is one or two core periods after it.

@@ -1107,9 +1107,10 @@ three steps.
    random patterns can miss (a read of one address among 1,024, say).
 2. The plan carries each changed cone over gate by gate from the register
    input backwards. A net whose function already exists in the database,
-   as a net or as its complement, is taken from there (the nearest such
-   net, and not a hold or repair buffer's output where a logic net serves),
-   so only the missing gates are added, as RVT cells. The random patterns
+   as a net or as its complement, is taken from there, so only the missing
+   gates are added, as RVT cells. Of several such nets the nearest is taken,
+   where a hold or repair buffer's output counts 20 um farther than it lies,
+   so a logic net a little farther away wins over a buffer's output. The random patterns
    only propose such a net. It is taken once a simulation of every value of
    the free inputs of both cones (at most 20 of them) proves it equal, and a
    net that cannot be proved this way is built again instead. The first trial
@@ -1121,8 +1122,13 @@ three steps.
    Cells of the old cones that are left without loads are removed.
 3. ``flow/functional_eco.tcl`` makes the change on the database. Every start
    cell is locked, the new cells start at the middle of the pins they connect
-   to and are legalized into free sites, fill is placed again, and only the
-   nets whose pins changed lose their wires and are routed again. A new
+   to, and the fill cells within 2 um of each of them, in its row and the rows
+   above and below, are taken out. The new cells are legalized into those
+   gaps, and the gaps left over are filled again, so every other fill cell
+   keeps its place and master. Only the nets whose pins changed lose their
+   wires. The router then routes those and may also move a few neighbouring
+   nets to clear its own rule checks, which ``flow/eco_nets.py`` lists by
+   comparing every net's wiring with the start. A new
    register joins one of the shortest scan chains, so the chains stay within
    one flop of each other. It goes between two flops of its own clock where
    such a pair exists (on its own clock net first, so the hops add no skew),
@@ -1130,19 +1136,32 @@ three steps.
    of the scan output. Hold buffers on the scan path that moves go with it.
 
 Random patterns can still miss a changed register input whose cone reads no
-new register, so the sign-off's equivalence check of the ECO's netlist with the
-patched synthesis is the proof that every changed cone was found. The ECO has its own sign-off configuration
+new register (an enable that depends on a wide compare, say). The stage's
+netlist is therefore proved equal to the patched RTL right after the stage, by
+the same equivalence check that CI runs on the placed netlist, and the
+sign-off's equivalence check proves it again against the patched synthesis.
+A missed cone thus stops the flow within minutes. The ECO has its own sign-off configuration
 (``signoff/tiler_overflow_irq.toml``) with the same limits and a ``[frozen]``
 table that holds the pins, pin order, outline, placement and clock tree of
-release 1.1. A timing repair round follows only when the ECO's slack misses.
+release 1.1.
+
+A timing repair round (``flow/eco_repair.tcl``) follows only when the stage's
+own report misses the release's targets, 10 ps of setup at SS or 7 ps of hold
+at FF. The flow's extraction reads setup lower than the sign-off and hold
+higher (+10.6 and +10.1 ps against +13.4 and +8.9 ps on release 1.1), hence the
+extra 2 ps on hold. The round marks every start cell as not to be touched, so
+repair can resize only the ECO's cells and add buffers, which count as the
+ECO's. A miss on a path between start cells is therefore beyond it and would
+stand in ``signoff/pending``. Run once with raised targets (15 and 12 ps) on
+the ECO's database, the round found nothing it was allowed to change and left
+the database as it was.
 
 For the overflow interrupt the plan finds two changed register inputs (``irq``
 and bit 4 of ``s_axil_rdata``) and one new register (``irq_overflow``). It adds
-ten gates and the flop, and removes five gates of the old read multiplexer
-and ``irq`` logic. The chains that are one flop short (11 to 15) hold no
-``axil_clk`` flop, so ``irq_overflow`` goes to the end of one of them. The hop
-into it then runs from a ``clk`` flop to an ``axil_clk`` flop, which needs no
-lockup latch because the ``axil_clk`` tree is the shorter one (about 75 ps of
-insertion at FF against 147 ps), so the capturing clock arrives first. Between
-two ``clk`` flops the new flop's early clock would miss hold on the hop out by
-about 54 ps, which the first trial of the stage showed.
+nine gates and the flop, and removes five gates of the old read multiplexer
+and ``irq`` logic. No shortest chain (825 flops) has two neighbouring flops
+on the register slave's clock gate, but chain 11 ends with one
+(``config_list_base[9]``), so ``irq_overflow`` goes behind it, ahead of
+``scan_out[11]``, and chain 11 grows to 826 flops. The first trials of the
+stage placed it between two ``clk`` flops of a shortest chain, where its early
+``axil_clk`` clock missed hold on the hop out by about 54 ps.

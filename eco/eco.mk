@@ -87,30 +87,59 @@ $(ECO_LAYOUT_RESULTS)/6_final.gds: $(ECO_LAYOUT)/plan.tcl $(ECO_BASE).odb $(ECO_
 		ECO_PLAN=$(ECO_LAYOUT)/plan.tcl > $(ECO_LAYOUT)/eco.log 2>&1 || { tail -20 $(ECO_LAYOUT)/eco.log; false; }
 	grep '^eco: ' $(ECO_LAYOUT)/eco.log
 	$(call finish_stage,$(ECO_FLOW),$(ECO_LAYOUT),$(ECO_LAYOUT_RESULTS),$(ECO_LAYOUT_RESULTS)/func_input.sdc)
+	python3 $(PROJECT_DIR)/flow/eco_nets.py $(ECO_BASE).def $(ECO_LAYOUT_RESULTS)/6_final.def $(ECO_LAYOUT)/eco.log \
+		| tee $(ECO_LAYOUT)/nets.txt
 	echo "eco: stage and views, database in to GDS out, in $$(( $$(date +%s) - $$(cat $(ECO_LAYOUT)/start.txt) )) s" | tee $(ECO_LAYOUT)/time.txt
 
 # Views of the ECO where its sign-off configuration looks for them
-# A timing repair round, release 1.1's timing ECO stage in a folder of its own,
-# runs only when the ECO's own report shows a setup or hold miss.
+# A timing repair round runs only when the ECO's own report misses the release's
+# targets (setup 10 ps at SS, hold 5 ps at FF). The flow reads setup lower than the
+# sign-off does and hold higher (+10.6 and +10.1 ps against +13.4 and +8.9 on
+# release 1.1), so hold is asked for with 2 ps more. The round may resize only the
+# ECO's own cells and add buffers, which count as the ECO's.
 ECO_REPAIR := $(PROJECT_DIR)/$(ECO_BUILD)/repair
 ECO_REPAIR_RESULTS := $(ECO_REPAIR)/results/asap7/tiler/base
+ECO_REPAIR_SETUP ?= 10
+ECO_REPAIR_HOLD ?= 7
+ECO_REPAIR_FLOW = $(FLOW) WORK_HOME=$(ECO_REPAIR)
+
+$(ECO_REPAIR_RESULTS)/6_final.gds: $(ECO_LAYOUT_RESULTS)/6_final.gds $(PROJECT_DIR)/flow/eco_repair.tcl
+	rm -rf $(ECO_REPAIR)/results $(ECO_REPAIR)/logs $(ECO_REPAIR)/reports $(ECO_REPAIR)/objects $(ECO_REPAIR)/report
+	mkdir -p $(ECO_REPAIR_RESULTS)
+	cp $(ECO_LAYOUT_RESULTS)/6_final.odb $(ECO_REPAIR_RESULTS)/repair_input.odb
+	cp $(ECO_LAYOUT_RESULTS)/6_final.sdc $(ECO_REPAIR_RESULTS)/repair_input.sdc
+	cp $(ECO_LAYOUT_RESULTS)/6_final.spef $(ECO_REPAIR_RESULTS)/repair_input.spef
+	$(ECO_REPAIR_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=6_repair \
+		ECO_PLAN=$(ECO_LAYOUT)/plan.tcl ECO_REPAIR_SETUP=$(ECO_REPAIR_SETUP) ECO_REPAIR_HOLD=$(ECO_REPAIR_HOLD) \
+		> $(ECO_REPAIR)/repair.log 2>&1 || { tail -20 $(ECO_REPAIR)/repair.log; false; }
+	grep '^repair: ' $(ECO_REPAIR)/repair.log
+	$(call finish_stage,$(ECO_REPAIR_FLOW),$(ECO_REPAIR),$(ECO_REPAIR_RESULTS),$(ECO_REPAIR_RESULTS)/repair_input.sdc)
 
 eco-views: eco-layout
 	mkdir -p $(ECO_FINAL)
-	if awk '/^worst slack (max|min) / { if ($$4 < 0) miss = 1 } END { exit !miss }' $(ECO_LAYOUT)/report/timing.txt; then \
-		echo "eco: the ECO's slack misses, so a timing repair round follows"; \
-		$(MAKE) --no-print-directory -C $(PROJECT_DIR) $(ECO_REPAIR_RESULTS)/6_final.gds \
-			ECO_WORK=$(ECO_REPAIR) ECO_INPUT=$(ECO_LAYOUT_RESULTS)/6_final || exit 1; \
+	if awk '/^worst slack max / { if ($$4 < $(ECO_REPAIR_SETUP)) miss = 1 } \
+			/^worst slack min / { if ($$4 < $(ECO_REPAIR_HOLD)) miss = 1 } END { exit !miss }' $(ECO_LAYOUT)/report/timing.txt; then \
+		echo "eco: the ECO's slack misses the targets, so a timing repair round follows"; \
+		$(MAKE) --no-print-directory -C $(PROJECT_DIR) $(ECO_REPAIR_RESULTS)/6_final.gds || exit 1; \
 		from=$(ECO_REPAIR_RESULTS); report=$(ECO_REPAIR)/report; \
 	else \
-		echo "eco: the ECO's slack meets, so no timing repair round"; \
+		echo "eco: the ECO's slack meets the targets, so no timing repair round"; \
 		from=$(ECO_LAYOUT_RESULTS); report=$(ECO_LAYOUT)/report; \
 	fi; \
 	for view in def gds odb v spef sdc; do cp $$from/6_final.$$view $(ECO_FINAL)/tiler.$$view || exit 1; done; \
 	cp $$report/timing.txt $(ECO_FINAL)/timing.txt
+	$(call equivalence,$(PROJECT_DIR)/$(ECO_BUILD)/equivalence,$(ECO_FINAL)/tiler.v,$(ECO_SYNTH)/stages,$(ECO_RTL_FILES))
 	$(FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/picture.tcl $(PICTURE_TOOL_VARS) \
 		DEF_FILE=$(ECO_FINAL)/tiler.def IMAGE_FILE=$(ECO_FINAL)/tiler.png > $(ECO_FINAL)/picture.log 2>&1
 	head -4 $(ECO_FINAL)/timing.txt
+
+# The proof above must fail on release 1.1's RTL, which lacks the change
+.PHONY: eco-equivalence-selftest
+
+eco-equivalence-selftest:
+	! $(call equivalence,$(PROJECT_DIR)/$(ECO_BUILD)/equivalence-selftest,$(ECO_FINAL)/tiler.v,$(ECO_SYNTH)/stages,$(RTL_FILES)) \
+		> $(PROJECT_DIR)/$(ECO_BUILD)/equivalence-selftest.log 2>&1
+	grep -i 'verdict' $(PROJECT_DIR)/$(ECO_BUILD)/equivalence-selftest/check.log
 
 # Own checks and hand-off views on the ECO's views
 ECO_CHECKS := $(PROJECT_DIR)/$(ECO_BUILD)/checks

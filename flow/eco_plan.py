@@ -150,9 +150,17 @@ def base_pin(pin):
     return pin.split("[", 1)[0]
 
 
+# Synthesis appends the inferred type to a register's name ($_SDFFE_PP0P_, say),
+# which a change of enable or reset alters, so registers are matched without it.
+REGISTER_TYPE = re.compile(r"\$_[A-Z0-9_]+_$")
+
+
 class Netlist:
     def __init__(self, instances, inputs, outputs, library):
         self.instances = instances
+        self.by_key = {}
+        for name in instances:
+            self.by_key.setdefault(self.key(name), name)
         self.inputs = inputs
         self.outputs = outputs
         self.library = library
@@ -168,6 +176,11 @@ class Netlist:
                     self.driver[net] = (name, pin)
                 else:
                     self.loads[net].append((name, pin))
+
+    def key(self, name):
+        if self.instances[name][0].startswith(("DFF", "SDF")):
+            return REGISTER_TYPE.sub("", name)
+        return name
 
     def is_leaf_cell(self, name):
         master = self.instances[name][0]
@@ -213,7 +226,7 @@ def simulate(netlist):
             name, pin = netlist.driver[current]
             master, pins = netlist.instances[name]
             if netlist.is_leaf_cell(name):
-                values[current] = leaf_value(f"cell {name}/{pin}")
+                values[current] = leaf_value(f"cell {netlist.key(name)}/{pin}")
                 stack.pop()
                 continue
             missing = [net_in for p, net_in in pins.items()
@@ -224,7 +237,7 @@ def simulate(netlist):
                 continue
             function = netlist.library[master]["pins"][pin][1]
             if function is None:
-                values[current] = leaf_value(f"cell {name}/{pin}")
+                values[current] = leaf_value(f"cell {netlist.key(name)}/{pin}")
             else:
                 if function not in FUNCTIONS:
                     FUNCTIONS[function] = compile_function(function)
@@ -255,7 +268,7 @@ def new_leaf_reach(netlist, new_cells):
             name, pin = netlist.driver[current]
             master, pins = netlist.instances[name]
             if netlist.is_leaf_cell(name):
-                found[current] = name in new_cells
+                found[current] = netlist.key(name) in new_cells
                 stack.pop()
                 continue
             inputs = [n for p, n in pins.items()
@@ -287,7 +300,7 @@ def cone_leaves(netlist, net, limit):
             name, pin = netlist.driver[current]
             master, pins = netlist.instances[name]
             if netlist.is_leaf_cell(name):
-                leaves.add(f"cell {name}/{pin}")
+                leaves.add(f"cell {netlist.key(name)}/{pin}")
             else:
                 stack.extend(n for p, n in pins.items()
                              if netlist.library[master]["pins"].get(base_pin(p), ("input",))[0] != "output")
@@ -312,7 +325,7 @@ def evaluate(netlist, net, leaf_values, mask):
         name, pin = netlist.driver[current]
         master, pins = netlist.instances[name]
         if netlist.is_leaf_cell(name):
-            values[current] = leaf_values[f"cell {name}/{pin}"]
+            values[current] = leaf_values[f"cell {netlist.key(name)}/{pin}"]
             stack.pop()
             continue
         inputs = {p: n for p, n in pins.items()
@@ -364,7 +377,7 @@ def sinks(netlist):
             continue
         if master.startswith(("DFF", "SDF")):
             if "D" in pins:
-                result[f"{name}/D"] = pins["D"]
+                result[f"{netlist.key(name)}/D"] = pins["D"]
         elif master.startswith("ICG"):
             if "ENA" in pins:
                 result[f"{name}/ENA"] = pins["ENA"]
@@ -433,7 +446,8 @@ def main():
     say(f"{len(synth.instances)} cells in the patched netlist, {len(base.instances)} in the database")
     synth_value = simulate(synth)
     base_value = simulate(base)
-    new_leaves = {name for name in synth.instances if synth.is_leaf_cell(name) and name not in base.instances}
+    new_leaves = {synth.key(name) for name in synth.instances
+                  if synth.is_leaf_cell(name) and synth.key(name) not in base.by_key}
     reads_new = new_leaf_reach(synth, new_leaves)
 
     # Sinks whose function differs, or that the database lacks
@@ -559,7 +573,7 @@ def main():
 
     reconnect = []
     for key in changed:
-        register = key.rsplit("/", 1)[0]
+        register = base.by_key[key.rsplit("/", 1)[0]]
         anchor = position_of(register)
         data = transfer(synth_sinks[key], anchor)
         reconnect.append((register, "D", data))
@@ -568,7 +582,7 @@ def main():
     kept_nets = {net for kind, net in created.values() if kind == "base"}
     disconnected = {(register, "D") for register, _, _ in reconnect}
     removed = set()
-    frontier = [base_sinks[f"{register}/D"] for register, _, _ in reconnect]
+    frontier = [base_sinks[f"{base.key(register)}/D"] for register, _, _ in reconnect]
     candidates = set()
     while frontier:
         net = frontier.pop()
@@ -616,9 +630,9 @@ def main():
     # New registers take the clock net of a register that shares their clock in the
     # patched netlist, the one nearest the place planned for them.
     for register in new_registers:
-        siblings = [name for name, (master, pins) in synth.instances.items()
+        siblings = [base.by_key[synth.key(name)] for name, (master, pins) in synth.instances.items()
                     if master.startswith("DFF") and pins.get("CLK") == register["clock"]
-                    and name in base.instances and name != register["name"]]
+                    and synth.key(name) in base.by_key and name != register["name"]]
         if not siblings:
             raise SystemExit(f"eco-plan: FAIL no register of the database shares the clock of {register['name']}")
         anchor = register["anchor"]

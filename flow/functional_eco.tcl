@@ -53,7 +53,6 @@ proc master_of {name} {
 }
 
 # The router follows every change from here on
-remove_fillers
 global_route -start_incremental
 
 # New gates
@@ -168,6 +167,31 @@ foreach round {1 2} {
     $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
     $inst setPlacementStatus PLACED
     dict set placed [$inst getName] 1
+  }
+}
+
+# Fill is taken out only around the new cells, so every other fill cell of the
+# start keeps its place and its master. The window is the cell's width and 2 um
+# on each side, in its own row and the rows above and below.
+set fill_removed 0
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+foreach inst $added {
+  set box [$inst getBBox]
+  set x_low [expr {[$box xMin] - 2000}]
+  set x_high [expr {[$box xMax] + 2000}]
+  set y_low [expr {[$box yMin] - $row_height}]
+  set y_high [expr {[$box yMax] + $row_height}]
+  foreach fill [$block getInsts] {
+    if {![string match FILLER_* [$fill getName]] && ![string match ECO_FILL_* [$fill getName]]} {
+      continue
+    }
+    set fill_box [$fill getBBox]
+    if {[$fill_box xMax] <= $x_low || [$fill_box xMin] >= $x_high
+        || [$fill_box yMax] <= $y_low || [$fill_box yMin] >= $y_high} {
+      continue
+    }
+    odb::dbInst_destroy $fill
+    incr fill_removed
   }
 }
 
@@ -362,12 +386,13 @@ proc clock_root {net} {
   return ""
 }
 
-# A new register joins a shortest chain. Between two flops of its own clock it
-# needs no lockup latch, and on its own clock net the hops add no skew. Failing
-# that, it goes to the end of a chain, where it captures from the chain's last flop
-# and drives the scan output, which holds for a register of axil_clk behind a clk
-# flop, since axil_clk has the shorter tree. Hold buffers on the scan path that
-# moves go with it.
+# A new register joins a shortest chain. It goes between two flops or at a
+# chain's end behind the last flop, where both neighbours share its clock net or
+# at least its clock, so that the hops need no lockup latch and little hold
+# delay. Failing that, a register of axil_clk goes to the end of a chain behind a
+# clk flop, since axil_clk has the shorter tree and its clock arrives first. Hold
+# buffers on the scan path that moves go with it. Among the places of one kind
+# the nearest wins.
 foreach pair $new_registers {
   lassign $pair inst sibling
   set clock [[$inst findITerm CLK] getNet]
@@ -375,8 +400,6 @@ foreach pair $new_registers {
   lassign [$inst getLocation] x y
   set best ""
   set best_cost 1e30
-
-  # Between two flops
   foreach flop [$block getInsts] {
     if {$flop eq $inst || ![string match SDFH* [[$flop getMaster] getName]]} {
       continue
@@ -386,48 +409,44 @@ foreach pair $new_registers {
       continue
     }
     set output [[$flop findITerm QN] getNet]
-    if {$output eq "NULL" || [llength [$output getBTerms]] > 0} {
+    if {$output eq "NULL"} {
       continue
     }
-    set found [scan_successor_pin $output]
-    if {$found eq "NULL"} {
-      continue
-    }
-    lassign $found successor next_flop
     set flop_clock [[$flop findITerm CLK] getNet]
-    set successor_clock [[$next_flop findITerm CLK] getNet]
-    if {[clock_root $flop_clock] ne $root || [clock_root $successor_clock] ne $root} {
-      continue
-    }
-    lassign [$flop getLocation] fx fy
-    set cost [expr {abs($fx - $x) + abs($fy - $y)}]
-    if {$flop_clock ne $clock || $successor_clock ne $clock} {
-      set cost [expr {$cost + 1e9}]
-    }
-    if {$cost < $best_cost} {
-      set best [list $flop $output $successor "[$next_flop getName] ([$successor_clock getName])"]
-      set best_cost $cost
-    }
-  }
-
-  # At the end of a chain
-  if {$best eq "" && $root eq "axil_clk"} {
-    dict for {chain flop} $chain_last {
-      if {[dict get $chain_length $chain] != $shortest
-          || [clock_root [[$flop findITerm CLK] getNet]] ne "clk"} {
-        continue
-      }
-      set output [[$flop findITerm QN] getNet]
+    set chain [dict get $chain_of $name]
+    if {[dict get $chain_last $chain] eq $flop} {
       set successor [scan_out_path $output]
       if {$successor eq "NULL"} {
         continue
       }
-      lassign [$flop getLocation] fx fy
-      set cost [expr {abs($fx - $x) + abs($fy - $y)}]
-      if {$cost < $best_cost} {
-        set best [list $flop $output $successor "scan_out\[$chain\]"]
-        set best_cost $cost
+      set next_clock $flop_clock
+      set next_name "scan_out\[$chain\]"
+    } else {
+      if {[llength [$output getBTerms]] > 0} {
+        continue
       }
+      set found [scan_successor_pin $output]
+      if {$found eq "NULL"} {
+        continue
+      }
+      lassign $found successor next_flop
+      set next_clock [[$next_flop findITerm CLK] getNet]
+      set next_name "[$next_flop getName] ([$next_clock getName])"
+    }
+    if {$flop_clock eq $clock && $next_clock eq $clock} {
+      set kind 0
+    } elseif {[clock_root $flop_clock] eq $root && [clock_root $next_clock] eq $root} {
+      set kind 1
+    } elseif {$root eq "axil_clk" && [clock_root $flop_clock] eq "clk" && [string match scan_out* $next_name]} {
+      set kind 2
+    } else {
+      continue
+    }
+    lassign [$flop getLocation] fx fy
+    set cost [expr {$kind * 1e9 + abs($fx - $x) + abs($fy - $y)}]
+    if {$cost < $best_cost} {
+      set best [list $flop $output $successor $next_name]
+      set best_cost $cost
     }
   }
   if {$best eq ""} {
@@ -487,7 +506,9 @@ if {$violations > 0 || $antennas > 0} {
 }
 
 # Fill and supplies
-filler_placement $::env(FILL_CELLS)
+set fill_before [llength [$block getInsts]]
+filler_placement -prefix ECO_FILL_ $::env(FILL_CELLS)
+puts "eco: fill cells: $fill_removed removed around the new cells, [expr {[llength [$block getInsts]] - $fill_before}] placed in their gaps"
 check_placement
 global_connect
 
