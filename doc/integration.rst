@@ -275,7 +275,11 @@ Mode       ``scan_en``  ``scan_mode``  Reset pins            Clocks
 
 Full scan uses 16 chains, ``scan_in[k]`` to ``scan_out[k]``, stitched by
 location with lockup latches where a chain changes clock. The chain order is
-in the final netlist.
+in the final netlist. In release 1.2 the new ``irq_overflow`` flop is the last
+flop of chain 11, ahead of ``scan_out[11]``. That chain has 826 flops instead of
+825, and since every scan flop inverts, ``scan_out[11]`` shows its bits one
+shift cycle later and inverted against release 1.1. Test patterns for release
+1.1 must therefore be generated again from release 1.2's netlist.
 
 The tester holds both reset pins low while the chains shift. With
 ``scan_mode`` at 1 the pins reach the handshake gates directly, so every
@@ -337,6 +341,34 @@ models are therefore written from constraints in which the synchronizer's
 clock arc is cut, while the reset's asynchronous assertion through the same
 flop stays. Every compared arc then agrees with flat timing within 0.4 ps on
 the release views (run record Hand-off views).
+
+
+Release 1.2
+===========
+
+Release 1.2 adds ``CTRL.IRQ_OVERFLOW`` (bit 4) and lets ``OVERFLOW`` raise
+``irq`` when it is set (the Mures-TLR interface, section Registers). It was
+made as an ECO on release 1.1's routed database, so the block's outside is
+that of release 1.1:
+
+* The pins, the outline, the supply straps and the abstract are unchanged. The
+  hand-off LEF check compares release 1.2's abstract with the pin map of
+  release 1.0, which release 1.1 also kept.
+* No placed cell, pin or clock-tree cell moved, and the clock insertion at the
+  ports is that of release 1.1.
+* In ``func`` with ``IRQ_OVERFLOW`` at 0 the ports behave cycle for cycle as in
+  release 1.1.
+
+What the top owner changes:
+
+* The driver may set ``IRQ_OVERFLOW`` to be told of a dropped append at
+  once. A driver that writes ``CTRL`` with bit 4 set and reads it back
+  expecting 0, as release 1.1 returned, sees 1 now.
+* The timing models, netlist, GDS and SPEF of release 1.2 replace release
+  1.1's. The timing models of release 1.2 were compared with flat timing of
+  the block (``make handoff-compare``), which release 1.1's were not.
+* Scan patterns come from release 1.2's netlist, because chain 11 is one
+  flop longer (section Scan).
 
 
 Estimates

@@ -133,13 +133,19 @@ eco-views: eco-layout
 		DEF_FILE=$(ECO_FINAL)/tiler.def IMAGE_FILE=$(ECO_FINAL)/tiler.png > $(ECO_FINAL)/picture.log 2>&1
 	head -4 $(ECO_FINAL)/timing.txt
 
-# The proof above must fail on release 1.1's RTL, which lacks the change
+# The proof above must fail on a netlist with one wrong gate in a new cone: the
+# first ECO gate, an OA211 in the irq cone, becomes an AO211
+ECO_PLANTED := $(PROJECT_DIR)/$(ECO_BUILD)/equivalence-selftest
+
 .PHONY: eco-equivalence-selftest
 
 eco-equivalence-selftest:
-	! $(call equivalence,$(PROJECT_DIR)/$(ECO_BUILD)/equivalence-selftest,$(ECO_FINAL)/tiler.v,$(ECO_SYNTH)/stages,$(RTL_FILES)) \
-		> $(PROJECT_DIR)/$(ECO_BUILD)/equivalence-selftest.log 2>&1
-	grep -i 'verdict' $(PROJECT_DIR)/$(ECO_BUILD)/equivalence-selftest/check.log
+	mkdir -p $(ECO_PLANTED)
+	sed 's/^\( *\)OA211x2_ASAP7_75t_R eco_cell_1 /\1AO211x2_ASAP7_75t_R eco_cell_1 /' $(ECO_FINAL)/tiler.v > $(ECO_PLANTED)/planted.v
+	! cmp -s $(ECO_FINAL)/tiler.v $(ECO_PLANTED)/planted.v
+	! $(call equivalence,$(ECO_PLANTED)/work,$(ECO_PLANTED)/planted.v,$(ECO_SYNTH)/stages,$(ECO_RTL_FILES)) \
+		> $(ECO_PLANTED)/run.log 2>&1
+	grep -i 'verdict' $(ECO_PLANTED)/work/check.log
 
 # Own checks and hand-off views on the ECO's views
 ECO_CHECKS := $(PROJECT_DIR)/$(ECO_BUILD)/checks
