@@ -418,3 +418,121 @@ specification's reasoning or tables did not hold, all minor.
        distance.
      - open, listed in the README; the budgets are covered by the sign-off's
        port budgets at SS and FF.
+
+
+Release 1.2 ECO review
+======================
+
+Release 1.2 adds ``CTRL.IRQ_OVERFLOW`` as a functional ECO on release 1.1's
+routed database (the specification, section Functional ECO of release 1.2).
+One reviewer who had no part in the work read the requirements, the request,
+the interface change and the ECO plan (the patch, the cone transfer, the
+locking, the scan hop, the reroute and the frozen table), with the plan's and
+the stage's output on release 1.1's database. The reviewer walked the
+interface cases against the patch cycle by cycle (a W1C of ``OVERFLOW``
+alone and with the core setting it, a ``CTRL`` write with the core setting
+``OVERFLOW`` at the same edge, ``IRQ_OVERFLOW`` written 0, each reset alone)
+and found them to match, proved the new cones equal to the patched synthesis
+with an SMT solver, and found no new clock-domain crossing. The nine cases
+below are where the plan failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 9 29 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or decision
+     - Status and cover
+   * - E1
+     - The repair round ran only on a negative slack, so a stage that read
+       +4 ps of setup left the 10 ps target to fail at sign-off, and the
+       timing ECO that it reused locks only cells of unchanged size, so a
+       resized start cell could move and break the frozen placement.
+     - medium
+     - The round is now triggered by the targets (10 ps of setup, 7 ps of
+       hold on the flow's extraction), repairs to them, and is a script of
+       its own that marks every start cell as not to be touched, so only the
+       ECO's cells can be resized and new buffers added.
+     - fixed; run once with raised targets (15 and 12 ps) on the ECO's
+       database, where it found nothing it may change and left the database
+       as it was. A miss between start cells stays beyond it.
+   * - E2
+     - The stage said it routed 43 nets, while the router also rewired
+       nets that the stage had not touched (5 to 11 nets per trial, and 57
+       nets in all in the frozen check's figure on one trial), and the
+       specification said only touched nets are routed again.
+     - medium
+     - ``flow/eco_nets.py`` compares every net's wiring with the start after
+       the stage and lists the nets that the router moved beyond the touched
+       ones. The specification says the router may move neighbours to clear
+       its own rule checks.
+     - fixed; each run lists them, and the run record Release 1.2 gives the
+       list with the frozen check's figure.
+   * - E3
+     - Taking out all fill and placing it again kept each fill cell's site
+       but changed the flavour of 6,535 fill and decap cells across the die,
+       which no check counts.
+     - medium
+     - Fill is now taken out only within 2 um of each new cell, in its row
+       and the rows next to it, and the gaps left over are filled again.
+     - fixed; the stage reports 157 fill cells taken out and 162 placed in
+       their gaps, and the other fill cells keep their masters.
+   * - E4
+     - A change whose difference random patterns do not reach (an enable
+       that also needs a 20-bit register to be nonzero) is reported as no
+       change, and the layout is written without it until the sign-off's
+       equivalence check, an hour later, finds it.
+     - medium
+     - The ECO's netlist is proved equal to the patched RTL right after the
+       stage, by the same equivalence check that CI runs on the placed
+       netlist (34 s), so a missed cone stops the flow. The plan's own
+       detection stays heuristic.
+     - fixed; the proof fails, as it must, on the ECO's netlist with one
+       wrong gate in the new ``irq`` cone (``make eco-equivalence-selftest``).
+       The reviewer's planted RTL change itself was not run.
+   * - E5
+     - "At every port, cycle for cycle, as release 1.1" is false for the scan
+       ports, since the new flop lengthens one chain and inverts its output.
+     - medium
+     - The interface limits the statement to ``func``. The integration notes
+       (sections Scan and Release 1.2) give the chain's new length and
+       polarity and say that test patterns must be generated again.
+     - fixed; covered by the scan shift check on the ECO's views.
+   * - E6
+     - The end-of-chain rule took only a last flop on ``clk``, so the new
+       ``axil_clk`` flop went to the end of chain 12, behind a block-buffer
+       flop 51 um away, although chain 11 ends with ``config_list_base[9]`` on
+       the same clock gate, about 8 um away.
+     - minor
+     - A chain end, like a place between two flops, is now taken first on
+       the new register's own clock net, then on its own clock, and only then
+       behind a ``clk`` flop. The new flop goes behind ``config_list_base[9]``
+       at the end of chain 11.
+     - fixed; covered by the scan shift check and the sign-off's shift-mode
+       hold at FF.
+   * - E7
+     - The specification said a hold or repair buffer's output is not reused
+       where a logic net serves, while the plan reused one that was 21 um
+       nearer than the logic net behind it.
+     - minor
+     - The specification now states the rule as it is: a buffer's output
+       counts 20 um farther than it lies, so the nearer net can still be a
+       buffer's.
+     - specification corrected; timing of the reused nets covered by the
+       sign-off's setup and hold.
+   * - E8
+     - A register's name carries its inferred type
+       (``irq$_SDFF_PP0_``), so an ECO that gives it an enable renames it and
+       the plan stops as if it were missing.
+     - minor
+     - The plan matches registers by their name without the type suffix.
+     - fixed; the plan finds the same three registers for this ECO. The
+       reviewer's case with an added enable was not run again.
+   * - E9
+     - The make include listed the bench patch before it existed, so the
+       patch step and CI failed.
+     - minor
+     - The bench patch landed with the stage.
+     - fixed; covered by CI's patch step.

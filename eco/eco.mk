@@ -53,7 +53,7 @@ ECO_LAYOUT_RESULTS := $(ECO_LAYOUT)/results/asap7/tiler/base
 ECO_FINAL := $(PROJECT_DIR)/$(ECO_BUILD)/final
 ECO_LIBERTY := $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,\
 	asap7sc7p5t_*_RVT_SS_nldm_2*.lib* asap7sc7p5t_*_LVT_SS_nldm_2*.lib* asap7sc7p5t_*_SLVT_SS_nldm_2*.lib* fake*.lib)
-ECO_FLOW = $(FLOW) WORK_HOME=$(ECO_LAYOUT)
+FUNCTIONAL_ECO_FLOW = $(FLOW) WORK_HOME=$(ECO_LAYOUT)
 
 .PHONY: eco-plan eco-layout eco-views
 
@@ -83,10 +83,10 @@ $(ECO_LAYOUT_RESULTS)/6_final.gds: $(ECO_LAYOUT)/plan.tcl $(ECO_BASE).odb $(ECO_
 	cp $(ECO_BASE).sdc $(ECO_LAYOUT_RESULTS)/func_input.sdc
 	cp $(ECO_BASE).spef $(ECO_LAYOUT_RESULTS)/func_input.spef
 	date +%s > $(ECO_LAYOUT)/start.txt
-	$(ECO_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/functional_eco.tcl RUN_LOG_NAME_STEM=6_func_eco \
+	$(FUNCTIONAL_ECO_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/functional_eco.tcl RUN_LOG_NAME_STEM=6_func_eco \
 		ECO_PLAN=$(ECO_LAYOUT)/plan.tcl > $(ECO_LAYOUT)/eco.log 2>&1 || { tail -20 $(ECO_LAYOUT)/eco.log; false; }
 	grep '^eco: ' $(ECO_LAYOUT)/eco.log
-	$(call finish_stage,$(ECO_FLOW),$(ECO_LAYOUT),$(ECO_LAYOUT_RESULTS),$(ECO_LAYOUT_RESULTS)/func_input.sdc)
+	$(call finish_stage,$(FUNCTIONAL_ECO_FLOW),$(ECO_LAYOUT),$(ECO_LAYOUT_RESULTS),$(ECO_LAYOUT_RESULTS)/func_input.sdc)
 	python3 $(PROJECT_DIR)/flow/eco_nets.py $(ECO_BASE).def $(ECO_LAYOUT_RESULTS)/6_final.def $(ECO_LAYOUT)/eco.log \
 		| tee $(ECO_LAYOUT)/nets.txt
 	echo "eco: stage and views, database in to GDS out, in $$(( $$(date +%s) - $$(cat $(ECO_LAYOUT)/start.txt) )) s" | tee $(ECO_LAYOUT)/time.txt
