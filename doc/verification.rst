@@ -274,6 +274,67 @@ shows the counting failing on a layout whose ``clk`` drives nothing and on a
 sign-off report without its power figures.
 
 
+Release 1.2 bench
+=================
+
+Release 1.2's bench is release 1.1's with the patch ``eco/overflow_irq_tb.patch``,
+applied with the RTL patch to a copy under ``build/`` (``make eco-sources``).
+Its checks were written from the Mures-TLR interface before the RTL patch was
+read. Every run of the patched bench holds ``irq`` to a model at each
+``axil_clk`` edge n: ``IRQ_EN`` and its causes, from ``CTRL`` as it stands after
+edge n - 1 and the sticky bits as the ``clk`` edge one core period before n left
+them. The model knows the sticky bits after a core reset and after a finished
+pass, and from every ``STATUS`` read. ``CTRL`` bit 4 is expected from the
+bench's own writes, since the generated cases predate it (in ``registers``, a
+write of ``ffffffff`` now reads back ``1f``). Two runs are added:
+
+=============================  ==================================================
+Run                            What it covers
+=============================  ==================================================
+overflow, ``overflow_irq``     ``overflow.case`` with ``IRQ_EN`` and
+``=timing``                    ``IRQ_OVERFLOW`` set, compared with the model; then
+                               a pool of 0 and a stream into one bin that drops an
+                               append each cycle: no ``irq`` with either enable at
+                               0, the rise and fall on writes of bit 4 and
+                               ``IRQ_EN``, a strobe-less byte 0, the fall two core
+                               periods after a W1C of ``OVERFLOW``, a W1C while
+                               drops go on (one drop a cycle seen by
+                               ``DROP_COUNT``, ``irq`` never falls), and
+                               ``BUS_ERROR`` and ``PASS_DONE`` with bit 4 at 1
+overflow, ``overflow_irq``     each reset alone with an overflow interrupt
+``=resets``                    pending: ``rst_n`` mid-stream (``irq`` falls,
+                               ``CTRL`` keeps bit 4, ``STATUS`` read in the first
+                               cycle after the release), ``axil_rst_n`` in an
+                               open pass (``irq`` 0, ``CTRL`` 0, ``STATUS`` keeps
+                               ``OVERFLOW``, an access in the first cycle after
+                               the release), then a core reset under traffic that
+                               drops nothing, after which every counter reads 0
+=============================  ==================================================
+
+With the bench patch alone on release 1.1's RTL, these two runs and
+``registers`` fail and the other eight pass, so each new check was seen to
+fail. On the patched copy, ``signoff run signoff/tiler_overflow_irq.toml --only
+lock,design,bench,coverage,mutants`` passed: 100% of lines and branches (736 and
+309), and mutants 29 of 30 and 19 of 20 with the default draw, 27 of 30 and 20
+of 20 with seed 2, and 26 of 30 and 20 of 20 with seed 3. Every mutant drawn in
+the register slave over the three draws was caught. One of them (``rst_n``
+stuck inactive in the gate of ``DROP_COUNT``) first survived and got a test,
+the core reset under traffic that drops nothing. The eleven runs took 6.4 s
+of simulation, and all passed in the four-state simulator as well
+(``make eco-bench-sim``). CI runs the lock, design and bench checks on the
+patched copy and the patch step's self-test, and leaves coverage and mutants
+of the patched copy to ``make signoff``.
+
+Cases that the interface states and that the bench does not reach:
+
+- an append dropped during ``axil_rst_n``, which still sets ``OVERFLOW``;
+- a write of ``CTRL`` during ``rst_n``;
+- a write of ``CTRL`` and the core setting ``OVERFLOW`` at the same
+  ``axil_clk`` edge;
+- the exact edge where ``irq`` rises after a drop, which the bench cannot see
+  from the ports, so the rise is checked only at ``STATUS`` reads.
+
+
 Not run
 =======
 

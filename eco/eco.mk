@@ -182,3 +182,10 @@ signoff: final-views eco-views
 		$(MAKE) --no-print-directory -C $(PROJECT_DIR) eco-own-checks || status=1; \
 		$(MAKE) --no-print-directory -C $(PROJECT_DIR) eco-handoff-compare || status=1; \
 		exit $$status; }
+
+# The patched bench in the four-state simulator
+.PHONY: eco-bench-sim
+
+eco-bench-sim: eco-sources
+	$(MAKE) --no-print-directory bench-sim BENCH_DESIGN=$(ECO_SRC)/design.json \
+		BENCH_FILES=$(ECO_SRC)/tb/tiler_tb.sv BENCH_BUILD=$(ECO_BUILD)/tb
