@@ -189,3 +189,15 @@ signoff: final-views eco-views
 eco-bench-sim: eco-sources
 	$(MAKE) --no-print-directory bench-sim BENCH_DESIGN=$(ECO_SRC)/design.json \
 		BENCH_FILES=$(ECO_SRC)/tb/tiler_tb.sv BENCH_BUILD=$(ECO_BUILD)/tb
+
+# Picture of the ECO's cells and nets, for the README
+.PHONY: eco-picture
+
+eco-picture:
+	mkdir -p $(PICTURE_DIR)
+	$(FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_picture.tcl $(PICTURE_TOOL_VARS) NUM_CORES=$(PICTURE_THREADS) \
+		DEF_FILE=$(ECO_FINAL)/tiler.def IMAGE_FILE=$(PICTURE_DIR)/tiler_eco.png \
+		ECO_CELLS="eco_cell_* u_regs.irq_overflow*" > $(PICTURE_DIR)/eco_picture.log 2>&1 \
+		|| { tail -20 $(PICTURE_DIR)/eco_picture.log; false; }
+	test -s $(PICTURE_DIR)/tiler_eco.png
+	grep '^eco picture' $(PICTURE_DIR)/eco_picture.log
