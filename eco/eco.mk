@@ -153,13 +153,16 @@ ECO_HANDOFF := $(PROJECT_DIR)/$(ECO_BUILD)/handoff
 ECO_VIEW_VARIABLES = CHECK_VIEWS=$(ECO_FINAL) VT_BEFORE=$(ECO_RESULTS)/6_final.def CHECKS_BUILD=$(ECO_CHECKS) \
 	RTL_FILES="$(ECO_RTL_FILES)" HANDOFF_DIR=$(ECO_HANDOFF) HANDOFF_FROM=$(ECO_FINAL)
 
-.PHONY: eco-own-checks eco-handoff eco-handoff-compare signoff
+.PHONY: eco-own-checks eco-handoff eco-handoff-compare eco-port-slacks signoff
 
 eco-own-checks:
 	$(MAKE) --no-print-directory own-checks $(ECO_VIEW_VARIABLES)
 
 eco-handoff:
 	$(MAKE) --no-print-directory handoff-views $(ECO_VIEW_VARIABLES)
+
+eco-port-slacks:
+	$(MAKE) --no-print-directory port-slacks $(ECO_VIEW_VARIABLES) PORT_SIGNOFF=$(ECO_SIGNOFF_OUT)
 
 eco-handoff-compare: eco-handoff
 	$(MAKE) --no-print-directory handoff-table $(ECO_VIEW_VARIABLES)
