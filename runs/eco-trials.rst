@@ -101,6 +101,22 @@ The register had been placed from the middle of all its pins after stitching,
 so the scan wires pulled it 30 um east of its own logic. The stage now places
 new cells before it stitches, and the register sits beside the ``irq`` logic.
 
+Trial 5: after the review
+-------------------------
+
+An independent review of the plan (the design review, section Release 1.2 ECO
+review) found that the stage placed all fill again, which changed the flavour
+of 6,535 fill and decap cells across the die, that the end-of-chain rule had
+missed chain 11, which ends with a flop on the register slave's own clock gate
+8 um from the new register, and that the router also moves nets that the stage
+did not touch. The stage now takes fill out only around the new cells, puts
+the register behind ``config_list_base[9]`` at the end of chain 11, and lists
+the nets that the router moved. The plan now matches registers without their
+type suffix and took a proved net for one input where it had built an
+inverter, so it adds nine gates and the flop. The netlist is proved equal to
+the patched RTL right after the stage. This is the ECO of release 1.2, and its
+figures are in the run record Release 1.2.
+
 ========================================  =========  =========  =========  =========
 Figure                                    Trial 1    Trial 2    Trial 3    Trial 4
 ========================================  =========  =========  =========  =========
