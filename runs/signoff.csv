@@ -15,3 +15,19 @@ tiler,setup_slack_ns,0.013403
 tiler,synth_cells,48596
 tiler,timed_endpoints,54304
 tiler,wire_length_um,399655
+tiler_overflow_irq,bench_cycles,18164
+tiler_overflow_irq,bench_tri_per_kcycle,965
+tiler_overflow_irq,cell_area_um2,9518.82
+tiler_overflow_irq,core_area_um2,19675.5
+tiler_overflow_irq,die_area_um2,20923.3
+tiler_overflow_irq,excepted_endpoints,20
+tiler_overflow_irq,exceptions,9
+tiler_overflow_irq,hold_slack_ns,0.008884
+tiler_overflow_irq,max_delays_ns,0.9375
+tiler_overflow_irq,multicycles,3
+tiler_overflow_irq,period_ns,0.9375
+tiler_overflow_irq,power_mw,69.3823
+tiler_overflow_irq,setup_slack_ns,0.013403
+tiler_overflow_irq,synth_cells,48785
+tiler_overflow_irq,timed_endpoints,54307
+tiler_overflow_irq,wire_length_um,399769
