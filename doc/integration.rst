@@ -10,10 +10,12 @@ registers are specified in the Mures-TLR interface, and the budgets and the
 clock plan are derived in the Mures-TLR specification, section Floorplan and
 clocking.
 
-The figures below are those of release 1.1, from the views of its record run
-(commit e70cf68, a clean rebuild that the sign-off passed with +13.4 ps of
-setup at SS and +8.9 ps of hold at FF over the whole block). Port slacks are
-timed with the sign-off's own extraction, insertion with the flow's.
+The figures below are those of release 1.2, from the ECO's views of its
+record run (commit 0e21a59, a clean rebuild of release 1.1 and the ECO on it,
+which the sign-off passed with +13.4 ps of setup at SS and +8.9 ps of hold at
+FF over the whole block, as for release 1.1). Port slacks are timed with the
+sign-off's own extraction, insertion with the flow's. Section Release 1.2
+lists what changed against release 1.1.
 
 
 Pins
@@ -79,7 +81,7 @@ All figures are in ps. In ``shift`` every port counts from the mean clock
 arrival at the registers instead of the pin, and so do ``scan_in`` and
 ``scan_out`` in ``func``, with 375 ps outside.
 
-.. table:: Worst port slack in ps, release 1.1 (record run of commit e70cf68), sign-off's extraction
+.. table:: Worst port slack in ps, release 1.2 (record run of commit 0e21a59), sign-off's extraction
 
    ========================  =========  ========  =======  ========  =======
    Interface                 Direction  Setup SS  Hold SS  Setup FF  Hold FF
@@ -88,14 +90,15 @@ arrival at the registers instead of the pin, and so do ``scan_in`` and
    triangle bus              output     +64.0     +191.7   +163.3    +108.3
    write master              inputs     +22.0     +91.9    +249.7    +33.0
    write master              outputs    +45.7     +304.8   +231.7    +176.1
-   register slave, ``irq``   inputs     +542.8    +124.1   +799.4    +40.9
-   register slave, ``irq``   outputs    +593.5    +268.6   +802.0    +136.0
-   scan, from the mean       inputs     +168.4    +34.4    +356.7    +9.5
-   scan, from the mean       outputs    +206.6    +93.0    +360.4    +31.1
+   register slave, ``irq``   inputs     +542.4    +124.6   +799.2    +41.1
+   register slave, ``irq``   outputs    +592.7    +268.2   +802.2    +135.9
+   scan, from the mean       inputs     +169.3    +35.5    +356.8    +9.8
+   scan, from the mean       outputs    +207.7    +93.5    +360.6    +30.9
    ========================  =========  ========  =======  ========  =======
 
 The sign-off's report gives only the worst path of each kind, so the table
-comes from ``make port-slacks``, which times the final views at one corner a
+comes from ``make eco-port-slacks`` (``make port-slacks`` on release 1.1's
+views), which times the final views at one corner a
 session with the sign-off's own parasitics and the constraints as the
 sign-off wrote them back. On release 1.0's views, where the sign-off named a
 functional port path, the two agreed within 1 ps (``m_axi_wready`` setup at
@@ -131,7 +134,7 @@ port registers). Each figure below is the arrival at the register's clock pin
 after the edge at our clock pin, midway between its early and late value with
 the 5% derate.
 
-.. table:: Clock insertion in ps, release 1.1 (record run of commit e70cf68), flow's own extraction
+.. table:: Clock insertion in ps, release 1.2 (record run of commit 0e21a59), flow's own extraction
 
    ==============================  =================  ======  ==============  ==============
    Registers                       Clock path         Flops   SS              FF
@@ -145,8 +148,8 @@ the 5% derate.
    capture of the write master's   register tree      78      229.7 to 249.2  137.8 to 151.0
    inputs
    every ``clk`` flop, mean        all                13,046  245.1           147.0
-   register slave ports            ``axil_clk`` tree  95      128.5 to 130.0  73.8 to 75.3
-   every ``axil_clk`` flop, mean   ``axil_clk`` tree  177     130.0           74.0
+   register slave ports            ``axil_clk`` tree  95      128.7 to 130.2  73.8 to 75.4
+   every ``axil_clk`` flop, mean   ``axil_clk`` tree  178     130.2           74.1
    ==============================  =================  ======  ==============  ==============
 
 What the top must provide:
@@ -180,14 +183,14 @@ The constraints hold every output at least the 8 ps hold uncertainty after the
 edge at our pin. In the layout the outputs change much later, which the receivers
 can count on for their hold, less the skew of their clock against ours.
 
-.. table:: Earliest output change after the edge at our clock pin in ps, release 1.1 (record run of commit e70cf68), sign-off's extraction
+.. table:: Earliest output change after the edge at our clock pin in ps, release 1.2 (record run of commit 0e21a59), sign-off's extraction
 
    ==================  =====  =====
    Interface           SS     FF
    ==================  =====  =====
    triangle bus        199.7  116.3
    write master        312.8  184.1
-   register slave      276.6  144.0
+   register slave      276.2  143.9
    ==================  =====  =====
 
 These figures are each interface's output hold slack from ``make port-slacks``
@@ -215,8 +218,8 @@ Widths and pitches are in um. The ``VDD`` and ``VSS`` straps stand in pairs,
 
 Static drop must stay within 2% of each rail at the workload's power, taking
 2.0 mW for each state RAM and 1.5 mW for each block RAM. The block's own drop
-from its M9 straps was 1.22% (8.6 mV of 0.7 V) in release 1.1's record run
-(commit e70cf68), where it drew 69.4 mW at the workload (an estimate, since
+from its M9 straps was 1.22% (8.6 mV of 0.7 V) in release 1.2's record run
+(commit 0e21a59, release 1.1 and the ECO alike), where it drew 69.4 mW at the workload (an estimate, since
 the SRAMs have typical-only views). The GPU grid up to our M9 straps
 therefore keeps the remaining 0.78% (5.4 mV).
 
@@ -354,8 +357,13 @@ that of release 1.1:
 * The pins, the outline, the supply straps and the abstract are unchanged. The
   hand-off LEF check compares release 1.2's abstract with the pin map of
   release 1.0, which release 1.1 also kept.
-* No placed cell, pin or clock-tree cell moved, and the clock insertion at the
-  ports is that of release 1.1.
+* No placed cell, pin or clock-tree cell moved. The clock insertion at the
+  ``clk`` ports is that of release 1.1. The new flop joins a leaf net of the
+  ``axil_clk`` tree, and the arrival at the register slave's ports reads up
+  to 0.2 ps later at SS and 0.1 ps at FF. Their port slacks moved by under
+  1 ps (sections Port budgets and Clocks).
+* The power, the static drop and the Vt mix are those of release 1.1 (69.38
+  mW at the workload, 1.22%, SLVT 4.2% and RVT 85.5% of cells).
 * In ``func`` with ``IRQ_OVERFLOW`` at 0 the ports behave cycle for cycle as in
   release 1.1.
 
@@ -365,8 +373,12 @@ What the top owner changes:
   once. A driver that writes ``CTRL`` with bit 4 set and reads it back
   expecting 0, as release 1.1 returned, sees 1 now.
 * The timing models, netlist, GDS and SPEF of release 1.2 replace release
-  1.1's. The timing models of release 1.2 were compared with flat timing of
-  the block (``make handoff-compare``), which release 1.1's were not.
+  1.1's. ``make eco-handoff`` (and ``make signoff``) builds the files of
+  section Hand-off views from the ECO's views into
+  ``build/eco/overflow_irq/handoff``. The timing models of release 1.2 were
+  compared with flat timing of the block (``make eco-handoff-compare``):
+  every compared arc agrees within 0.3 ps at SS and FF (run record Release
+  1.2). Release 1.1's models were not compared.
 * Scan patterns come from release 1.2's netlist, because chain 11 is one
   flop longer (section Scan).
 
