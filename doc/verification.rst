@@ -321,7 +321,10 @@ the register slave over the three draws was caught. One of them (``rst_n``
 stuck inactive in the gate of ``DROP_COUNT``) first survived and got a test,
 the core reset under traffic that drops nothing. The eleven runs took 6.4 s
 of simulation, and all passed in the four-state simulator as well
-(``make eco-bench-sim``). CI runs the lock, design and bench checks on the
+(``make eco-bench-sim``, last on commit ea260ee). Release 1.2's record run
+(commit 0e21a59, the run record Release 1.2) gave the same with the default
+draw: 15 of 15 bench items, 100% of lines and branches, and mutants 29 of 30
+and 19 of 20. CI runs the lock, design and bench checks on the
 patched copy and the patch step's self-test, and leaves coverage and mutants
 of the patched copy to ``make signoff``.
 
