@@ -31,13 +31,40 @@ from the two sign-off reports. Every figure that rests on the SRAMs'
 typical-only views (their power, leakage and the 10% derate on their timing)
 is an estimate.
 
+Release run
+-----------
+
+Release 1.2 itself: ``make signoff SIGNOFF_ARGS=--release`` on a clean clone
+of commit ea260ee, which holds the record, with an empty ``build`` and the same
+thread counts. Both configurations gave SIGNOFF PASS with the release bars,
+each with its record (18 of 18 figures within their bounds), nothing left out,
+and every own check on the ECO's views passed, as did the hand-off views and
+their comparison with flat timing. The ECO's frozen figures repeated the record
+run's (10 added, 5 removed, 0 resized, 0 moved, 59 nets rerouted):
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS tiler: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS tiler_overflow_irq: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS  scan shift: 16 chains, 13212 flops, 1044 bits compared at scan_out
+   PASS  Vt mix: SLVT 4.2% (at most 28%), RVT 85.5% (at least 35%) of 56818 cells, TT cell leakage 52.4 uW, -32.1 uW (-38%) against the database before Vt recovery, SRAMs 1031.2 uW (estimate)
+   PASS  LEF pin map: 473 pins in the map, missing 0, moved 0, on another layer 0, of another direction 0, not in the map 0
+
+The whole run took 64 minutes. A CI run of commit c3f9ef0 shared the machine
+for its first 18 minutes, so its stage times (ECO plan 17 s, stage and views
+49 s) are longer than the record run's and are not used below.
+
 Targets
 -------
 
 =====================================  =====================  ====================  ==================
 Target                                 Limit                  Release 1.2           Release 1.1
 =====================================  =====================  ====================  ==================
-sign-off of the ECO configuration      SIGNOFF PASS           pass, 29 checks       (not built)
+sign-off of the ECO configuration      SIGNOFF PASS           pass, 29 checks;      (not built)
+                                                              release run 30 with
+                                                              the record
 sign-off of release 1.1's              SIGNOFF PASS, figures  pass, 28 checks,      pass
 configuration in the same run          equal to its record    16 figures equal
 ``[frozen]`` pins, pin order,          pass, ``except`` only  0 changes each; 5     (not frozen)
@@ -267,7 +294,6 @@ nets, in the area 85.0 to 117.4 um by 74.4 to 114.6 um.
 Cover and what was not run
 --------------------------
 
-* The release run's figures follow below once it has run.
 * The ECO's views have not been used in a GPU top.
 * The repair round of the stage has not run on this ECO, since its slack
   did not ask for it; it was run once with raised targets (the

@@ -36,6 +36,10 @@ release 1.2 record,        sign-off        +13.4     0.0       +8.9      1      
 release 1.1 (0e21a59)
 release 1.2 record,        ECO sign-off    +13.4     0.0       +8.9      1         0          9,519
 ECO (0e21a59)
+release 1.2 (ea260ee),     sign-off        +13.4     0.0       +8.9      1         0          9,518
+release 1.1
+release 1.2 (ea260ee),     ECO sign-off    +13.4     0.0       +8.9      1         0          9,519
+ECO
 =========================  ==============  ========  ========  ========  ========  =========  ==========
 
 The first placement's area follows from its placed utilization (58.8% of 18,796 um2,
@@ -50,8 +54,9 @@ The pin timing runs time every functional port against its clock pin
 a few tracks left on single gcell edges, which detailed routing cleared. Runs without a commit were working trees
 between two commits, and their record says what each changed.
 
-The release 1.2 rows come from one run that rebuilt release 1.1 and made the
-ECO on its database (run record Release 1.2). The ECO's overflow is that of
+The release 1.2 rows come from two runs, the record and the release, each of
+which rebuilt release 1.1 and made the ECO on its database (run record
+Release 1.2). The ECO's overflow is that of
 release 1.1's global route, since the ECO's incremental global route added no
 marker; its area counts the ECO's ten cells less the five removed.
 
