@@ -457,7 +457,9 @@ below are where the plan failed.
        ECO's cells can be resized and new buffers added.
      - fixed; run once with raised targets (15 and 12 ps) on the ECO's
        database, where it found nothing it may change and left the database
-       as it was. A miss between start cells stays beyond it.
+       as it was. A miss between start cells stays beyond it. Its guards on
+       added slew or capacitance and on moved start cells stop it on planted
+       faults (``make eco-repair-selftest``).
    * - E2
      - The stage said it routed 43 nets, while the router also rewired
        nets that the stage had not touched (5 to 11 nets per trial, and 57

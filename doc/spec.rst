@@ -1156,6 +1156,15 @@ stand in ``signoff/pending``. Run once with raised targets (15 and 12 ps) on
 the ECO's database, the round found nothing it was allowed to change and left
 the database as it was.
 
+The round stops the flow when, after repair, the design has more slew or
+capacitance violations than before, counted at every pin, so a resized or
+swapped driver's own output counts as well as its loads, and when any start
+cell has moved after its detailed placement. ``make eco-repair-selftest``
+plants each fault in a copy of the round's script on the ECO stage's database
+and sees the round stop: the buffer that drives the net with the most loads
+(64) swapped to HB1xp67 gave 65 slew and 1 capacitance violations, and
+``u_regs.irq`` moved by one site gave one moved cell.
+
 For the overflow interrupt the plan finds two changed register inputs (``irq``
 and bit 4 of ``s_axil_rdata``) and one new register (``irq_overflow``). It adds
 nine gates and the flop, and removes five gates of the old read multiplexer

@@ -147,6 +147,43 @@ eco-equivalence-selftest:
 		> $(ECO_PLANTED)/run.log 2>&1
 	grep -i 'verdict' $(ECO_PLANTED)/work/check.log
 
+# The repair round's own guards must stop it: once on a buffer swapped to the
+# weakest one ahead of the slew check (the driver's own output breaks the limit),
+# once on a start cell moved by one site ahead of the check on moved cells. Each
+# runs on the ECO stage's database with a copy of the round's script that sources
+# the plant at that place.
+ECO_REPAIR_PLANTED := $(PROJECT_DIR)/$(ECO_BUILD)/repair-selftest
+
+.PHONY: eco-repair-selftest
+
+eco-repair-selftest: eco-layout
+	@set -e; \
+	for plant in slew move; do \
+		work=$(ECO_REPAIR_PLANTED)/$$plant; results=$$work/results/asap7/tiler/base; \
+		rm -rf $$work; mkdir -p $$results; \
+		cp $(ECO_LAYOUT_RESULTS)/6_final.odb $$results/repair_input.odb; \
+		cp $(ECO_LAYOUT_RESULTS)/6_final.sdc $$results/repair_input.sdc; \
+		cp $(ECO_LAYOUT_RESULTS)/6_final.spef $$results/repair_input.spef; \
+		case $$plant in \
+			slew) marker='^set repaired \[repair_figures\]$$'; \
+				expected='repair: the round added slew or capacitance violations';; \
+			move) marker='^# Start cells that moved, which must be none$$'; \
+				expected='repair: 1 cells of the start database moved';; \
+		esac; \
+		sed "/$$marker/i source $(PROJECT_DIR)/flow/eco_repair_plant_$$plant.tcl" \
+			$(PROJECT_DIR)/flow/eco_repair.tcl > $$work/eco_repair_planted.tcl; \
+		test $$(grep -c "eco_repair_plant_$$plant" $$work/eco_repair_planted.tcl) -eq 1; \
+		if $(FLOW) WORK_HOME=$$work run RUN_SCRIPT=$$work/eco_repair_planted.tcl RUN_LOG_NAME_STEM=6_repair \
+				ECO_PLAN=$(ECO_LAYOUT)/plan.tcl ECO_REPAIR_SETUP=$(ECO_REPAIR_SETUP) ECO_REPAIR_HOLD=$(ECO_REPAIR_HOLD) \
+				> $$work/repair.log 2>&1; then \
+			echo "FAIL  repair self-test $$plant: the round passed with the plant"; exit 1; \
+		fi; \
+		grep '^plant: ' $$work/repair.log; \
+		grep -q "$$expected" $$work/repair.log \
+			|| { echo "FAIL  repair self-test $$plant: the round failed, but not with '$$expected'"; tail -5 $$work/repair.log; exit 1; }; \
+		echo "PASS  repair self-test $$plant: the round stopped with '$$expected'"; \
+	done
+
 # Own checks and hand-off views on the ECO's views
 ECO_CHECKS := $(PROJECT_DIR)/$(ECO_BUILD)/checks
 ECO_HANDOFF := $(PROJECT_DIR)/$(ECO_BUILD)/handoff

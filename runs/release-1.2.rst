@@ -298,7 +298,12 @@ Cover and what was not run
 * The repair round of the stage has not run on this ECO, since its slack
   did not ask for it; it was run once with raised targets (the
   specification, section Functional ECO of release 1.2), where it found
-  nothing it was allowed to change.
+  nothing it was allowed to change. Its two guards were seen to stop it
+  (``make eco-repair-selftest``, added after the record run and run in its
+  clone, where the call made the ECO stage again with the same cells and
+  nets): a buffer with 64 loads
+  swapped to HB1xp67 gave 65 slew and 1 capacitance violations, and
+  ``u_regs.irq`` moved by one site gave one moved cell.
 * The two flow faults of the SRAM clock gating trial stay open; the ECO does
   not rebuild those stages, and its own swaps do not happen without a repair
   round.
