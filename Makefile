@@ -18,12 +18,11 @@ include flow/handoff.mk
 include flow/picture.mk
 include flow/counts.mk
 include checks/checks.mk
-include eco/eco.mk
 
 .PHONY: ci test cases-check model-test bench-signoff mutants early
 
 # Everything that CI runs on each landing
-ci: tools-check cases-check model-test bench-signoff eco-bench-signoff eco-patch-selftest floorplan-check floorplan-check-selftest placed-check placed-check-selftest equivalence early-signoff
+ci: tools-check cases-check model-test bench-signoff floorplan-check floorplan-check-selftest placed-check placed-check-selftest equivalence early-signoff
 
 test: ci
 

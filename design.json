@@ -67,7 +67,9 @@
       "+test=registers",
       "+test=core_reset",
       "+test=axil_reset",
-      "+test=random +seed=2 +stall_pct=30"
+      "+test=random +seed=2 +stall_pct=30",
+      "+test=overflow +overflow_irq=timing",
+      "+test=overflow +overflow_irq=resets"
     ]
   },
   "spec": "doc/spec.rst",

@@ -55,7 +55,7 @@ define restart_stages
 		--results $(FLOW_RESULTS) --logs $(FLOW_LOGS) --stamps $(STAGE_STAMPS)
 endef
 
-.PHONY: synth floorplan place cts grt route final final-views layout-signoff base-signoff \
+.PHONY: synth floorplan place cts grt route final final-views layout-signoff signoff \
 	floorplan-check floorplan-check-selftest early-signoff equivalence pin-map
 
 # Synthesis
@@ -131,13 +131,13 @@ SIGNOFF_OUT := $(PROJECT_DIR)/build/signoff/tiler
 SIGNOFF_ARGS ?=
 
 # The project's own checks and the hand-off views follow on the same views even
-# when the sign-off fails, and any failure fails the target. This is release 1.1's
-# sign-off alone; make signoff (eco/eco.mk) adds the release 1.2 ECO.
-base-signoff: final-views
+# when the sign-off fails, and any failure fails the target.
+signoff: final-views
 	cd $(PROJECT_DIR) && signoff run signoff/tiler.toml -j 4 $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT); \
 	status=$$?; \
 	$(MAKE) --no-print-directory -C $(PROJECT_DIR) own-checks || status=1; \
 	$(MAKE) --no-print-directory -C $(PROJECT_DIR) handoff-views || status=1; \
+	$(MAKE) --no-print-directory -C $(PROJECT_DIR) handoff-table || status=1; \
 	exit $$status
 
 layout-signoff: final-views
