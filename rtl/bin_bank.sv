@@ -277,6 +277,7 @@ module bin_bank #(
 
   state_ram u_state_ram (
     .clk           (clk),
+    .scan_en       (scan_en),
     .read_enable   (read_enable),
     .read_address  (read_index[7:1]),
     .read_data     (ram_data),

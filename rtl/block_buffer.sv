@@ -169,6 +169,7 @@ module block_buffer #(
 
     block_ram u_block_ram (
       .clk          (clk),
+      .scan_en      (scan_en),
       .enable       (access),
       .write_enable (issue_write),
       .address      ({head.bank, head.slot, access_high}),

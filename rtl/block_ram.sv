@@ -2,6 +2,7 @@
 
 module block_ram (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        enable,
   input  logic        write_enable,
   input  logic [7:0]  address,
@@ -9,8 +10,18 @@ module block_ram (
   output logic [31:0] read_data
 );
 
+  logic ram_clock;
+
+  // The macro sees an edge only on an access, and holds its last read word otherwise
+  clock_gate u_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (scan_en),
+    .gated_clk   (ram_clock)
+  );
+
   fakeram7_256x32 u_macro (
-    .clk     (clk),
+    .clk     (ram_clock),
     .ce_in   (enable),
     .we_in   (write_enable),
     .addr_in (address),
