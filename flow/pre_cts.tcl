@@ -9,7 +9,10 @@ global sram_clock_pins
 # platform gives every clock wire.
 set_wire_rc -clock -layer M5
 
+# Where a clock gate drives an SRAM clock pin, the macro stays on the gate and the
+# gate's own clock pin is taken off instead, so the gate sits next to its macro.
 set sram_clock_pins {}
+set gated_count 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -19,13 +22,25 @@ foreach inst [[ord::get_db_block] getInsts] {
       continue
     }
     set net [$iterm getNet]
-    if {$net ne "NULL"} {
-      lappend sram_clock_pins [list $iterm [$net getName]]
-      $iterm disconnect
+    if {$net eq "NULL"} {
+      continue
     }
+    set gate "NULL"
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        set gate [$driver getInst]
+      }
+    }
+    if {$gate ne "NULL"} {
+      set iterm [$gate findITerm CLK]
+      set net [$iterm getNet]
+      incr gated_count
+    }
+    lappend sram_clock_pins [list $iterm [$net getName]]
+    $iterm disconnect
   }
 }
-puts "pre_cts: [llength $sram_clock_pins] SRAM clock pins taken off their nets"
+puts "pre_cts: [llength $sram_clock_pins] SRAM clock pins taken off their nets, $gated_count through their clock gates"
 
 # Clock gates up to ICGx5
 # The clock gate wrapper names an ICGx1, which can drive only a single buffer, so
