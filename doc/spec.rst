@@ -639,7 +639,9 @@ commands something in the core crosses as a toggle and becomes a one-cycle
 pulse on ``clk``.
 
 Clock gates (the kit's integrated clock gate behind ``clock_gate``) enable each
-setup stage, the walker, the slot tables, the registers and the counters.
+setup stage, the walker, the slot tables, the registers and the counters, the
+twelve SRAM clock pins and the idle register groups of the back end (section
+Clock gating).
 ``scan_en`` drives the test enable of every gate. Full scan uses 16 chains of
 825 or 826 flops, ``scan_in[k]`` to ``scan_out[k]``. In the RTL ``scan_out`` is
 tied low.
@@ -1054,12 +1056,13 @@ separate branches of the tree, so the derate on those branches counts against
 the loop. The tree's trial build measured 132 ps at SS on the worst path out
 of the state RAMs (run record Register clock tree), an estimate because the
 RAM's view is typical-only. The ownership check runs beside the read, from
-flops.
+flops. Since release 1.3 the read clock passes a clock gate, which costs the
+loop about the gate's delay (section Clock gating).
 
 Clock and power structure
 -------------------------
 
-``clk`` has one tree for every register, with the RAM clock pins hung on the
+``clk`` has one tree for every register, with the RAM clock gates hung on the
 same tree rather than on a macro tree of their own. ``axil_clk`` has a small
 tree. The insertion delay of both is published with the hand-off views.
 
@@ -1081,6 +1084,244 @@ each RAM, sparse M7 straps that only carry vias, and M8 and M9 straps. The
 block's supply pins are its M9 straps, where the GPU grid lands. Static drop
 must stay within 2% of each rail at the workload's power, taking 2.0 mW for
 each state RAM and 1.5 mW for each block RAM.
+
+
+Clock gating
+------------
+
+Every clock gate is the kit's integrated clock gate behind ``clock_gate``, with
+``scan_en`` on its test enable, and the flow makes each one an LVT ICGx5
+before the tree is built. A register behind a gate loads at an edge only when
+the gate's enable was high in the cycle before, and holds its value otherwise,
+as an ``if`` around the assignment would. Besides the gates of the front end,
+the slot tables and the counters, release 1.3 gates the twelve SRAM clock pins
+and the register groups of the back end and the register slave that hold
+their value in many cycles.
+
+SRAM clock pins
+~~~~~~~~~~~~~~~
+
+Each SRAM clock pin has a gate of its own, enabled by the same signal that
+drives the macro's enable pin, so a macro sees an edge exactly when it is
+accessed. The load rates come from the workload run (run record Idle
+registers).
+
+==============  ========  ============================  ==========================================  ==========
+Macro (count)   Pin       Gate                          Enable                                      Workload
+==============  ========  ============================  ==========================================  ==========
+state RAM (4)   ``rclk``  ``u_state_ram.u_read_gate``   ``read_enable``: the read stage holds an    38.9-39.7%
+                                                        append or a HEAD command
+state RAM (4)   ``wclk``  ``u_state_ram.u_write_gate``  ``write_enable``, which is                  37.1-37.5%
+                                                        ``forward_valid``
+block RAM (4)   ``clk``   ``u_block_ram.u_gate``        ``enable``: the head request reads or       72.3-73.3%
+                                                        writes (``access``)
+==============  ========  ============================  ==========================================  ==========
+
+Enable timing
+~~~~~~~~~~~~~
+
+A gate's latch closes when its clock rises, so the enable must be stable a
+setup time before the edge at the gate's own clock pin and must hold past it.
+With the gate's clock at L_g, the launching flop's clock at L_f, the period T
+and the uncertainties U_s and U_h, the enable logic must take::
+
+   t_logic     <= T - U_s - t_cq - t_su + (L_g - L_f)     setup, at SS
+   t_logic,min >= t_h + U_h - t_cq + (L_g - L_f)          hold, at FF
+
+The kit figures are these, for an SDFHx1 RVT flop with 3 fF of load and an
+ICGx5 LVT gate, at clock and data slews of 20 to 80 ps:
+
+===============================  =======  ==========
+Term                             SS (ps)  FF (ps)
+===============================  =======  ==========
+clock-to-QN, t_cq                103      51
+ENA setup, t_su                  33-56    19-38
+ENA hold, t_h                    -11      -9
+uncertainty, U_s and U_h         28       8
+===============================  =======  ==========
+
+The two kinds of gate differ in L_g - L_f. A gate in the register tree drives
+the leaf buffers of its registers, so its clock pin sees the edge before the
+flops that launch its enable, by its own delay and a leaf buffer's. On release
+1.2's final views the held-word gate of bank 2 had its clock at 178.5 ps at SS,
+and the flop that launched its enable at 268.4 ps, so such an enable has about
+90 ps less than a flop-to-flop path: 937.5 - 28 - 103 - 56 - 90 = 660 ps of
+logic at SS, before OCV. An SRAM clock gate is taken off its net before the
+tree is built and hung on the nearest register leaf through a BUFx12f of its
+own, so its clock is later than the leaves by that buffer, and its enable has
+about 750 ps and that buffer's delay. In the hold check a later L_g counts against the enable. With
+the buffer's delay at FF well under the 52 ps that t_cq - t_h - U_h leaves,
+a flop's own clock-to-QN covers the hold of an SRAM gate's enable, and a
+register-tree gate, whose clock is early, has more margin still.
+
+``read_enable`` is a decode of two flops and ``write_enable`` is a flop. The
+block RAMs' ``access`` comes through the request queue's head select and the
+room compares of the return FIFOs, and is the longest SRAM enable. The new
+register-tree gates of the banks take ``move``, which the held-word gate
+already takes, through one more AND gate. On release 1.2's views that gate's
+enable had +96.3 to +178.4 ps at SS in the flow's extraction, without OCV.
+These figures are estimates, and the sign-off's timing of the new layout will
+measure them.
+
+Macro output without an edge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Without an edge a macro's output keeps the last word it read. Every reader
+either takes the output only in the cycle after an edge that read its own word,
+or does not use the value.
+
+==============================  ===============================================
+Reader                          Why it never takes a stale word
+==============================  ===============================================
+bank loop stage, append or      The command moved from the read stage at the
+HEAD                            edge that read its word, since
+                                ``read_enable`` was high in the cycle before.
+                                That word is taken in the next cycle only.
+bank loop stage while it        From the first stalled cycle on, the stage
+stalls                          takes ``held_word``, which its gate loaded at
+                                the stalling edge, because the read stage reads
+                                its own word at each stalled edge.
+forwarding copy                 It loads only for an append (the other half of
+                                the word comes from the select above) or for
+                                initialization, which writes zeros.
+FLUSH in the loop stage         The RAM output is not read for a FLUSH. The
+                                stale tail and block that reach
+                                ``action_tail`` and ``action_block`` are never
+                                used, because a FLUSH drain is not known (its
+                                address comes from word 7) and sets no patch,
+                                open or link.
+idle loop stage,                Nothing is taken: the forwarding copies and the
+initialization                  action record do not load, and every action
+                                flag is low.
+block buffer return path        A word is pushed into the word or index FIFO
+                                only while ``return_valid`` is high, which is
+                                set at the edge of a read (``issue_low`` or
+                                ``issue_high``). A write leaves it low.
+==============================  ===============================================
+
+Cost to the append loop
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The append loop starts at the state RAM's read clock, which now passes the
+read gate. The read data is therefore launched the gate's clock-to-output
+later, about 45 to 50 ps at SS into the macro's clock pin, while the BUFx12f
+ahead of the gate drives a gate pin of 2.3 fF instead of the macro's pin and
+gets faster. The loop's capture registers (the loop stage, the forwarding
+copy, the slot table and the action record) stay on the register tree, and
+the gates that this release puts in front of them are balanced with the other
+registers by the tree. Their enables come from flops and ``move`` and never
+from the RAM data: an append that the pool drops still opens the gates, and
+the drop stays in the registers' data logic. The loop thus loses the gate's
+delay less the buffer's gain, plus the 5% OCV derate on the clock path that
+launch and capture no longer share. The trial of the SRAM clock gates lost
+60 ps on the worst read path at SS, which kept 82.1 ps (run record SRAM clock
+gating trial). That figure rests on the state RAM's typical-only view, so it
+is an estimate, and the new layout will measure it.
+
+Idle registers
+~~~~~~~~~~~~~~
+
+A register group goes behind a gate of its own when it holds its value in at
+least a quarter of the workload's cycles (a load rate of at most 75%) and its
+gate saves more than it draws. From the kit's TT Liberty (VDD tables, 20 ps
+clock slew, 0.7 V) a flop's clock pin takes E_ff = 0.60 fJ of internal energy
+a cycle with its output unchanged, plus 0.23 fJ for its 0.48 fF, so 0.83 fJ.
+An ICGx5 LVT takes E_off = 1.31 fJ a cycle while disabled (0.20 fJ and its
+2.27 fF pin) and E_on = 2.87 fJ while enabled. A gate in front of N flops with
+load rate r saves N E_ff (1 - r) and draws E_off (1 - r) + E_on r, so it pays
+off when::
+
+   N > (E_off (1 - r) + E_on r) / (E_ff (1 - r))
+
+This gives 1.6 flops at a load rate of 0, 3.6 at 37%, 5.0 at 50% and 12 at
+75%. The wire of a gated clock net adds to the saving, so the bound is
+conservative.
+
+A load condition is of one of two kinds. Most are exact: the gate opens in
+every cycle in which the register's next value may differ from its present
+one, either on the register's own condition or on a wider one with the old
+condition kept inside, so its values are those of release 1.2 in every cycle.
+The other kind covers the banks' stage fields, which loaded at every move, and
+their forwarding copies and action record, which loaded in every cycle. They
+now load only with a command or a write, and in the other cycles they keep an
+older value that nothing reads, because every reader is qualified by the
+command, valid bit or action flag that came with them (table above). Registers with a synchronous reset keep
+their gate enabled while ``rst_n`` is low. The gated groups are these, with
+their load rates on the workload run:
+
+=================================================  ======  ===================================================  ===========
+Group (registers)                                  Flops   Load condition                                       Load rate
+=================================================  ======  ===================================================  ===========
+bank read stage fields (``read_index``,            4 x 9   ``move`` with a command at the bank's input          37.3-37.7%
+``read_inner``)
+bank loop stage fields (``loop_index``,            4 x 19  ``move`` with a command in the read stage            37.3-37.7%
+``loop_inner``, ``_owned``, ``_slot``, ``_fill``,
+``_victim``)
+bank forwarding copy (``forward_address``,         4 x 73  ``clear``, or ``move`` with an append in the loop    37.2-37.5%
+``_word``, ``_full``, ``_upper``)                          stage
+bank older forwarding copy (``older_address``,     4 x 71  ``forward_valid``                                    37.1-37.5%
+``older_word``)
+bank action record fields (``action_known`` to     4 x 59  ``move`` with a command in the loop stage            37.3-37.7%
+``action_tail``)
+bank allocator (``round_robin``, ``pool_left``,    4 x 48  reset, ``clear``, ``pass_start``, or an append at    9.0-9.5%
+``pool_empty``, ``next_block``)                            fill 6 or to a bin without a slot
+step skid entries of the list builder              2 x 65  a push into that entry                               45.3%
+list base of the pass                              27      ``pass_start``                                       0.0%
+pass sequencer state and counter                   11      reset, any state but running, or the pass end        5.3%
+pass configuration of setup                        16      ``sample_config``                                    0.0%
+register slave write address                       10      address handshake                                    0.1%
+register slave write data and strobes              36      data handshake                                       0.1%
+register slave read address                        10      read address handshake                               7.2%
+register slave read data (``s_axil_rdata``)        32      ``read_perform``                                     7.2%
+clear toggles seen on ``clk``                      5       a toggle that differs from its copy                  0.0%
+all                                                1,393
+=================================================  ======  ===================================================  ===========
+
+The register slave's rates are those of ``axil_clk``. The groups left on a
+free clock are these:
+
+==========================================  =====  ===========  =====================================================
+Group                                       Flops  Load rate    Reason
+==========================================  =====  ===========  =====================================================
+bank stage commands                         16     95.4%        load at every move
+bank valid bits (held, forward, older)      12     100%         one-bit flags loaded every cycle
+bank action flags and events                40     100%         one-bit flags loaded every cycle
+primitive index stages (``read_prim``,      48     95.4%        load at every move
+``loop_prim``)
+action primitive index                      24     100%         follows ``loop_prim`` every cycle
+pass end stages, skid pointers, pass done   8      95.4-100%    load nearly every cycle
+write master address registers              40     34.3%        port registers on the east branch, see below
+write master data registers                 144    62.8%        port registers on the east branch, see below
+channel progress and outstanding count      24     79.9%        above 75%
+channel and response flags                  8      100%         one-bit flags loaded every cycle
+write queue pointers                        13     44.8%        request queue pointers, see below
+block buffer request queue pointers         40     74.9-75.7%   at the 75% bound, and 10 flops need 12
+word FIFO pointers                          40     52.3-53.1%   request queue pointers, see below
+index FIFO pointers                         28     5.2-5.3%     request queue pointers, see below
+block buffer read progress and return       16     100%         one-bit flags loaded every cycle
+flags
+setup stage valids and events, skid         18     100%         one-bit flags loaded every cycle
+control, walker valids
+triangle queue pointers and credits         14     92.1-92.7%   load nearly every cycle
+register slave handshake flags, ``irq``,    11     100%         one-bit flags loaded every cycle
+reset seen, sticky status
+reset synchronizers                         4      100%         the reset's own flops
+==========================================  =====  ===========  =====================================================
+
+The write master's address and data registers load on a handshake that
+includes ``m_axi_awready`` or ``m_axi_wready`` straight from the pins, where
+release 1.2 kept +22.0 ps at SS, and they sit on the early east branch, whose
+insertion the output budget bounds. A gate there would move the ready onto a
+gate enable with an earlier clock and add its delay to the branch, so they stay
+free until a layout trial shows the budget. The same ready inputs reach the
+pops of the word and index FIFOs (``data_pop``, ``index_pop``), which share
+the ``request_queue`` module with the write queue, whose own gate would save
+about 4 uW. Together the groups left free for these reasons would save about
+0.1 mW by the figures above.
+
+By the same figures the gated groups save about 0.76 mW at the workload, an
+estimate that leaves out the clock wire and the tree's buffers. The sign-off's
+power check of the new layout will give the figure.
 
 
 Functional ECO of release 1.2
