@@ -73,17 +73,42 @@ module axil_regs #(
   logic [3:0]  write_strobe;
   logic [11:2] read_address;
 
-  always_ff @(posedge axil_clk) begin
-    if (s_axil_awvalid && s_axil_awready) begin
-      write_address <= s_axil_awaddr[11:2];
-    end
-    if (s_axil_wvalid && s_axil_wready) begin
-      write_data   <= s_axil_wdata;
-      write_strobe <= s_axil_wstrb;
-    end
-    if (s_axil_arvalid && s_axil_arready) begin
-      read_address <= s_axil_araddr[11:2];
-    end
+  logic write_address_clock;
+  logic write_data_clock;
+  logic read_address_clock;
+
+  clock_gate u_write_address_gate (
+    .clk         (axil_clk),
+    .enable      (s_axil_awvalid && s_axil_awready),
+    .test_enable (scan_en),
+    .gated_clk   (write_address_clock)
+  );
+
+  clock_gate u_write_data_gate (
+    .clk         (axil_clk),
+    .enable      (s_axil_wvalid && s_axil_wready),
+    .test_enable (scan_en),
+    .gated_clk   (write_data_clock)
+  );
+
+  clock_gate u_read_address_gate (
+    .clk         (axil_clk),
+    .enable      (s_axil_arvalid && s_axil_arready),
+    .test_enable (scan_en),
+    .gated_clk   (read_address_clock)
+  );
+
+  always_ff @(posedge write_address_clock) begin
+    write_address <= s_axil_awaddr[11:2];
+  end
+
+  always_ff @(posedge write_data_clock) begin
+    write_data   <= s_axil_wdata;
+    write_strobe <= s_axil_wstrb;
+  end
+
+  always_ff @(posedge read_address_clock) begin
+    read_address <= s_axil_araddr[11:2];
   end
 
   // Write channels
@@ -204,13 +229,27 @@ module axil_regs #(
     slave_active <= axil_rst_n;
   end
 
-  always_ff @(posedge clk) begin
+  logic [3:0] status_clear_change;
+  logic       counter_clear_change;
+  logic       clear_seen_clock;
+
+  assign status_clear_change  = status_clear_toggle ^ status_clear_seen;
+  assign counter_clear_change = counter_clear_toggle ^ counter_clear_seen;
+
+  clock_gate u_clear_seen_gate (
+    .clk         (clk),
+    .enable      ((|status_clear_change) || counter_clear_change),
+    .test_enable (scan_en),
+    .gated_clk   (clear_seen_clock)
+  );
+
+  always_ff @(posedge clear_seen_clock) begin
     status_clear_seen  <= status_clear_toggle;
     counter_clear_seen <= counter_clear_toggle;
   end
 
-  assign status_clear  = (status_clear_toggle ^ status_clear_seen) & {4{slave_active}};
-  assign counter_clear = (counter_clear_toggle ^ counter_clear_seen) & slave_active;
+  assign status_clear  = status_clear_change & {4{slave_active}};
+  assign counter_clear = counter_clear_change & slave_active;
 
   // Sticky status
   logic [3:0] status_event;
@@ -315,10 +354,17 @@ module axil_regs #(
     end
   end
 
-  always_ff @(posedge axil_clk) begin
-    if (read_perform) begin
-      s_axil_rdata <= read_value;
-    end
+  logic read_data_clock;
+
+  clock_gate u_read_data_gate (
+    .clk         (axil_clk),
+    .enable      (read_perform),
+    .test_enable (scan_en),
+    .gated_clk   (read_data_clock)
+  );
+
+  always_ff @(posedge read_data_clock) begin
+    s_axil_rdata <= read_value;
   end
 
   assign s_axil_rresp = 2'b00;

@@ -63,11 +63,21 @@ module bin_bank #(
     else if (move)
       read_command <= command;
 
-  always_ff @(posedge clk)
-    if (move) begin
-      read_index <= command_index;
-      read_inner <= command_inner;
-    end
+  // The stage registers load only with a command, because every use of them is qualified by
+  // the command that came with them.
+  logic read_clock;
+
+  clock_gate u_read_stage_gate (
+    .clk         (clk),
+    .enable      (move && command != COMMAND_NONE),
+    .test_enable (scan_en),
+    .gated_clk   (read_clock)
+  );
+
+  always_ff @(posedge read_clock) begin
+    read_index <= command_index;
+    read_inner <= command_inner;
+  end
 
   assign read_enable = read_command == COMMAND_APPEND || read_command == COMMAND_HEAD;
 
@@ -166,15 +176,23 @@ module bin_bank #(
     else if (move)
       loop_command <= read_command;
 
-  always_ff @(posedge clk)
-    if (move) begin
-      loop_index <= read_index;
-      loop_inner <= read_inner;
-      loop_owned <= loop_applies ? owned_after : hit_any;
-      loop_slot <= loop_applies ? slot_after : slot_before;
-      loop_fill <= loop_applies ? fill_after : fill_before;
-      loop_victim <= loop_applies ? victim_after : victim_before;
-    end
+  logic loop_clock;
+
+  clock_gate u_loop_stage_gate (
+    .clk         (clk),
+    .enable      (move && read_command != COMMAND_NONE),
+    .test_enable (scan_en),
+    .gated_clk   (loop_clock)
+  );
+
+  always_ff @(posedge loop_clock) begin
+    loop_index <= read_index;
+    loop_inner <= read_inner;
+    loop_owned <= loop_applies ? owned_after : hit_any;
+    loop_slot <= loop_applies ? slot_after : slot_before;
+    loop_fill <= loop_applies ? fill_after : fill_before;
+    loop_victim <= loop_applies ? victim_after : victim_before;
+  end
 
   // Word bypass
   logic        held_valid;
@@ -256,7 +274,26 @@ module bin_bank #(
       older_valid <= forward_valid;
     end
 
-  always_ff @(posedge clk) begin
+  // The forwarding copies load only for a write. An append that the pool drops loads them too,
+  // because the drop comes from the RAM data, too late for a gate's enable.
+  logic forward_clock;
+  logic older_clock;
+
+  clock_gate u_forward_gate (
+    .clk         (clk),
+    .enable      (clear || (move && loop_append)),
+    .test_enable (scan_en),
+    .gated_clk   (forward_clock)
+  );
+
+  clock_gate u_older_gate (
+    .clk         (clk),
+    .enable      (forward_valid),
+    .test_enable (scan_en),
+    .gated_clk   (older_clock)
+  );
+
+  always_ff @(posedge forward_clock) begin
     if (clear) begin
       forward_address <= clear_address;
       forward_word <= '0;
@@ -267,6 +304,9 @@ module bin_bank #(
       forward_full <= 1'b0;
     end
     forward_upper <= loop_index[0];
+  end
+
+  always_ff @(posedge older_clock) begin
     older_address <= forward_address;
     older_word <= forward_word;
   end
@@ -318,14 +358,25 @@ module bin_bank #(
     assign slot_fill[s] = fill;
   end
 
-  always_ff @(posedge clk)
+  // Allocator
+  // The gate opens for every append that may take a slot or a block, whether or not the pool
+  // drops it, so that its enable does not wait for the RAM data.
+  logic allocator_clock;
+
+  clock_gate u_allocator_gate (
+    .clk         (clk),
+    .enable      (!rst_n || clear || pass_start || (loop_append && (loop_full || !loop_owned))),
+    .test_enable (scan_en),
+    .gated_clk   (allocator_clock)
+  );
+
+  always_ff @(posedge allocator_clock)
     if (!rst_n || clear)
       round_robin <= '0;
     else if (commit_append && !loop_owned)
       round_robin <= round_robin + 5'd1;
 
-  // Block pool
-  always_ff @(posedge clk)
+  always_ff @(posedge allocator_clock)
     if (!rst_n) begin
       pool_left <= '0;
       pool_empty <= 1'b1;
@@ -337,7 +388,7 @@ module bin_bank #(
       pool_empty <= pool_left == 20'd1;
     end
 
-  always_ff @(posedge clk)
+  always_ff @(posedge allocator_clock)
     if (pass_start)
       next_block <= 22'd1024 + 22'(BANK) * {2'b00, pool_blocks};
     else if (allocate)
@@ -371,7 +422,18 @@ module bin_bank #(
       event_dropped <= move && drop;
     end
 
-  always_ff @(posedge clk) begin
+  // The record's fields are read only under its flags, which a loop stage without a command
+  // never sets.
+  logic action_clock;
+
+  clock_gate u_action_gate (
+    .clk         (clk),
+    .enable      (move && loop_command != COMMAND_NONE),
+    .test_enable (scan_en),
+    .gated_clk   (action_clock)
+  );
+
+  always_ff @(posedge action_clock) begin
     action_known <= loop_full || loop_head;
     action_link <= loop_full;
     action_extra <= loop_full;

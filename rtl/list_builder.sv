@@ -95,9 +95,22 @@ module list_builder (
       skid_tail <= skid_tail ^ skid_push;
     end
 
-  always_ff @(posedge clk)
-    if (skid_push)
-      skid_entry[skid_tail] <= step;
+  for (genvar k = 0; k < 2; k++) begin : g_skid
+    logic  entry_clock;
+    step_t value;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (skid_push && skid_tail == 1'(k)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock)
+      value <= step;
+
+    assign skid_entry[k] = value;
+  end
 
   // A pass end closes the step input until the sequencer has run initialization again.
   always_ff @(posedge clk)
@@ -108,10 +121,17 @@ module list_builder (
 
   // Pass configuration
   logic [31:5] list_base;
+  logic        list_base_clock;
 
-  always_ff @(posedge clk)
-    if (pass_start)
-      list_base <= config_list_base;
+  clock_gate u_list_base_gate (
+    .clk         (clk),
+    .enable      (pass_start),
+    .test_enable (scan_en),
+    .gated_clk   (list_base_clock)
+  );
+
+  always_ff @(posedge list_base_clock)
+    list_base <= config_list_base;
 
   // Sequencer
   logic [1:0] sequence_command;
@@ -124,6 +144,7 @@ module list_builder (
   pass_sequencer u_sequencer (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .move          (move),
     .pass_end      (pass_end),
     .idle          (idle),

@@ -3,6 +3,7 @@
 module pass_sequencer (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_en,
   input  logic       move,
   input  logic       pass_end,
   input  logic       idle,
@@ -28,8 +29,17 @@ module pass_sequencer (
 
   logic [2:0] state;
   logic [7:0] counter;
+  logic       state_clock;
 
-  always_ff @(posedge clk)
+  // While a pass runs, only its end moves the state
+  clock_gate u_state_gate (
+    .clk         (clk),
+    .enable      (!rst_n || state != STATE_RUN || pass_end),
+    .test_enable (scan_en),
+    .gated_clk   (state_clock)
+  );
+
+  always_ff @(posedge state_clock)
     if (!rst_n) begin
       state <= STATE_INIT;
       counter <= '0;

@@ -65,13 +65,20 @@ module tri_setup (
     end
   endfunction
 
-  always_ff @(posedge clk) begin
-    if (sample_config) begin
-      pass_cull_back  <= config_cull_back;
-      pass_front_ccw  <= config_front_ccw;
-      pass_bin_x_last <= last_bin(config_width);
-      pass_bin_y_last <= last_bin(config_height);
-    end
+  logic config_clk;
+
+  clock_gate u_config_gate (
+    .clk         (clk),
+    .enable      (sample_config),
+    .test_enable (scan_en),
+    .gated_clk   (config_clk)
+  );
+
+  always_ff @(posedge config_clk) begin
+    pass_cull_back  <= config_cull_back;
+    pass_front_ccw  <= config_front_ccw;
+    pass_bin_x_last <= last_bin(config_width);
+    pass_bin_y_last <= last_bin(config_height);
   end
 
   // Stage valids
