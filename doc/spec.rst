@@ -1143,22 +1143,24 @@ uncertainty, U_s and U_h         28       8
 The two kinds of gate differ in L_g - L_f. A gate in the register tree drives
 the leaf buffers of its registers, so its clock pin sees the edge before the
 flops that launch its enable, by its own delay and a leaf buffer's. On release
-1.2's final views the held-word gate of bank 2 had its clock at 178.5 ps at SS,
-and the flop that launched its enable at 268.4 ps, so such an enable has about
+1.1's final views, whose clock tree release 1.2 kept, the held-word gate of
+bank 2 had its clock at 178.5 ps at SS, and the flop that launched its enable
+at 268.4 ps, so such an enable has about
 90 ps less than a flop-to-flop path: 937.5 - 28 - 103 - 56 - 90 = 660 ps of
 logic at SS, before OCV. An SRAM clock gate is taken off its net before the
 tree is built and hung on the nearest register leaf through a BUFx12f of its
 own, so its clock is later than the leaves by that buffer, and its enable has
-about 750 ps and that buffer's delay. In the hold check a later L_g counts against the enable. With
-the buffer's delay at FF well under the 52 ps that t_cq - t_h - U_h leaves,
-a flop's own clock-to-QN covers the hold of an SRAM gate's enable, and a
-register-tree gate, whose clock is early, has more margin still.
+about 750 ps and that buffer's delay. In the hold check a later L_g counts
+against the enable. The buffer's delay at FF is well under the 52 ps that
+t_cq - t_h - U_h leaves, so a flop's own clock-to-QN covers the hold of an
+SRAM gate's enable, and a register-tree gate, whose clock is early, has more
+margin still.
 
 ``read_enable`` is a decode of two flops and ``write_enable`` is a flop. The
 block RAMs' ``access`` comes through the request queue's head select and the
 room compares of the return FIFOs, and is the longest SRAM enable. The new
 register-tree gates of the banks take ``move``, which the held-word gate
-already takes, through one more AND gate. On release 1.2's views that gate's
+already takes, through one more AND gate. On the same views that gate's
 enable had +96.3 to +178.4 ps at SS in the flow's extraction, without OCV.
 These figures are estimates, and the sign-off's timing of the new layout will
 measure them.
