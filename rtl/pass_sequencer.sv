@@ -31,7 +31,8 @@ module pass_sequencer (
   logic [7:0] counter;
   logic       state_clock;
 
-  // While a pass runs, only its end moves the state
+  // While a pass runs, the gate opens only at its end, so the running state moves on at every
+  // edge that it sees.
   clock_gate u_state_gate (
     .clk         (clk),
     .enable      (!rst_n || state != STATE_RUN || pass_end),
@@ -53,8 +54,7 @@ module pass_sequencer (
           end
         end
         STATE_RUN:
-          if (pass_end)
-            state <= STATE_FLUSH;
+          state <= STATE_FLUSH;
         STATE_FLUSH:
           if (move) begin
             counter <= counter + 8'd1;
