@@ -1243,6 +1243,9 @@ A load condition is of one of two kinds. Most are exact: the gate opens in
 every cycle in which the register's next value may differ from its present
 one, either on the register's own condition or on a wider one with the old
 condition kept inside, so its values are those of release 1.2 in every cycle.
+The pass sequencer's state is the exception that relies on its gate: the gate
+opens in the running state only at the pass end, so the running state moves
+to the flush at every edge that it sees.
 The other kind covers the banks' stage fields, which loaded at every move, and
 their forwarding copies and action record, which loaded in every cycle. They
 now load only with a command or a write, and in the other cycles they keep an
