@@ -169,6 +169,15 @@ scan shift check uses. No RTL test can see the two surviving mutants:
   because while a drain read is pending the write master still holds its
   queue entry and is not idle.
 
+The clock gates of release 1.3 moved the draw in the banks. On commit e22bee1
+the default draw gives 100% of lines and branches and mutants 29 of 30 and 18
+of 20 (``signoff run --only coverage,mutants``). The third survivor is bit 13
+of bank 2's free-block count (``pool_left``) stuck at 0. No run has a pool with
+that bit set, so the count never depends on it. A pass with a pool of 8,193
+blocks a bank, in which each bank allocates a few blocks, catches it, because
+the count then reads 1 and the pool runs empty after the first allocation.
+That run is not in the bench yet.
+
 
 Model checking
 ==============
