@@ -37,6 +37,65 @@ report_tns -min
 # through unchanged and the later stages need no second path.
 set design_misses [expr {[dict get $before slew] + [dict get $before capacitance] + [dict get $before fanout] > 0}]
 set timing_misses [expr {[dict get $before setup] < 0 || [dict get $before hold] < 0}]
+
+# Input hold delay against the routed block
+# The chains on the triangle and write-master inputs are sized after the clock tree,
+# on placement parasitics, and the routed block can leave them tens of ps longer
+# than hold at FF needs (44 ps on tri_data[64] with 14 buffers). Where such an input
+# is short of the setup target, the chain loses as many buffers as its hold slack
+# at FF allows above the hold margin.
+proc worst_from {port kind} {
+  with_output_to_variable text [list report_checks -from $port -path_delay $kind -group_path_count 1 -digits 3]
+  set slacks [regexp -all -inline {(-?[0-9.]+)\s+slack} $text]
+  if {![llength $slacks]} {
+    return ""
+  }
+  return [tcl::mathfunc::min {*}[lmap {match slack} $slacks {set slack}]]
+}
+
+proc pin_arrival {pin kind} {
+  set rise [get_property $pin arrival_${kind}_rise]
+  set fall [get_property $pin arrival_${kind}_fall]
+  return [expr {$kind eq "min" ? min($rise, $fall) : max($rise, $fall)}]
+}
+
+set trim_setup $::env(ECO_TRIM_SETUP)
+set trim_hold $::env(HOLD_SLACK_MARGIN)
+set trims {}
+foreach port [get_ports {tri_valid tri_data[*] m_axi_awready m_axi_wready m_axi_bvalid m_axi_bresp[*]}] {
+  set setup [worst_from $port max]
+  set hold [worst_from $port min]
+  if {$setup eq "" || $hold eq "" || $setup >= $trim_setup || $hold <= $trim_hold} {
+    continue
+  }
+  regsub -all {[\[\]]} [get_full_name $port] _ base
+  set chain {}
+  set fast_step 0.0
+  set slow_step 1e9
+  foreach inst [$block getInsts] {
+    if {![string match "input_delay_${base}\[0-9\]*" [$inst getName]] || ![string match BUFx2_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set name [$inst getName]
+    set fast [expr {[pin_arrival [get_pins $name/Y] min] - [pin_arrival [get_pins $name/A] min]}]
+    set slow [expr {[pin_arrival [get_pins $name/Y] max] - [pin_arrival [get_pins $name/A] max]}]
+    set fast_step [expr {max($fast_step, $fast)}]
+    set slow_step [expr {min($slow_step, $slow)}]
+    lappend chain $name
+  }
+  if {![llength $chain] || $fast_step <= 0 || $slow_step <= 0} {
+    continue
+  }
+  set allowed [expr {int(floor(($hold - $trim_hold) / $fast_step))}]
+  set wanted [expr {int(ceil(($trim_setup - $setup) / $slow_step))}]
+  set count [expr {min($allowed, $wanted, [llength $chain])}]
+  if {$count > 0} {
+    lappend trims [list [get_full_name $port] $setup $hold $count [lrange [lsort -dictionary $chain] 0 [expr {$count - 1}]]]
+  }
+}
+if {[llength $trims]} {
+  set timing_misses 1
+}
 if {!$design_misses && !$timing_misses} {
   puts "eco: nothing misses, the routed database is kept as it is"
   write_db $::env(RESULTS_DIR)/6_1_fill.odb
@@ -60,6 +119,17 @@ foreach inst [$block getInsts] {
 
 # Repair
 global_route -start_incremental
+set trimmed {}
+foreach trim $trims {
+  lassign $trim port setup hold count names
+  puts [format "eco: %s setup %.1f ps, hold %.1f ps at FF, %d of its hold delay buffers taken out" $port $setup $hold $count]
+  lappend trimmed {*}$names
+}
+if {[llength $trimmed]} {
+  # An empty list would take out every buffer, the clock tree too
+  remove_buffers {*}$trimmed
+  puts "eco: [llength $trimmed] hold delay buffers taken out of [llength $trims] inputs"
+}
 if {$design_misses} {
   repair_design_helper
 }

@@ -13,6 +13,10 @@ ECO_INPUT ?= $(FLOW_RESULTS)/6_final
 # the SRAM inputs need about 50 ps of hold and their view is typical only.
 ECO_SETUP_MARGIN ?= 5
 ECO_HOLD_MARGIN ?= 10
+# Inputs with less setup slack than this at SS lose hold delay that FF leaves over.
+# The routed inputs move by up to 10 ps once the ECO is routed again, so 30 ps here
+# keeps the release's 10 ps at the sign-off.
+ECO_TRIM_SETUP ?= 30
 # A swap to a higher threshold must leave this much setup slack at SS. The flow's
 # extraction reads the worst register path of the reference 6 ps under sign-off, so
 # 15 ps here is about 21 ps at sign-off, room for a later ECO round.
@@ -36,7 +40,7 @@ vt-recovery: eco
 	$(MAKE) --no-print-directory -C $(PROJECT_DIR) $(VT_RESULTS)/6_final.gds
 
 # A stage runs again when its margins change
-ECO_SETTINGS = $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN)
+ECO_SETTINGS = $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_TRIM_SETUP)
 VT_SETTINGS = $(VT_SETUP_MARGIN) $(VT_GUARDED_MARGIN) $(VT_HOLD_MARGIN)
 
 $(ECO_WORK)/settings.txt: post-route-force
@@ -71,7 +75,7 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_INPUT).odb $(ECO_INPUT).sdc $(ECO_INPUT).spef 
 	cp $(ECO_INPUT).sdc $(ECO_RESULTS)/eco_input.sdc
 	cp $(ECO_INPUT).spef $(ECO_RESULTS)/eco_input.spef
 	$(ECO_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco \
-		SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) \
+		SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) ECO_TRIM_SETUP=$(ECO_TRIM_SETUP) \
 		> $(ECO_WORK)/eco.log 2>&1 || { tail -20 $(ECO_WORK)/eco.log; false; }
 	grep '^eco: ' $(ECO_WORK)/eco.log
 	$(call finish_stage,$(ECO_FLOW),$(ECO_WORK),$(ECO_RESULTS),$(ECO_RESULTS)/eco_input.sdc)
