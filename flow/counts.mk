@@ -14,18 +14,18 @@ counts_session = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 layout_counts = $(counts_session) RUN_SCRIPT=$(PROJECT_DIR)/flow/layout_counts.tcl RUN_LOG_NAME_STEM=counts_$(2) COUNTS_LAYOUT=$(1) \
 	COUNTS_CORNER=$(2) COUNTS_SDC=$(FUNC_SDC) COUNTS_SPEF=$(COUNTS_VIEWS)/tiler.spef COUNTS_REPORT=$(3) > $(4) 2>&1
 
-.PHONY: layout-counts power-breakdown power-groups layout-counts-selftest sram-gate-timing
+.PHONY: layout-counts power-breakdown power-groups layout-counts-selftest gate-timing
 
-# Enable slack of the SRAM clock gates and the macros' read and input timing, each
+# Enable slack of every clock gate and the SRAMs' read and input timing, each
 # corner in a session of its own
-sram-gate-timing:
+gate-timing:
 	@mkdir -p $(COUNTS_DIR)
 	@for corner in ss ff; do \
-		$(counts_session) RUN_SCRIPT=$(PROJECT_DIR)/flow/sram_gate_timing.tcl RUN_LOG_NAME_STEM=gates_$$corner \
+		$(counts_session) RUN_SCRIPT=$(PROJECT_DIR)/flow/gate_timing.tcl RUN_LOG_NAME_STEM=gates_$$corner \
 			GATE_CORNER=$$corner GATE_LAYOUT=$(COUNTS_VIEWS)/tiler.odb GATE_SDC=$(FUNC_SDC) GATE_SPEF=$(COUNTS_VIEWS)/tiler.spef \
-			GATE_REPORT=$(COUNTS_DIR)/sram_gates_$$corner.txt > $(COUNTS_DIR)/sram_gates_$$corner.log 2>&1 \
-			|| { grep -m1 '^Error' $(COUNTS_DIR)/sram_gates_$$corner.log || tail -5 $(COUNTS_DIR)/sram_gates_$$corner.log; exit 1; }; \
-		cat $(COUNTS_DIR)/sram_gates_$$corner.txt; \
+			GATE_REPORT=$(COUNTS_DIR)/gates_$$corner.txt > $(COUNTS_DIR)/gates_$$corner.log 2>&1 \
+			|| { grep -m1 '^Error' $(COUNTS_DIR)/gates_$$corner.log || tail -5 $(COUNTS_DIR)/gates_$$corner.log; exit 1; }; \
+		cat $(COUNTS_DIR)/gates_$$corner.txt; \
 	done
 
 # Both corners, each in a session of its own
