@@ -12,6 +12,7 @@ include tools/ci.mk
 include tools/sim.mk
 include tb/bench.mk
 include model/model.mk
+include model/extra.mk
 include flow/flow.mk
 include flow/post_route.mk
 include flow/handoff.mk
@@ -22,7 +23,7 @@ include checks/checks.mk
 .PHONY: ci test cases-check model-test bench-signoff mutants early
 
 # Everything that CI runs on each landing
-ci: tools-check cases-check model-test bench-signoff floorplan-check floorplan-check-selftest placed-check placed-check-selftest equivalence early-signoff
+ci: tools-check cases-check model-test bench-signoff extra-bench floorplan-check floorplan-check-selftest placed-check placed-check-selftest equivalence early-signoff
 
 test: ci
 

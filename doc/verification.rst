@@ -176,7 +176,14 @@ of bank 2's free-block count (``pool_left``) stuck at 0. No run has a pool with
 that bit set, so the count never depends on it. A pass with a pool of 8,193
 blocks a bank, in which each bank allocates a few blocks, catches it, because
 the count then reads 1 and the pool runs empty after the first allocation.
-That run is not in the bench yet.
+The locked bench cannot gain that run, so it stands beside it as
+``make extra-bench`` (in CI): ``model/extra_cases.py`` writes the case
+``large_pool`` (a pool of 8,193 blocks a bank, 120 dots over four bins) into
+``build/extra/cases``, and the bench's own build runs it with ``+cases``. It
+passes on the RTL in 2,938 cycles, and ``make extra-bench-selftest`` shows it
+failing with the mutant planted in a copy of the bank (five reads differ, the
+first ``READ 02c`` with 00000034 for 00000078). The sign-off's mutant count
+still reads 18 of 20, since it runs the locked bench alone.
 
 
 Model checking
