@@ -30,10 +30,11 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
 # Stage restarts
-# The flow by itself compares file dates and does not track the hooks. Each stage
-# has a stamp of its settings, the content of its hooks and the stamp of the stage
-# before it. A stage whose stamp changed loses its results, with every later stage,
-# and the results that are kept get dates that make accepts as they are.
+# The flow by itself compares file dates and does not track the hooks. Each stage,
+# the post-route stages and the final views included, has a stamp of its settings,
+# the content of its inputs and the stamp of the stage whose results it takes. A
+# stage whose stamp changed loses its results, with every stage after it, and a
+# kept result is dated forward only where an input of its stage is newer.
 STAGE_SETTINGS := SYNTH_NETLIST_FILES PLATFORM ASAP7_USE_VT ADDITIONAL_LEFS ADDITIONAL_LIBS \
 	DONT_USE_CELLS LAYER_PARASITICS_FILE CORNERS CORE_AREA DIE_AREA POST_FLOORPLAN_TCL \
 	MACRO_PLACEMENT_TCL TAPCELL_TCL MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y PDN_TCL \
@@ -49,10 +50,16 @@ STAGE_STAMPS := $(FLOW_BUILD)/stamps
 define restart_stages
 	mkdir -p $(STAGE_STAMPS)
 	$(FLOW) $(addprefix print-,$(STAGE_SETTINGS)) > $(STAGE_STAMPS)/settings.txt
-	echo "SYNTH_INPUTS: $(RTL_FILES) $(PROJECT_DIR)/design.json $(FUNC_SDC) $(PROJECT_DIR)/tools/synth.tcl $(FLOW_TOOL_VARS)" \
-		>> $(STAGE_STAMPS)/settings.txt
+	printf '%s\n' "SYNTH_INPUTS: $(RTL_FILES) $(PROJECT_DIR)/design.json $(FUNC_SDC) $(PROJECT_DIR)/tools/synth.tcl" \
+		"LAYOUT_TOOL: $(FLOW_TOOL_VARS)" \
+		"PLACE_REPORT_INPUTS: $(PROJECT_DIR)/flow/placed_report.tcl $(PROJECT_DIR)/flow/picture.tcl" \
+		"ECO_INPUTS: $(PROJECT_DIR)/flow/eco.tcl $(PROJECT_DIR)/flow/stage_report.tcl $(ECO_SETTINGS)" \
+		"VT_INPUTS: $(PROJECT_DIR)/flow/vt_recovery.tcl $(PROJECT_DIR)/flow/stage_report.tcl $(VT_SETTINGS)" \
+		"FINAL_INPUTS: $(PROJECT_DIR)/flow/stage_report.tcl $(PROJECT_DIR)/flow/picture.tcl" \
+		"PLACE_DIR: $(PLACE_DIR)" "ECO_RESULTS: $(ECO_RESULTS)" "VT_RESULTS: $(VT_RESULTS)" \
+		"FINAL_DIR: $(FINAL_DIR)" >> $(STAGE_STAMPS)/settings.txt
 	python3 $(PROJECT_DIR)/flow/stage_stamps.py --settings $(STAGE_STAMPS)/settings.txt \
-		--results $(FLOW_RESULTS) --logs $(FLOW_LOGS) --stamps $(STAGE_STAMPS)
+		--results $(FLOW_RESULTS) --logs $(FLOW_LOGS) --stamps $(STAGE_STAMPS) --project $(PROJECT_DIR)
 endef
 
 .PHONY: synth floorplan place cts grt route final final-views layout-signoff signoff \
@@ -64,6 +71,7 @@ synth:
 	$(MAKE) --no-print-directory -f $(PROJECT_DIR)/flow/flow.mk $(FLOW_RESULTS)/1_2_yosys.v
 
 $(SYNTH_DIR)/tiler.v: $(RTL_FILES) $(PROJECT_DIR)/design.json $(FUNC_SDC) $(PROJECT_DIR)/tools/synth.tcl
+	@echo "stage: synthesis"
 	mkdir -p $(SYNTH_DIR)
 	$(call synthesize,$(SYNTH_DIR),$(FUNC_SDC),$(RTL_FILES))
 	python3 $(PROJECT_DIR)/tools/cell_counts.py $(SYNTH_DIR)/cells_by_module.txt > $(SYNTH_DIR)/cell_counts.rst
@@ -84,11 +92,13 @@ place: floorplan
 	$(MAKE) --no-print-directory -f $(PROJECT_DIR)/flow/flow.mk $(PLACE_DIR)/tiler.png
 
 $(PLACE_DIR)/tiler.def: $(FLOW_RESULTS)/3_place.odb $(PROJECT_DIR)/flow/placed_report.tcl
+	@echo "stage: placement report"
 	mkdir -p $(PLACE_DIR)
 	$(FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/placed_report.tcl PLACE_DIR=$(PLACE_DIR) > $(PLACE_DIR)/report.log 2>&1
 	head -4 $(PLACE_DIR)/timing.txt
 
 $(PLACE_DIR)/tiler.png: $(PLACE_DIR)/tiler.def $(PROJECT_DIR)/flow/picture.tcl
+	@echo "stage: placement picture"
 	$(FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/picture.tcl $(PICTURE_TOOL_VARS) \
 		DEF_FILE=$(PLACE_DIR)/tiler.def IMAGE_FILE=$(PLACE_DIR)/tiler.png > $(PLACE_DIR)/picture.log 2>&1
 
@@ -103,7 +113,13 @@ grt: cts
 route: grt
 	$(FLOW) route
 
+# The flow remakes its merged GDS on every call, so it is called only when the
+# routed database is newer than the GDS or the GDS is gone.
 final: route
+	$(MAKE) --no-print-directory -f $(PROJECT_DIR)/flow/flow.mk $(FLOW_RESULTS)/6_final.gds
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc
+	@echo "stage: final report and GDS"
 	$(FLOW) final
 	$(FLOW) gds
 
@@ -111,17 +127,7 @@ final: route
 # come from the last post-route stage (flow/post_route.mk): the timing ECO, then
 # Vt recovery.
 final-views: vt-recovery
-	mkdir -p $(FINAL_DIR)
-	cp $(VT_RESULTS)/6_final.def $(FINAL_DIR)/tiler.def
-	cp $(VT_RESULTS)/6_final.gds $(FINAL_DIR)/tiler.gds
-	cp $(VT_RESULTS)/6_final.odb $(FINAL_DIR)/tiler.odb
-	cp $(VT_RESULTS)/6_final.v $(FINAL_DIR)/tiler.v
-	cp $(VT_RESULTS)/6_final.spef $(FINAL_DIR)/tiler.spef
-	cp $(VT_RESULTS)/6_final.sdc $(FINAL_DIR)/tiler.sdc
-	$(VT_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/stage_report.tcl STAGE_DB=6_final.odb STAGE_SDC=6_final.sdc \
-		REPORT_DIR=$(FINAL_DIR) > $(FINAL_DIR)/report.log 2>&1 || { tail -20 $(FINAL_DIR)/report.log; false; }
-	$(FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/picture.tcl $(PICTURE_TOOL_VARS) \
-		DEF_FILE=$(FINAL_DIR)/tiler.def IMAGE_FILE=$(FINAL_DIR)/tiler.png > $(FINAL_DIR)/picture.log 2>&1
+	$(MAKE) --no-print-directory -C $(PROJECT_DIR) $(FINAL_DIR)/tiler.png
 	head -6 $(FINAL_DIR)/timing.txt
 
 # Sign-off of the routed block. layout-signoff is the short check between layouts.

@@ -1,4 +1,5 @@
-# Timing ECO and Vt recovery on the routed database, included after flow/flow.mk
+# Timing ECO, Vt recovery and the final views on the routed database, included after
+# flow/flow.mk
 
 ECO_WORK ?= $(FLOW_BUILD)/eco
 ECO_RESULTS = $(ECO_WORK)/results/asap7/tiler/base
@@ -31,7 +32,7 @@ VT_HOLD_MARGIN ?= 10
 ECO_FLOW = $(FLOW) WORK_HOME=$(ECO_WORK)
 VT_FLOW = $(FLOW) WORK_HOME=$(VT_WORK)
 
-.PHONY: eco vt-recovery post-route-force
+.PHONY: eco vt-recovery post-route-force restart-check restart-check-selftest
 
 eco: final
 	$(MAKE) --no-print-directory -C $(PROJECT_DIR) $(ECO_RESULTS)/6_final.gds
@@ -69,6 +70,7 @@ endef
 # Timing ECO
 $(ECO_RESULTS)/6_final.gds: $(ECO_INPUT).odb $(ECO_INPUT).sdc $(ECO_INPUT).spef \
 		$(PROJECT_DIR)/flow/eco.tcl $(ECO_WORK)/settings.txt
+	@echo "stage: timing ECO"
 	rm -rf $(ECO_WORK)/results $(ECO_WORK)/logs $(ECO_WORK)/reports $(ECO_WORK)/objects $(ECO_WORK)/report
 	mkdir -p $(ECO_RESULTS)
 	cp $(ECO_INPUT).odb $(ECO_RESULTS)/eco_input.odb
@@ -84,6 +86,7 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_INPUT).odb $(ECO_INPUT).sdc $(ECO_INPUT).spef 
 # Swapped cells keep their footprint and pin shapes, so the wires stay as they are
 # and the stage writes its database without routing.
 $(VT_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.gds $(PROJECT_DIR)/flow/vt_recovery.tcl $(VT_WORK)/settings.txt
+	@echo "stage: Vt recovery"
 	rm -rf $(VT_WORK)/results $(VT_WORK)/logs $(VT_WORK)/reports $(VT_WORK)/objects $(VT_WORK)/report
 	mkdir -p $(VT_RESULTS)
 	cp $(ECO_RESULTS)/6_final.odb $(VT_RESULTS)/vt_input.odb
@@ -94,3 +97,44 @@ $(VT_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.gds $(PROJECT_DIR)/flow/vt_rec
 		> $(VT_WORK)/vt.log 2>&1 || { tail -20 $(VT_WORK)/vt.log; false; }
 	grep '^vt: ' $(VT_WORK)/vt.log
 	$(call finish_stage,$(VT_FLOW),$(VT_WORK),$(VT_RESULTS),$(VT_RESULTS)/vt_input.sdc)
+
+# Final views
+# The picture comes last, so it stands for the whole set.
+$(FINAL_DIR)/tiler.png: $(VT_RESULTS)/6_final.gds $(PROJECT_DIR)/flow/stage_report.tcl $(PROJECT_DIR)/flow/picture.tcl
+	@echo "stage: final views"
+	rm -f $@
+	mkdir -p $(FINAL_DIR)
+	cp $(VT_RESULTS)/6_final.def $(FINAL_DIR)/tiler.def
+	cp $(VT_RESULTS)/6_final.gds $(FINAL_DIR)/tiler.gds
+	cp $(VT_RESULTS)/6_final.odb $(FINAL_DIR)/tiler.odb
+	cp $(VT_RESULTS)/6_final.v $(FINAL_DIR)/tiler.v
+	cp $(VT_RESULTS)/6_final.spef $(FINAL_DIR)/tiler.spef
+	cp $(VT_RESULTS)/6_final.sdc $(FINAL_DIR)/tiler.sdc
+	$(VT_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/stage_report.tcl STAGE_DB=6_final.odb STAGE_SDC=6_final.sdc \
+		REPORT_DIR=$(FINAL_DIR) > $(FINAL_DIR)/report.log 2>&1 || { tail -20 $(FINAL_DIR)/report.log; false; }
+	$(FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/picture.tcl $(PICTURE_TOOL_VARS) \
+		DEF_FILE=$(FINAL_DIR)/tiler.def IMAGE_FILE=$@ > $(FINAL_DIR)/picture.log 2>&1
+
+# Restart check
+# A call on a built tree must run no stage. Each stage prints a line as it starts,
+# "Running SCRIPT, stage NAME" in the flow and "stage: NAME" in our own rules.
+RESTART_LOG ?= $(FLOW_BUILD)/restart-check.log
+
+restart-check:
+	$(MAKE) --no-print-directory -C $(PROJECT_DIR) final-views > $(RESTART_LOG) 2>&1 || { tail -20 $(RESTART_LOG); false; }
+	@grep '^stage_stamps: ' $(RESTART_LOG)
+	@if grep -E '^(Running .*, stage |stage: )' $(RESTART_LOG); then \
+		echo "FAIL  restart: stages ran on a built tree, see $(RESTART_LOG)"; false; \
+	else \
+		echo "PASS  restart: no stage ran"; \
+	fi
+
+# The check must fail once the final views are out of date. The call that fails
+# makes them again, so the tree is built once more at the end.
+restart-check-selftest:
+	rm -f $(FINAL_DIR)/tiler.png
+	! $(MAKE) --no-print-directory -C $(PROJECT_DIR) restart-check RESTART_LOG=$(FLOW_BUILD)/restart-selftest.log \
+		> $(FLOW_BUILD)/restart-selftest.out 2>&1
+	cat $(FLOW_BUILD)/restart-selftest.out
+	grep -q '^FAIL  restart: stages ran' $(FLOW_BUILD)/restart-selftest.out
+	grep -qx 'stage: final views' $(FLOW_BUILD)/restart-selftest.log
