@@ -47,6 +47,11 @@ STAGE_SETTINGS := SYNTH_NETLIST_FILES PLATFORM ASAP7_USE_VT ADDITIONAL_LEFS ADDI
 	FILL_CELLS USE_FILL PRE_FINAL_REPORT_TCL GDS_ALLOW_EMPTY
 STAGE_STAMPS := $(FLOW_BUILD)/stamps
 
+# A layout thread count of its own for the self-tests of the flow's scripts. A
+# different LAYOUT_THREADS restarts every layout stage, since the router's results
+# depend on it.
+SELFTEST_THREADS ?= 2
+
 define restart_stages
 	mkdir -p $(STAGE_STAMPS)
 	$(FLOW) $(addprefix print-,$(STAGE_SETTINGS)) > $(STAGE_STAMPS)/settings.txt

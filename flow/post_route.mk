@@ -138,3 +138,38 @@ restart-check-selftest:
 	cat $(FLOW_BUILD)/restart-selftest.out
 	grep -q '^FAIL  restart: stages ran' $(FLOW_BUILD)/restart-selftest.out
 	grep -qx 'stage: final views' $(FLOW_BUILD)/restart-selftest.log
+
+# Vt recovery self-test
+# A buffer on SRAM pins is made a weak SLVT one in a copy of the stage's input,
+# whose output passes the slew limit at RVT while the SRAM pins stay within it. The
+# stage, limited to that cell, must keep it off RVT and end without a new miss.
+# VT_SELFTEST_SCRIPT names another version of the stage to run it against.
+VT_SELFTEST_WORK := $(FLOW_BUILD)/vt-selftest
+VT_SELFTEST_RESULTS = $(VT_SELFTEST_WORK)/results/asap7/tiler/base
+VT_SELFTEST_SCRIPT ?= $(PROJECT_DIR)/flow/vt_recovery.tcl
+VT_SELFTEST_FLOW = $(FLOW) WORK_HOME=$(VT_SELFTEST_WORK) NUM_CORES=$(SELFTEST_THREADS)
+
+.PHONY: vt-recovery-selftest
+
+vt-recovery-selftest: eco
+	rm -rf $(VT_SELFTEST_WORK)
+	mkdir -p $(VT_SELFTEST_RESULTS)
+	cp $(ECO_RESULTS)/6_final.odb $(VT_SELFTEST_RESULTS)/vt_input.odb
+	cp $(ECO_RESULTS)/6_final.sdc $(VT_SELFTEST_RESULTS)/vt_input.sdc
+	cp $(ECO_RESULTS)/6_final.spef $(VT_SELFTEST_RESULTS)/vt_input.spef
+	$(VT_SELFTEST_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/vt_weak_driver.tcl \
+		> $(VT_SELFTEST_WORK)/plant.log 2>&1 || { tail -20 $(VT_SELFTEST_WORK)/plant.log; false; }
+	grep '^vt_weak_driver: ' $(VT_SELFTEST_WORK)/plant.log
+	mv $(VT_SELFTEST_RESULTS)/planted.odb $(VT_SELFTEST_RESULTS)/vt_input.odb
+	@cell=$$(cat $(VT_SELFTEST_RESULTS)/planted.txt); \
+	$(VT_SELFTEST_FLOW) run RUN_SCRIPT=$(VT_SELFTEST_SCRIPT) RUN_LOG_NAME_STEM=6_vt VT_CANDIDATES=$$cell \
+		VT_SETUP_MARGIN=$(VT_SETUP_MARGIN) VT_GUARDED_MARGIN=$(VT_GUARDED_MARGIN) VT_HOLD_MARGIN=$(VT_HOLD_MARGIN) \
+		> $(VT_SELFTEST_WORK)/vt.log 2>&1; \
+	status=$$?; \
+	grep -E '^vt: .*(moved up|kept|rose)' $(VT_SELFTEST_WORK)/vt.log; \
+	swap=$$(grep "^$$cell " $(VT_SELFTEST_WORK)/reports/asap7/tiler/base/6_vt_swaps.txt 2>/dev/null); \
+	if test $$status -eq 0 && ! echo "$$swap" | grep -q '_R$$'; then \
+		echo "PASS  vt recovery: $$cell kept off RVT ($${swap:-not swapped}), no new slew miss"; \
+	else \
+		echo "FAIL  vt recovery: $$cell $${swap:+swapped as $$swap, }stage status $$status"; false; \
+	fi

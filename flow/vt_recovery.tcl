@@ -52,9 +52,13 @@ proc stage_figures {label} {
   return $cells
 }
 
+proc design_misses {} {
+  expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
+    + [sta::max_fanout_violation_count]}
+}
+
 set leakage_before [stage_figures before]
-set design_misses_before [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
-  + [sta::max_fanout_violation_count]}]
+set design_misses_before [design_misses]
 
 # Triangle bus and append loop
 # The architecture names these paths as the tightest, so they keep the larger margin.
@@ -224,11 +228,21 @@ proc worst_slew {pins} {
 }
 
 # Logic cells below RVT, off the clock networks
+# VT_CANDIDATES, where set, limits them to the cells that it names.
+set only [dict create]
+if {[info exists ::env(VT_CANDIDATES)]} {
+  foreach name $::env(VT_CANDIDATES) {
+    dict set only $name 1
+  }
+}
 set candidates {SL {} L {}}
 set skipped 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getType] ni $logic_types || ![regexp {_ASAP7_75t_(SL|L)$} [$master getName] -> flavour]} {
+    continue
+  }
+  if {[dict size $only] && ![dict exists $only [$inst getName]]} {
     continue
   }
   set clock 0
@@ -247,8 +261,11 @@ foreach inst [$block getInsts] {
 puts "vt: [llength [dict get $candidates SL]] SLVT and [llength [dict get $candidates L]] LVT candidates, $skipped clock, fixed or port cells left out"
 
 # A swap is timed at once and taken back unless every pin of its region keeps the
-# setup margin at SS, hold keeps its margin or loses nothing, and no load sees a
-# transition over the limit.
+# setup margin at SS, hold keeps its margin or loses nothing, no load sees a
+# transition over the limit, and the design has no more slew, capacitance or fanout
+# misses than before the stage. The last rule also holds the cell's own outputs,
+# which the loads do not show where they are SRAM pins, because the timer gives an
+# SRAM pin a transition about a quarter below its driver's.
 proc try_swap {inst flavour} {
   set from [$inst getMaster]
   set to [twin $from $flavour]
@@ -274,7 +291,8 @@ proc try_swap {inst flavour} {
   set hold [worst_of $pins slack_min]
   set slew [worst_slew $loads]
   if {$setup >= $required && ($hold >= $::hold_margin || $hold >= $hold_before)
-      && ($slew <= $::slew_limit || $slew <= $slew_before)} {
+      && ($slew <= $::slew_limit || $slew <= $slew_before)
+      && [design_misses] <= $::design_misses_before} {
     return 1
   }
   $inst swapMaster $from
@@ -421,8 +439,7 @@ dict for {name from} $swaps {
 close $report
 
 # Limits on slew, capacitance and fanout
-set design_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
-  + [sta::max_fanout_violation_count]}]
+set design_misses [design_misses]
 if {$design_misses > $design_misses_before} {
   error "vt: slew, capacitance or fanout misses rose from $design_misses_before to $design_misses"
 }
