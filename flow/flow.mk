@@ -114,6 +114,28 @@ cts: place
 grt: cts
 	$(FLOW) grt
 
+# Re-stitch self-test
+# A buffer is planted between an old lockup latch and the SI after it in a copy of
+# the clock tree stage's database, the re-stitch runs again on it, and the scan
+# shift check must trace and shift every chain. RESTITCH_SELFTEST_SCRIPT names
+# another version of the re-stitch to run it against.
+RESTITCH_SELFTEST_WORK := $(FLOW_BUILD)/restitch-selftest
+RESTITCH_SELFTEST_RESULTS = $(RESTITCH_SELFTEST_WORK)/results/asap7/tiler/base
+RESTITCH_SELFTEST_SCRIPT ?= $(PROJECT_DIR)/flow/scan_restitch.tcl
+
+.PHONY: scan-restitch-selftest
+
+scan-restitch-selftest: cts
+	rm -rf $(RESTITCH_SELFTEST_WORK)
+	mkdir -p $(RESTITCH_SELFTEST_RESULTS)
+	cp $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc $(RESTITCH_SELFTEST_RESULTS)/
+	$(FLOW) WORK_HOME=$(RESTITCH_SELFTEST_WORK) NUM_CORES=$(SELFTEST_THREADS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/latch_buffer.tcl \
+		RESTITCH_SCRIPT=$(RESTITCH_SELFTEST_SCRIPT) > $(RESTITCH_SELFTEST_WORK)/restitch.log 2>&1 \
+		|| { tail -20 $(RESTITCH_SELFTEST_WORK)/restitch.log; false; }
+	grep -E '^(latch_buffer: |scan_restitch: [0-9]+ flops)' $(RESTITCH_SELFTEST_WORK)/restitch.log
+	$(MAKE) --no-print-directory -C $(PROJECT_DIR) scan-shift CHECKS_BUILD=$(RESTITCH_SELFTEST_WORK)/checks \
+		CHECK_DEF=$(RESTITCH_SELFTEST_RESULTS)/restitched.def CHECK_NETLIST=$(RESTITCH_SELFTEST_RESULTS)/restitched.v
+
 # Detailed routing, fill cells, metal fill, final report and the merged GDS
 route: grt
 	$(FLOW) route

@@ -133,6 +133,25 @@ proc chain_wire {order} {
   return [ord::dbu_to_microns $length]
 }
 
+# Whether the net reaches back through buffers to a lockup latch
+proc behind_latch {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [driver_iterm $net]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {[string match DLL* [[$inst getMaster] getName]]} {
+      return 1
+    }
+    if {![is_buffer $inst]} {
+      return 0
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return 0
+}
+
 # Scan loads of a net, through buffers, inverters and lockup latches
 proc scan_loads {net} {
   set loads {}
@@ -160,7 +179,9 @@ proc scan_loads {net} {
 
 # Present chains
 # A flop's new successor hangs where its present one does, which may be behind
-# buffers that placement repair added to keep the SI wire off critical loads.
+# buffers that placement repair added to keep the SI wire off critical loads. Where
+# the present one lies behind a lockup latch, with or without buffers after it, the
+# flop's own output is the tap, because the latch goes.
 set ::old_latches {}
 set head_nets {}
 set tail_pins {}
@@ -181,7 +202,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set ::flop_tap($name) $output
     if {[llength $loads] == 1} {
       set tap [[lindex $loads 0] getNet]
-      if {![string match DLL* [[[[driver_iterm $tap] getInst] getMaster] getName]]} {
+      if {![behind_latch $tap]} {
         set ::flop_tap($name) $tap
       }
     }
@@ -419,11 +440,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 foreach name $flops {
   [[$block findInst $name] findITerm SI] disconnect
 }
+set latch_nets {}
 foreach latch [lsort -unique $::old_latches] {
   set output [[$latch findITerm Q] getNet]
   odb::dbInst_destroy $latch
-  if {$output ne "NULL" && [llength [$output getITerms]] == 0 && [llength [$output getBTerms]] == 0} {
-    odb::dbNet_destroy $output
+  if {$output ne "NULL"} {
+    lappend latch_nets $output
   }
 }
 
@@ -502,6 +524,11 @@ while {$again} {
       incr removed
       set again 1
     }
+  }
+}
+foreach net $latch_nets {
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
   }
 }
 global_connect
