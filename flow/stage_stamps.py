@@ -10,7 +10,8 @@ import sys
 # netlist of synthesis, or files under a folder that a setting names), the settings
 # that it reads, the helper scripts that its hooks source, and the step whose results
 # it takes. A setting whose value names existing files counts by their content. A
-# step without a parent follows the one above it.
+# step without a parent follows the last such step above it, and a step with one
+# is a side branch that no later step takes results from.
 STEPS = [
     ("synth", ["@SYNTH_NETLIST_FILES"], ["SYNTH_INPUTS"], [], None),
     ("1_synth", ["1_2_yosys.v", "1_2_yosys.sdc", "1_synth.odb", "1_synth.sdc"],
@@ -35,7 +36,7 @@ STEPS = [
     ("4_1_cts", ["4_1_cts.odb", "4_cts.odb", "4_cts.sdc"],
      ["PRE_CTS_TCL", "POST_CTS_TCL", "PROJECT_SDC", "SKIP_CTS_REPAIR_TIMING", "CTS_BUF_LIST",
       "CTS_ARGS", "SETUP_SLACK_MARGIN", "HOLD_SLACK_MARGIN", "TNS_END_PERCENT"],
-     ["port_clock.tcl", "input_delay.tcl", "scan_restitch.tcl"], "3_5_place_dp"),
+     ["port_clock.tcl", "input_delay.tcl", "scan_restitch.tcl"], None),
     ("5_1_grt", ["5_1_grt.odb", "5_1_grt.sdc"],
      ["MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER", "PRE_GLOBAL_ROUTE_TCL", "POST_GLOBAL_ROUTE_TCL",
       "GLOBAL_ROUTE_ARGS", "ROUTING_LAYER_ADJUSTMENT", "SKIP_INCREMENTAL_REPAIR",
