@@ -290,6 +290,44 @@ shows the counting failing on a layout whose ``clk`` drives nothing and on a
 sign-off report without its power figures.
 
 
+Flow self-tests
+===============
+
+Three rules of the layout flow have self-tests of their own. They run outside
+CI on a built tree (``make final-views``), take their sessions' thread count
+from ``SELFTEST_THREADS`` (2), and each was seen to fail on its bad input with
+the rule before its fix (run records SRAM clock gating trial and Stage
+restarts).
+
+Vt recovery takes a swap back when the design's count of slew, capacitance or
+fanout misses rises, so a cell's own output is held as well as its loads. The
+loads alone did not show it where they are SRAM pins, whose transition the timer
+gives about a quarter below their driver's. ``make vt-recovery-selftest`` copies
+the stage's input and makes a buffer that drives SRAM pins alone a BUFx2 at
+SLVT, whose output stays within the 320 ps limit at SLVT and passes it at RVT
+while the SRAM pins stay within it. On the build of commit b21856b that is
+``rebuffer2316`` on nine ``wmask_in`` pins, with 242 ps at SLVT, 346 ps at RVT
+and 260 ps at the SRAM pins. The stage then runs on that cell alone
+(``VT_CANDIDATES``), and it must keep the cell off RVT and end without a new
+miss. The new rule sends it to LVT. The old rule took RVT and the stage stopped
+at its last check (misses rose from 0 to 1).
+
+The scan re-stitch keeps a flop's own output as its tap where its successor
+lies behind an old lockup latch, with or without buffers after the latch.
+``make scan-restitch-selftest`` copies the clock tree stage's database, puts a
+buffer between a lockup latch and the SI after it, runs the re-stitch on it
+again, and passes it to the scan shift check, which must trace and shift all 16
+chains. With the old rule the flop before the latch got the buffer's output as
+its tap, the buffer lost its driver with the latch, and the trace stopped
+(chain 0: 0 scan loads after 36 flops). Without the planted buffer both rules
+give the same netlist.
+
+Stages are restarted by the content of their inputs, the timing ECO, Vt
+recovery and the final views included. ``make restart-check`` calls ``make
+final-views`` and fails when any stage prints its start line, so on a built
+tree it must pass. ``make restart-check-selftest`` removes the final views'
+picture and requires the check to fail with the final views made again.
+
 Release 1.2 bench
 =================
 

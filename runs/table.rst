@@ -40,6 +40,7 @@ release 1.2 (ea260ee),     sign-off        +13.4     0.0       +8.9      1      
 release 1.1
 release 1.2 (ea260ee),     ECO sign-off    +13.4     0.0       +8.9      1         0          9,519
 ECO
+stage restarts (8026117)   final views     +4.9      0.0       +9.6      5         0          9,550
 =========================  ==============  ========  ========  ========  ========  =========  ==========
 
 The first placement's area follows from its placed utilization (58.8% of 18,796 um2,
@@ -59,4 +60,9 @@ which rebuilt release 1.1 and made the ECO on its database (run record
 Release 1.2). The ECO's overflow is that of
 release 1.1's global route, since the ECO's incremental global route added no
 marker; its area counts the ECO's ten cells less the five removed.
+
+The stage restarts row is the rebuild from the clock tree with the re-stitch
+fix, on a copy of a build of commit b21856b (run record Stage restarts). Its
+views came out equal to that build's, so the row holds for both. It was not
+signed off.
 
