@@ -294,10 +294,11 @@ Flow self-tests
 ===============
 
 Three rules of the layout flow have self-tests of their own. They run outside
-CI on a built tree (``make final-views``), take their sessions' thread count
-from ``SELFTEST_THREADS`` (2), and each was seen to fail on its bad input with
-the rule before its fix (run records SRAM clock gating trial and Stage
-restarts).
+CI on a built tree (``make final-views``) and take their sessions' thread count
+from ``SELFTEST_THREADS`` (2). The first two were seen to fail with the rules
+before their fixes, which had stopped the SRAM clock gating trial (run record
+SRAM clock gating trial), and the third on a tree with a stage out of date (run
+record Stage restarts). Each took under a minute on the build of commit b21856b.
 
 Vt recovery takes a swap back when the design's count of slew, capacitance or
 fanout misses rises, so a cell's own output is held as well as its loads. The
