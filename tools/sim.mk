@@ -19,3 +19,6 @@ bench_run = $(1)/bench +verilator+seed+1 $(2) > $(3) 2>&1
 
 # The same with every register and memory starting at zero: $(call bench_run_zeros,FOLDER,PLUSARGS,LOG)
 bench_run_zeros = $(1)/bench +verilator+seed+1 +verilator+rand+reset+0 $(2) > $(3) 2>&1
+
+# A text macro for the simulator: $(call sim_define,NAME)
+sim_define = +define+$(1)
