@@ -19,6 +19,7 @@ include flow/handoff.mk
 include flow/picture.mk
 include flow/counts.mk
 include checks/checks.mk
+include checks/gating/gating.mk
 
 .PHONY: ci test cases-check model-test bench-signoff mutants early
 

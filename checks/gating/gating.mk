@@ -1,0 +1,100 @@
+# Checks of the clock gating of release 1.3: state RAM shadow, release 1.2 lockstep
+# Include after tb/bench.mk and checks/checks.mk. Each check prints one PASS or FAIL line.
+
+GATING_DIR := $(PROJECT_DIR)/checks/gating
+GATING_BUILD := $(PROJECT_DIR)/build/gating
+GATING_THREADS ?= 3
+RELEASE12_COMMIT ?= ea260ee
+
+# The bench's own runs, then longer and denser L2 stalls
+GATING_STALL_RUNS := '+test=random +seed=3 +stall_pct=60' '+test=random +seed=4 +stall_pct=90' \
+	'+test=workload +stall_pct=40' '+test=lists +stall_pct=80'
+GATING_PLANT_RUNS := '+test=workload +latency_min=60' '+test=random +seed=2 +stall_pct=30'
+
+gating_run_list = { $(BENCH_RUN_LIST); for arguments in $(GATING_STALL_RUNS); do echo "$$arguments"; done; }
+
+# Every run of a build, each judged by its closing lines:
+# $(call gating_runs,FOLDER,RUNNER,PASS_PATTERN,PASS_COUNT,NAME)
+gating_runs = $(gating_run_list) | { status=0; runs=0; while read -r arguments; do \
+	$(bench_name); log=$(1)/run.$$name.log; runs=$$((runs + 1)); \
+	$(call $(2),$(1),$$arguments +period_ns=$(BENCH_PERIOD),$$log); \
+	passes=$$(grep -c '$(3)' $$log); \
+	if grep -vE '^(SHADOW|LOCKSTEP) ' $$log | tail -n 20 | grep -v '^- ' | grep -v '^$$' | tail -n 1 | grep -q '^BENCH PASS$$' && [ $$passes -eq $(4) ]; then \
+		echo "  $$name: BENCH PASS, $$passes of $(4) $(5) checks passed"; \
+	else echo "  $$name: $$(grep -E '^BENCH |FAIL' $$log | head -3 | tr '\n' ' ')"; grep -m 3 'MISMATCH' $$log | sed 's/^/    /'; status=1; fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "PASS  $(5): $$runs bench runs"; else echo "FAIL  $(5): see $(1)"; fi; exit $$status; }
+
+# A planted copy must fail at least one run with the given line:
+# $(call gating_plant,FOLDER,RUNNER,SOURCES,PATTERN,NAME)
+gating_plant = $(call bench_build,$(1),$(3),$(GATING_THREADS)) && \
+	{ caught=""; for arguments in $(GATING_PLANT_RUNS); do \
+		$(bench_name); log=$(1)/run.$$name.log; \
+		$(call $(2),$(1),$$arguments +period_ns=$(BENCH_PERIOD),$$log); \
+		echo "  $$name: $$(grep -m 1 -E '$(4)' $$log) $$(grep -E '^BENCH (PASS|FAIL)' $$log | head -1)"; \
+		grep -qE '$(4)' $$log && caught="$$caught $$name"; \
+	done; \
+	if [ -n "$$caught" ]; then echo "PASS  $(5): caught in$$caught"; else echo "FAIL  $(5): not caught"; false; fi; }
+
+.PHONY: gating-checks gating-checks-selftest gating-shadow gating-shadow-selftest gating-lockstep gating-lockstep-selftest
+
+gating-checks:
+	@status=0; for check in gating-shadow gating-lockstep reset-outputs; do $(CHECKS_MAKE) $$check || status=1; done; exit $$status
+
+gating-checks-selftest:
+	@status=0; for check in gating-shadow-selftest gating-lockstep-selftest; do $(CHECKS_MAKE) $$check || status=1; done; exit $$status
+
+# State RAM shadow: the loop stage's word against a copy of each RAM
+SHADOW_SOURCES = $(BENCH_MODELS) $(BENCH_RTL) $(GATING_DIR)/state_shadow.sv $(BENCH_FILES)
+
+gating-shadow:
+	@$(call bench_build,$(GATING_BUILD)/shadow,$(SHADOW_SOURCES),$(GATING_THREADS))
+	@$(call gating_runs,$(GATING_BUILD)/shadow,bench_run,^SHADOW PASS,4,gating shadow)
+
+# Three bypass faults in copies of the bank: held_word from the raw RAM output, and the
+# forwarding and older copies left out of the word select
+PLANT_BUILD := $(GATING_BUILD)/shadow-selftest
+PLANTS ?= held forward older
+
+gating-shadow-selftest:
+	@status=0; for plant in $(PLANTS); do \
+		mkdir -p $(PLANT_BUILD)/$$plant; \
+		sed -f $(GATING_DIR)/plants/$$plant.sed rtl/bin_bank.sv > $(PLANT_BUILD)/$$plant/bin_bank.sv; \
+		if cmp -s rtl/bin_bank.sv $(PLANT_BUILD)/$$plant/bin_bank.sv; then echo "FAIL  gating shadow self-test: plant $$plant changed nothing"; status=1; continue; fi; \
+		$(call gating_plant,$(PLANT_BUILD)/$$plant,bench_run,$(BENCH_MODELS) $(subst rtl/bin_bank.sv,$(PLANT_BUILD)/$$plant/bin_bank.sv,$(BENCH_RTL)) $(GATING_DIR)/state_shadow.sv $(BENCH_FILES),^SHADOW FAIL,gating shadow self-test $$plant) || status=1; \
+	done; exit $$status
+
+# Release 1.2 in lockstep with the current RTL, from all-zero registers so that both start alike
+RELEASE12_RTL := $(GATING_BUILD)/release12/rtl
+LOCKSTEP_SOURCES = $(BENCH_MODELS) $(BENCH_RTL) $(wildcard $(RELEASE12_RTL)/*.sv) $(GATING_DIR)/lockstep.sv $(BENCH_FILES)
+
+.PHONY: release12-rtl
+release12-rtl:
+	@rm -rf $(RELEASE12_RTL)
+	@python3 $(GATING_DIR)/release12.py --commit $(RELEASE12_COMMIT) --output $(RELEASE12_RTL) \
+		|| { echo "FAIL  gating lockstep: no release 1.2 RTL"; false; }
+
+gating-lockstep: release12-rtl
+	@$(CHECKS_MAKE) gating-lockstep-runs
+
+.PHONY: gating-lockstep-runs
+gating-lockstep-runs:
+	@$(call bench_build,$(GATING_BUILD)/lockstep,$(LOCKSTEP_SOURCES),$(GATING_THREADS))
+	@$(call gating_runs,$(GATING_BUILD)/lockstep,bench_run_zeros,^LOCKSTEP PASS,1,gating lockstep)
+
+# Two faults in copies of the current RTL: the list base of the pass never loads, and the
+# action record skips HEAD and FLUSH
+LOCKSTEP_PLANT_BUILD := $(GATING_BUILD)/lockstep-selftest
+
+gating-lockstep-selftest: release12-rtl
+	@$(CHECKS_MAKE) gating-lockstep-selftest-runs
+
+.PHONY: gating-lockstep-selftest-runs
+gating-lockstep-selftest-runs:
+	@status=0; for plant in base:list_builder action:bin_bank; do \
+		name=$${plant%%:*}; file=$${plant##*:}; folder=$(LOCKSTEP_PLANT_BUILD)/$$name; mkdir -p $$folder; \
+		sed -f $(GATING_DIR)/plants/$$name.sed rtl/$$file.sv > $$folder/$$file.sv; \
+		if cmp -s rtl/$$file.sv $$folder/$$file.sv; then echo "FAIL  gating lockstep self-test: plant $$name changed nothing"; status=1; continue; fi; \
+		sources=$$(echo "$(LOCKSTEP_SOURCES)" | sed "s| rtl/$$file.sv| $$folder/$$file.sv|"); \
+		$(call gating_plant,$$folder,bench_run_zeros,$$sources,^LOCKSTEP FAIL,gating lockstep self-test $$name) || status=1; \
+	done; exit $$status
