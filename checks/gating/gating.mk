@@ -92,9 +92,9 @@ gating-lockstep-selftest: release12-rtl
 .PHONY: gating-lockstep-selftest-runs
 gating-lockstep-selftest-runs:
 	@status=0; for plant in base:list_builder action:bin_bank; do \
-		name=$${plant%%:*}; file=$${plant##*:}; folder=$(LOCKSTEP_PLANT_BUILD)/$$name; mkdir -p $$folder; \
-		sed -f $(GATING_DIR)/plants/$$name.sed rtl/$$file.sv > $$folder/$$file.sv; \
-		if cmp -s rtl/$$file.sv $$folder/$$file.sv; then echo "FAIL  gating lockstep self-test: plant $$name changed nothing"; status=1; continue; fi; \
+		plant_name=$${plant%%:*}; file=$${plant##*:}; folder=$(LOCKSTEP_PLANT_BUILD)/$$plant_name; mkdir -p $$folder; \
+		sed -f $(GATING_DIR)/plants/$$plant_name.sed rtl/$$file.sv > $$folder/$$file.sv; \
+		if cmp -s rtl/$$file.sv $$folder/$$file.sv; then echo "FAIL  gating lockstep self-test: plant $$plant_name changed nothing"; status=1; continue; fi; \
 		sources=$$(echo "$(LOCKSTEP_SOURCES)" | sed "s| rtl/$$file.sv| $$folder/$$file.sv|"); \
-		$(call gating_plant,$$folder,bench_run_zeros,$$sources,^LOCKSTEP FAIL,gating lockstep self-test $$name) || status=1; \
+		$(call gating_plant,$$folder,bench_run_zeros,$$sources,^LOCKSTEP FAIL,gating lockstep self-test $$plant_name) || status=1; \
 	done; exit $$status
