@@ -39,10 +39,10 @@ gating_plant = $(call bench_build,$(1),$(3),$(GATING_THREADS)) && \
 .PHONY: gating-checks gating-checks-selftest gating-shadow gating-shadow-selftest gating-lockstep gating-lockstep-selftest
 
 gating-checks:
-	@status=0; for check in gating-shadow gating-lockstep reset-outputs; do $(CHECKS_MAKE) $$check || status=1; done; exit $$status
+	@status=0; for check in gating-shadow gating-lockstep gating-clear-reset reset-outputs; do $(CHECKS_MAKE) $$check || status=1; done; exit $$status
 
 gating-checks-selftest:
-	@status=0; for check in gating-shadow-selftest gating-lockstep-selftest; do $(CHECKS_MAKE) $$check || status=1; done; exit $$status
+	@status=0; for check in gating-shadow-selftest gating-lockstep-selftest gating-clear-reset-selftest; do $(CHECKS_MAKE) $$check || status=1; done; exit $$status
 
 # State RAM shadow: the loop stage's word against a copy of each RAM
 SHADOW_SOURCES = $(BENCH_MODELS) $(BENCH_RTL) $(GATING_DIR)/state_shadow.sv $(BENCH_FILES)
@@ -98,3 +98,30 @@ gating-lockstep-selftest-runs:
 		sources=$$(echo "$(LOCKSTEP_SOURCES)" | sed "s| rtl/$$file.sv| $$folder/$$file.sv|"); \
 		$(call gating_plant,$$folder,bench_run_zeros,$$sources,^LOCKSTEP FAIL,gating lockstep self-test $$plant_name) || status=1; \
 	done; exit $$status
+
+# Clear copies of the register slave from power-up and after each reset in mid-pass, four-state,
+# on the RTL and on the synthesized netlist
+CLEAR_NETLIST ?= $(SYNTH_DIR)/tiler.v
+CLEAR_BUILD := $(GATING_BUILD)/clear
+CLEAR_RTL_SOURCES = $(GATING_DIR)/clear_reset_tb.sv $(RTL_FILES) $(MACRO_MODELS) $(wildcard $(PROJECT_DIR)/tb/cells/*.sv)
+
+.PHONY: gating-clear-reset gating-clear-reset-selftest
+
+gating-clear-reset: $(CELL_MODELS)
+	@mkdir -p $(CLEAR_BUILD)
+	@status=0; \
+	$(call check_simulation,clear_reset_tb,$(CLEAR_RTL_SOURCES),$(CLEAR_BUILD)/cache-rtl) \
+		> $(CLEAR_BUILD)/rtl.log 2>&1; $(call verdict,clear copies,$(CLEAR_BUILD)/rtl.log) || status=1; \
+	test -f $(CLEAR_NETLIST) || { echo "FAIL  clear copies: no netlist at $(CLEAR_NETLIST)"; exit 1; }; \
+	$(call check_netlist_simulation,clear_reset_tb,$(GATING_DIR)/clear_reset_tb.sv $(CLEAR_NETLIST) $(CELL_MODELS) $(MACRO_MODELS),$(CLEAR_BUILD)/cache-netlist,,$(call sim_define,NETLIST)) \
+		> $(CLEAR_BUILD)/netlist.log 2>&1; $(call verdict,clear copies,$(CLEAR_BUILD)/netlist.log) || status=1; \
+	grep -h '^CLEAR RESET unknown' $(CLEAR_BUILD)/rtl.log $(CLEAR_BUILD)/netlist.log | sed 's/^/  /'; \
+	exit $$status
+
+# The RTL with the sticky status bits reset to unknown
+gating-clear-reset-selftest:
+	@mkdir -p $(CLEAR_BUILD)/selftest
+	@sed -f $(GATING_DIR)/plants/sticky.sed $(PROJECT_DIR)/rtl/axil_regs.sv > $(CLEAR_BUILD)/selftest/axil_regs.sv
+	@! cmp -s $(PROJECT_DIR)/rtl/axil_regs.sv $(CLEAR_BUILD)/selftest/axil_regs.sv
+	@$(call check_simulation,clear_reset_tb,$(subst $(PROJECT_DIR)/rtl/axil_regs.sv,$(CLEAR_BUILD)/selftest/axil_regs.sv,$(CLEAR_RTL_SOURCES)),$(CLEAR_BUILD)/selftest/cache) \
+		> $(CLEAR_BUILD)/selftest/run.log 2>&1; $(call expect_failure,$(CLEAR_BUILD)/selftest/run.log,^FAIL  clear copies: .*STATUS reads)

@@ -1,0 +1,2 @@
+# The sticky status bits reset to unknown
+s/sticky <= '0;/sticky <= 'x;/
