@@ -39,10 +39,10 @@ gating_plant = $(call bench_build,$(1),$(3),$(GATING_THREADS)) && \
 .PHONY: gating-checks gating-checks-selftest gating-shadow gating-shadow-selftest gating-lockstep gating-lockstep-selftest
 
 gating-checks:
-	@status=0; for check in gating-shadow gating-lockstep gating-clear-reset reset-outputs; do $(CHECKS_MAKE) $$check || status=1; done; exit $$status
+	@status=0; for check in gating-state-ram gating-shadow gating-lockstep gating-clear-reset reset-outputs; do $(CHECKS_MAKE) $$check || status=1; done; exit $$status
 
 gating-checks-selftest:
-	@status=0; for check in gating-shadow-selftest gating-lockstep-selftest gating-clear-reset-selftest; do $(CHECKS_MAKE) $$check || status=1; done; exit $$status
+	@status=0; for check in gating-state-ram-selftest gating-shadow-selftest gating-lockstep-selftest gating-clear-reset-selftest; do $(CHECKS_MAKE) $$check || status=1; done; exit $$status
 
 # State RAM shadow: the loop stage's word against a copy of each RAM
 SHADOW_SOURCES = $(BENCH_MODELS) $(BENCH_RTL) $(GATING_DIR)/state_shadow.sv $(BENCH_FILES)
@@ -125,3 +125,24 @@ gating-clear-reset-selftest:
 	@! cmp -s $(PROJECT_DIR)/rtl/axil_regs.sv $(CLEAR_BUILD)/selftest/axil_regs.sv
 	@$(call check_simulation,clear_reset_tb,$(subst $(PROJECT_DIR)/rtl/axil_regs.sv,$(CLEAR_BUILD)/selftest/axil_regs.sv,$(CLEAR_RTL_SOURCES)),$(CLEAR_BUILD)/selftest/cache) \
 		> $(CLEAR_BUILD)/selftest/run.log 2>&1; $(call expect_failure,$(CLEAR_BUILD)/selftest/run.log,^FAIL  clear copies: .*STATUS reads)
+
+# State RAM wrapper alone, four-state
+STATE_RAM_BUILD := $(GATING_BUILD)/state-ram
+STATE_RAM_SOURCES = $(GATING_DIR)/state_ram_tb.sv $(PROJECT_DIR)/rtl/state_ram.sv $(PROJECT_DIR)/rtl/clock_gate.sv \
+	$(PROJECT_DIR)/tb/cells/ICGx1_ASAP7_75t_R.sv
+
+.PHONY: gating-state-ram gating-state-ram-selftest
+
+gating-state-ram:
+	@mkdir -p $(STATE_RAM_BUILD)
+	@$(call check_simulation,state_ram_tb,$(STATE_RAM_SOURCES) $(PROJECT_DIR)/tb/macros/fakeregfile_128x64.sv,$(STATE_RAM_BUILD)/cache) \
+		> $(STATE_RAM_BUILD)/run.log 2>&1; $(call verdict,state RAM gates,$(STATE_RAM_BUILD)/run.log)
+
+# A copy of the macro model that returns the old word on a same-edge read
+gating-state-ram-selftest:
+	@mkdir -p $(STATE_RAM_BUILD)/selftest
+	@sed -f $(GATING_DIR)/plants/collision.sed $(PROJECT_DIR)/tb/macros/fakeregfile_128x64.sv > $(STATE_RAM_BUILD)/selftest/fakeregfile_128x64.sv
+	@! cmp -s $(PROJECT_DIR)/tb/macros/fakeregfile_128x64.sv $(STATE_RAM_BUILD)/selftest/fakeregfile_128x64.sv
+	@$(call check_simulation,state_ram_tb,$(STATE_RAM_SOURCES) $(STATE_RAM_BUILD)/selftest/fakeregfile_128x64.sv,$(STATE_RAM_BUILD)/selftest/cache) \
+		> $(STATE_RAM_BUILD)/selftest/run.log 2>&1; $(call expect_failure,$(STATE_RAM_BUILD)/selftest/run.log,^FAIL  state RAM gates: 1 of 8)
+	@grep '^STATE RAM' $(STATE_RAM_BUILD)/selftest/run.log | sed 's/^/  /'
