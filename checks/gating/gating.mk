@@ -39,10 +39,10 @@ gating_plant = $(call bench_build,$(1),$(3),$(GATING_THREADS)) && \
 .PHONY: gating-checks gating-checks-selftest gating-shadow gating-shadow-selftest gating-lockstep gating-lockstep-selftest
 
 gating-checks:
-	@status=0; for check in gating-state-ram gating-shadow gating-lockstep gating-clear-reset reset-outputs; do $(CHECKS_MAKE) $$check || status=1; done; exit $$status
+	@status=0; for check in gating-state-ram gating-shadow gating-lockstep gating-pass-config gating-clear-reset reset-outputs; do $(CHECKS_MAKE) $$check || status=1; done; exit $$status
 
 gating-checks-selftest:
-	@status=0; for check in gating-state-ram-selftest gating-shadow-selftest gating-lockstep-selftest gating-clear-reset-selftest; do $(CHECKS_MAKE) $$check || status=1; done; exit $$status
+	@status=0; for check in gating-state-ram-selftest gating-shadow-selftest gating-lockstep-selftest gating-pass-config-selftest gating-clear-reset-selftest; do $(CHECKS_MAKE) $$check || status=1; done; exit $$status
 
 # State RAM shadow: the loop stage's word against a copy of each RAM
 SHADOW_SOURCES = $(BENCH_MODELS) $(BENCH_RTL) $(GATING_DIR)/state_shadow.sv $(BENCH_FILES)
@@ -146,3 +146,22 @@ gating-state-ram-selftest:
 	@$(call check_simulation,state_ram_tb,$(STATE_RAM_SOURCES) $(STATE_RAM_BUILD)/selftest/fakeregfile_128x64.sv,$(STATE_RAM_BUILD)/selftest/cache) \
 		> $(STATE_RAM_BUILD)/selftest/run.log 2>&1; $(call expect_failure,$(STATE_RAM_BUILD)/selftest/run.log,^FAIL  state RAM gates: 1 of 8)
 	@grep '^STATE RAM' $(STATE_RAM_BUILD)/selftest/run.log | sed 's/^/  /'
+
+# List base of the pass: marker-only passes, a write in mid-pass and each reset in mid-pass
+PASS_CONFIG_BUILD := $(GATING_BUILD)/pass-config
+PASS_CONFIG_SOURCES = $(GATING_DIR)/pass_config_tb.sv $(MACRO_MODELS) $(wildcard $(PROJECT_DIR)/tb/cells/*.sv)
+
+.PHONY: gating-pass-config gating-pass-config-selftest
+
+gating-pass-config:
+	@mkdir -p $(PASS_CONFIG_BUILD)
+	@$(call check_simulation,pass_config_tb,$(PASS_CONFIG_SOURCES) $(RTL_FILES),$(PASS_CONFIG_BUILD)/cache) \
+		> $(PASS_CONFIG_BUILD)/run.log 2>&1; $(call verdict,pass configuration,$(PASS_CONFIG_BUILD)/run.log)
+
+# The list base gate never opens
+gating-pass-config-selftest:
+	@mkdir -p $(PASS_CONFIG_BUILD)/selftest
+	@sed -f $(GATING_DIR)/plants/base.sed $(PROJECT_DIR)/rtl/list_builder.sv > $(PASS_CONFIG_BUILD)/selftest/list_builder.sv
+	@! cmp -s $(PROJECT_DIR)/rtl/list_builder.sv $(PASS_CONFIG_BUILD)/selftest/list_builder.sv
+	@$(call check_simulation,pass_config_tb,$(PASS_CONFIG_SOURCES) $(subst $(PROJECT_DIR)/rtl/list_builder.sv,$(PASS_CONFIG_BUILD)/selftest/list_builder.sv,$(RTL_FILES)),$(PASS_CONFIG_BUILD)/selftest/cache) \
+		> $(PASS_CONFIG_BUILD)/selftest/run.log 2>&1; $(call expect_failure,$(PASS_CONFIG_BUILD)/selftest/run.log,^FAIL  pass configuration: 7 of 7)
