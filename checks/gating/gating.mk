@@ -19,7 +19,7 @@ gating_runs = $(gating_run_list) | { status=0; runs=0; while read -r arguments; 
 	$(bench_name); log=$(1)/run.$$name.log; runs=$$((runs + 1)); \
 	$(call $(2),$(1),$$arguments +period_ns=$(BENCH_PERIOD),$$log); \
 	passes=$$(grep -c '$(3)' $$log); \
-	if grep -vE '^(SHADOW|LOCKSTEP) ' $$log | tail -n 20 | grep -v '^- ' | grep -v '^$$' | tail -n 1 | grep -q '^BENCH PASS$$' && [ $$passes -eq $(4) ]; then \
+	if grep -vE '^(SHADOW|LOCKSTEP|INJECT) ' $$log | tail -n 20 | grep -v '^- ' | grep -v '^$$' | tail -n 1 | grep -q '^BENCH PASS$$' && [ $$passes -eq $(4) ]; then \
 		echo "  $$name: BENCH PASS, $$passes of $(4) $(5) checks passed"; \
 	else echo "  $$name: $$(grep -E '^BENCH |FAIL' $$log | head -3 | tr '\n' ' ')"; grep -m 3 'MISMATCH' $$log | sed 's/^/    /'; status=1; fi; \
 	done; \
@@ -165,3 +165,32 @@ gating-pass-config-selftest:
 	@! cmp -s $(PROJECT_DIR)/rtl/list_builder.sv $(PASS_CONFIG_BUILD)/selftest/list_builder.sv
 	@$(call check_simulation,pass_config_tb,$(PASS_CONFIG_SOURCES) $(subst $(PROJECT_DIR)/rtl/list_builder.sv,$(PASS_CONFIG_BUILD)/selftest/list_builder.sv,$(RTL_FILES)),$(PASS_CONFIG_BUILD)/selftest/cache) \
 		> $(PASS_CONFIG_BUILD)/selftest/run.log 2>&1; $(call expect_failure,$(PASS_CONFIG_BUILD)/selftest/run.log,^FAIL  pass configuration: 7 of 7)
+
+# Random values in the bank's gated fields while unqualified, with the shadow and the lockstep
+INJECT_BUILD := $(GATING_BUILD)/inject
+inject_bank = { sed -f $(GATING_DIR)/plants/inject.sed $(1) | sed '$$d'; cat $(GATING_DIR)/inject_bank.svh; echo endmodule; } > $(2)
+inject_sources = $(BENCH_MODELS) $(subst rtl/bin_bank.sv,$(1),$(BENCH_RTL)) $(wildcard $(RELEASE12_RTL)/*.sv) \
+	$(GATING_DIR)/state_shadow.sv $(GATING_DIR)/lockstep.sv $(BENCH_FILES)
+
+.PHONY: gating-inject gating-inject-runs gating-inject-selftest gating-inject-selftest-runs
+
+gating-inject: release12-rtl
+	@$(CHECKS_MAKE) gating-inject-runs
+
+gating-inject-runs:
+	@mkdir -p $(INJECT_BUILD)
+	@$(call inject_bank,rtl/bin_bank.sv,$(INJECT_BUILD)/bin_bank.sv)
+	@test $$(grep -c 'always @(posedge [a-z]*_clock)' $(INJECT_BUILD)/bin_bank.sv) -eq 5 || { echo "FAIL  gating injection: the bank's gated blocks not found"; false; }
+	@$(call bench_build,$(INJECT_BUILD),$(call inject_sources,$(INJECT_BUILD)/bin_bank.sv),$(GATING_THREADS))
+	@$(call gating_runs,$(INJECT_BUILD),bench_run_zeros,^\(SHADOW\|LOCKSTEP\) PASS,5,gating injection)
+
+# A reader that takes the loop stage's fields without its command
+gating-inject-selftest: release12-rtl
+	@$(CHECKS_MAKE) gating-inject-selftest-runs
+
+gating-inject-selftest-runs:
+	@mkdir -p $(INJECT_BUILD)/selftest
+	@sed -f $(GATING_DIR)/plants/full.sed rtl/bin_bank.sv > $(INJECT_BUILD)/selftest/planted.sv
+	@! cmp -s rtl/bin_bank.sv $(INJECT_BUILD)/selftest/planted.sv
+	@$(call inject_bank,$(INJECT_BUILD)/selftest/planted.sv,$(INJECT_BUILD)/selftest/bin_bank.sv)
+	@$(call gating_plant,$(INJECT_BUILD)/selftest,bench_run_zeros,$(call inject_sources,$(INJECT_BUILD)/selftest/bin_bank.sv),^(SHADOW|LOCKSTEP) FAIL,gating injection self-test)
