@@ -1,4 +1,4 @@
-# Checks of the clock gating of release 1.3: state RAM shadow, release 1.2 lockstep
+# Checks of the clock gating of release 1.3
 # Include after tb/bench.mk and checks/checks.mk. Each check prints one PASS or FAIL line.
 
 GATING_DIR := $(PROJECT_DIR)/checks/gating
@@ -39,10 +39,10 @@ gating_plant = $(call bench_build,$(1),$(3),$(GATING_THREADS)) && \
 .PHONY: gating-checks gating-checks-selftest gating-shadow gating-shadow-selftest gating-lockstep gating-lockstep-selftest
 
 gating-checks:
-	@status=0; for check in gating-state-ram gating-shadow gating-lockstep gating-pass-config gating-clear-reset reset-outputs; do $(CHECKS_MAKE) $$check || status=1; done; exit $$status
+	@status=0; for check in gating-state-ram gating-shadow gating-lockstep gating-inject gating-pass-config gating-clear-reset; do $(CHECKS_MAKE) $$check || status=1; done; exit $$status
 
 gating-checks-selftest:
-	@status=0; for check in gating-state-ram-selftest gating-shadow-selftest gating-lockstep-selftest gating-pass-config-selftest gating-clear-reset-selftest; do $(CHECKS_MAKE) $$check || status=1; done; exit $$status
+	@status=0; for check in gating-state-ram-selftest gating-shadow-selftest gating-lockstep-selftest gating-inject-selftest gating-pass-config-selftest gating-clear-reset-selftest; do $(CHECKS_MAKE) $$check || status=1; done; exit $$status
 
 # State RAM shadow: the loop stage's word against a copy of each RAM
 SHADOW_SOURCES = $(BENCH_MODELS) $(BENCH_RTL) $(GATING_DIR)/state_shadow.sv $(BENCH_FILES)
@@ -107,7 +107,7 @@ CLEAR_RTL_SOURCES = $(GATING_DIR)/clear_reset_tb.sv $(RTL_FILES) $(MACRO_MODELS)
 
 .PHONY: gating-clear-reset gating-clear-reset-selftest
 
-gating-clear-reset: $(CELL_MODELS)
+gating-clear-reset: $(CELL_MODELS) $(CLEAR_NETLIST)
 	@mkdir -p $(CLEAR_BUILD)
 	@status=0; \
 	$(call check_simulation,clear_reset_tb,$(CLEAR_RTL_SOURCES),$(CLEAR_BUILD)/cache-rtl) \
