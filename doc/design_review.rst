@@ -538,3 +538,209 @@ below are where the plan failed.
      - minor
      - The bench patch landed with the stage.
      - fixed; covered by CI's patch step.
+
+
+Release 1.3 clock gating review
+===============================
+
+Release 1.3 puts a clock gate on each of the twelve SRAM clock pins and on
+the register groups of the back end and the register slave that hold their
+value in many cycles (the specification, section Clock gating). One reviewer
+who had no part in the work read the requirements, the plan, the earlier
+review and the specification's sections on modes, resets, scan, the append
+loop, the banks, the queues, the clock structure and clock gating, and no
+RTL. The reviewer found no logic fault in the specification. The three major
+cases are timing and count margins that the specification's own figures put
+at or near a release target. The verification cases were then written from
+the specification and run on the RTL. The checks named ``make gating-*`` are
+described in the Mures-TLR verification plan, section Release 1.3 clock
+gating checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 9 29 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or decision
+     - Status and cover
+   * - G1
+     - The new register-tree gates in the banks and the pass sequencer take
+       ``move`` through one more AND gate, with their clock about 90 ps
+       earlier than the flops that launch it. With OCV the estimate leaves
+       +10 to +30 ps at SS before Vt recovery, and a late enable gives a
+       wrong edge count that corrupts the loop fields or the sequencer
+       silently.
+     - major
+     - Left to the timing of the release 1.3 layout. If the margin is short,
+       the enable can be launched from a flop or the gates hung lower in the
+       tree.
+     - open; make gate-timing and the sign-off's slack at SS and FF, figures
+       in the run record Release 1.3.
+   * - G2
+     - The block RAMs' ``access`` may see ``m_axi_wready`` and
+       ``m_axi_awready`` from the pins through the pops of the return FIFOs,
+       which needs about 160 ps of hold delay on a ready input at FF, and the
+       register slave's four gates take ``s_axil_*valid`` from the pins. The
+       enable timing formula covers only enables launched by flops, and the
+       hold of ``write_enable`` leaves out leaf skew and OCV.
+     - minor
+     - Left to the timing of the release 1.3 layout, with the paths from
+       input pins to gate enables reported on their own.
+     - open; make gate-timing and the sign-off's slack at SS and FF, figures
+       in the run record Release 1.3.
+   * - G3
+     - Each SRAM clock pin now arrives later than the register leaves by the
+       gate's delay (about 20 ps at FF), so the roughly 740 macro input pins
+       need one or two more hold buffers each, about 700 to 1,500 in all
+       against release 1.1's 1,646 and a target of at most 2,000.
+     - major
+     - Left to the layout. Moving the gate up one tree level would give back
+       this and the loop's loss in G4.
+     - open; make gate-timing and the sign-off's slack at SS and FF, hold
+       buffers on RAM inputs from ``make layout-counts``, figures in the run
+       record Release 1.3.
+   * - G4
+     - The append loop loses about 60 ps to the read gate and keeps 82.1 ps
+       on the trial, a figure that rests on the state RAM's typical-only
+       view. At 1.3 times the typical access the margin would fall to about
+       38 ps before Vt recovery, and the budget table has no row for the
+       gate.
+     - major
+     - Left to the timing of the release 1.3 layout, with the gate's delay
+       shown as its own line of the worst loop path.
+     - open; make gate-timing and the sign-off's slack at SS and FF, figures
+       in the run record Release 1.3.
+   * - G5
+     - A stall that holds a read word needs ``held_word`` to take the loop
+       stage's selected word, because after the stalling edge the older copy
+       leaves the bypass and the update of the word written two appends
+       before lives only there. The specification's table also says that the
+       stage takes ``held_word`` in the first stalled cycle, when it is not
+       loaded yet.
+     - minor
+     - The RTL loads ``held_word`` from the selected word at every stalled
+       edge and takes it from the cycle after the stalling edge on. The table
+       row needs that wording.
+     - covered by ``make gating-shadow``, which holds every loop-stage word
+       to a shadow copy of its state RAM on the 11 bench runs and four runs
+       with 40% to 90% L2 stalls (stalls of 1 to over 5 cycles, stalls that
+       began on an older-copy word in the workload runs). Its self-test with
+       ``held_word`` taken from the raw RAM output fails. Directed stalls
+       from the ports were not written.
+   * - G6
+     - The bypass across a cycle with no macro edge is right by the
+       specification, but the claim that a missing forward shows up as a
+       mismatch needs the RAM model to give X on a read of the word written
+       at the same edge, now that the two ports have separate gated clocks.
+     - note
+     - The project's model compares the write enable and address at every
+       read edge, so a collision gives X whatever the two clocks are.
+     - covered by ``make gating-state-ram`` (a same-edge read is unknown, the
+       output holds without an edge) and by ``make gating-shadow``, which
+       counts RAM words taken two to four cycles after their write. With the
+       older or the forwarding copy left out of the word select, the shadow
+       check and the bench both fail.
+   * - G7
+     - The copies of the clear toggles on ``clk`` load when a toggle differs
+       from its copy, with no reset term, so in four states they stay X from
+       power-up, and the clear pulses, the sticky bits, the counters and
+       ``irq`` follow. The gated groups with a reset are not listed with
+       their reset.
+     - minor
+     - Seen on the synthesized netlist and not in the RTL, where a gated
+       clock that goes from 0 to X counts as a rising edge. The RTL is
+       unchanged for now. The copies' gate needs a reset term, or the
+       specification must say why it has none. The register slave's reset
+       values sit behind ``u_register_gate``, which is open while
+       ``axil_rst_n`` is asserted.
+     - open; ``make gating-clear-reset`` fails on the synthesized netlist
+       (``u_regs.status_clear_seen`` and ``counter_clear_seen`` never known,
+       ``irq`` unknown from the first ``PASS_DONE`` with ``IRQ_EN`` set,
+       ``STATUS`` bit 0 and ``PASS_COUNT`` read unknown) and passes on the
+       RTL. ``make reset-outputs`` passes on both, since it has no traffic
+       and ``IRQ_EN`` stays 0.
+   * - G8
+     - The claims that the exact groups keep release 1.2's values and that
+       nothing reads the other groups' older values are untested, since the
+       equivalence check compares the netlist with release 1.3's own RTL and
+       the bench checks only the L2 image and the reads.
+     - minor
+     - Release 1.2's RTL runs in lockstep with the current RTL, and a second
+       run writes random values into the bank's gated fields whenever their
+       qualifier is low.
+     - covered by ``make gating-lockstep`` (every output port and the exact
+       groups each core cycle on 15 runs) and ``make gating-inject``.
+       Planted gate faults fail the lockstep, and an unqualified
+       ``loop_full`` fails the injection run in a run that the plain
+       lockstep passes. The injection covers the banks only.
+   * - G9
+     - The list base and the setup's configuration load only at
+       ``pass_start`` or ``sample_config``, so a pass that starts without
+       them keeps the old values, for example an empty pass whose first beat
+       is a marker after a write of ``LIST_BASE``.
+     - minor
+     - The RTL raises ``pass_start`` for a marker first beat.
+     - covered by ``make gating-pass-config`` (marker-only passes after each
+       base write, a write in mid-pass, each reset in mid-pass). Writes at
+       the edges around the first beat, ``TARGET``, ``POOL_BLOCKS`` and a
+       ``CTRL`` write at the first beat's edge are not tested.
+   * - G10
+     - In a capture cycle the SRAM gates follow the decode of the scanned-in
+       flops, so the macros read and write from scanned-in state, the flops
+       behind their outputs capture X, and the gate enables' faults cannot be
+       observed.
+     - minor
+     - The integration notes must list the capture masks and the untestable
+       fault classes with the patterns of the GPU top.
+     - shift covered by ``make scan-shift`` with the macros at X, on the
+       routed layout of the SRAM gates (16 chains, 13,212 flops), not yet on
+       one with the idle-register gates. Capture is not simulated, and the
+       masks are not listed.
+   * - G11
+     - If ``scan_en`` is a case constant in both modes, no mode times its fall
+       at the test enables of the gates before the capture edge.
+     - note
+     - The ``shift`` constraints must time ``scan_en`` as an input with its
+       4 ns budget.
+     - open; make gate-timing and the sign-off's slack at SS and FF, figures
+       in the run record Release 1.3.
+   * - G12
+     - The trial's saving of 17.39 mW from gating twelve clock pins exceeds
+       the 14 mW that the requirements give all eight macros, so it rests on
+       the typical-only abstract views.
+     - minor
+     - The saving is an estimate, and the IR-drop run keeps 2.0 and 1.5 mW
+       per macro.
+     - open; make power-breakdown, figures in the run record Release 1.3.
+   * - G13
+     - On a zero-delay netlist the gated macro clock rises a delta after
+       ``clk``, so a behavioural macro model may take the next cycle's
+       address and data.
+     - minor
+     - The gate's RTL model latches its enable while the clock is low.
+     - covered in part. ``make gating-state-ram`` shows every access taking
+       its pre-edge inputs through the gates on the RTL, and
+       ``make gating-clear-reset`` runs the synthesized netlist with its
+       macros. The bench on netlists is the sign-off's gate-level run. No
+       netlist unit test of the RAM wrappers was written.
+   * - G14
+     - A reset term in a register gate's enable changes asynchronously, and
+       a runt pulse is harmless only if every register behind that gate is
+       reset or reloaded before use.
+     - note
+     - By the RTL, the twelve SRAM gate enables (``read_enable``,
+       ``forward_valid``, ``access``) have no reset term. Behind the gates
+       that have one (slot table, allocator, sequencer, counters, register
+       slave), a register is either reset or, like the slot owners and fills
+       and ``next_block``, read only under a reset valid bit or reloaded at
+       ``pass_start``. This was read from the RTL.
+     - not tested; no structural check was written.
+   * - G15
+     - The gated groups (1,393 flops) and the free ones (548) add to 1,941,
+       while the count before the release was 1,938 registers on no gate.
+     - note
+     - The record of registers behind a clock gate before and after the
+       release must reconcile the two and name the three flops.
+     - open; ``make layout-counts``, figures in the run record Release 1.3.

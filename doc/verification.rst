@@ -393,6 +393,76 @@ Cases that the interface states and that the bench does not reach:
   from the ports, so the rise is checked only at ``STATUS`` reads.
 
 
+Release 1.3 clock gating checks
+===============================
+
+Release 1.3's clock gates change when registers and macros see an edge, not
+what the design computes, so these checks hold the gated RTL to the
+ungated behaviour from the inside and to release 1.2 at the ports. They live
+in ``checks/gating/`` beside the locked bench, which they compile unchanged
+with bind modules added. ``make gating-checks`` runs them all, and
+``make gating-checks-selftest`` shows each one failing on a fault planted in
+a copy of the RTL or of a model under ``build/``.
+
+======================  =====================================================  ==========================================
+Check                   What it covers                                         Planted fault that fails it
+======================  =====================================================  ==========================================
+``gating-state-ram``    the state RAM wrapper behind its two gates in four     a macro model without the same-edge
+                        states: a read of the word written at the same edge    collision check
+                        is X, the output holds without a read edge, and every
+                        access takes its pre-edge inputs
+``gating-shadow``       a shadow copy of each bank's state RAM, written from   ``held_word`` from the raw RAM output;
+                        the write port on the free clock, against the loop     the forwarding copy, or the older copy,
+                        stage's word (or ``held_word`` while it stalls) for    left out of the word select
+                        every append and HEAD, on the 11 bench runs and four
+                        runs with 40% to 90% L2 stalls
+``gating-lockstep``     release 1.2's RTL (commit ea260ee with its ECO         the list base gate never opens; the
+                        patch, modules renamed) beside the current RTL on the  action record skips HEAD and FLUSH
+                        same 15 runs from all-zero registers: every output
+                        port and the exact groups (allocators, list base,
+                        sequencer, setup configuration, register slave
+                        addresses and data, clear copies) each core cycle
+``gating-inject``       the same 15 runs with random values written into the   ``loop_full`` without an append in the
+                        bank's read and loop fields, forwarding and older      loop stage, which the plain random run
+                        copies and action record whenever their command,       does not catch
+                        valid bit or action flags are low, under the shadow
+                        and the lockstep
+``gating-pass-config``  marker-only passes after each ``LIST_BASE`` write, a   the list base gate never opens
+                        write in mid-pass, and each reset in mid-pass: every
+                        pass writes its 1,024 head blocks from the base it
+                        sampled
+``gating-clear-reset``  four-state runs of the RTL and of the synthesized      sticky bits reset to X
+                        netlist: the clear copies known from power-up, and
+                        ``STATUS``, the counters and ``irq`` known through a
+                        pass, a core reset and a register-slave reset in
+                        mid-pass, with a read in the first cycle after each
+======================  =====================================================  ==========================================
+
+The lockstep needs release 1.2's commit, so a shallow clone fails it with a
+message rather than skipping it. The shadow run also counts what the runs
+reach. In bank 2 of the workload run, 10 stalls began on a word from the
+older copy (the stall case of the Mures-TLR specification, section Clock
+gating) and 11 loop-stage words came from the RAM two cycles after their
+write. No run drives stalls of exact lengths from the ports, because the
+bench's L2 stalls are random.
+
+``gating-clear-reset`` fails on the synthesized netlist. The copies of the
+clear toggles (``u_regs.status_clear_seen``, ``u_regs.counter_clear_seen``)
+sit behind a gate whose enable compares them with the toggles and has no
+reset term, so with the kit's flop models they stay X from power-up. In the
+run, ``irq`` is X from core cycle 2339 (the first ``PASS_DONE`` with
+``IRQ_EN`` set), and ``STATUS`` bit 0 and ``PASS_COUNT`` read X from core
+cycles 3241 and 3253. A register-slave reset does not clear it, and neither do
+writes to ``STATUS`` and ``COMMAND``. The RTL run passes because there a gated
+clock going from 0 to X counts as a rising edge, which loads the copies at
+core cycle 4. The check stays in as a listed miss until the RTL changes.
+
+Not covered by these checks are the capture cycle of scan with the macros'
+outputs at X, the cases of the list base and ``TARGET`` written at the edges
+around a first beat, random injection outside the banks, and netlist unit
+tests of the RAM wrappers.
+
+
 Not run
 =======
 
