@@ -236,9 +236,11 @@ module axil_regs #(
   assign status_clear_change  = status_clear_toggle ^ status_clear_seen;
   assign counter_clear_change = counter_clear_toggle ^ counter_clear_seen;
 
+  // The copies have no reset value, so the gate stays open during the core
+  // reset, and they take the toggles' values there.
   clock_gate u_clear_seen_gate (
     .clk         (clk),
-    .enable      ((|status_clear_change) || counter_clear_change),
+    .enable      ((|status_clear_change) || counter_clear_change || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (clear_seen_clock)
   );
