@@ -650,17 +650,19 @@ gating checks.
        their reset.
      - minor
      - Seen on the synthesized netlist and not in the RTL, where a gated
-       clock that goes from 0 to X counts as a rising edge. The RTL is
-       unchanged for now. The copies' gate needs a reset term, or the
-       specification must say why it has none. The register slave's reset
-       values sit behind ``u_register_gate``, which is open while
-       ``axil_rst_n`` is asserted.
-     - open; ``make gating-clear-reset`` fails on the synthesized netlist
-       (``u_regs.status_clear_seen`` and ``counter_clear_seen`` never known,
-       ``irq`` unknown from the first ``PASS_DONE`` with ``IRQ_EN`` set,
-       ``STATUS`` bit 0 and ``PASS_COUNT`` read unknown) and passes on the
-       RTL. ``make reset-outputs`` passes on both, since it has no traffic
-       and ``IRQ_EN`` stays 0.
+       clock that goes from 0 to X counts as a rising edge. The copies' gate
+       now also opens while ``rst_n`` is asserted, so the copies take the
+       toggles' values during the core reset, as the free-running copies of
+       release 1.2 did. The register slave's reset values sit behind
+       ``u_register_gate``, which is open while ``axil_rst_n`` is asserted.
+     - fixed; ``make gating-clear-reset`` failed on the synthesized netlist
+       of the first clock-gated RTL (``u_regs.status_clear_seen`` and
+       ``counter_clear_seen`` never known, ``irq`` unknown from the first
+       ``PASS_DONE`` with ``IRQ_EN`` set, ``STATUS`` bit 0 and
+       ``PASS_COUNT`` read unknown) and passes on the RTL and the netlist
+       since the fix (copies known from core cycle 2). ``make
+       reset-outputs`` passed on both before and after, since it has no
+       traffic and ``IRQ_EN`` stays 0.
    * - G8
      - The claims that the exact groups keep release 1.2's values and that
        nothing reads the other groups' older values are untested, since the

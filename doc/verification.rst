@@ -446,16 +446,16 @@ gating) and 11 loop-stage words came from the RAM two cycles after their
 write. No run drives stalls of exact lengths from the ports, because the
 bench's L2 stalls are random.
 
-``gating-clear-reset`` fails on the synthesized netlist. The copies of the
-clear toggles (``u_regs.status_clear_seen``, ``u_regs.counter_clear_seen``)
-sit behind a gate whose enable compares them with the toggles and has no
-reset term, so with the kit's flop models they stay X from power-up. In the
-run, ``irq`` is X from core cycle 2339 (the first ``PASS_DONE`` with
-``IRQ_EN`` set), and ``STATUS`` bit 0 and ``PASS_COUNT`` read X from core
-cycles 3241 and 3253. A register-slave reset does not clear it, and neither do
-writes to ``STATUS`` and ``COMMAND``. The RTL run passes because there a gated
-clock going from 0 to X counts as a rising edge, which loads the copies at
-core cycle 4. The check stays in as a listed miss until the RTL changes.
+``gating-clear-reset`` failed on the synthesized netlist of the first
+clock-gated RTL. The copies of the clear toggles (``u_regs.status_clear_seen``,
+``u_regs.counter_clear_seen``) sat behind a gate whose enable compared them
+with the toggles and had no reset term, so with the kit's flop models they
+stayed X from power-up. In the run, ``irq`` was X from core cycle 2339 (the
+first ``PASS_DONE`` with ``IRQ_EN`` set), and ``STATUS`` bit 0 and
+``PASS_COUNT`` read X from core cycles 3241 and 3253. The RTL run passed,
+because there a gated clock going from 0 to X counts as a rising edge. The
+gate now also opens during the core reset, and the check passes on the RTL
+(copies known from core cycle 4) and on the netlist (from core cycle 2).
 
 Not covered by these checks are the capture cycle of scan with the macros'
 outputs at X, the cases of the list base and ``TARGET`` written at the edges
