@@ -169,6 +169,7 @@ signoff: final-views
 	cd $(PROJECT_DIR) && signoff run signoff/tiler.toml -j 4 $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT); \
 	status=$$?; \
 	$(MAKE) --no-print-directory -C $(PROJECT_DIR) own-checks || status=1; \
+	$(MAKE) --no-print-directory -C $(PROJECT_DIR) gating-checks || status=1; \
 	$(MAKE) --no-print-directory -C $(PROJECT_DIR) handoff-views || status=1; \
 	$(MAKE) --no-print-directory -C $(PROJECT_DIR) handoff-table || status=1; \
 	exit $$status
