@@ -53,6 +53,12 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export PLACE_DENSITY = 0.58
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
+# Port registers stand within these distances of their pins, in um by interface.
+# The stage stamps do not follow this value, so after lowering it the placement
+# must be made again.
+export PORT_REGISTER_DISTANCES = tri_* 40 m_axi_* 40 s_axil_*,irq 280
+export POST_RESIZE_TCL = $(FLOW_DIR)/port_placement.tcl
+
 # Clock tree
 # Timing repair waits for POST_CTS_TCL, which reads the constraints again once the
 # port delays can refer to the built tree.
