@@ -47,10 +47,14 @@ PLACED_CHECK = $(FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/check_placed.tcl $(PIC
 placed-check: place
 	$(PLACED_CHECK) DEF_FILE=$(PLACE_DIR)/tiler.def
 
-# The check must fail once two state RAMs overlap
+# The check must fail once two state RAMs overlap, and once the tri_ready flop
+# stands 60 um east of its place
 placed-check-selftest: place
 	python3 flow/overlap_macro.py $(PLACE_DIR)/tiler.def \
 	  'u_list_builder.g_bank\[1\].u_bank.u_state_ram.u_macro' \
 	  'u_list_builder.g_bank\[0\].u_bank.u_state_ram.u_macro' > $(PLACE_DIR)/overlap.def
 	! $(PLACED_CHECK) DEF_FILE=$(PLACE_DIR)/overlap.def > $(PLACE_DIR)/overlap.log 2>&1
 	grep "^FAIL  macros: .* overlaps" $(PLACE_DIR)/overlap.log
+	python3 flow/move_register.py $(PLACE_DIR)/tiler.def u_binning.u_skid.tri_ready 60 0 > $(PLACE_DIR)/moved_register.def
+	! $(PLACED_CHECK) DEF_FILE=$(PLACE_DIR)/moved_register.def > $(PLACE_DIR)/moved_register.log 2>&1
+	grep "^FAIL  port registers: 1 of .* beyond their distance: u_binning.u_skid.tri_ready" $(PLACE_DIR)/moved_register.log
