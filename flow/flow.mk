@@ -60,9 +60,10 @@ define restart_stages
 		"PLACE_REPORT_INPUTS: $(PROJECT_DIR)/flow/placed_report.tcl $(PROJECT_DIR)/flow/picture.tcl" \
 		"ECO_INPUTS: $(PROJECT_DIR)/flow/eco.tcl $(PROJECT_DIR)/flow/stage_report.tcl $(ECO_SETTINGS)" \
 		"VT_INPUTS: $(PROJECT_DIR)/flow/vt_recovery.tcl $(PROJECT_DIR)/flow/stage_report.tcl $(VT_SETTINGS)" \
+		"TRIM_INPUTS: $(PROJECT_DIR)/flow/branch_trim.tcl $(PROJECT_DIR)/flow/stage_report.tcl $(TRIM_SETTINGS)" \
 		"FINAL_INPUTS: $(PROJECT_DIR)/flow/stage_report.tcl $(PROJECT_DIR)/flow/picture.tcl" \
 		"PLACE_DIR: $(PLACE_DIR)" "ECO_RESULTS: $(ECO_RESULTS)" "VT_RESULTS: $(VT_RESULTS)" \
-		"FINAL_DIR: $(FINAL_DIR)" >> $(STAGE_STAMPS)/settings.txt
+		"TRIM_RESULTS: $(TRIM_RESULTS)" "FINAL_DIR: $(FINAL_DIR)" >> $(STAGE_STAMPS)/settings.txt
 	python3 $(PROJECT_DIR)/flow/stage_stamps.py --settings $(STAGE_STAMPS)/settings.txt \
 		--results $(FLOW_RESULTS) --logs $(FLOW_LOGS) --stamps $(STAGE_STAMPS) --project $(PROJECT_DIR)
 endef
@@ -151,9 +152,9 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route
 	$(FLOW) gds
 
 # Final views where the sign-off configuration looks for them, with pictures. They
-# come from the last post-route stage (flow/post_route.mk): the timing ECO, then
-# Vt recovery.
-final-views: vt-recovery
+# come from the last post-route stage (flow/post_route.mk): the timing ECO, Vt
+# recovery, then the trim of the early branches.
+final-views: branch-trim
 	$(MAKE) --no-print-directory -C $(PROJECT_DIR) $(FINAL_DIR)/tiler.png
 	head -6 $(FINAL_DIR)/timing.txt
 

@@ -1,10 +1,12 @@
-# Timing ECO, Vt recovery and the final views on the routed database, included after
-# flow/flow.mk
+# Timing ECO, Vt recovery, the early branches' trim and the final views on the
+# routed database, included after flow/flow.mk
 
 ECO_WORK ?= $(FLOW_BUILD)/eco
 ECO_RESULTS = $(ECO_WORK)/results/asap7/tiler/base
 VT_WORK ?= $(FLOW_BUILD)/vt
 VT_RESULTS = $(VT_WORK)/results/asap7/tiler/base
+TRIM_WORK ?= $(FLOW_BUILD)/trim
+TRIM_RESULTS = $(TRIM_WORK)/results/asap7/tiler/base
 
 # The routed and filled database with its constraints and extraction
 ECO_INPUT ?= $(FLOW_RESULTS)/6_final
@@ -28,11 +30,17 @@ VT_GUARDED_MARGIN ?= 40
 # No swap may take hold slack at FF below the flow's hold margin, and a pin that is
 # already below it may lose none.
 VT_HOLD_MARGIN ?= 10
+# The east branch's outputs and the paths into it from the tree end within the
+# tolerance, and the trim keeps Vt recovery's margins on setup and hold.
+TRIM_TOLERANCE ?= 10
+TRIM_SETUP_MARGIN ?= $(VT_SETUP_MARGIN)
+TRIM_HOLD_MARGIN ?= $(VT_HOLD_MARGIN)
 
 ECO_FLOW = $(FLOW) WORK_HOME=$(ECO_WORK)
 VT_FLOW = $(FLOW) WORK_HOME=$(VT_WORK)
+TRIM_FLOW = $(FLOW) WORK_HOME=$(TRIM_WORK)
 
-.PHONY: eco vt-recovery post-route-force restart-check restart-check-selftest
+.PHONY: eco vt-recovery branch-trim post-route-force restart-check restart-check-selftest
 
 eco: final
 	$(MAKE) --no-print-directory -C $(PROJECT_DIR) $(ECO_RESULTS)/6_final.gds
@@ -40,9 +48,13 @@ eco: final
 vt-recovery: eco
 	$(MAKE) --no-print-directory -C $(PROJECT_DIR) $(VT_RESULTS)/6_final.gds
 
+branch-trim: vt-recovery
+	$(MAKE) --no-print-directory -C $(PROJECT_DIR) $(TRIM_RESULTS)/6_final.gds
+
 # A stage runs again when its margins change
 ECO_SETTINGS = $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_TRIM_SETUP)
 VT_SETTINGS = $(VT_SETUP_MARGIN) $(VT_GUARDED_MARGIN) $(VT_HOLD_MARGIN)
+TRIM_SETTINGS = $(TRIM_TOLERANCE) $(TRIM_SETUP_MARGIN) $(TRIM_HOLD_MARGIN)
 
 $(ECO_WORK)/settings.txt: post-route-force
 	mkdir -p $(@D)
@@ -51,6 +63,10 @@ $(ECO_WORK)/settings.txt: post-route-force
 $(VT_WORK)/settings.txt: post-route-force
 	mkdir -p $(@D)
 	echo "$(VT_SETTINGS)" | cmp -s - $@ || echo "$(VT_SETTINGS)" > $@
+
+$(TRIM_WORK)/settings.txt: post-route-force
+	mkdir -p $(@D)
+	echo "$(TRIM_SETTINGS)" | cmp -s - $@ || echo "$(TRIM_SETTINGS)" > $@
 
 post-route-force:
 
@@ -98,19 +114,35 @@ $(VT_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.gds $(PROJECT_DIR)/flow/vt_rec
 	grep '^vt: ' $(VT_WORK)/vt.log
 	$(call finish_stage,$(VT_FLOW),$(VT_WORK),$(VT_RESULTS),$(VT_RESULTS)/vt_input.sdc)
 
+# The early branches' trim on the recovered database
+# Like Vt recovery, the stage only swaps cells of one footprint and writes its
+# database without routing.
+$(TRIM_RESULTS)/6_final.gds: $(VT_RESULTS)/6_final.gds $(PROJECT_DIR)/flow/branch_trim.tcl $(TRIM_WORK)/settings.txt
+	@echo "stage: branch trim"
+	rm -rf $(TRIM_WORK)/results $(TRIM_WORK)/logs $(TRIM_WORK)/reports $(TRIM_WORK)/objects $(TRIM_WORK)/report
+	mkdir -p $(TRIM_RESULTS)
+	cp $(VT_RESULTS)/6_final.odb $(TRIM_RESULTS)/trim_input.odb
+	cp $(VT_RESULTS)/6_final.sdc $(TRIM_RESULTS)/trim_input.sdc
+	cp $(VT_RESULTS)/6_final.spef $(TRIM_RESULTS)/trim_input.spef
+	$(TRIM_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/branch_trim.tcl RUN_LOG_NAME_STEM=6_trim \
+		TRIM_TOLERANCE=$(TRIM_TOLERANCE) TRIM_SETUP_MARGIN=$(TRIM_SETUP_MARGIN) TRIM_HOLD_MARGIN=$(TRIM_HOLD_MARGIN) \
+		> $(TRIM_WORK)/trim.log 2>&1 || { tail -20 $(TRIM_WORK)/trim.log; false; }
+	grep '^trim: ' $(TRIM_WORK)/trim.log
+	$(call finish_stage,$(TRIM_FLOW),$(TRIM_WORK),$(TRIM_RESULTS),$(TRIM_RESULTS)/trim_input.sdc)
+
 # Final views
 # The picture comes last, so it stands for the whole set.
-$(FINAL_DIR)/tiler.png: $(VT_RESULTS)/6_final.gds $(PROJECT_DIR)/flow/stage_report.tcl $(PROJECT_DIR)/flow/picture.tcl
+$(FINAL_DIR)/tiler.png: $(TRIM_RESULTS)/6_final.gds $(PROJECT_DIR)/flow/stage_report.tcl $(PROJECT_DIR)/flow/picture.tcl
 	@echo "stage: final views"
 	rm -f $@
 	mkdir -p $(FINAL_DIR)
-	cp $(VT_RESULTS)/6_final.def $(FINAL_DIR)/tiler.def
-	cp $(VT_RESULTS)/6_final.gds $(FINAL_DIR)/tiler.gds
-	cp $(VT_RESULTS)/6_final.odb $(FINAL_DIR)/tiler.odb
-	cp $(VT_RESULTS)/6_final.v $(FINAL_DIR)/tiler.v
-	cp $(VT_RESULTS)/6_final.spef $(FINAL_DIR)/tiler.spef
-	cp $(VT_RESULTS)/6_final.sdc $(FINAL_DIR)/tiler.sdc
-	$(VT_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/stage_report.tcl STAGE_DB=6_final.odb STAGE_SDC=6_final.sdc \
+	cp $(TRIM_RESULTS)/6_final.def $(FINAL_DIR)/tiler.def
+	cp $(TRIM_RESULTS)/6_final.gds $(FINAL_DIR)/tiler.gds
+	cp $(TRIM_RESULTS)/6_final.odb $(FINAL_DIR)/tiler.odb
+	cp $(TRIM_RESULTS)/6_final.v $(FINAL_DIR)/tiler.v
+	cp $(TRIM_RESULTS)/6_final.spef $(FINAL_DIR)/tiler.spef
+	cp $(TRIM_RESULTS)/6_final.sdc $(FINAL_DIR)/tiler.sdc
+	$(TRIM_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/stage_report.tcl STAGE_DB=6_final.odb STAGE_SDC=6_final.sdc \
 		REPORT_DIR=$(FINAL_DIR) > $(FINAL_DIR)/report.log 2>&1 || { tail -20 $(FINAL_DIR)/report.log; false; }
 	$(FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/picture.tcl $(PICTURE_TOOL_VARS) \
 		DEF_FILE=$(FINAL_DIR)/tiler.def IMAGE_FILE=$@ > $(FINAL_DIR)/picture.log 2>&1

@@ -51,6 +51,7 @@ STEPS = [
     ("6_gds", ["6_1_merged.gds", "6_final.gds"], ["GDS_ALLOW_EMPTY"], [], None),
     ("eco", ["@ECO_RESULTS/6_final.gds"], ["ECO_INPUTS"], [], None),
     ("vt_recovery", ["@VT_RESULTS/6_final.gds"], ["VT_INPUTS"], [], None),
+    ("branch_trim", ["@TRIM_RESULTS/6_final.gds"], ["TRIM_INPUTS"], [], None),
     ("final_views", ["@FINAL_DIR/tiler.png"], ["FINAL_INPUTS"], [], None),
 ]
 
@@ -118,7 +119,7 @@ def main():
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
-    for key in ("SYNTH_NETLIST_FILES", "PLACE_DIR", "ECO_RESULTS", "VT_RESULTS", "FINAL_DIR"):
+    for key in ("SYNTH_NETLIST_FILES", "PLACE_DIR", "ECO_RESULTS", "VT_RESULTS", "TRIM_RESULTS", "FINAL_DIR"):
         if not settings.get(key):
             sys.exit(f"{args.settings}: {key} is not set")
     flow_dir = os.path.dirname(os.path.abspath(__file__))
