@@ -374,11 +374,14 @@ specification's reasoning or tables did not hold, all minor.
        +43.3 ps at SS and the paths from the tree into it +17.1 ps, so about
        13 ps more delay at its root would lift both to about 29.5 ps.
      - minor
-     - Kept for release 1.1. The branch is balanced on placement parasitics,
-       and the routed block moves the two sides apart. Both meet their
-       budgets.
-     - open, listed in the README; covered by the sign-off's setup at SS and
-       ``make offset-paths``.
+     - Kept for release 1.1. Vt recovery takes the paths in down to its
+       margin after the branch is set on placement parasitics. Since release
+       1.3 a last post-route stage sets the branch again on the routed and
+       recovered block, by threshold swaps of the buffers that the branch
+       shares, and fails when the two sides end more than 10 ps apart.
+     - fixed; covered by the trim stage's own limit, ``make offset-paths``
+       and the sign-off's setup at SS (run record East branch set on the
+       routed block).
    * - C15
      - The scan_in pins are timed from the tree's mean, 147 ps at FF, which
        is no later than the latest east flop's clock once derated, so a chain
@@ -410,14 +413,14 @@ specification's reasoning or tables did not hold, all minor.
        least ten port flops are not next to their pins as the port budgets
        section said.
      - minor
-     - The specification and the integration notes now name the exceptions
-       (the ``tri_ready``, ``tri_valid`` and marker flops and one
-       ``tri_data`` capture flop 44 to 55 um in from the west edge, six
-       write-master flops up to 76 um from the east edge). No placement
-       constraint was added in release 1.1, and no check holds the
-       distance.
-     - open, listed in the README; the budgets are covered by the sign-off's
-       port budgets at SS and FF.
+     - Release 1.1 named the exceptions in the specification and the
+       integration notes. Since release 1.3 the specification derives a
+       distance for each interface from its budget (40 um on the triangle
+       bus and the write master), and a placement script moves every port
+       register near or beyond it next to its pins.
+     - fixed; covered by the placed-design check in CI and its self-test
+       with the ``tri_ready`` flop moved 60 um (run record Port registers
+       next to their pins).
 
 
 Release 1.2 ECO review

@@ -55,12 +55,10 @@ Port budgets
 ============
 
 Every output comes from a flop, and every data input is captured in a flop.
-Nearly all of them sit next to their pins. The ``tri_ready`` flop and the
-``tri_valid`` capture flop lie about 50 um in from the west edge and a few
-write-master flops up to 76 um from the east edge (the Mures-TLR
-specification, section Port budgets), and their budgets are met with the
-rest. The only logic between a handshake flop
-and its pin is the reset gate. The block meets the outside budgets below in
+Each of these port registers stands within 40 um of its pin on the triangle
+bus and the write master, which the placement script sees to and CI checks
+(the Mures-TLR specification, section Port register placement). The only
+logic between a handshake flop and its pin is the reset gate. The block meets the outside budgets below in
 each direction, counted from the clock edge at its own clock pin, with a
 minimum delay of 0 ps outside. These are the locked limits of the sign-off.
 The block keeps the period less the outside budget and the 28 ps setup

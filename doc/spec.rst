@@ -881,14 +881,9 @@ Port budgets
 ------------
 
 Every output comes from a flop and every data input is captured in a flop,
-and the placer puts nearly all of them next to their pins. The exceptions in
-release 1.1 (same placement as release 1.0) are the ``tri_ready`` flop, the
-``tri_valid`` and marker capture flops and one ``tri_data`` capture flop,
-which lie 44 to 55 um in from the west edge beside the skid's logic, and six
-write-master flops (``m_axi_bready``, ``m_axi_awvalid``, ``m_axi_awlen[1]``,
-``m_axi_awaddr[5]``, ``[6]`` and ``[17]``) up to 76 um from the east edge.
-Their budgets are met with the rest. The only logic between a handshake flop
-and its pin is the reset gating. An incoming ready may enable its own
+and these port registers stand next to their pins (section Port register
+placement). The only logic between a handshake flop and its pin is the reset
+gating. An incoming ready may enable its own
 channel's output register, because a valid must hold until its handshake.
 What is left inside the block at SS follows from the period, the outside
 budget and the setup uncertainty:
@@ -910,6 +905,71 @@ Every functional budget counts from the clock edge at the block's clock pin,
 because the GPU delivers ``clk`` and ``axil_clk`` to the front end and to us
 unbalanced. Our own insertion is therefore spent inside the figures above.
 The scan ports keep their budgets against the mean arrival at the registers.
+
+Port register placement
+-----------------------
+
+A port register is a flop that starts a path to a functional output within the
+cycle, or ends one from a functional input. The ``tri_ready`` flop, for
+example, is the register of ``tri_ready`` and also ends paths from
+``tri_valid`` and ``tri_data[127]``, and it is held to the ``tri_ready`` pin
+alone, since a register that drives an output is held to that output's pin.
+The reset synchronizers do not count, because they reach the handshake pins
+only through the reset gates and over two cycles. Neither do the flops behind
+an input whose paths end in more than eight flops. Such an input enables a
+whole channel and has no register of its own, like the write master's
+``m_axi_awready`` and ``m_axi_wready`` (77 and 185 flops) and the register
+slave's three valids. Release 1.2 has 414 port registers.
+
+The wire from a port register to its pin is paid from the inside figure,
+after the register's insertion I, the delay D0 from its clock pin to the port
+with the register next to the pin, and the margin that the post-route stages
+keep on these paths (the 40 ps that Vt recovery keeps on the triangle bus and
+its 15 ps elsewhere). At SS a wire of the signal layers (M2 to M7, routed)
+costs about 1.3 ps/um from a write-master flop and its inverter, the slope of
+D against the Manhattan distance from flop to pin over the 185 write-master
+outputs of release 1.2's record run (3.5 to 41.7 um, the flow's extraction).
+The register slave's RVT flops give 2.3 ps/um over its 32 read-data outputs.
+Each interface's distance follows, rounded down:
+
+==================  ======  ======  ====  ======  ========  =====  ========
+Interface           Inside  1.05 I  D0    Margin  For wire  ps/um  Distance
+==================  ======  ======  ====  ======  ========  =====  ========
+triangle bus        299.5   76      125   40      58        1.3    40 um
+write master        489.5   262     161   15      51        1.3    40 um
+register slave      1007    146     185   15      661       2.3    280 um
+==================  ======  ======  ====  ======  ========  =====  ========
+
+All delays are in ps at SS. I is the largest insertion of the interface's
+output registers: 72 ps on the ``ready`` branch, about 250 ps on the east
+branch once it is trimmed (section Clock plan for the port registers) and
+139 ps on the ``axil_clk`` tree. D0 is the intercept of the fit for the
+write master and the register slave, and for ``tri_ready`` the sum of its
+flop, inverter, reset gate and port buffer at their loads next to the pin.
+The inputs need no distance of their own, because the hold delay that every
+triangle and write-master input carries (below) exceeds the wire, so a
+longer wire takes the place of hold delay rather than adding to the path.
+The register slave's distance is longer than any register can stand from its
+pin, so its registers are held to it but never moved.
+
+The placer leaves a few port registers beside the logic that feeds them. In
+release 1.2 the ``tri_ready``, ``tri_valid`` and marker flops and one
+``tri_data`` capture flop stood 44 to 55 um in from the west edge (78 to 97
+um from their pins), and ``m_axi_bready`` 116 um from its pin. After global
+placement and repair, ``flow/port_placement.tcl`` finds the port registers by
+this rule and moves every one that stands beyond nine tenths of its
+interface's distance to just inside the core beside its pins, with the gates
+and buffers on its paths to or from them. The tenth left over covers
+legalization, which still moves a cell by a few um. An output register that
+also ends paths from inputs goes from its pin towards those inputs' pins, to
+eight tenths of its distance, and takes the logic of those paths halfway on.
+The ``tri_ready`` flop, for example, stands about 32 um below its pin towards
+``tri_valid``, so the paths from ``tri_valid`` run along the west edge. The
+script then repairs the long wires that the moves leave, and detailed
+placement legalizes the cells. The placed-design check of CI
+(``make placed-check``) finds the port registers again by the same rule on
+the placed DEF and fails on any that stand beyond their distance, and its
+self-test moves the ``tri_ready`` flop 60 um east and sees it fail.
 
 Clock plan for the port registers
 ---------------------------------
@@ -983,6 +1043,31 @@ that of the paths into its flops from the register tree are about equal.
 These registers are listed under ``[[timing.offset]]`` in the sign-off
 configuration, each with its reason, since they stand well apart from the
 mean arrival on purpose.
+
+That first setting rests on placement parasitics and on paths that repair has
+not yet seen, and Vt recovery later takes the paths into the east flops down
+to its 15 ps margin while the port paths keep their threshold. On release
+1.1 the routed block ended with +43.3 ps on the outputs and +17.1 ps on the
+paths in (+33.4 ps before recovery). The east branch is therefore set again
+on the routed block, as the last post-route stage (``flow/branch_trim.tcl``,
+``make branch-trim``). The stage finds the buffers that every east flop's
+clock passes (the trunk, the top of the branch and its delay buffer) and
+swaps one at a time between SLVT, LVT and RVT, taking at each step the swap
+that brings the two worst slacks at SS closest. It stops once they lie
+within 5 ps, or when no swap does better, and fails when they end more than
+10 ps apart. A swap may not take setup from the east flops below 15 ps, hold
+into them (``scan_en`` free, SS and FF) below 10 ps, or add a slew or
+capacitance violation. A swap keeps the cell's footprint and pins, so no wire
+moves and the stage writes its database without routing, as Vt recovery
+does. Moving the branch by t at SS moves the outputs by about 1.05 t and the
+paths in by about 0.95 t the other way, so release 1.1's gap of 26 ps wanted
+about 13 ps.
+
+The same stage then moves the ``ready`` branch the same way, as far as its
+three buffers reach, without a tolerance of its own. With the ``tri_ready``
+flop next to its pin, ``tri_ready`` keeps far more slack than the paths into
+the flop from ``tri_valid`` and ``tri_data[127]``, which run along the west
+edge and carry the hold delay that those inputs' capture flops need.
 
 Paths from the register tree into an early flop lose the difference in
 insertion, and paths out of it gain it on setup and lose it on hold. The

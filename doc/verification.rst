@@ -279,7 +279,10 @@ floorplan          the floorplan and scan targets on the latest layout
 =================  ==========================================================
 
 In CI the flow through placement also runs a floorplan check and a
-placed-design check (``flow/``), each with a self-test on a bad input.
+placed-design check (``flow/``), each with a self-test on a bad input. The
+placed-design check also holds every port register within its interface's
+distance of its pins, and its self-test moves the ``tri_ready`` flop 60 um
+east.
 
 The hand-off LEF check compares the built abstract with the pin map of
 release 1.0 (outline, every pin, its layer and rectangle), and
