@@ -41,6 +41,12 @@ release 1.1
 release 1.2 (ea260ee),     ECO sign-off    +13.4     0.0       +8.9      1         0          9,519
 ECO
 stage restarts (8026117)   final views     +4.9      0.0       +9.6      5         0          9,550
+release 1.3 base           final views     +4.9      0.0       +9.6      5         0          9,550
+(b21856b)
+port registers and         final views     -3.1      -5.4      +11.5     7         0          9,546
+branch trim (on b21856b)
+port registers and         sign-off        -1.3      -2.0      +10.8     7         not run    9,546
+branch trim (on b21856b)
 =========================  ==============  ========  ========  ========  ========  =========  ==========
 
 The first placement's area follows from its placed utilization (58.8% of 18,796 um2,
@@ -66,3 +72,9 @@ fix, on a copy of a build of commit b21856b (run record Stage restarts). Its
 views came out equal to that build's, so the row holds for both. It was not
 signed off.
 
+The release 1.3 base row is the full build of commit b21856b at 8 layout
+threads, timed by the flow on its final views after Vt recovery. The port
+register rows restart that build at the resize step of placement with the
+placement script and the branch trim, at 4 layout threads (run records Port
+registers next to their pins and East branch set on the routed block). Their
+sign-off row ran only the sign-off's slack and electrical checks.
