@@ -1023,6 +1023,18 @@ puts a chain of BUFx2 on each triangle and write-master input, sized to its
 hold slack at FF with 12 ps to spare, so that repair adds no hold buffers
 there.
 
+That sizing rests on placement parasitics and on the clock tree before repair,
+and the routed block leaves many chains longer than hold needs. On the first
+clock-gated layout the triangle inputs kept 40 to 65 ps of hold slack at FF
+while the worst of them had 2.7 ps of setup at SS at the sign-off. The timing
+ECO on the routed database therefore trims the chains: an input with less
+than 30 ps of setup at SS loses as many of its chain's buffers as its hold
+slack at FF allows above the 10 ps hold margin, counting each buffer at its
+largest delay at FF in the chain. Each buffer out gives about 28 ps at SS
+and costs about 11 ps at FF, so one or two buffers go from each such input.
+The 30 ps leaves room for the changes that routing the trimmed nets again
+brings, which moved single inputs by up to 10 ps.
+
 We therefore give the port registers clock branches of their own. Right after
 the tree is built, ``flow/port_clock.tcl`` puts a root buffer at the ``clk``
 pin and three branches below it, each built by recursive bisection with a
