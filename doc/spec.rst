@@ -963,7 +963,7 @@ and buffers on its paths to or from them. The tenth left over covers
 legalization, which still moves a cell by a few um. An output register that
 also ends paths from inputs goes from its pin towards those inputs' pins, to
 eight tenths of its distance, and takes the logic of those paths halfway on.
-The ``tri_ready`` flop, for example, stands about 32 um below its pin towards
+The ``tri_ready`` flop, for example, stands about 36 um below its pin towards
 ``tri_valid``, so the paths from ``tri_valid`` run along the west edge. The
 script then repairs the long wires that the moves leave, and detailed
 placement legalizes the cells. The placed-design check of CI

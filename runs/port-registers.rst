@@ -64,10 +64,10 @@ Check and self-test
 ``flow/check_placed.tcl`` finds the port registers again on the placed DEF
 and holds each to its interface's distance. On this run's placement, and on
 the self-test's copy with the ``tri_ready`` flop moved 60 um east
-(``flow/move_register.py``)::
+(``flow/move_register.py``), from ``make placed-check placed-check-selftest``::
 
-   PASS  port registers: 414 held, nearest its limit u_list_builder.u_writer.event_bus_error$_SDFF_PP0_ 34.5 um from m_axi_bresp[0], of 40
-   FAIL  port registers: 1 of 414 beyond their distance: u_binning.u_skid.tri_ready$_SDFF_PP0_ 64.5 um from tri_ready
+   PASS  port registers: 414 held, nearest its limit u_binning.u_skid.tri_ready$_SDFF_PP0_ 35.9 um from tri_ready, of 40
+   FAIL  port registers: 1 of 414 beyond their distance: u_binning.u_skid.tri_ready$_SDFF_PP0_ 95.9 um from tri_ready
 
 The self-test's copy also fails the placement check, since the moved flop
 overlaps another cell. The check first counted only 16 registers, because a
@@ -81,8 +81,8 @@ Result
 Figure                                     Commit b21856b  This run
 =========================================  ==============  ==============
 port registers beyond their distance       48 of 414       0 of 414
-farthest for its distance (placed DEF)     92.7 of 40 um   34.5 of 40 um
-``tri_ready`` flop from its pin            92.7 um         about 32 um
+farthest for its distance (placed DEF)     92.7 of 40 um   35.9 of 40 um
+``tri_ready`` flop from its pin            92.7 um         35.9 um
 placed WNS, ideal clocks (flow)            -4.8 ps         -36.0 ps
 routed WNS before the timing ECO (flow)    -3.4 ps         -5.3 ps
 final WNS at SS (flow's extraction)        +4.9 ps         -3.1 ps
