@@ -116,6 +116,11 @@ record Port registers next to their pins explains, so the release bar of
 +10 ps is not met on this run. That miss lies on the ``west`` group, which
 the trim does not touch.
 
+The build of the branch rebased on main's commit 24fb1a4 stopped at Vt
+recovery on that stage's own slew fault (run record Port registers next to
+their pins), before the trim, so the trim has not run on main's clock
+gating RTL.
+
 What was not checked: the sign-off's full run, the own checks and the hand-off
 views on these views. The run is at 4 layout threads where the committed flow
 uses 8.

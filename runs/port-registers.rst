@@ -121,6 +121,24 @@ record East branch set on the routed block reads::
 The sign-off confirms the miss on the triangle inputs, -1.3 ps on
 ``tri_data[68]``, and hold at +10.8 ps.
 
+Rebased on main
+---------------
+
+After the branch was rebased on main's commit 24fb1a4 (clock gating of the
+SRAM clocks and idle registers, and the timing ECO's trim of the input hold
+delay), a full build from synthesis at 4 layout threads moved 50 port
+registers and passed the check and its self-test again::
+
+   port_placement: 414 port registers, 50 moved, farthest was 123.9 um from its pins
+   PASS  port registers: 414 held, nearest its limit u_binning.u_skid.tri_ready$_SDFF_PP0_ 36.3 um from tri_ready, of 40
+   FAIL  port registers: 1 of 414 beyond their distance: u_binning.u_skid.tri_ready$_SDFF_PP0_ 96.3 um from tri_ready
+
+The timing ECO's trim of the hold delay lifted the triangle inputs, and the
+stage's views read +14.3 ps of setup and +3.8 ps of hold on the flow's
+extraction. Vt recovery then stopped on the fault of its own that the run
+record SRAM clock gating trial lists (slew or capacitance misses rose from 0
+to 2), so this build has no trim, final views or sign-off.
+
 What was not checked: the sign-off's full run, the own checks and the hand-off
 views on these views. The run is at 4 layout threads where the committed flow
 uses 8, so its routing is not the one that ``make signoff`` gives.

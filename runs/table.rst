@@ -47,6 +47,8 @@ port registers and         final views     -3.1      -5.4      +11.5     7      
 branch trim (on b21856b)
 port registers and         sign-off        -1.3      -2.0      +10.8     7         not run    9,546
 branch trim (on b21856b)
+port registers, rebased    timing ECO      +14.3     not read  +3.8      not read  not read   not read
+(on 24fb1a4)
 =========================  ==============  ========  ========  ========  ========  =========  ==========
 
 The first placement's area follows from its placed utilization (58.8% of 18,796 um2,
@@ -77,4 +79,6 @@ threads, timed by the flow on its final views after Vt recovery. The port
 register rows restart that build at the resize step of placement with the
 placement script and the branch trim, at 4 layout threads (run records Port
 registers next to their pins and East branch set on the routed block). Their
-sign-off row ran only the sign-off's slack and electrical checks.
+sign-off row ran only the sign-off's slack and electrical checks. The rebased
+row is the same work on main's commit 24fb1a4, built from synthesis, which
+stopped at Vt recovery.
