@@ -245,3 +245,41 @@ Cover and what was not run
 * The hand-off views were built, and their Liberty arcs were not compared
   with flat timing again (``make handoff-compare``, run for release 1.0).
 * The views have not been used in a GPU top.
+
+
+Summary
+-------
+
+This summary of the release stood in the README until release 1.3.
+
+Release 1.1 is commit 7f57cc4. ``make signoff
+SIGNOFF_ARGS=--release`` on a clean checkout of it gave SIGNOFF PASS with the
+release bars (29 checks, the record against the row that the
+record run of commit e70cf68 wrote), and every own check passed. Both runs
+and every figure against release 1.0 are in the run record Release 1.1.
+
+What changed, with the RTL, the pins and the outline of release 1.0 kept:
+
+* Every signal pin is fixed from ``flow/pin_map.tcl``, generated from release
+  1.0's abstract by ``flow/write_pin_map.tcl``, and the hand-off LEF check
+  compares the built LEF with it. A top built on release 1.0's LEF takes
+  release 1.1's unchanged.
+* The scan chains are stitched again once the clock tree and the early
+  branches exist, along the tree's clock arrivals (the specification,
+  section Scan chains): hold buffers on scan paths went from 5,065 to 146,
+  and all hold buffers from 6,487 to 1,646.
+* The register tree is built of LVT buffers below ICGx5 gates, 479 buffers in
+  place of 971, with a mean insertion of 245 ps at SS in place of 332. Its
+  clock plan was read again by an independent reviewer (design review,
+  Release 1.1 clock plan review).
+* The timing ECO repairs only the kind of slack that misses, and Vt recovery
+  widens its search before it gives up on an end.
+* Cells after layout fell from 62,261 to 56,813, setup at SS rose from +7.6
+  to +13.4 ps and hold from +8.3 to +8.9 ps.
+
+Open: the sign-off's power at the workload is 69.38 mW against the 67.84 mW
+that the release aimed at, listed in ``signoff/pending`` with its cause; C14
+and C18 of the release's review; and the known limits above. Release 1.0
+stays buildable from commit 04ae691, whose flow fixes only ``clk`` and
+``tri_ready`` and lets the pin placer choose the rest, which gave the
+positions that the map now holds.

@@ -307,3 +307,98 @@ Cover and what was not run
 * The two flow faults of the SRAM clock gating trial stay open; the ECO does
   not rebuild those stages, and its own swaps do not happen without a repair
   round.
+
+
+Summary
+-------
+
+This summary of the release stood in the README until release 1.3. The make
+targets that it names are those of commit ea260ee.
+
+Release 1.2 is commit ea260ee. ``make signoff SIGNOFF_ARGS=--release`` on a
+clean checkout of it gave SIGNOFF PASS with the release bars for both
+configurations, release 1.1's (29 checks) and the ECO's (30 checks), each
+with the record that the record run of commit 0e21a59 wrote, and every own
+check on the ECO's views passed (run record Release 1.2). The commits after
+it add documents and the repair round's self-test, and change neither the
+design, the flow's stages nor either sign-off configuration. It adds ``CTRL`` bit 4,
+``IRQ_OVERFLOW``, which lets ``STATUS.OVERFLOW`` raise ``irq`` under its own
+enable (the Mures-TLR interface, section Registers). With the bit at 0 the
+block behaves as release 1.1 at every port, cycle for cycle.
+
+It is made as a functional ECO on release 1.1's final database (the
+Mures-TLR specification, section Functional ECO of release 1.2):
+
+* Release 1.1's RTL, bench, constraints, flow and sign-off configuration are
+  unchanged, and ``make`` still rebuilds and signs off release 1.1. The RTL
+  and bench changes are patches in ``eco/``, applied to a copy under
+  ``build/eco/overflow_irq/src`` (``make eco-sources``), a step that is seen
+  to fail on a patch that does not apply.
+* The ECO stage synthesizes the patched copy with the same script, finds the
+  changed register inputs by simulation, proves every database net that it
+  reuses, places the new cells in free sites with every other cell locked,
+  routes only the touched nets, fills the gaps again and writes the views.
+  The new flop is a scan flop at the end of chain 11.
+* ``signoff/tiler_overflow_irq.toml`` includes the locked limits unchanged and
+  freezes pins, pin order, outline, placement and clock tree against release
+  1.1's final database; its ``except`` lists the five removed gates and the
+  new flop, each with its reason.
+
+.. image:: tiler_eco.png
+
+The picture shows the ECO's ten cells (green) and the nets that the stage
+routed (yellow), in the register slave between two state RAMs. It was drawn
+by ``make eco-picture`` (``flow/eco_picture.tcl``) from the views of release
+1.2's record run.
+
+Targets of release 1.2, each from the record run of commit 0e21a59
+(run record Release 1.2) unless the last column says otherwise:
+
+=====================================  =====================  ==========================  ==========================
+Target                                 Limit                  Measured                    Run
+=====================================  =====================  ==========================  ==========================
+sign-off of the ECO's configuration,   SIGNOFF PASS           pass, 30 checks with the    release 1.2 (ea260ee),
+``--release``, clean checkout                                 record (18 of 18)           release run
+sign-off of release 1.1's              SIGNOFF PASS, figures  pass, 29 checks with the    release 1.2 (ea260ee),
+configuration in the same run          equal to its record    record (18 of 18); all 16   release run; release 1.2
+                                                              figures unchanged in the    record
+                                                              record run
+``[frozen]`` pins, pin order,          pass, ``except`` only  0 changes each              release 1.2 record
+outline, placement, clock tree         the ECO's cells
+cells added / removed                  each at most 100       10 / 5, by cone in the run  release 1.2 record
+                                                              record
+cells moved                            0                      0                           release 1.2 record
+nets rerouted                          recorded               59: 10 new, 33 touched, 5   release 1.2 record,
+                                                              removed, 11 moved by the    ``flow/eco_nets.py``
+                                                              router beside the new
+                                                              wires
+worst setup, ``func`` SS               at least +10.0 ps      +13.4 ps                    release 1.2 record
+worst hold, every mode and corner      at least +5.0 ps       +8.9 ps (FF)                release 1.2 record
+Vt mix on the ECO's views              SLVT at most 28%,      SLVT 4.2%, RVT 85.5%        release 1.2 record, own
+                                       RVT at least 35%                                   check
+hand-off LEF against the pin map       pass                   473 pins, moved 0           release 1.2 record, own
+                                                                                          check
+own checks on the ECO's views          all pass               scan shift (16 chains,      release 1.2 record, own
+                                                              13,212 flops), reset        checks
+                                                              outputs, clock skew,
+                                                              floorplan: pass
+ECO's timing models against flat       recorded               within 0.3 ps at SS and FF  release 1.2 record,
+timing                                                                                    ``make
+                                                                                          eco-handoff-compare``
+ECO stage, database in to GDS out      recorded               47 s, against 397 s for     release 1.2 record
+                                                              release 1.1's rebuild from
+                                                              RTL, at 8 layout threads
+power at the workload                  recorded               69.38 mW (release 1.1:      release 1.2 record
+                                                              69.38)
+coverage of the patched copy           at least 1.1's         100% lines, 100% branches   release 1.2 record
+mutants caught                         26 of 30, 14 of 20     29 of 30, 19 of 20          release 1.2 record
+patched bench                          every run passes       15 of 15 in the sign-off;   release 1.2 record;
+                                                              11 of 11 in the             ``make eco-bench-sim``
+                                                              four-state simulator        on commit ea260ee
+=====================================  =====================  ==========================  ==========================
+
+Open after release 1.2: the power row of release 1.1 in ``signoff/pending``,
+C14 and C18 of release 1.1's review, and the known limits above. The two flow
+faults of the SRAM clock gating trial stay open, since the ECO runs neither
+stage. Release 1.1 stays buildable and signed off from commit 7f57cc4, and
+from this commit by ``make base-signoff``.
