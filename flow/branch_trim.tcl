@@ -82,15 +82,20 @@ proc clocked_flops {inst} {
   return $found
 }
 
-# Buffers that the whole branch shares: up from one register to the first
-# driver of them all, and on while a driver clocks no more than that one. The
-# branch also clocks the scan lockup latches that hang on its nets.
+# Buffers that the whole branch shares: up from one register, through its clock
+# gate if it has one, to the first driver of them all, and on while a driver
+# clocks no more than that one. The branch also clocks the scan lockup latches
+# that hang on its nets.
 proc shared_buffers {registers} {
   set shared {}
   set top_size 0
   set net [[[lindex $registers 0] findITerm CLK] getNet]
   for {set depth 0} {$depth < 64} {incr depth} {
     set driver [driver_of $net]
+    if {$driver ne "NULL" && [string match ICG* [[$driver getMaster] getName]]} {
+      set net [[$driver findITerm CLK] getNet]
+      continue
+    }
     if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
       break
     }
