@@ -86,3 +86,16 @@ reason = "tri_valid's capture flop and the marker flop take the early branch str
 [[timing.offset]]
 name = ["u_list_builder.u_writer.m_axi_*"]
 reason = "the write master's output registers reach their pins within 489.5 ps of the edge at clk, insertion included, so their branch is set between that budget and the paths into them from the register tree"
+
+# Release 1.3's own targets
+[[goal]]
+figure = "power_mw"
+max = 55.0
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.010
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005
