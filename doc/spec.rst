@@ -1375,7 +1375,8 @@ register slave write address                       10      address handshake    
 register slave write data and strobes              36      data handshake                                       0.1%
 register slave read address                        10      read address handshake                               7.2%
 register slave read data (``s_axil_rdata``)        32      ``read_perform``                                     7.2%
-clear toggles seen on ``clk``                      5       a toggle that differs from its copy                  0.0%
+clear toggles seen on ``clk``                      5       a toggle that differs from its copy, or ``rst_n``    0.0%
+                                                           low
 all                                                1,393
 =================================================  ======  ===================================================  ===========
 
