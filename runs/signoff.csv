@@ -1,20 +1,20 @@
 name,figure,value
 tiler,bench_cycles,18164
 tiler,bench_tri_per_kcycle,965
-tiler,cell_area_um2,9518.12
+tiler,cell_area_um2,9565.37
 tiler,core_area_um2,19675.5
 tiler,die_area_um2,20923.3
 tiler,excepted_endpoints,20
 tiler,exceptions,9
-tiler,hold_slack_ns,0.008884
+tiler,hold_slack_ns,0.010309
 tiler,max_delays_ns,0.9375
 tiler,multicycles,3
 tiler,period_ns,0.9375
-tiler,power_mw,69.3822
-tiler,setup_slack_ns,0.013403
-tiler,synth_cells,48596
-tiler,timed_endpoints,54304
-tiler,wire_length_um,399655
+tiler,power_mw,50.2111
+tiler,setup_slack_ns,0.014685
+tiler,synth_cells,48244
+tiler,timed_endpoints,54383
+tiler,wire_length_um,403886
 tiler_overflow_irq,bench_cycles,18164
 tiler_overflow_irq,bench_tri_per_kcycle,965
 tiler_overflow_irq,cell_area_um2,9518.82
