@@ -49,6 +49,10 @@ port registers and         sign-off        -1.3      -2.0      +10.8     7      
 branch trim (on b21856b)
 port registers, rebased    timing ECO      +14.3     not read  +3.8      not read  not read   not read
 (on 24fb1a4)
+clock-gated 1 (23a0ee9)    sign-off        +2.7      0.0       +10.1     not read  not run    not read
+clock-gated 4 (24fb1a4)    sign-off        +20.2     0.0       +8.5      not read  0          9,506
+release 1.3 record         sign-off        +14.7     0.0       +10.3     not read  0          9,565
+(da29e0d)
 =========================  ==============  ========  ========  ========  ========  =========  ==========
 
 The first placement's area follows from its placed utilization (58.8% of 18,796 um2,
@@ -82,3 +86,8 @@ registers next to their pins and East branch set on the routed block). Their
 sign-off row ran only the sign-off's slack and electrical checks. The rebased
 row is the same work on main's commit 24fb1a4, built from synthesis, which
 stopped at Vt recovery.
+
+The clock-gated rows are builds of the integration branch before release
+1.3's record run (run record Clock-gated layouts); run 1 ran the slack,
+electrical, clocks and power checks only. Their area and release 1.3's is the
+sign-off's cell area. Their global route overflow was not read.
