@@ -579,8 +579,11 @@ gating checks.
      - Left to the timing of the release 1.3 layout. If the margin is short,
        the enable can be launched from a flop or the gates hung lower in the
        tree.
-     - open; make gate-timing and the sign-off's slack at SS and FF, figures
-       in the run record Release 1.3.
+     - closed by the record run of release 1.3 (run record Release 1.3):
+       ``make gate-timing`` finds no gate added in the release among the
+       five worst enables at SS (older gates of the walker and the queues,
+       +17.2 to +42.7 ps on the flow's extraction), and the sign-off's setup
+       at SS, which times every enable, is +14.7 ps.
    * - G2
      - The block RAMs' ``access`` may see ``m_axi_wready`` and
        ``m_axi_awready`` from the pins through the pops of the return FIFOs,
@@ -591,8 +594,10 @@ gating checks.
      - minor
      - Left to the timing of the release 1.3 layout, with the paths from
        input pins to gate enables reported on their own.
-     - open; make gate-timing and the sign-off's slack at SS and FF, figures
-       in the run record Release 1.3.
+     - closed by the record run: paths from input pins to gate enables
+       keep +760.3 ps of setup at SS and +28.7 ps of hold at FF (the
+       register slave's write data gate, from ``s_axil_wvalid``), and the
+       sign-off's hold is +10.3 ps at FF over all endpoints.
    * - G3
      - Each SRAM clock pin now arrives later than the register leaves by the
        gate's delay (about 20 ps at FF), so the roughly 740 macro input pins
@@ -601,9 +606,11 @@ gating checks.
      - major
      - Left to the layout. Moving the gate up one tree level would give back
        this and the loop's loss in G4.
-     - open; make gate-timing and the sign-off's slack at SS and FF, hold
-       buffers on RAM inputs from ``make layout-counts``, figures in the run
-       record Release 1.3.
+     - open: the record run has 582 hold buffers on SRAM inputs against
+       360 in release 1.1, fewer than feared, but 2,314 hold buffers in all
+       against the target of 2,000, most of the increase on the triangle
+       front end (run record Release 1.3). The miss stands in
+       ``signoff/pending``.
    * - G4
      - The append loop loses about 60 ps to the read gate and keeps 82.1 ps
        on the trial, a figure that rests on the state RAM's typical-only
@@ -613,8 +620,9 @@ gating checks.
      - major
      - Left to the timing of the release 1.3 layout, with the gate's delay
        shown as its own line of the worst loop path.
-     - open; make gate-timing and the sign-off's slack at SS and FF, figures
-       in the run record Release 1.3.
+     - closed by the record run: the append loop's read keeps +80.2 ps at
+       SS, and +36.6 ps with the state RAMs' cell delays derated by 1.30 in
+       place of 1.10 (``make gate-timing``).
    * - G5
      - A stall that holds a read word needs ``held_word`` to take the loop
        stage's selected word, because after the stalling edge the older copy
@@ -707,10 +715,12 @@ gating checks.
      - If ``scan_en`` is a case constant in both modes, no mode times its fall
        at the test enables of the gates before the capture edge.
      - note
-     - The ``shift`` constraints must time ``scan_en`` as an input with its
-       4 ns budget.
-     - open; make gate-timing and the sign-off's slack at SS and FF, figures
-       in the run record Release 1.3.
+     - Not timed. ``scan_en`` is a static test pin in both modes, and the
+       integration notes (section Scan) now ask the tester to change it only
+       with both clocks stopped or at least one shift period before the next
+       edge.
+     - decided; the scan protocol of the integration notes covers it, and
+       no constraint times the pin's change.
    * - G12
      - The trial's saving of 17.39 mW from gating twelve clock pins exceeds
        the 14 mW that the requirements give all eight macros, so it rests on
@@ -718,7 +728,9 @@ gating checks.
      - minor
      - The saving is an estimate, and the IR-drop run keeps 2.0 and 1.5 mW
        per macro.
-     - open; make power-breakdown, figures in the run record Release 1.3.
+     - estimate, as stated: the sign-off gives 32.35 mW to the SRAMs and
+       50.21 mW in all (``make power-breakdown``, run record Release 1.3).
+       The static drop, 0.79%, keeps the limits' 2.0 and 1.5 mW a macro.
    * - G13
      - On a zero-delay netlist the gated macro clock rises a delta after
        ``clk``, so a behavioural macro model may take the next cycle's
@@ -748,4 +760,8 @@ gating checks.
      - note
      - The record of registers behind a clock gate before and after the
        release must reconcile the two and name the three flops.
-     - open; ``make layout-counts``, figures in the run record Release 1.3.
+     - open as a note: synthesis of the release leaves 545 flops on a
+       plain clock (12,671 of 13,216 behind a gate), three fewer than the
+       specification's table of free groups gives. The three were not
+       named.
+

@@ -10,12 +10,12 @@ registers are specified in the Mures-TLR interface, and the budgets and the
 clock plan are derived in the Mures-TLR specification, section Floorplan and
 clocking.
 
-The figures below are those of release 1.2, from the ECO's views of its
-record run (commit 0e21a59, a clean rebuild of release 1.1 and the ECO on it,
-which the sign-off passed with +13.4 ps of setup at SS and +8.9 ps of hold at
-FF over the whole block, as for release 1.1). Port slacks are timed with the
-sign-off's own extraction, insertion with the flow's. Section Release 1.2
-lists what changed against release 1.1.
+The figures in sections Pins to Hand-off views are those of release 1.2,
+from the ECO's views of its record run (commit 0e21a59). Section Release 1.3
+gives the figures of the current release, from its record run (commit
+da29e0d, which the sign-off passed with +14.7 ps of setup at SS and +10.3 ps
+of hold at FF), and says what the top owner takes anew. Port slacks are
+timed with the sign-off's own extraction, insertion with the flow's.
 
 
 Pins
@@ -282,6 +282,17 @@ flop of chain 11, ahead of ``scan_out[11]``. That chain has 826 flops instead of
 shift cycle later and inverted against release 1.1. Test patterns for release
 1.1 must therefore be generated again from release 1.2's netlist.
 
+``scan_en`` is held by case analysis in both timed modes, so no constraint
+times its change at the scan flops and at the test enables of the clock
+gates. The tester must change it only while both clocks are stopped, or at
+least one shift period before the next clock edge.
+
+In release 1.3 the twelve SRAM clock gates have ``scan_en`` as test enable,
+so the SRAMs see every clock edge during shift, and in a capture cycle they
+read and write as the scanned-in enables decode. The flops behind the SRAM
+outputs then capture unknown values, which the patterns of the GPU top must
+mask.
+
 The tester holds both reset pins low while the chains shift. With
 ``scan_mode`` at 1 the pins reach the handshake gates directly, so every
 handshake output stays low in ``shift`` and the neighbours see no transfer.
@@ -381,11 +392,65 @@ What the top owner changes:
   flop longer (section Scan).
 
 
+Release 1.3
+===========
+
+Release 1.3 gates the clock of each SRAM port by its enable and the clocks of
+1,393 more flops by their load conditions (the Mures-TLR specification,
+section Clock gating). It is a full rebuild from RTL, whose register map is
+release 1.2's, and the overflow interrupt is now part of the RTL.
+
+What stays as it was:
+
+* The pins, the outline, the supply straps and the abstract. The hand-off LEF
+  check passed against the pin map (473 pins, moved 0), and the LEF gives the
+  same 170.316 x 122.85 um block with M8 and M9 supply pins.
+* The register map and the ports' behaviour, release 1.2's in every cycle.
+  The clock gating checks run release 1.2's RTL in lockstep with release
+  1.3's on every bench run and compare every output port each cycle.
+* The port budgets, the reset protocol and the scan ports.
+
+What the top owner takes anew:
+
+* Timing models, netlist, GDS and SPEF, built by ``make signoff`` or ``make
+  handoff`` into ``build/handoff``. Every compared arc of the new timing
+  models agrees with flat timing within 0.2 ps at SS and FF.
+* Power figures. The block draws 50.21 mW at the workload, of which 32.35 mW
+  are the SRAMs, against 69.38 mW in release 1.2 (estimates). Leakage at TT
+  is 51.4 uW in the cells and 1,031.2 uW in the SRAMs. The block's own static
+  drop from its M9 straps is 0.79% (5.5 mV), so the GPU grid may take up to
+  1.21% of the 2% budget, where release 1.2 left it 0.78%.
+* Scan patterns. The chains are stitched again on the new layout (16 chains
+  of 825 and 826 flops, five lockup latches), so chain contents change, and
+  the capture masks of section Scan apply to the flops behind the SRAMs.
+
+Worst port slack per interface in release 1.3, in ps, on the sign-off's
+extraction (``make port-slacks``), setup then hold:
+
+=======================  ===============  ===============
+Interface                SS               FF
+=======================  ===============  ===============
+triangle inputs          +14.7, +86.8     +171.7, +10.8
+``tri_ready``            +49.7, +205.6    +156.8, +113.6
+write master inputs      +24.4, +71.4     +256.1, +22.9
+write master outputs     +43.3, +308.0    +241.2, +174.1
+register slave inputs    +658.3, +75.6    +862.8, +27.0
+register slave outputs   +578.8, +259.6   +794.0, +130.8
+=======================  ===============  ===============
+
+The register tree's mean insertion at the sign-off is 253.8 ps at SS and
+152.3 ps at FF for ``clk``, and 123.1 and 70.8 ps for ``axil_clk``. The port
+registers of the triangle bus and the write master now stand within 40 um of
+their pins (the specification, section Port budgets), and the east and
+``ready`` branches are set again on the routed block, so the write master's
+outputs keep +43.3 ps at SS where release 1.2 had +45.7 ps.
+
+
 Estimates
 =========
 
 The SRAMs have typical-only timing and power views, which the block is timed
 with at a 10% derate. Every figure that rests on them is an estimate. That
-covers paths through the SRAMs, the block's power (49.7 mW of the 69.4 mW in
-release 1.1 is in the SRAMs), its leakage (1.07 mW at the sign-off's
+covers paths through the SRAMs, the block's power (32.35 mW of the 50.21
+mW in release 1.3 is in the SRAMs), its leakage (1.07 mW at the sign-off's
 power corner) and the static drop. The port figures above pass through no SRAM.
