@@ -1430,6 +1430,11 @@ power check of the new layout will give the figure.
 Functional ECO of release 1.2
 -----------------------------
 
+This section describes release 1.2 as built from its own commit (ea260ee).
+From release 1.3 on, the interrupt is part of the RTL and the block is built
+from it in full, so the patches and the ECO stage named here are no longer
+part of the flow.
+
 Release 1.2 adds ``CTRL.IRQ_OVERFLOW`` (the Mures-TLR interface, section
 Registers) without rebuilding the layout. Release 1.1's RTL, testbench,
 constraints, flow and sign-off configuration stay as they are, so ``make``
