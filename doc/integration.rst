@@ -358,6 +358,9 @@ the release views (run record Hand-off views).
 Release 1.2
 ===========
 
+The make targets of this section are those of commit ea260ee, which builds
+release 1.2.
+
 Release 1.2 adds ``CTRL.IRQ_OVERFLOW`` (bit 4) and lets ``OVERFLOW`` raise
 ``irq`` when it is set (the Mures-TLR interface, section Registers). It was
 made as an ECO on release 1.1's routed database, so the block's outside is

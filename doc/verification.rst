@@ -335,6 +335,8 @@ picture and requires the check to fail with the final views made again.
 Release 1.2 bench
 =================
 
+The make targets of this section are those of commit ea260ee, which builds
+release 1.2; main now holds the patched bench in ``tb/``.
 Release 1.2's bench is release 1.1's with the patch ``eco/overflow_irq_tb.patch``,
 applied with the RTL patch to a copy under ``build/`` (``make eco-sources``).
 Its checks were written from the Mures-TLR interface before the RTL patch was
