@@ -608,9 +608,10 @@ gating checks.
        this and the loop's loss in G4.
      - open: the record run has 582 hold buffers on SRAM inputs against
        360 in release 1.1, fewer than feared, but 2,314 hold buffers in all
-       against the target of 2,000, most of the increase on the triangle
-       front end (run record Release 1.3). The miss stands in
-       ``signoff/pending``.
+       against the target of 2,000, most of the increase on functional data
+       pins of the triangle front end; a smaller hold margin and a build
+       without the port register placement did not lower it (run record
+       Release 1.3). The miss stands in ``signoff/pending``.
    * - G4
      - The append loop loses about 60 ps to the read gate and keeps 82.1 ps
        on the trial, a figure that rests on the state RAM's typical-only

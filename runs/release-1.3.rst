@@ -174,15 +174,37 @@ clock pins of the tree behind a gate       not counted     12,375 of 12,720
 =========================================  ==============  ===============
 
 The hold buffers miss the target of 2,000. The clock-gated layout without the
-port register placement and the branch trim had 1,911 (run record
-Clock-gated layouts, run 4). By endpoint, the increase lies in the skid,
-setup and queue of the triangle front end (+90, +115 and +58 buffers) and in
-the register slave's new gated captures (+61 on ``write_data``). The port
-register placement moves 37 of the triangle bus's and write master's
-registers and the gates between them to their pins, which changes the paths
-from the early-clocked capture flops into the register tree that need hold
-delay. That cause is an inference from the counts, not yet a measured one.
-The miss stands in ``signoff/pending``.
+port register placement, the branch trim and the flow fixes had 1,911 (run
+record Clock-gated layouts, run 4). By endpoint, the record run has more on
+the triangle front end (skid, setup and queue: +90, +115 and +58 buffers) and
+on the register slave's new gated captures (+61 on ``write_data``). Two
+trials on the record's sources, each a rebuild at 8 layout threads from the
+stage it changes, tested the two causes that suggested themselves:
+
+==========================================  ============  =========  ==========  ===========
+Build                                       Hold buffers  On SRAM    Functional  Flow setup,
+                                                          inputs     data pins   hold (ps)
+==========================================  ============  =========  ==========  ===========
+clock-gated run 4 (24fb1a4)                 1,911         615        768         +9.0, +9.3
+record run (da29e0d)                        2,314         582        1,043       +11.7, +10.9
+trial A: hold margin 7 ps in place of 10    2,385         570        1,142       +6.6, +10.4
+trial B: no port register placement         2,252         511        1,073       +16.9, +10.1
+==========================================  ============  =========  ==========  ===========
+
+A smaller hold margin did not lower the count, so the buffers mend real hold
+misses rather than margin. Without the port register placement the count is
+2,252, so the placement is not the cause either. Trial B also showed that
+the branch trim depends on the placement: with the east flops where the
+placer leaves them, the paths into them kept only 9.0 ps of hold at FF, under
+the trim's 10 ps margin, so no swap was allowed and the stage stopped with
+its sides 46.0 ps apart::
+
+   Error: branch_trim.tcl, 208 trim: the east branch's two sides stay 46.0 ps apart, more than 10 ps
+
+The count moves by about a fifth between builds of nearly the same design,
+most of it on the functional data pins, and the cause was not found in this
+release. The miss stands in ``signoff/pending`` with its figure. Neither
+trial was signed off; their flow figures come from the stage reports.
 
 
 Footprint and checks
