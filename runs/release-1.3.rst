@@ -34,6 +34,28 @@ The own checks, the clock gating checks and the hand-off views followed in
 the same run, and every one passed.
 
 
+Release run
+-----------
+
+Release 1.3 is commit aba6e89, which holds the record. ``make signoff
+SIGNOFF_ARGS=--release`` ran on a clean clone of it, with the lock folder
+beside the clone, at the same thread counts::
+
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  record       18 of 18 items passed, 0 s
+   figures: bench_tri_per_kcycle=965 bench_cycles=18164 synth_cells=48244 die_area_um2=20923 core_area_um2=19676 cell_area_um2=9565.4 wire_length_um=4.0389e+05 power_mw=50.211 period_ns=0.9375 setup_slack_ns=0.014685 hold_slack_ns=0.010309 ...
+   SIGNOFF PASS tiler: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its report is marked as a release, and every figure equals the record run's.
+The own checks, the clock gating checks and the hand-off views followed in
+the same run, and every one passed again (the LEF pin map with 473 pins
+moved 0, the timing models within 0.2 ps of flat timing). The run took 68
+minutes. The commits after aba6e89 change documents and the pending list
+only: the hold buffer count (section Cells and clocks) was read from the
+record run's layout after the record was written, and its row joined
+``signoff/pending`` then.
+
+
 Targets
 -------
 

@@ -53,6 +53,7 @@ clock-gated 1 (23a0ee9)    sign-off        +2.7      0.0       +10.1     not rea
 clock-gated 4 (24fb1a4)    sign-off        +20.2     0.0       +8.5      not read  0          9,506
 release 1.3 record         sign-off        +14.7     0.0       +10.3     not read  0          9,565
 (da29e0d)
+release 1.3 (aba6e89)      sign-off        +14.7     0.0       +10.3     not read  0          9,565
 =========================  ==============  ========  ========  ========  ========  =========  ==========
 
 The first placement's area follows from its placed utilization (58.8% of 18,796 um2,
