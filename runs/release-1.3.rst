@@ -20,9 +20,11 @@ Record run
 ``make signoff SIGNOFF_ARGS=--record`` ran on a clean clone of commit
 da29e0d, with 4 synthesis and 8 layout threads and the sign-off at ``-j 4``,
 in 65 minutes from an empty build to the last hand-off view. The clone had no
-lock folder beside it, so the sign-off's lock check did not apply; the lock,
-design and bench checks of the same sources passed in CI (commit c8d02ce)
-and in the release run. The run wrote ``runs/signoff.csv``, committed as
+lock folder beside it, so the sign-off's lock check did not apply. The design
+and bench checks of the same sources passed in CI (commit c8d02ce), where the
+lock check did not apply either, and the lock check passed in the release run.
+The message of commit aba6e89 says that the lock passed in CI, which is wrong
+in that one point. The run wrote ``runs/signoff.csv``, committed as
 aba6e89::
 
    PASS  goals        5 of 5 items passed, 0 s
