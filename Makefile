@@ -1,7 +1,6 @@
 # Mures-TLR: build, check and sign off the tiler block
 
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
-SIGNOFF_CONFIG := signoff/tiler.toml
 SIGNOFF_THREADS ?= 4
 
 # Installed flow scripts, also read by the synthesis script
@@ -21,10 +20,20 @@ include flow/counts.mk
 include checks/checks.mk
 include checks/gating/gating.mk
 
-.PHONY: ci test cases-check model-test bench-signoff mutants early
+.PHONY: ci ci-tiler ci-tiler_1200 test cases-check model-test bench-signoff design-signoff mutants early signoff
 
-# Everything that CI runs on each landing
-ci: tools-check cases-check model-test bench-signoff extra-bench floorplan-check floorplan-check-selftest placed-check placed-check-selftest equivalence early-signoff
+# Everything that CI runs on each landing. The 1.067 GHz grade is checked through
+# placement; the 1.2 GHz grade, beside it, gets its lock and design checks and the
+# early sign-off of its synthesized netlist.
+ci: tools-check
+	$(MAKE) --no-print-directory -j2 --output-sync=target ci-tiler ci-tiler_1200
+
+ci-tiler:
+	$(MAKE) --no-print-directory -j1 GRADE=tiler cases-check model-test bench-signoff extra-bench floorplan-check \
+		floorplan-check-selftest placed-check placed-check-selftest equivalence early-signoff
+
+ci-tiler_1200:
+	$(MAKE) --no-print-directory -j1 GRADE=tiler_1200 design-signoff early-signoff-synth
 
 test: ci
 
@@ -37,7 +46,27 @@ model-test:
 
 # Lock, design, bench, coverage and mutant checks of the sign-off
 bench-signoff:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants --out $(GRADE_BUILD)/signoff/bench
+
+# Lock and design checks alone, for a grade whose bench runs on the same RTL
+design-signoff:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only lock,design --out $(GRADE_BUILD)/signoff/design
+
+# Sign-off of both grades, side by side in their own build folders, each with its
+# own checks and hand-off views, then the check that their abstracts share one
+# footprint. Each grade's log stays in build/logs, and its verdicts are printed.
+SIGNOFF_LOGS := $(PROJECT_DIR)/build/logs
+
+signoff:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@pids=""; for grade in $(GRADES); do \
+		$(MAKE) --no-print-directory -j1 GRADE=$$grade grade-signoff > $(SIGNOFF_LOGS)/signoff-$$grade.log 2>&1 & \
+		pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for grade in $(GRADES); do echo "== $$grade"; grep -E '^(PASS|FAIL|N/A|SIGNOFF) ' $(SIGNOFF_LOGS)/signoff-$$grade.log; done; \
+	$(MAKE) --no-print-directory footprint-check footprint-check-selftest || status=1; \
+	exit $$status
 
 # Placed design: legal macros and cells, connected supplies, no unconstrained endpoint
 PLACED_CHECK = $(FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/check_placed.tcl $(PICTURE_TOOL_VARS)

@@ -5,7 +5,7 @@
 include $(PROJECT_DIR)/tools/checks.mk
 
 CHECKS_DIR := $(PROJECT_DIR)/checks
-CHECKS_BUILD := $(PROJECT_DIR)/build/checks
+CHECKS_BUILD := $(GRADE_BUILD)/checks
 CHECK_THREADS ?= 4
 
 # Inputs: the routed views once they exist, else the placed ones
@@ -28,7 +28,7 @@ CELL_MODELS := $(CHECKS_BUILD)/cells.v
 
 # A layout session in the flow's environment, logged in build/checks
 check_session = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk WORK_HOME=$(CHECKS_BUILD)/session \
+	DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk WORK_HOME=$(CHECKS_BUILD)/session GRADE=$(GRADE) \
 	$(FLOW_TOOL_VARS) NUM_CORES=$(CHECK_THREADS) CHECKS_DIR=$(CHECKS_DIR) run
 
 # Run a check into its log, print its verdict, and fail without a PASS line: $(call verdict,NAME,LOG)
@@ -110,7 +110,7 @@ vt-mix-selftest:
 # OFFSET_SKEW_PERCENT of the period around the mean of their entry and interface.
 OFFSET_SKEW_PERCENT ?= 5
 SKEW_CHECK = $(check_session) RUN_SCRIPT=$(CHECKS_DIR)/clock_skew.tcl CHECK_NAME="clock skew" \
-	CHECK_LAYOUT=$(TIMING_LAYOUT) CHECK_SPEF=$(CHECK_SPEF) CHECK_CONFIG=$(PROJECT_DIR)/signoff/tiler.toml \
+	CHECK_LAYOUT=$(TIMING_LAYOUT) CHECK_SPEF=$(CHECK_SPEF) CHECK_CONFIG=$(PROJECT_DIR)/$(SIGNOFF_CONFIG) \
 	CHECK_ROOT=$(PROJECT_DIR) CHECK_OFFSET_PERCENT=$(OFFSET_SKEW_PERCENT)
 
 clock-skew:

@@ -1,6 +1,7 @@
 # Design settings of tiler for OpenROAD-flow-scripts
 FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+include $(FLOW_DIR)/grades.mk
 
 export DESIGN_NAME = tiler
 export DESIGN_NICKNAME = tiler
@@ -10,9 +11,9 @@ export PLATFORM = asap7
 # Synthesis runs outside the flow, and its netlist and a copy of the functional SDC
 # are put in place as the flow's first results. The flow drops SDC_FILE after the
 # floorplan, so the hooks that read the constraints again take PROJECT_SDC.
-export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/flow/synth/tiler.v
-export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
-export PROJECT_SDC = $(PROJECT_DIR)/constraints/func.sdc
+export SYNTH_NETLIST_FILES = $(GRADE_BUILD)/flow/synth/tiler.v
+export SDC_FILE = $(GRADE_SDC)
+export PROJECT_SDC = $(GRADE_SDC)
 
 # Libraries and corners
 export ASAP7_USE_VT = RVT LVT SLVT

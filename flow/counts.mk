@@ -2,12 +2,12 @@
 
 # Final views (tiler.odb, tiler.def, tiler.spef), this build's or another's
 COUNTS_VIEWS ?= $(FINAL_DIR)
-COUNTS_DIR := $(PROJECT_DIR)/build/counts
+COUNTS_DIR := $(GRADE_BUILD)/counts
 COUNTS_THREADS := 2
-SIGNOFF_REPORT ?= $(PROJECT_DIR)/build/signoff/tiler/report.json
+SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/report.json
 
 counts_session = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk WORK_HOME=$(COUNTS_DIR)/session \
+	DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk WORK_HOME=$(COUNTS_DIR)/session GRADE=$(GRADE) \
 	$(FLOW_TOOL_VARS) NUM_CORES=$(COUNTS_THREADS) run
 
 # $(call layout_counts,LAYOUT,CORNER,REPORT,LOG)
@@ -48,7 +48,7 @@ power-breakdown:
 # Power of each cell class at TT, an estimate with the activity that a sign-off run
 # wrote for the workload. It runs in the open tool, as the sign-off's power does,
 # and takes about 7 minutes.
-POWER_ACTIVITY ?= $(PROJECT_DIR)/build/signoff/tiler/activity/activity.tcl
+POWER_ACTIVITY ?= $(SIGNOFF_OUT)/activity/activity.tcl
 POWER_THREADS := 3
 POWER_TOOL_VARS := OPENROAD_EXE=$(shell command -v openroad) NUM_CORES=$(POWER_THREADS)
 

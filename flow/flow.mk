@@ -4,9 +4,10 @@
 
 PROJECT_DIR ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 include $(PROJECT_DIR)/tools/tools.mk
+include $(PROJECT_DIR)/flow/grades.mk
 
 FLOW_HOME ?= /opt/orfs/flow
-FLOW_BUILD := $(PROJECT_DIR)/build/flow
+FLOW_BUILD := $(GRADE_BUILD)/flow
 SYNTH_DIR := $(FLOW_BUILD)/synth
 PLACE_DIR := $(FLOW_BUILD)/place
 ROUTE_DIR := $(FLOW_BUILD)/route
@@ -15,7 +16,7 @@ FLOW_RESULTS := $(FLOW_BUILD)/results/asap7/tiler/base
 FLOW_LOGS := $(FLOW_BUILD)/logs/asap7/tiler/base
 FLOW_REPORTS := $(FLOW_BUILD)/reports/asap7/tiler/base
 RTL_FILES := $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_DIR)/design.json))
-FUNC_SDC := $(PROJECT_DIR)/constraints/func.sdc
+FUNC_SDC := $(GRADE_SDC)
 
 # The platform sets its own list of barred cells, so ours goes on the command line.
 # DFFHQx4 and DFFLQx4 have no scan twin, and scan flops and clock gates are placed
@@ -25,7 +26,7 @@ WEAK_CELLS := A2O1A1Ixp A2O1A1O1Ixp AOI*xp HAxp INVxp MAJIxp NAND*xp NOR*xp O2A1
 FLOW_DONT_USE := *x1p*_ASAP7* $(addsuffix *_ASAP7*,$(WEAK_CELLS)) SDF* ICG* DFFHQx4* DFFLQ*
 
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk WORK_HOME=$(FLOW_BUILD) \
+	DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk WORK_HOME=$(FLOW_BUILD) GRADE=$(GRADE) \
 	$(FLOW_TOOL_VARS) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
 	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
@@ -55,7 +56,7 @@ SELFTEST_THREADS ?= 2
 define restart_stages
 	mkdir -p $(STAGE_STAMPS)
 	$(FLOW) $(addprefix print-,$(STAGE_SETTINGS)) > $(STAGE_STAMPS)/settings.txt
-	printf '%s\n' "SYNTH_INPUTS: $(RTL_FILES) $(PROJECT_DIR)/design.json $(FUNC_SDC) $(PROJECT_DIR)/tools/synth.tcl" \
+	printf '%s\n' "SYNTH_INPUTS: $(RTL_FILES) $(GRADE_DESIGN) $(FUNC_SDC) $(PROJECT_DIR)/tools/synth.tcl" \
 		"LAYOUT_TOOL: $(FLOW_TOOL_VARS)" \
 		"PLACE_REPORT_INPUTS: $(PROJECT_DIR)/flow/placed_report.tcl $(PROJECT_DIR)/flow/picture.tcl" \
 		"ECO_INPUTS: $(PROJECT_DIR)/flow/eco.tcl $(PROJECT_DIR)/flow/stage_report.tcl $(ECO_SETTINGS)" \
@@ -68,7 +69,7 @@ define restart_stages
 		--results $(FLOW_RESULTS) --logs $(FLOW_LOGS) --stamps $(STAGE_STAMPS) --project $(PROJECT_DIR)
 endef
 
-.PHONY: synth floorplan place cts grt route final final-views layout-signoff signoff \
+.PHONY: synth floorplan place cts grt route final final-views layout-signoff grade-signoff early-signoff-synth \
 	floorplan-check floorplan-check-selftest early-signoff equivalence pin-map
 
 # Synthesis
@@ -76,7 +77,7 @@ synth:
 	$(restart_stages)
 	$(MAKE) --no-print-directory -f $(PROJECT_DIR)/flow/flow.mk $(FLOW_RESULTS)/1_2_yosys.v
 
-$(SYNTH_DIR)/tiler.v: $(RTL_FILES) $(PROJECT_DIR)/design.json $(FUNC_SDC) $(PROJECT_DIR)/tools/synth.tcl
+$(SYNTH_DIR)/tiler.v: $(RTL_FILES) $(GRADE_DESIGN) $(FUNC_SDC) $(PROJECT_DIR)/tools/synth.tcl
 	@echo "stage: synthesis"
 	mkdir -p $(SYNTH_DIR)
 	$(call synthesize,$(SYNTH_DIR),$(FUNC_SDC),$(RTL_FILES))
@@ -158,16 +159,16 @@ final-views: branch-trim
 	$(MAKE) --no-print-directory -C $(PROJECT_DIR) $(FINAL_DIR)/tiler.png
 	head -6 $(FINAL_DIR)/timing.txt
 
-# Sign-off of the routed block. layout-signoff is the short check between layouts.
-# After a change that moves the main figures, SIGNOFF_ARGS=--record renews
-# runs/signoff.csv, which is then committed.
-SIGNOFF_OUT := $(PROJECT_DIR)/build/signoff/tiler
+# Sign-off of one grade's routed block. layout-signoff is the short check between
+# layouts. After a change that moves the main figures, SIGNOFF_ARGS=--record renews
+# the grade's rows of runs/signoff.csv, which is then committed.
+SIGNOFF_OUT := $(GRADE_BUILD)/signoff/$(GRADE)
 SIGNOFF_ARGS ?=
 
 # The project's own checks and the hand-off views follow on the same views even
 # when the sign-off fails, and any failure fails the target.
-signoff: final-views
-	cd $(PROJECT_DIR) && signoff run signoff/tiler.toml -j 4 $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT); \
+grade-signoff: final-views
+	cd $(PROJECT_DIR) && signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT); \
 	status=$$?; \
 	$(MAKE) --no-print-directory -C $(PROJECT_DIR) own-checks || status=1; \
 	$(MAKE) --no-print-directory -C $(PROJECT_DIR) gating-checks || status=1; \
@@ -176,7 +177,7 @@ signoff: final-views
 	exit $$status
 
 layout-signoff: final-views
-	cd $(PROJECT_DIR) && signoff run signoff/tiler.toml -j 4 --only slack,electrical --out $(FLOW_BUILD)/signoff-layout
+	cd $(PROJECT_DIR) && signoff run $(SIGNOFF_CONFIG) -j 4 --only slack,electrical --out $(FLOW_BUILD)/signoff-layout
 
 # Floorplan targets held against the placed design and the flow's settings
 floorplan-check: place
@@ -200,7 +201,11 @@ pin-map:
 	tclsh $(PROJECT_DIR)/flow/write_pin_map.tcl $(PIN_MAP_VIEWS)/tiler.lef $(PROJECT_DIR)/flow/pin_map.tcl '$(PIN_MAP_RELEASE)'
 
 early-signoff: place
-	cd $(PROJECT_DIR) && signoff run signoff/tiler.toml -j 4 --early $(PLACE_DIR)/tiler.def --out $(FLOW_BUILD)/signoff-early
+	cd $(PROJECT_DIR) && signoff run $(SIGNOFF_CONFIG) -j 4 --early $(PLACE_DIR)/tiler.def --out $(FLOW_BUILD)/signoff-early
+
+# The same on the synthesized netlist, for a grade that CI does not place
+early-signoff-synth: synth
+	cd $(PROJECT_DIR) && signoff run $(SIGNOFF_CONFIG) -j 4 --early $(SYNTH_DIR)/tiler.v --out $(FLOW_BUILD)/signoff-early-synth
 
 equivalence: place
 	$(call equivalence,$(FLOW_BUILD)/equivalence,$(PLACE_DIR)/tiler.v,$(SYNTH_DIR)/stages,$(RTL_FILES))

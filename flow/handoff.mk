@@ -2,7 +2,7 @@
 # Include after flow/flow.mk. The views are built from the final views into
 # build/handoff, with logs and intermediate files in its folder work.
 
-HANDOFF_DIR := $(PROJECT_DIR)/build/handoff
+HANDOFF_DIR := $(GRADE_BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_FROM := $(FINAL_DIR)
 HANDOFF_SDC := $(FUNC_SDC)
@@ -11,7 +11,7 @@ HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/tiler,.gds .lef .v _func.sdc _ss.spe
 
 # A session in the flow's environment: $(call handoff_session,SCRIPT,LOG,VARIABLES)
 handoff_session = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk WORK_HOME=$(HANDOFF_WORK)/session \
+	DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk WORK_HOME=$(HANDOFF_WORK)/session GRADE=$(GRADE) \
 	$(FLOW_TOOL_VARS) NUM_CORES=$(HANDOFF_THREADS) $(3) RUN_SCRIPT=$(PROJECT_DIR)/flow/$(1) run \
 	> $(2) 2>&1 || { tail -20 $(2); false; }
 
@@ -145,3 +145,23 @@ handoff-planted: $(HANDOFF_DIR)/tiler.lef $(HANDOFF_DIR)/tiler_func.sdc
 	@! $(call handoff_session,handoff_extract.tcl,$(HANDOFF_PLANTED)/extract.log,$(EXTRACTION_TOOL_VARS) \
 		LAYER_PARASITICS_FILE=/dev/null HANDOFF_DEF=$(HANDOFF_FROM)/tiler.def HANDOFF_SPEF=$(HANDOFF_PLANTED)/tiler.spef) > /dev/null
 	@grep '^Error: V1 has no resistance' $(HANDOFF_PLANTED)/extract.log
+
+# Both grades' abstracts must share one footprint: outline, pins, layers and pin
+# shapes. The check must fail once tri_ready moves up four tracks in one of them.
+FOOTPRINT_LEFS := $(foreach grade,$(GRADES),$(call grade_build,$(grade))/handoff/tiler.lef)
+FOOTPRINT_PLANTED := $(PROJECT_DIR)/build/footprint
+
+.PHONY: footprint-check footprint-check-selftest
+
+footprint-check:
+	python3 $(PROJECT_DIR)/flow/lef_footprint.py $(FOOTPRINT_LEFS)
+
+footprint-check-selftest:
+	@mkdir -p $(FOOTPRINT_PLANTED)
+	@awk '/^  PIN tri_ready$$/ {pin = 1} pin && $$1 == "RECT" {$$3 += 0.192; $$5 += 0.192; pin = 0} {print}' \
+		$(lastword $(FOOTPRINT_LEFS)) > $(FOOTPRINT_PLANTED)/moved_pin.lef
+	@! cmp -s $(lastword $(FOOTPRINT_LEFS)) $(FOOTPRINT_PLANTED)/moved_pin.lef
+	@! python3 $(PROJECT_DIR)/flow/lef_footprint.py $(firstword $(FOOTPRINT_LEFS)) $(FOOTPRINT_PLANTED)/moved_pin.lef \
+		> $(FOOTPRINT_PLANTED)/moved_pin.log
+	@cat $(FOOTPRINT_PLANTED)/moved_pin.log
+	@grep -q '^FAIL  footprint: 1 pins with other shapes or directions (tri_ready)' $(FOOTPRINT_PLANTED)/moved_pin.log

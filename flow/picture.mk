@@ -1,7 +1,7 @@
 # Picture of the SRAMs, port registers and clock branches for the README
 # Include after flow/flow.mk.
 
-PICTURE_DIR := $(PROJECT_DIR)/build/pictures
+PICTURE_DIR := $(GRADE_BUILD)/pictures
 PICTURE_THREADS := 2
 CLOCK_PICTURE_DEF ?= $(FINAL_DIR)/tiler.def
 

@@ -1,9 +1,5 @@
-include = "signoff/tiler.limits.toml"
+include = ["signoff/tiler.limits.toml", "signoff/tiler_block.toml"]
 design = "design.json"
-
-# axil_clk is clk divided by two outside the block, with rising edges on rising
-# edges of clk, so paths between them are timed as synchronous.
-related_clocks = [["axil_clk", "clk"]]
 
 [files]
 synth = "build/flow/synth/tiler.v"
@@ -18,20 +14,6 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["tb/macros/fakeregfile_128x64.sv"]
-
-[[macro]]
-name = "fakeram7_256x32"
-model = ["tb/macros/fakeram7_256x32.sv"]
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched into 16 chains after global placement, so the RTL ties scan_out low and leaves scan_in unread"
-
 # The scan chain ends carry no functional data. In functional mode they keep the
 # share of the period (40%) that shift mode gives them.
 [[timing.port]]
@@ -42,52 +24,7 @@ output_ns = [0.0, 0.375]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
-[[allow]]
-what = "constant_output"
-names = ["m_axi_awburst", "m_axi_awsize", "s_axil_bresp", "s_axil_rresp"]
-reason = "every write burst is INCR of 16-byte beats, and the register slave answers every access with OKAY, so these outputs are tied"
-
-[[allow]]
-what = "unread_input"
-names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "tri_data[126]"]
-reason = "registers are 32-bit words, so address bits 1:0 are ignored, and bit 126 of a triangle word is reserved"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-to = ["u_core_reset.stage1", "u_core_reset.stage2"]
-reason = "the core reset asserts asynchronously and is released through a two-flop synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from = ["axil_rst_n"]
-to = ["u_axil_reset.stage1", "u_axil_reset.stage2"]
-reason = "the register-slave reset asserts asynchronously and is released through a two-flop synchronizer"
-
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "lockup latch where a scan chain passes from the early branches of clk into the register tree, open while its launching flop's clock is low so that the first flop on the later tree takes the bit half a period later"
-
-# Port registers on early branches of clk, taken from the clock pin ahead of the
-# register tree, so that their insertion fits the port budgets counted from the pin
-[[timing.offset]]
-name = ["u_binning.u_skid.tri_ready*"]
-reason = "tri_ready leaves its flop and reaches the pin within 299.5 ps of the edge at clk, insertion included, which the register tree's insertion of about 250 ps at SS and the flop and port buffer after it exceed"
-
-[[timing.offset]]
-name = ["u_binning.u_skid.capture_data*", "u_binning.u_skid.capture_marker*"]
-reason = "the triangle inputs have a minimum delay of 0 ps, so each needs the insertion of its capture flop in hold delay; with the register tree's insertion that delay no longer fits the input's setup at SS, while from an early branch, here through the skid's capture gate, the rest of the hold delay goes inside, where setup has most of a period"
-
-[[timing.offset]]
-name = ["u_binning.u_skid.capture_valid*", "u_binning.u_skid.marker_hold*"]
-reason = "tri_valid's capture flop and the marker flop take the early branch straight, without the capture gate, for the same hold delay as the data's capture flops"
-
-[[timing.offset]]
-name = ["u_list_builder.u_writer.m_axi_*"]
-reason = "the write master's output registers reach their pins within 489.5 ps of the edge at clk, insertion included, so their branch is set between that budget and the paths into them from the register tree"
-
-# Release 1.3's own targets
+# The 1.067 GHz grade's own targets
 [[goal]]
 figure = "power_mw"
 max = 55.0

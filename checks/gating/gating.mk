@@ -2,7 +2,7 @@
 # Include after tb/bench.mk and checks/checks.mk. Each check prints one PASS or FAIL line.
 
 GATING_DIR := $(PROJECT_DIR)/checks/gating
-GATING_BUILD := $(PROJECT_DIR)/build/gating
+GATING_BUILD := $(GRADE_BUILD)/gating
 GATING_THREADS ?= 3
 RELEASE12_COMMIT ?= ea260ee
 
