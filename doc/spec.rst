@@ -1427,8 +1427,368 @@ estimate that leaves out the clock wire and the tree's buffers. The sign-off's
 power check of the new layout will give the figure.
 
 
+Speed grade at 1.2 GHz
+======================
+
+The second grade, ``tiler_1200``, is the same block closed at the LPDDR5X-9600
+fabric clock, with ``clk`` at 833 ps and ``axil_clk`` at 1666 ps in ``func``.
+It has the RTL, footprint, pin map, layers, grid, scan chains and Vt limits of
+``tiler``, so the GPU top can take either grade's views into the same slot.
+The uncertainties stay at 28 and 8 ps, because jitter and skew do not shrink
+with the period, and ``shift`` is unchanged. A path within one core period
+loses 104.5 ps against the 1.067 GHz grade, and the port shares lose less
+(below).
+
+The figures below come from the grade's trial run (run record Speed grade
+trial), in which the current RTL was synthesized and laid out at 833 ps by the
+same flow, through the timing ECO, Vt recovery and the branch trim. It
+synthesized 49,837 cells (48,244 in release 1.3) and ended with 58,122 in the
+same core. Its slacks come from the flow's own extraction, because the
+sign-off has not yet timed the grade. The SRAMs have typical-only views, so
+every figure on a path through them is an estimate.
+
+Port budgets at 833 ps
+----------------------
+
+The GPU scales every outside budget with the period and rounds it up to the
+next picosecond, so each side keeps its share of the cycle (610 x 833 / 937.5
+is 542.005, which gives 543). The scan chain ends keep 40% of the period in
+``func`` and still count from the mean arrival at the registers. What is left
+inside the block at SS:
+
+=================================  ======  =======  ===========  ======  =========
+Interface                          Period  Outside  Uncertainty  Inside  1.067 GHz
+=================================  ======  =======  ===========  ======  =========
+triangle bus                       833     543      28           262     299.5
+write master                       833     374      28           431     489.5
+register slave, ``irq``            1666    747      28           891     1007
+scan ends in ``func``, from the    833     333      28           472     534.5
+mean arrival
+every port in ``shift``            10,000  4,000    28           5,972   5,972
+=================================  ======  =======  ===========  ======  =========
+
+All figures are in ps. The triangle bus loses 37.5 ps of its inside share,
+the write master 58.5 ps and the register slave 116 ps. Release 1.3 kept
++578.8 ps or more on every register slave port at SS, so the register slave
+needs nothing new at 833 ps.
+
+Clock plan for the port registers at 833 ps
+-------------------------------------------
+
+The rules of section Clock plan for the port registers hold as they stand. An
+output register with insertion I and late delay D to its pin fits when
+1.05 I + D fits the inside share. An input with the outside minimum of 0 ps
+needs an early delay of at least 1.05 I + t_hold + 8 ps at FF to its capture
+flop, and the same path must fit the inside share plus 0.95 I, less the flop's
+setup, at SS. The largest insertion of each output interface follows, with
+the 1.067 GHz figures in parentheses:
+
+==================================  ====  ====  ==============  ==============
+Outputs                             D SS  D FF  Largest I SS    Largest I FF
+==================================  ====  ====  ==============  ==============
+``tri_ready``, release 1.1's D      150   84    106 (142)       169 (205)
+``tri_ready``, the trial's D        125   70    130             182
+write master                        200   108   220 (276)       307 (363)
+register slave, ``irq``             264   118   597 (708)       736 (847)
+==================================  ====  ====  ==============  ==============
+
+All delays are in ps. In the trial D at SS is the flop's clock-to-QN (60.3
+ps), the inverter (13.4), the reset gate (25.4), the port buffer (24.2) and the
+last wire (1.4), 124.7 ps in all.
+The other rows keep the delays of section Clock plan for the port registers.
+
+The port clock script builds the same three branches as at 1.067 GHz. Each
+figure below is the arrival midway between its early and late value with the
+5% derate, from ``make clock-skew`` on the final views of release 1.3 (commit
+aba6e89) and of the trial:
+
+================================  ==============  ==================  ==================
+Registers                         Branch          1.067 GHz, SS / FF  1.2 GHz, SS / FF
+================================  ==============  ==================  ==================
+``tri_ready``                     ready           109.5 / 65.1        99.7 / 61.3
+``tri_valid`` capture and marker  west            95.5 / 62.3         108.4 / 67.4
+hold
+``tri_data`` capture, behind the  west            193 to 202 /        201 to 213 /
+skid's clock gate                                 122 to 128          125 to 133
+write master outputs              east            193 to 200 /        193 to 199 /
+                                                  121 to 126          120 to 124
+every ``clk`` flop, mean          register tree   252.9 / 151.4       239.0 / 139.3
+every ``axil_clk`` flop, mean     ``axil_clk``    122.1 / 70.3        96.3 / 55.9
+================================  ==============  ==================  ==================
+
+The branches and the tree stand within 14 ps of release 1.3's, so the port
+clock script needs no setting of its own for the grade. The ``ready`` flop
+also ends the paths from ``tri_valid`` and ``tri_data[127]``, which lose 0.95
+ps of setup for each ps that the branch comes earlier, while ``tri_ready``
+gains 1.05 ps. In the trial ``tri_ready`` keeps +30.0 ps at SS and the paths
+in keep +36.2 ps, so the branch may stand anywhere from 100 - 36.2 / 0.95 = 62
+ps to 100 + 30.0 / 1.05 = 128 ps, and its 100 ps lies near the middle. The
+branch trim found no swap that brought the two closer. Moving the branch
+shifts the two slacks in opposite directions, so they share about 66 ps
+wherever it stands, and the two cannot both keep the 40 ps that Vt recovery
+keeps elsewhere on the triangle bus.
+
+The east branch is set as at 1.067 GHz, between the outputs and the paths into
+its flops from the register tree. In the trial it stands 40 to 46 ps ahead of
+the tree's mean. The branch trim made one trunk buffer RVT and took the
+outputs from +46.1 to +33.0 ps and the paths in from +17.0 to +28.2 ps at SS,
+where release 1.3 ended at +38.5 and +38.4 ps.
+
+The inputs need this hold delay at FF, with the capture flop's hold time on
+top (1.8 ps on the trial's worst triangle input):
+
+====================================  ===================  ===================  ===============
+Inputs                                capture I, release   capture I, 1.2 GHz   1.05 I + 8 at
+                                      1.3, SS / FF         trial, SS / FF       FF, 1.2 GHz
+====================================  ===================  ===================  ===============
+``tri_data`` behind the gate          202 / 128            213 / 133            148
+``tri_valid``                         96 / 62              108 / 67             79
+``m_axi_*`` into the register tree    260 / 156            244 / 144            159
+``m_axi_*ready`` into the east        200 / 126            199 / 124            138
+branch (output enables)
+``s_axil_*``                          124 / 72             100 / 59             70
+====================================  ===================  ===================  ===============
+
+The triangle inputs bind, because their hold delay must also fit their setup
+at SS. A chain of hold delay is about 2.45 times slower late at SS than early
+at FF in the trial (``tri_data[30]`` and ``tri_data[37]`` take 390.4 and
+411.7 ps at SS against 158.4 and 169.4 ps at FF). A chain that just meets
+hold at FF therefore takes this much of the setup room at SS:
+
+==========================================  ==========  =============
+Term                                        1.067 GHz   1.2 GHz trial
+==========================================  ==========  =============
+hold need at FF, 1.05 I + t_hold + 8        about 144   147.7
+the same chain at SS, 2.45 times            about 353   362
+setup room at SS, inside + 0.95 I - t_su    about 455   420.1
+window left at SS                           about 100   58
+==========================================  ==========  =============
+
+All figures are in ps. The 1.067 GHz column takes release 1.3's capture
+insertions with the trial's ratio, a setup time of 28 ps and a hold time of 2
+ps, so it is approximate. The
+trial's column is the worst input on each side: ``tri_data[30]`` needs 137.9
+ps of late clock, 8 ps and its 1.8 ps hold time at FF, and ``tri_data[37]``'s
+capture flop is clocked at 186.3 ps early with a setup time of 28.2 ps at SS.
+The window falls to about 58 ps, two buffers of the ECO's trim (about 28 ps
+each at SS), and every input's chain must land inside it. Each ps of capture
+insertion at FF adds 1.05 ps of hold delay, about 2.6 ps at SS, while setup
+gains only about 1.5 ps at SS (the capture insertion is about 1.6 times larger
+at SS than at FF), so the window narrows by about 1.1 ps for each ps that the
+capture flops stand later. The skid's gated subtree should therefore be no
+deeper than the trial's. The trial's input delay stage put
+1,797 buffers on 133 inputs, and the timing ECO took 164 of them out of 103
+inputs, which left +8.5 ps of setup at SS (``tri_data[37]``) and +10.7 ps of
+hold at FF (``tri_data[30]``).
+
+The port register distances of section Port register placement follow for the
+grade from the trial's largest output insertions (99.7 ps ``ready``, 198.9 ps
+east, 100.3 ps ``axil_clk``):
+
+==================  ======  ======  ====  ======  ========  =====  ========
+Interface           Inside  1.05 I  D0    Margin  For wire  ps/um  Distance
+==================  ======  ======  ====  ======  ========  =====  ========
+triangle bus        262     105     125   40      -8        1.3    none
+write master        431     209     161   15      46        1.3    35 um
+register slave      891     105     185   15      586       2.3    254 um
+==================  ======  ======  ====  ======  ========  =====  ========
+
+The triangle bus leaves nothing for wire once the 40 ps margin is kept, and
+the write master 35 um, while the flow holds both grades' port registers
+within 40 um of their pins (``PORT_REGISTER_DISTANCES`` in
+``flow/config.mk``). In the trial the placement script moved the
+``tri_ready`` flop in from 70.8 um, and its D of 124.7 ps, wire included,
+came out no longer than release 1.2's D0, with an SLVT inverter, reset gate
+and port buffer. ``tri_ready`` kept +30.0 ps and the write master's outputs
++33.0 ps with the shared setting, so it stands. A distance of the grade's own
+in ``flow/grades.mk`` is the change to make if the sign-off reads either
+below the grade's setup target of 5 ps.
+
+Append-loop budget at 833 ps
+----------------------------
+
+The loop keeps its one-cycle latency, so the grade closes it by cell choice,
+placement and the arrival of the state RAMs' clock pins. The budget of
+section Append-loop budget totals 803 ps, and the read clock gate of release
+1.3 adds about 50 ps to it (section Cost to the append loop), 853 ps against
+a period of 833 ps. With the 40 ps that Vt recovery keeps on the loop, the
+steps must fit 793 ps, so 60 ps must go. The RAM's read and write setup and
+the uncertainty cannot shrink, and the rest is shared out as follows:
+
+=================================================  =========  =======  ============================================
+Step                                               937.5 ps   833 ps   How it shrinks
+=================================================  =========  =======  ============================================
+RAM clock to read data (218 + 10%)                 240        240      fixed by the macro
+RAM clock against capture, read gate, skew and     70         50       macro clock pins no more than 40 ps after
+derate                                                                 the tree's mean (section SRAM clock pins at
+                                                                       833 ps)
+youngest-word select (two words and the RAM)       40         40
+half select and field decode                       40         40
+next state (fill compare, pool and slot selects)   200        180      LVT and SLVT cells, within the 28% limit
+wire to the RAM pins                               50         40       loop logic and write register placed
+                                                                       against the RAM's pin edge
+hold buffers at the RAM inputs (about five)        100        90       less hold delay behind the earlier macro
+                                                                       clock
+RAM write setup (50 + 10%)                         55         55       fixed by the macro
+setup uncertainty                                  28         28       fixed
+5% OCV on cell and wire delays                     30         30
+Total                                              853        793
+=================================================  =========  =======  ============================================
+
+All figures are estimates, because the RAM's view is typical-only. The trial
+measured the loop's worst read path, from bank 3's state RAM through the
+victim choice into ``loop_victim``, at SS:
+
+=============================================================  =======
+Step                                                           SS (ps)
+=============================================================  =======
+RAM clock pin after the capture flop's clock (54.5), less the  43
+common-path pessimism (11.3)
+RAM clock to read data, with the 10% derate                    240
+logic and wire to ``loop_victim``                              426
+setup of ``loop_victim``                                       18
+setup uncertainty                                              28
+Total                                                          755
+Slack                                                          +78
+=============================================================  =======
+
+The timer reads +77.8 ps (+80.2 ps in release 1.3 at 937.5 ps), and +34.2 ps
+with the state RAMs' delays derated by 1.30 in place of 1.10 (+36.6 ps). The
+path carries none of the budget's next-cycle rows (wire, hold buffers and
+write setup, 205 ps), which is why its logic can take 426 ps where the budget
+gives select, decode and next state 280 ps. The path from the forwarding
+register into the RAM's write port keeps +193.2 ps at SS, so it can afford an
+earlier macro clock. Synthesis and repair at 833 ps recovered all but 2.4 ps
+of the 104.5 ps on this path with the current RTL.
+
+Clock gate enables at 833 ps
+----------------------------
+
+A gate in the register tree is clocked ahead of the flops that launch its
+enable, by its own delay and a leaf buffer's (section Enable timing). With the
+same kit figures and the 90 ps of release 1.1's held-word gate, a
+register-tree gate's enable has 833 - 28 - 103 - 56 - 90 = 556 ps of logic at
+SS before OCV, against 660 ps at 937.5 ps. An SRAM clock gate's enable has
+about 646 ps and its buffer's delay, against 750 ps. Release 1.3's enables
+would lose the whole 104.5 ps before the grade's own synthesis and sizing:
+
+=========================================  ==============  ===========  ============
+Enables                                    Release 1.3,    Scaled to    Trial,
+                                           937.5 ps        833 ps       833 ps
+=========================================  ==============  ===========  ============
+register-tree gates, five worst, SS        +17.2 to +42.7  -87.3 to     +17.0 to
+                                                           -61.8        +19.8
+SRAM clock gates, worst, SS                +180.8          +76.3        +82.6
+register-tree gates, worst hold, FF        +28.7           +28.7        +14.8
+=========================================  ==============  ===========  ============
+
+All figures are in ps, from ``make gate-timing`` on the flow's extraction. The
+trial's synthesis and repair at 833 ps recovered every enable with the current
+RTL. The worst are again the walker's output gate (+17.0 ps) and four entry
+gates of the block buffer's request queues (+17.8 to +19.8 ps). The worst
+SRAM enable is block RAM 3's ``access`` (+82.6 ps), and the worst hold is the
+register slave's write data gate, fed from ``s_axil_wvalid``, as in release
+1.3. No enable therefore needs the RTL change of the plan, an enable computed
+a cycle early from registered state or a gate cloned next to its flops. That
+change would be taken by both grades, and it is made only if the sign-off's
+timing of the grade shows an enable below its target.
+
+SRAM clock pins at 833 ps
+-------------------------
+
+Each SRAM clock gate hangs on the nearest register leaf through a BUFx12f of
+its own (section Enable timing), so a macro clock pin arrives after the
+registers by that buffer's and the gate's delay, plus the spread of the
+leaves. A late pin delays the loop's read by as much, and adds as much hold
+delay at every input of the macro. The grade needs the pins no more than 40 ps
+after the register tree's mean at SS, the bound that the loop's budget above
+takes. An earlier pin costs only the write path into the RAM.
+
+=================================================  ==================  ===================
+Figure                                             Release 1.3,        Trial, 833 ps
+                                                   937.5 ps
+=================================================  ==================  ===================
+macro clock pins at SS, late arrival               251.9 to 338.8      258.3 to 285.7
+register tree mean at SS                           253.8 (sign-off)    248.1 (layout
+                                                                       counts)
+pins after the tree's mean                         -2 to +85           +10 to +38
+worst read path from the state RAMs at SS          +80.2               +77.8
+(estimate)
+hold buffers on the SRAM inputs                    582                 475
+worst hold at the SRAM inputs at FF                not recorded        +21.3
+=================================================  ==================  ===================
+
+All figures are in ps, except the buffer counts, and the pins' arrivals come
+from ``make gate-timing``. The trial's pins meet the bound without a change
+to the flow, and the spread of release 1.3 did not recur. The figures rest on
+the flow's extraction and the SRAMs' typical-only views, so the sign-off's
+timing of the grade must confirm them.
+
+Vt mix at 833 ps
+----------------
+
+The grade keeps the product's limits, SLVT at most 28% and RVT at least 35%
+of cells. Vt recovery runs as in the 1.067 GHz grade (run record Vt recovery)
+and protects the paths that the architecture names as the tightest. The
+14,892 cells on the triangle bus and the append loop (the paths from the
+``tri_`` inputs and to ``tri_ready``, those from and into the state RAMs, and
+those into the bank registers) keep 40 ps of setup at SS. The 971 cells of
+the port paths (port registers, reset gates and port buffers) and the clock
+cells keep their threshold. Elsewhere a swap must leave 15 ps of setup at SS
+and 10 ps of hold at FF.
+
+=======================  ===============  ===============  ==================
+Logic cells              Before recovery  After recovery   Release 1.3, after
+=======================  ===============  ===============  ==================
+all                      58,122           58,122           57,469
+RVT                      39,520 (68.0%)   46,185 (79.5%)   85.4%
+LVT                      11,578 (19.9%)   7,829 (13.5%)    10.8%
+SLVT                     7,024 (12.1%)    4,108 (7.1%)     3.8%
+TT cell leakage          109.7 uW         71.9 uW          51.4 uW
+=======================  ===============  ===============  ==================
+
+The counts and leakage come from the project's Vt-mix check on the trial's
+database before recovery (the timing ECO's) and its final one. The grade ends
+with 20.6% of its cells in LVT and SLVT, where release 1.3 ended with 14.6%.
+Recovery kept 7,530 swaps and took 585 back, cut the TT cell leakage by 35% and
+left setup at +8.6 ps in the flow's timing. After recovery SLVT stands 20.9
+points under its limit and RVT 44.5 points over its own, so the grade can give
+the loop more SLVT if the sign-off needs it. The SRAM leakage (1,031.2 uW, from
+the typical-only view) is an estimate and the same in both grades.
+
+What the grades share
+---------------------
+
+Both grades are built by the same scripts from the same RTL into the same
+floorplan, pin map, grid and chains, and they share the testbench,
+``constraints/shift.sdc`` and the sign-off settings of
+``signoff/tiler_block.toml`` (SRAM models, scan, tied and unread ports, reset
+crossings and the early-clocked port registers). These differ:
+
+========================  ================================  ======================================
+Item                      ``tiler``, 1.067 GHz              ``tiler_1200``, 1.2 GHz
+========================  ================================  ======================================
+functional constraints    ``constraints/func.sdc``          ``constraints/func_1200.sdc``
+design description        ``design.json``                   ``design_1200.json``
+build folder              ``build/``                        ``build/tiler_1200/``
+sign-off configuration    ``signoff/tiler.toml`` and        ``signoff/tiler_1200.toml`` and
+                          ``signoff/tiler.limits.toml``     ``signoff/tiler_1200.limits.toml``
+own sign-off targets      setup +10 ps, hold +5 ps,         setup +5 ps, hold +5 ps,
+                          power 55 mW                       power 60 mW
+macro power for the drop  2.0 and 1.5 mW                    2.25 and 1.69 mW
+hand-off views            ``build/handoff/tiler.*``         ``build/tiler_1200/handoff/tiler.*``
+========================  ================================  ======================================
+
+The settings by grade stand in ``flow/grades.mk``, and ``make
+GRADE=tiler_1200`` picks the grade. ``make signoff`` signs both grades off
+side by side and then checks that their abstracts share one footprint
+(``make footprint-check``). CI checks the grade's lock and design and runs the
+early sign-off on its synthesized netlist, and places only the 1.067 GHz
+grade.
+
+
 Functional ECO of release 1.2
------------------------------
+=============================
 
 This section describes release 1.2 as built from its own commit (ea260ee).
 From release 1.3 on, the interrupt is part of the RTL and the block is built
