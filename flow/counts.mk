@@ -14,7 +14,7 @@ counts_session = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 layout_counts = $(counts_session) RUN_SCRIPT=$(PROJECT_DIR)/flow/layout_counts.tcl RUN_LOG_NAME_STEM=counts_$(2) COUNTS_LAYOUT=$(1) \
 	COUNTS_CORNER=$(2) COUNTS_SDC=$(FUNC_SDC) COUNTS_SPEF=$(COUNTS_VIEWS)/tiler.spef COUNTS_REPORT=$(3) > $(4) 2>&1
 
-.PHONY: layout-counts power-breakdown power-groups layout-counts-selftest gate-timing
+.PHONY: layout-counts power-breakdown power-groups layout-counts-selftest gate-timing path-classes
 
 # Enable slack of every clock gate and the SRAMs' read and input timing, each
 # corner in a session of its own
@@ -75,3 +75,14 @@ layout-counts-selftest:
 		json.dump(report, open(sys.argv[2], "w"))' $(SIGNOFF_REPORT) $(COUNTS_PLANTED)/no_power.json
 	@! python3 $(PROJECT_DIR)/flow/power_breakdown.py $(COUNTS_PLANTED)/no_power.json > $(COUNTS_PLANTED)/no_power.log 2>&1
 	@grep '^Error: power breakdown: .*power_mw' $(COUNTS_PLANTED)/no_power.log
+
+# Worst setup and hold slack by class of path, each corner in a session of its own
+path-classes:
+	@mkdir -p $(COUNTS_DIR)
+	@for corner in ss ff; do \
+		$(counts_session) RUN_SCRIPT=$(PROJECT_DIR)/flow/path_classes.tcl RUN_LOG_NAME_STEM=classes_$$corner \
+			CLASS_CORNER=$$corner CLASS_LAYOUT=$(COUNTS_VIEWS)/tiler.odb CLASS_SDC=$(FUNC_SDC) CLASS_SPEF=$(COUNTS_VIEWS)/tiler.spef \
+			CLASS_REPORT=$(COUNTS_DIR)/classes_$$corner.txt > $(COUNTS_DIR)/classes_$$corner.log 2>&1 \
+			|| { grep -m1 '^Error' $(COUNTS_DIR)/classes_$$corner.log || tail -5 $(COUNTS_DIR)/classes_$$corner.log; exit 1; }; \
+		cat $(COUNTS_DIR)/classes_$$corner.txt; \
+	done
