@@ -54,6 +54,10 @@ clock-gated 4 (24fb1a4)    sign-off        +20.2     0.0       +8.5      not rea
 release 1.3 record         sign-off        +14.7     0.0       +10.3     not read  0          9,565
 (da29e0d)
 release 1.3 (aba6e89)      sign-off        +14.7     0.0       +10.3     not read  0          9,565
+1.2 GHz trial (0f00dc3)    placement       -9.6      -21.5     -11.1     not run   not run    9,241
+1.2 GHz trial (0f00dc3)    global route    +5.8      0.0       not read  1         not run    9,722
+1.2 GHz trial (0f00dc3)    final views     +8.5      0.0       +10.4     1         0          9,722
+1.2 GHz trial (0f00dc3)    sign-off        +10.7     0.0       +8.4      1         not run    9,722
 =========================  ==============  ========  ========  ========  ========  =========  ==========
 
 The first placement's area follows from its placed utilization (58.8% of 18,796 um2,
@@ -92,3 +96,8 @@ The clock-gated rows are builds of the integration branch before release
 1.3's record run (run record Clock-gated layouts); run 1 ran the slack,
 electrical, clocks and power checks only. Their area and release 1.3's is the
 sign-off's cell area. Their global route overflow was not read.
+
+The 1.2 GHz trial rows are release 1.3's RTL and flow at 833 ps, with the
+grade's constraints, at 8 layout threads (run record Speed grade trial). Its
+sign-off row ran the slack and electrical checks only. Its area is the flow's
+design area less the SRAMs, taps included.
