@@ -11,7 +11,9 @@ whether the triangle covers the whole bin, so that it can clear that bin's
 depth up front.
 
 The tiler is one flat hard macro on ASAP7 (top module ``tiler``), clocked at
-937.5 ps and timed at SS, 0.63 V, 100 C. Its ports and registers are specified
+937.5 ps and timed at SS, 0.63 V, 100 C. A second grade of the same RTL and
+footprint is closed at 833 ps for the GPU's faster part (section Speed grade
+at 1.2 GHz). Its ports and registers are specified
 in the Mures-TLR interface. Every list it writes follows from the order of the
 triangles alone, so the reference model works at transaction level and
 predicts the final L2 image bit for bit.

@@ -9,8 +9,8 @@ the grade. The constraints were those of ``constraints/func_1200.sdc``
 functional constraints, with every other setting as in release 1.3, 4
 synthesis and 8 layout threads. The same build comes from ``make
 GRADE=tiler_1200 final-views`` on commit 6a6e109 or later. The sign-off's
-slack and electrical checks then ran on its final views with the grade's
-configuration.
+slack, electrical and clocks checks then ran on its final views with the
+grade's configuration.
 
 The plan expected the register clock gate enables (+17.2 to +42.7 ps in
 release 1.3, so about -60 to -90 ps at 833 ps) and the append loop (+80.2
@@ -54,11 +54,14 @@ Paths through the SRAMs rest on their typical-only views and are estimates.
 The setup multipliers and the lane sums sit among the paths into setup and
 into the walker, at +17.0 ps.
 
-The sign-off's slack check passed 39 of 39 items, and its electrical check 13
-of 13::
+The sign-off's slack check passed 39 of 39 items, its electrical check 13 of
+13, and its clocks check, which holds the port budgets against the clock pin,
+16 of 16::
 
    PASS  electrical   13 of 13 items passed, 520 s
    PASS  slack        39 of 39 items passed, 522 s
+   PASS  clocks       16 of 16 items passed, 1390 s
+   figures: period_ns=0.833 setup_slack_ns=0.010738 hold_slack_ns=0.008428
 
 Its worst setup in ``func`` at SS was +10.7 ps, on ``tri_data[37]`` into its
 capture flop, and its worst hold +8.4 ps at FF. In ``shift`` the worst hold

@@ -99,5 +99,5 @@ sign-off's cell area. Their global route overflow was not read.
 
 The 1.2 GHz trial rows are release 1.3's RTL and flow at 833 ps, with the
 grade's constraints, at 8 layout threads (run record Speed grade trial). Its
-sign-off row ran the slack and electrical checks only. Its area is the flow's
+sign-off row ran the slack, electrical and clocks checks only. Its area is the flow's
 design area less the SRAMs, taps included.
