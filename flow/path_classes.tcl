@@ -63,6 +63,8 @@ set classes [list \
   "write master inputs" [list -from [get_ports {m_axi_awready m_axi_wready m_axi_bvalid m_axi_bresp[*]}]] \
   "write master outputs" [list -to [get_ports m_axi_* -filter "direction == output"]] \
   "register slave" [list -through [get_ports s_axil_*]] \
+  "from clk into axil_clk" [list -from [get_clocks clk] -to [get_clocks axil_clk]] \
+  "from axil_clk into clk" [list -from [get_clocks axil_clk] -to [get_clocks clk]] \
   "into setup" [list -to [get_cells {u_binning.u_setup.*}]] \
   "into the walker and lanes" [list -to [get_cells {u_binning.u_walker.*}]] \
   "into the banks" [list -to [get_cells {u_list_builder.g_bank*}]] \
