@@ -1610,58 +1610,63 @@ Append-loop budget at 833 ps
 ----------------------------
 
 The loop keeps its one-cycle latency, so the grade closes it by cell choice,
-placement and the arrival of the state RAMs' clock pins. The budget of
-section Append-loop budget totals 803 ps, and the read clock gate of release
-1.3 adds about 50 ps to it (section Cost to the append loop), 853 ps against
-a period of 833 ps. With the 40 ps that Vt recovery keeps on the loop, the
-steps must fit 793 ps, so 60 ps must go. The RAM's read and write setup and
-the uncertainty cannot shrink, and the rest is shared out as follows:
+placement and the arrival of the state RAMs' clock pins. The budget of section
+Append-loop budget adds the read and the next cycle's write into one column,
+although no timed path carries both. The read path starts at the RAM's read
+clock and ends at the loop registers (``loop_victim`` and the others). The
+write path starts one cycle later at the forwarding register
+(``forward_word`` and ``forward_upper``) and ends at the RAM's write pins. At
+833 ps each path gets a budget of its own, and each keeps the 40 ps that Vt
+recovery protects on the loop.
 
-=================================================  =========  =======  ============================================
-Step                                               937.5 ps   833 ps   How it shrinks
-=================================================  =========  =======  ============================================
-RAM clock to read data (218 + 10%)                 240        240      fixed by the macro
-RAM clock against capture, read gate, skew and     70         50       macro clock pins no more than 40 ps after
-derate                                                                 the tree's mean (section SRAM clock pins at
-                                                                       833 ps)
-youngest-word select (two words and the RAM)       40         40
-half select and field decode                       40         40
-next state (fill compare, pool and slot selects)   200        180      LVT and SLVT cells, within the 28% limit
-wire to the RAM pins                               50         40       loop logic and write register placed
-                                                                       against the RAM's pin edge
-hold buffers at the RAM inputs (about five)        100        90       less hold delay behind the earlier macro
-                                                                       clock
-RAM write setup (50 + 10%)                         55         55       fixed by the macro
-setup uncertainty                                  28         28       fixed
-5% OCV on cell and wire delays                     30         30
-Total                                              853        793
-=================================================  =========  =======  ============================================
+Release 1.3 kept +80.2 ps on the read path at 937.5 ps. The same delays at 833
+ps would leave 80.2 - 104.5 = -24.3 ps, so the grade had to recover 64.3 ps
+on this path to keep its 40 ps. The read path's budget is the period less its
+fixed rows, with the logic taking what is left:
 
-All figures are estimates, because the RAM's view is typical-only. The trial
-measured the loop's worst read path, from bank 3's state RAM through the
-victim choice into ``loop_victim``, at SS:
+=========================================================  ======  =====
+Read path, into the loop registers                         Budget  Trial
+=========================================================  ======  =====
+RAM read clock after the capture flop's clock, less the    50      43
+common-path credit (the clock row)
+RAM clock to read data (218 + 10%)                         240     240
+youngest-word select, half select, field decode and next   455     426
+state, with wire and the 5% derate
+setup of the loop register                                 20      18
+setup uncertainty                                          28      28
+margin kept for Vt recovery, and the trial's slack         40      78
+Total                                                      833     833
+=========================================================  ======  =====
 
-=============================================================  =======
-Step                                                           SS (ps)
-=============================================================  =======
-RAM clock pin after the capture flop's clock (54.5), less the  43
-common-path pessimism (11.3)
-RAM clock to read data, with the 10% derate                    240
-logic and wire to ``loop_victim``                              426
-setup of ``loop_victim``                                       18
-setup uncertainty                                              28
-Total                                                          755
-Slack                                                          +78
-=============================================================  =======
+The write path has the same structure, with the RAM's write setup and the
+hold delay at its inputs in place of the read:
 
-The timer reads +77.8 ps (+80.2 ps in release 1.3 at 937.5 ps), and +34.2 ps
-with the state RAMs' delays derated by 1.30 in place of 1.10 (+36.6 ps). The
-path carries none of the budget's next-cycle rows (wire, hold buffers and
-write setup, 205 ps), which is why its logic can take 426 ps where the budget
-gives select, decode and next state 280 ps. The path from the forwarding
-register into the RAM's write port keeps +193.2 ps at SS, so it can afford an
-earlier macro clock. Synthesis and repair at 833 ps recovered all but 2.4 ps
-of the 104.5 ps on this path with the current RTL.
+=========================================================  ======  =====
+Write path, into the state RAM                             Budget  Trial
+=========================================================  ======  =====
+launch flop's clock after the RAM write clock, less the    50      21
+common-path credit (the clock row)
+clock to output of the forwarding register                 100     97
+write mask and data logic, fan-out buffers and wire        470     372
+hold delay at the RAM inputs                               90      72
+RAM write setup (50 + 10%)                                 55      50
+setup uncertainty                                          28      28
+margin kept for Vt recovery, and the trial's slack         40      193
+Total                                                      833     833
+=========================================================  ======  =====
+
+All figures are in ps and are estimates, because the RAM's view is
+typical-only. The trial's columns are the worst path of each class at SS on
+the flow's extraction, bank 3's read into ``loop_victim`` (class "append
+loop, from the state RAMs" of ``make path-classes``, +77.8 ps) and bank 3's
+write from ``forward_upper`` into the write mask (class "into the state
+RAMs", +193.2 ps). Synthesis and repair at 833 ps recovered 102.1 ps on the
+read path with the current RTL, where 64.3 ps were needed. With the state
+RAMs' delays derated by 1.30 in place of 1.10 the read path keeps +34.2 ps
+(+36.6 ps in release 1.3). Most of the write path's logic row is the
+wrapper's write mask gate and the two buffers that fan it out to the mask
+pins. The 153 ps that the write path keeps above its margin is what an
+earlier macro clock may take from it (section SRAM clock pins at 833 ps).
 
 Clock gate enables at 833 ps
 ----------------------------
@@ -1701,30 +1706,49 @@ SRAM clock pins at 833 ps
 Each SRAM clock gate hangs on the nearest register leaf through a BUFx12f of
 its own (section Enable timing), so a macro clock pin arrives after the
 registers by that buffer's and the gate's delay, plus the spread of the
-leaves. A late pin delays the loop's read by as much, and adds as much hold
-delay at every input of the macro. The grade needs the pins no more than 40 ps
-after the register tree's mean at SS, the bound that the loop's budget above
-takes. An earlier pin costs only the write path into the RAM.
+leaves. A late read clock delays the loop's read by as much, and a late write
+clock adds as much hold delay at the macro's inputs. An earlier pin costs the
+write path instead.
+
+The bound on the pins is the read path's clock row, the quantity that enters
+the loop. It is the read pin's late arrival, less the early arrival of the
+flop that takes the read data, less the common-path credit between the two,
+and the read budget above gives it at most 50 ps at SS. It applies to the read path of
+least slack out of each state RAM, because flops off those paths that the read
+data reaches (the held word, the action and event registers) may take a larger
+row where they have slack to spare. The bound is held through the read path's
+own slack, which the sign-off's setup at SS and the class "append loop, from
+the state RAMs" of ``make path-classes`` report, so the flow has no separate
+check of the pins.
 
 =================================================  ==================  ===================
 Figure                                             Release 1.3,        Trial, 833 ps
                                                    937.5 ps
 =================================================  ==================  ===================
 macro clock pins at SS, late arrival               251.9 to 338.8      258.3 to 285.7
-register tree mean at SS                           253.8 (sign-off)    248.1 (layout
-                                                                       counts)
-pins after the tree's mean                         -2 to +85           +10 to +38
+register tree mean at SS                           252.9               239.0
+read path's clock row at SS, worst read path of    not recorded        34.0 to 43.2
+each state RAM
 worst read path from the state RAMs at SS          +80.2               +77.8
+(estimate)
+worst write path into the state RAMs at SS         not recorded        +193.2
 (estimate)
 hold buffers on the SRAM inputs                    582                 475
 worst hold at the SRAM inputs at FF                not recorded        +21.3
 =================================================  ==================  ===================
 
-All figures are in ps, except the buffer counts, and the pins' arrivals come
-from ``make gate-timing``. The trial's pins meet the bound without a change
-to the flow, and the spread of release 1.3 did not recur. The figures rest on
-the flow's extraction and the SRAMs' typical-only views, so the sign-off's
-timing of the grade must confirm them.
+All figures are in ps, except the buffer counts. The pins' arrivals come from
+``make gate-timing``, and the tree's mean is the figure of the clock plan
+above (``make clock-skew``, midway between the early and late arrival with
+the 5% derate). The clock rows were read from the worst read path of each
+bank on the trial's final views with the flow's extraction. Banks 0 to 3 have
+rows of 39.4, 40.3, 34.0 and 43.2 ps on paths with +93.0, +91.5, +80.0 and
++77.8 ps. Of the 964 flops that the four RAMs' read data reaches, 123 have a
+row above 50 ps, up to 58.9 ps into bank 2's action registers, and every one
+of them keeps +131.1 ps or more. The trial's pins therefore meet the bound
+without a change to the flow. The figures rest on the flow's extraction and
+the SRAMs' typical-only views, so the sign-off's timing of the grade must
+confirm them.
 
 Vt mix at 833 ps
 ----------------
