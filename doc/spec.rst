@@ -1518,8 +1518,12 @@ every ``clk`` flop, mean          register tree   252.9 / 151.4       239.0 / 13
 every ``axil_clk`` flop, mean     ``axil_clk``    122.1 / 70.3        96.3 / 55.9
 ================================  ==============  ==================  ==================
 
-The branches and the tree stand within 14 ps of release 1.3's, so the port
-clock script needs no setting of its own for the grade. The ``ready`` flop
+The ``clk`` branches and the register tree stand within 14 ps of release
+1.3's, so the port clock script needs no setting of its own for the grade. The
+``axil_clk`` tree came out 25.8 ps earlier at SS and 14.4 ps earlier at FF,
+which widens its gap to the register tree and adds hold delay on the paths
+from ``axil_clk`` into ``clk`` (section Paths between the two clocks at 833
+ps). The ``ready`` flop
 also ends the paths from ``tri_valid`` and ``tri_data[127]``, which lose 0.95
 ps of setup for each ps that the branch comes earlier, while ``tri_ready``
 gains 1.05 ps. In the trial ``tri_ready`` keeps +30.0 ps at SS and the paths
@@ -1605,6 +1609,35 @@ and port buffer. ``tri_ready`` kept +30.0 ps and the write master's outputs
 +33.0 ps with the shared setting, so it stands. A distance of the grade's own
 in ``flow/grades.mk`` is the change to make if the sign-off reads either
 below the grade's setup target of 5 ps.
+
+Paths between the two clocks at 833 ps
+--------------------------------------
+
+A path from ``clk`` into ``axil_clk`` is launched at the core edge halfway
+through the ``axil_clk`` period and captured at the next ``axil_clk`` edge. A
+path from ``axil_clk`` into ``clk`` is captured at the next core edge. Both
+therefore get one core period, 833 ps. The port figures above say nothing
+about these paths, because no ``s_axil_`` input reaches a ``clk`` flop and no
+``clk`` flop drives an ``s_axil_`` output. In the trial the ``clk`` flops are
+clocked about 143 ps after the ``axil_clk`` flops at SS (239.0 against 96.3
+ps) and 83 ps after them at FF, so the short paths from ``axil_clk`` into
+``clk`` need hold delay for most of that gap at FF, and they carry it at SS
+inside their one period.
+
+===================================  ========  =======  ====================================================
+Paths                                Setup SS  Hold FF  Worst setup path
+===================================  ========  =======  ====================================================
+``clk`` into ``axil_clk``            +207.4    +101.5   pass sequencer state into ``s_axil_rdata[9]``'s flop
+``axil_clk`` into ``clk``            +18.4     +26.9    ``u_regs.config_pool_blocks[0]`` into bank 3's
+                                                        ``next_block[12]``
+===================================  ========  =======  ====================================================
+
+All figures are in ps, from ``make path-classes`` on the trial's final views.
+The worst path from ``axil_clk`` carries five hold buffers, 162 ps of its
+872 ps at SS. A move of the ``axil_clk`` tree against the register tree
+changes that hold delay, so these two classes are read with the others after
+every layout of the grade. The sign-off's setup at SS and hold at FF time them
+with every other path.
 
 Append-loop budget at 833 ps
 ----------------------------
@@ -1804,6 +1837,16 @@ own sign-off targets      setup +10 ps, hold +5 ps,         setup +5 ps, hold +5
 macro power for the drop  2.0 and 1.5 mW                    2.25 and 1.69 mW
 hand-off views            ``build/handoff/tiler.*``         ``build/tiler_1200/handoff/tiler.*``
 ========================  ================================  ======================================
+
+The requirements ask that setup and hold be met, and the grade's locked
+limits (``signoff/tiler_1200.limits.toml``) carry no setup or hold margin.
+Their only goals are the sustained workload's throughput
+(``bench_tri_per_kcycle``, at least 900) and the outline of the 1.067 GHz
+grade (``die_area_um2``, at most 20,930). The setup, hold and power goals of
+each grade stand in its own sign-off configuration and are the project's
+targets for its release. The 1.067 GHz grade keeps release 1.3's +10.0 ps of
+setup, and the new grade has +5.0 ps, the same as the hold goal of both
+grades.
 
 The settings by grade stand in ``flow/grades.mk``, and ``make
 GRADE=tiler_1200`` picks the grade. ``make signoff`` signs both grades off
