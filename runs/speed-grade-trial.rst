@@ -44,6 +44,8 @@ triangle inputs                      +8.5       +10.7
 write master inputs                  +18.4      +30.1
 write master outputs                 +33.0      +164.5
 register slave                       +525.2     +14.8
+from ``clk`` into ``axil_clk``       +207.4     +101.5
+from ``axil_clk`` into ``clk``       +18.4      +26.9
 into setup                           +17.0      +10.9
 into the walker and lanes            +17.0      +13.0
 into the banks                       +18.4      +12.0
@@ -51,8 +53,12 @@ into the write queue                 +17.2      +11.2
 ===================================  =========  =======
 
 Paths through the SRAMs rest on their typical-only views and are estimates.
-The setup multipliers and the lane sums sit among the paths into setup and
-into the walker, at +17.0 ps.
+The two rows between the clocks came from a later run of the same report on
+the same views, after the report gained those classes. The worst path from
+``axil_clk`` into ``clk`` runs from ``u_regs.config_pool_blocks[0]`` to bank
+3's ``next_block[12]`` through five hold buffers (162 ps at SS). Every other
+row of that run matched the table. The setup multipliers and the lane sums
+sit among the paths into setup and into the walker, at +17.0 ps.
 
 The sign-off's slack check passed 39 of 39 items, its electrical check 13 of
 13, and its clocks check, which holds the port budgets against the clock pin,
