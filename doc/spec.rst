@@ -1808,7 +1808,7 @@ TT cell leakage          109.7 uW         71.9 uW          51.4 uW
 
 The counts and leakage come from the project's Vt-mix check on the trial's
 database before recovery (the timing ECO's) and its final one. The grade ends
-with 20.6% of its cells in LVT and SLVT, where release 1.3 ended with 14.6%.
+with 20.5% of its cells in LVT and SLVT, where release 1.3 ended with 14.6%.
 Recovery kept 7,530 swaps and took 585 back, cut the TT cell leakage by 35% and
 left setup at +8.6 ps in the flow's timing. After recovery SLVT stands 20.9
 points under its limit and RVT 44.5 points over its own, so the grade can give
