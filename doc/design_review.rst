@@ -766,3 +766,163 @@ gating checks.
        specification's table of free groups gives. The three were not
        named.
 
+
+Release 1.4 speed grade review
+==============================
+
+Release 1.4 adds a second speed grade, ``tiler_1200``, the same block closed
+at 833 ps for ``clk`` and 1666 ps for ``axil_clk`` (the specification, section
+Speed grade at 1.2 GHz). One reviewer who had no part in the work read the
+requirements, the plan and that section of the specification, with the run
+record Speed grade trial, and worked these cases through them: the clock gate
+enables at SS, the append loop with early and late macro clocks, a triangle
+input's hold at FF and setup at SS, a register slave transfer across the
+divide-by-two, scan, the Vt mix and leakage, the rounding of the port
+budgets, the branch window of ``tri_ready``, power and IR drop, and the
+hand-off views. The reviewer also timed the trial's final netlist at SS and FF
+with the flow's extraction, which reproduced the flow's slacks within 3.2 ps,
+and read the trial's sign-off slack reports. No path failed. The five cases
+below are where the specification's budgets, bounds, text or figures did not
+hold, all minor. Figures on paths through the SRAMs rest on their
+typical-only views and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 9 29 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or decision
+     - Status and cover
+   * - S1
+     - The bound of 40 ps on the SRAM clock pins after the register tree's
+       mean had no single basis. The specification gave the mean as 239.0 ps
+       in its clock plan and 248.1 ps in its pin table, and compared late pin
+       arrivals with the second. Bank 2's read clock, 285.8 ps late at SS, is
+       +37.7 ps against 248.1 and +46.8 ps against 239.0. The bound also did
+       not deliver the budget's 50 ps clock row. With bank 3's pin on the
+       bound (288.1 ps late) and ``loop_victim`` clocked at 215.7 ps early
+       with 11.3 ps of common-path credit, the row is 61.1 ps.
+     - minor
+     - The bound is now the read path's clock row, the read pin's late
+       arrival less the early arrival of the flop that takes the read data,
+       less the common-path credit, at most 50 ps at SS on the read path of
+       least slack out of each state RAM. The tree's mean comes from ``make
+       clock-skew`` only. No flow check of the pins was added, because the
+       read path's own slack is what the sign-off holds.
+     - fixed in the specification. Covered by the class "append loop, from
+       the state RAMs" of ``make path-classes`` (+77.8 ps on the trial) and
+       the sign-off's setup at SS. On the trial the worst read path of each
+       bank has a row of 34.0 to 43.2 ps, while 123 of the 964 flops that
+       the read data reaches have rows above 50 ps (up to 58.9 ps) and keep
+       +131.1 ps or more, so a row check at every flop would fail where the
+       loop has room.
+   * - S2
+     - The append-loop budget at 833 ps added the rows of two paths into 793
+       ps, the length of no timed path. The read path ends at the loop
+       registers, and the write into the RAM starts a cycle later at the
+       forwarding register. The text quoted select, decode and next state as
+       280 ps and the next-cycle rows as 205 ps, the 937.5 ps column, where
+       the 833 ps column gives 260 and 185 ps.
+     - minor
+     - Two budgets at 833 ps, each keeping the 40 ps of Vt recovery. The read
+       path has the clock row, the 240 ps read (with the 10% derate, an
+       estimate), select, decode and next state, the flop's setup and 28 ps
+       of uncertainty. The write path has the clock row, clock to output,
+       logic and wire, hold delay, the 55 ps write setup and 28 ps. Release
+       1.3's +80.2 ps on the read path gives +80.2 - 104.5 = -24.3 ps at 833
+       ps, so 64.3 ps had to be recovered. The 280 and 205 ps text is gone.
+     - fixed in the specification. Covered by the class rows "append loop,
+       from the state RAMs" (+77.8 ps on the trial, so 102.1 ps recovered)
+       and "into the state RAMs" (+193.2 ps) of ``make path-classes``.
+   * - S3
+     - The specification said that the branches and the tree stand within
+       14 ps of release 1.3's. The ``axil_clk`` tree moved 25.8 ps at SS
+       (122.1 to 96.3 ps) and 14.4 ps at FF, which widens its gap to the
+       register tree. The worst path from ``axil_clk`` into ``clk``
+       (``u_regs.config_pool_blocks[0]`` to bank 3's ``next_block[12]``)
+       carries five hold buffers, 162 ps at SS, and keeps +19.1 ps of setup
+       in one core period. The register slave had been judged from its
+       ports alone.
+     - minor
+     - The sentence gives the move of the ``axil_clk`` tree, and the
+       specification lists the paths between the two clocks as a class of
+       their own with their figures. ``make path-classes`` reports both
+       directions.
+     - fixed. ``make path-classes`` on the trial's final views gives
+       ``clk`` into ``axil_clk`` +207.4 ps of setup at SS and +101.5 ps of
+       hold at FF, and ``axil_clk`` into ``clk`` +18.4 and +26.9 ps. The
+       sign-off's setup at SS and hold at FF cover both. On a copy of the
+       layout with bank 3's state RAM deleted the report stopped with its
+       error line (3 state RAMs, 10 SRAM gates).
+   * - S4
+     - The grade's own setup goal is +5.0 ps where ``tiler`` has +10.0 ps,
+       and no reason was given. The trial's worst input, ``tri_data[37]``,
+       keeps +8.5 ps in the flow's timing and passes only the lower goal.
+     - minor
+     - No change of goal. The requirements ask that setup and hold be met,
+       and the grade's locked limits carry no setup or hold margin. Their
+       goals are ``bench_tri_per_kcycle`` (at least 900) and
+       ``die_area_um2`` (at most 20930). The goals of each grade's sign-off
+       configuration are the project's targets for its release, +10.0 ps of
+       setup for the 1.067 GHz grade as in release 1.3 and +5.0 ps for the
+       new grade, the hold goal of both. The specification now says so.
+     - decided. Covered by the sign-off of ``tiler_1200`` against its own
+       configuration, which read +10.7 ps of setup at SS on the trial.
+   * - S5
+     - The specification said that the sign-off had not timed the grade,
+       although the trial's sign-off slack reports exist. Their worst hold
+       at FF is +8.4 ps on ``tri_data[102]``, below the +10.7 ps on
+       ``tri_data[30]`` that the specification quotes from the flow.
+     - minor
+     - The specification quotes the sign-off's figures beside the flow's,
+       with the worst input of each.
+     - open, covered by the grade's record run, whose sign-off figures the
+       specification will then quote.
+
+These cases found no fault:
+
+1. Clock gate enables at SS. A register-tree gate's enable has 833 - 28 -
+   103 - 56 - 90 = 556 ps of logic, and release 1.3's enables scaled to 833
+   ps give -87.3 to -61.8 ps. The trial's five worst keep +17.2 to +19.7 ps
+   (the walker's output gate, then entry gates of the request queues), the
+   worst SRAM gate +82.6 ps, and the worst gate hold at FF +14.8 ps (from
+   ``s_axil_wvalid``). No enable needs the RTL change.
+2. The append loop with early and late macro clocks. The state RAMs' read
+   clocks arrive at 270.1 to 285.8 ps late at SS, and the read paths keep
+   +81.0 to +93.2 ps. At the latest pin that the old bound allowed, bank 3
+   would keep +63.0 or +48.6 ps, depending on the basis. The write paths keep
+   +193.7 to +348.3 ps, so a pin about 150 ps earlier still keeps 40 ps. The
+   state RAM inputs keep +22.1 to +24.9 ps of hold at FF, and a pin on the
+   bound would add about 10 to 19 ps of hold delay there, which leaves about
+   +6 ps on bank 3.
+3. A triangle input at FF and SS. ``tri_data[30]`` needs 147.8 ps of hold
+   delay and gets 158.4 ps (+10.6 ps), and ``tri_data[37]`` takes 411.7 ps of
+   its 420.1 ps of setup room (+8.5 ps). The window of 58 ps is right.
+4. A register slave transfer across the divide-by-two. Both directions get
+   one core period. The worst path from ``clk`` into ``axil_clk`` (the pass
+   sequencer's state into ``s_axil_rdata[9]``) keeps +207.3 ps, the inside
+   share is 1666 - 747 - 28 = 891 ps, and the ``s_axil_`` inputs and outputs
+   keep +612.8 and +524.9 ps.
+5. Scan. In ``shift`` the sign-off reads +5.61 ns of setup at SS and
+   +10.0 ps of hold at FF, with five DLLx1 lockup latches at the leaves of
+   the ``ready`` and east branches. Capture stays at 10 ns, and the scan-in
+   hold in ``func`` is +10.4 ps at FF.
+6. Vt mix and leakage. A recount gives 7,024 SLVT, 11,578 LVT and 39,520 RVT
+   cells before recovery and 4,108, 7,829 and 46,185 after (7.07%, 13.47%
+   and 79.46%), with 109.7 and 71.9 uW of TT cell leakage. SLVT reaches its
+   limit at 16,274 of 58,122 cells. LVT and SLVT together are 20.5%, where
+   the specification said 20.6%, and that figure was corrected.
+7. Port budgets. The rounding gives 542.005 to 543, 373.18 to 374 and
+   746.37 to 747 ps, so the inside shares are 262, 431 and 891 ps. The scan
+   ends' 333 ps is 0.2 ps under 40% of the period.
+8. The branch window of ``tri_ready``. Its D is 124.7 ps and its arrival
+   232.1 ps, which keeps +29.9 ps, and the branch may stand from 61.9 to
+   128.6 ps.
+9. Power and IR drop. The macro power scales to 2.25 and 1.69 mW and the
+   block's to about 56.5 mW. The trial's sign-off holds no power grid or IR
+   drop result, so the drop at the grade's power was not checked, and it
+   counts as failed until the grade's sign-off runs it.
+10. Hand-off views. Both grades write ``tiler.*`` into folders of their own
+    with one top module. The views were not built or compared.
