@@ -468,6 +468,37 @@ around a first beat, random injection outside the banks, and netlist unit
 tests of the RAM wrappers.
 
 
+Speed grade at 1.2 GHz
+======================
+
+The 1.2 GHz grade ``tiler_1200`` has the RTL of the 1.067 GHz grade, so the
+model, the bench runs on RTL, coverage, the mutants and the clock gating
+checks on RTL test one design. The sign-off runs them again under the grade's
+configuration, with the bench's clock at 833 ps from the grade's design
+description. What each grade has of its own:
+
+======================  ==========================================================
+Check                   What it covers in each grade
+======================  ==========================================================
+netlist bench           the locked bench on the grade's netlist at its own period
+                        (the sign-off's netlist simulation)
+equivalence             the grade's netlist against the RTL (the sign-off)
+own checks              scan shift through the grade's 16 chains, control outputs
+                        known after reset on its netlist, Vt mix and leakage,
+                        clock skew, floorplan (``make own-checks GRADE=...``)
+clear copies            the clock gating check of the clear copies on the grade's
+                        synthesized netlist
+footprint               both grades' abstracts have one outline, pin set, layer
+                        and pin shape (``make footprint-check``); its self-test
+                        moves ``tri_ready`` up four tracks in one abstract and must
+                        fail
+======================  ==========================================================
+
+CI runs the 1.067 GHz grade through placement as before, and beside it the
+grade's lock and design checks and the early sign-off of its synthesized
+netlist (``make ci-tiler_1200``). The grade's own checks run in ``make
+signoff``.
+
 Not run
 =======
 
