@@ -12,9 +12,10 @@ clocking.
 
 The figures in sections Pins to Hand-off views are those of release 1.2,
 from the ECO's views of its record run (commit 0e21a59). Section Release 1.3
-gives the figures of the current release, from its record run (commit
-da29e0d, which the sign-off passed with +14.7 ps of setup at SS and +10.3 ps
-of hold at FF), and says what the top owner takes anew. Port slacks are
+gives the figures of release 1.3, from its record run (commit da29e0d, which
+the sign-off passed with +14.7 ps of setup at SS and +10.3 ps of hold at FF),
+and says what the top owner takes anew. Section Release 1.4 gives the views
+of both grades and the figures of the 1.2 GHz grade. Port slacks are
 timed with the sign-off's own extraction, insertion with the flow's.
 
 
@@ -447,6 +448,79 @@ registers of the triangle bus and the write master now stand within 40 um of
 their pins (the specification, section Port budgets), and the east and
 ``ready`` branches are set again on the routed block, so the write master's
 outputs keep +43.3 ps at SS where release 1.2 had +45.7 ps.
+
+
+Release 1.4
+===========
+
+Release 1.4 adds a second grade of the block, ``tiler_1200``, closed at 833
+ps for the GPU's faster part. The GPU top takes either grade's views into the
+same slot. Both grades are built from the same RTL, floorplan, pin map, grid
+and chain plan, and the 1.067 GHz grade's views are release 1.3's.
+
+=======================  =====================================  =====================================
+View                     ``tiler`` (1.067 GHz)                  ``tiler_1200`` (1.2 GHz)
+=======================  =====================================  =====================================
+folder                   ``build/handoff``                      ``build/tiler_1200/handoff``
+abstract                 ``tiler.lef``                          ``tiler.lef``, the same outline, pins,
+                                                                layers and pin shapes
+layout, netlist          ``tiler.gds``, ``tiler.v``             ``tiler.gds``, ``tiler.v``, each the
+                                                                grade's own
+constraints              ``tiler_func.sdc``, clocks at 937.5    ``tiler_func.sdc``, clocks at 833 and
+                         and 1875 ps                            1666 ps
+timing models            ``tiler_func_ss.lib``,                 the same names, with the grade's
+                         ``tiler_func_ff.lib``                  timing
+parasitics               ``tiler_ss.spef``, ``tiler_ff.spef``   the grade's own
+=======================  =====================================  =====================================
+
+Both abstracts describe the macro ``tiler``, so a top reads one grade's views
+at a time. ``make footprint-check`` holds the two abstracts to one outline,
+pin set, layer and pin shape, and passed in the record run (475 pins with the
+supplies, 170.316 x 122.85 um).
+
+What stays from release 1.3 in both grades:
+
+* The pins, the outline, the supply straps and the abstract. Each grade's
+  hand-off LEF check passed against the pin map (473 pins, moved 0).
+* The register map and the ports' behaviour, since the RTL is one.
+* The port budgets as shares of the period, the reset protocol, the scan
+  ports and the scan protocol.
+
+What the top owner takes anew for the 1.2 GHz grade:
+
+* Timing models, constraints, netlist, GDS and SPEF from its own folder. The
+  GPU delivers ``clk`` at 833 ps and ``axil_clk`` at 1666 ps, with the same
+  alignment of their rising edges at our pins as at 1.067 GHz. Every compared
+  arc of the grade's timing models agrees with flat timing within 0.4 ps at SS
+  and FF.
+* Port budgets of 543 ps outside on the triangle bus, 374 ps on the write
+  master and 747 ps of 1666 on the register slave and ``irq`` (the
+  Mures-TLR specification, section Speed grade at 1.2 GHz).
+* Power. The grade draws 56.75 mW at the workload, of which 36.28 mW are the
+  SRAMs (estimates), with the macro power of the drop analysis taken at 2.25
+  and 1.69 mW. Its own static drop from its M9 straps is 0.81% (5.7 mV), so
+  the GPU grid may take up to 1.19% of the 2% budget.
+* Scan patterns. Each grade's chains are stitched on its own layout, so the
+  chain contents differ between grades (16 chains of 825 and 826 flops in
+  each), and patterns are made for the grade that the top takes.
+
+Worst port slack per interface in the 1.2 GHz grade, in ps, on the
+sign-off's extraction (``make port-slacks GRADE=tiler_1200``), setup then
+hold. The 1.067 GHz grade's are release 1.3's, in section Release 1.3.
+
+=======================  ===============  ===============
+Interface                SS               FF
+=======================  ===============  ===============
+triangle inputs          +10.7, +69.4     +141.4, +8.4
+``tri_ready``            +30.3, +190.0    +125.9, +107.8
+write master inputs      +23.5, +81.5     +217.3, +28.6
+write master outputs     +34.0, +289.5    +206.8, +164.6
+register slave inputs    +615.3, +44.1    +777.5, +14.4
+register slave outputs   +526.8, +230.8   +710.1, +115.2
+=======================  ===============  ===============
+
+The register tree's mean insertion at the sign-off is 239.0 ps at SS and
+139.6 ps at FF for ``clk``, and 95.5 and 55.6 ps for ``axil_clk``.
 
 
 Estimates
