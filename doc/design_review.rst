@@ -878,8 +878,9 @@ typical-only views and are estimates.
      - minor
      - The specification quotes the sign-off's figures beside the flow's,
        with the worst input of each.
-     - open, covered by the grade's record run, whose sign-off figures the
-       specification will then quote.
+     - fixed. The specification quotes the sign-off's +10.7 ps of setup
+       and +8.4 ps of hold from the grade's record run (run record Release
+       1.4), whose layout is the trial's.
 
 These cases found no fault:
 
