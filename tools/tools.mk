@@ -17,7 +17,8 @@ synthesize = SYNTH_THREADS=$(SYNTH_THREADS) $(SYNTH_EXE) $(PROJECT_DIR)/tools/sy
 equivalence = $(PROJECT_DIR)/tools/equiv.sh $(1) $(2) $(3) $(4)
 
 # Layout steps in the flow's environment
-FLOW_TOOL_VARS := OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(LAYOUT_THREADS)
+# The router's own settings come in through the platform's hook, which they source.
+FLOW_TOOL_VARS := OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(LAYOUT_THREADS) PLATFORM_TCL=$(PROJECT_DIR)/tools/layout_hooks.tcl
 PICTURE_TOOL_VARS := OPENROAD_EXE=$(shell command -v $(PICTURE_EXE)) QT_QPA_PLATFORM=offscreen
 
 # The hand-off SPEF is extracted in the open tool, as the sign-off extracts it
