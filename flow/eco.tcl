@@ -43,8 +43,10 @@ set timing_misses [expr {[dict get $before setup] < 0 || [dict get $before hold]
 # on placement parasitics, and the routed block can leave them tens of ps longer
 # than hold at FF needs (44 ps on tri_data[64] with 14 buffers). Where such an input
 # is short of the setup target, the chain loses as many buffers as its hold slack
-# at FF allows above the hold margin. Repair may have resized a chain's buffers,
-# so any buffer of the chain counts.
+# at FF allows above the hold margin. Repair may have resized a chain's buffers
+# into hold buffers, which take two to three times a plain buffer's delay at FF.
+# Only the plain buffers go, each counted at the largest delay among them, so that
+# one slow cell does not hold back the whole chain.
 proc worst_from {port kind} {
   with_output_to_variable text [list report_checks -from $port -path_delay $kind -group_path_count 1 -digits 3]
   set slacks [regexp -all -inline {(-?[0-9.]+)\s+slack} $text]
@@ -74,7 +76,7 @@ foreach port [get_ports {tri_valid tri_data[*] m_axi_awready m_axi_wready m_axi_
   set fast_step 0.0
   set slow_step 1e9
   foreach inst [$block getInsts] {
-    if {![string match "input_delay_${base}\[0-9\]*" [$inst getName]] || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+    if {![string match "input_delay_${base}\[0-9\]*" [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} {
       continue
     }
     set name [$inst getName]
