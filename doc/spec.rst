@@ -1216,6 +1216,23 @@ block RAM (4)   ``clk``   ``u_block_ram.u_gate``        ``enable``: the head req
                                                         writes (``access``)
 ==============  ========  ============================  ==========================================  ==========
 
+Each macro's clock pin is set against the registers that feed it. The nearest
+net into the gates, which release 1.3 took, arrives anywhere in a spread of
+about 50 ps, and the state RAMs of bank 1 saw their edge 55 ps at FF after their
+feeding registers, so that each of their inputs needed that skew in hold buffers
+on top of the macro's 50 ps hold time. After the tree is built, the flow
+(``flow/post_cts.tcl``) therefore ranks the tree's nets within 100 um of each
+SRAM gate by the arrival they would give its clock pin, against the mean clock of
+the feeding registers less a lead (20 ps at SS for the state RAMs, none for the
+block RAMs). It tries the first eight and keeps the one that leaves the least
+hold to mend at the macro's inputs at FF, while the paths into and out of the
+macro keep 50 ps of setup at SS. The read port of a state RAM thus comes early,
+which the append loop needs, and its write port comes as early as the write
+paths allow. On the layout of that change the state RAMs' clock pins arrive at
+240 to 269 ps at SS against the tree's mean of 266 ps, the append loop's read
+keeps +174.7 ps at SS (release 1.3: +80.2), and the SRAM inputs carry 275 hold
+buffers (release 1.3: 582).
+
 Enable timing
 ~~~~~~~~~~~~~
 
@@ -1247,9 +1264,9 @@ bank 2 had its clock at 178.5 ps at SS, and the flop that launched its enable
 at 268.4 ps, so such an enable has about
 90 ps less than a flop-to-flop path: 937.5 - 28 - 103 - 56 - 90 = 660 ps of
 logic at SS, before OCV. An SRAM clock gate is taken off its net before the
-tree is built and hung on the nearest register leaf through a BUFx12f of its
-own, so its clock is later than the leaves by that buffer, and its enable has
-about 750 ps and that buffer's delay. In the hold check a later L_g counts
+tree is built and hung through a BUFx12f of its own on the tree net chosen for
+its macro (below), so its clock comes 25 to 80 ps before the leaves at SS, and
+its enable has about 750 ps less that lead. In the hold check a later L_g counts
 against the enable. The buffer's delay at FF is well under the 52 ps that
 t_cq - t_h - U_h leaves, so a flop's own clock-to-QN covers the hold of an
 SRAM gate's enable, and a register-tree gate, whose clock is early, has more
