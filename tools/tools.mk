@@ -18,7 +18,8 @@ equivalence = $(PROJECT_DIR)/tools/equiv.sh $(1) $(2) $(3) $(4)
 
 # Layout steps in the flow's environment
 # The router's own settings come in through the platform's hook, which they source.
-FLOW_TOOL_VARS := OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(LAYOUT_THREADS) PLATFORM_TCL=$(PROJECT_DIR)/tools/layout_hooks.tcl
+LAYOUT_HOOKS := $(PROJECT_DIR)/tools/layout_hooks.tcl
+FLOW_TOOL_VARS := OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(LAYOUT_THREADS) PLATFORM_TCL=$(LAYOUT_HOOKS)
 PICTURE_TOOL_VARS := OPENROAD_EXE=$(shell command -v $(PICTURE_EXE)) QT_QPA_PLATFORM=offscreen
 
 # The hand-off SPEF is extracted in the open tool, as the sign-off extracts it
