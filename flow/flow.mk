@@ -57,7 +57,7 @@ define restart_stages
 	mkdir -p $(STAGE_STAMPS)
 	$(FLOW) $(addprefix print-,$(STAGE_SETTINGS)) > $(STAGE_STAMPS)/settings.txt
 	printf '%s\n' "SYNTH_INPUTS: $(RTL_FILES) $(GRADE_DESIGN) $(FUNC_SDC) $(PROJECT_DIR)/tools/synth.tcl" \
-		"LAYOUT_TOOL: $(FLOW_TOOL_VARS)" \
+		"LAYOUT_TOOL: $(FLOW_TOOL_VARS) $(LAYOUT_HOOKS)" \
 		"PLACE_REPORT_INPUTS: $(PROJECT_DIR)/flow/placed_report.tcl $(PROJECT_DIR)/flow/picture.tcl" \
 		"ECO_INPUTS: $(PROJECT_DIR)/flow/eco.tcl $(PROJECT_DIR)/flow/stage_report.tcl $(ECO_SETTINGS)" \
 		"VT_INPUTS: $(PROJECT_DIR)/flow/vt_recovery.tcl $(PROJECT_DIR)/flow/stage_report.tcl $(VT_SETTINGS)" \
