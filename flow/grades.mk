@@ -20,6 +20,12 @@ else ifeq ($(GRADE),tiler_1200)
 GRADE_SDC := $(PROJECT_DIR)/constraints/func_1200.sdc
 GRADE_DESIGN := $(PROJECT_DIR)/design_1200.json
 
+# The east branch's outputs and the paths into its flops share less of the
+# shorter period, and the trim stopped 11.5 ps apart where the next swap took the
+# hold into the east flops to 9.3 ps at FF. The sign-off reads hold about 2 ps
+# under the flow here, so 8 ps keeps the hold goal of 5 ps.
+TRIM_HOLD_MARGIN := 8
+
 else
 $(error GRADE is $(GRADE), and must be one of $(GRADES))
 endif
