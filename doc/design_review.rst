@@ -879,8 +879,9 @@ typical-only views and are estimates.
      - The specification quotes the sign-off's figures beside the flow's,
        with the worst input of each.
      - fixed. The specification quotes the sign-off's +10.7 ps of setup
-       and +8.4 ps of hold from the grade's record run (run record Release
-       1.4), whose layout is the trial's.
+       and +8.4 ps of hold on the trial's layout, and +9.6 and +8.0 ps on
+       the release's layout with the hold buffer fix (run record Release
+       1.4).
 
 These cases found no fault:
 

@@ -15,7 +15,7 @@ from the ECO's views of its record run (commit 0e21a59). Section Release 1.3
 gives the figures of release 1.3, from its record run (commit da29e0d, which
 the sign-off passed with +14.7 ps of setup at SS and +10.3 ps of hold at FF),
 and says what the top owner takes anew. Section Release 1.4 gives the views
-of both grades and the figures of the 1.2 GHz grade. Port slacks are
+and figures of both grades of release 1.4. Port slacks are
 timed with the sign-off's own extraction, insertion with the flow's.
 
 
@@ -456,7 +456,9 @@ Release 1.4
 Release 1.4 adds a second grade of the block, ``tiler_1200``, closed at 833
 ps for the GPU's faster part. The GPU top takes either grade's views into the
 same slot. Both grades are built from the same RTL, floorplan, pin map, grid
-and chain plan, and the 1.067 GHz grade's views are release 1.3's.
+and chain plan. Both also take a fix of the hold buffers (the SRAM clock pins
+are set against the registers that feed them, and hold repair mends only the
+ends that miss its margin), so the 1.067 GHz grade's layout is new too.
 
 =======================  =====================================  =====================================
 View                     ``tiler`` (1.067 GHz)                  ``tiler_1200`` (1.2 GHz)
@@ -486,17 +488,23 @@ What stays from release 1.3 in both grades:
 * The port budgets as shares of the period, the reset protocol, the scan
   ports and the scan protocol.
 
+What the top owner takes anew for the 1.067 GHz grade: timing models,
+netlist, GDS and SPEF of the new layout, which agree with flat timing within
+0.3 ps; power of 50.10 mW at the workload (estimate); a static drop of its own
+of 1.01% (7.0 mV), so the GPU grid may take up to 0.99% of the 2% budget; and
+scan patterns for the chains stitched on the new layout.
+
 What the top owner takes anew for the 1.2 GHz grade:
 
 * Timing models, constraints, netlist, GDS and SPEF from its own folder. The
   GPU delivers ``clk`` at 833 ps and ``axil_clk`` at 1666 ps, with the same
   alignment of their rising edges at our pins as at 1.067 GHz. Every compared
-  arc of the grade's timing models agrees with flat timing within 0.4 ps at SS
+  arc of the grade's timing models agrees with flat timing within 0.2 ps at SS
   and FF.
 * Port budgets of 543 ps outside on the triangle bus, 374 ps on the write
   master and 747 ps of 1666 on the register slave and ``irq`` (the
   Mures-TLR specification, section Speed grade at 1.2 GHz).
-* Power. The grade draws 56.75 mW at the workload, of which 36.28 mW are the
+* Power. The grade draws 56.74 mW at the workload, of which 36.28 mW are the
   SRAMs (estimates), with the macro power of the drop analysis taken at 2.25
   and 1.69 mW. Its own static drop from its M9 straps is 0.81% (5.7 mV), so
   the GPU grid may take up to 1.19% of the 2% budget.
@@ -504,23 +512,24 @@ What the top owner takes anew for the 1.2 GHz grade:
   chain contents differ between grades (16 chains of 825 and 826 flops in
   each), and patterns are made for the grade that the top takes.
 
-Worst port slack per interface in the 1.2 GHz grade, in ps, on the
-sign-off's extraction (``make port-slacks GRADE=tiler_1200``), setup then
-hold. The 1.067 GHz grade's are release 1.3's, in section Release 1.3.
+Worst port slack per interface in release 1.4, in ps, on the sign-off's
+extraction (``make port-slacks GRADE=...``), setup then hold:
 
-=======================  ===============  ===============
-Interface                SS               FF
-=======================  ===============  ===============
-triangle inputs          +10.7, +69.4     +141.4, +8.4
-``tri_ready``            +30.3, +190.0    +125.9, +107.8
-write master inputs      +23.5, +81.5     +217.3, +28.6
-write master outputs     +34.0, +289.5    +206.8, +164.6
-register slave inputs    +615.3, +44.1    +777.5, +14.4
-register slave outputs   +526.8, +230.8   +710.1, +115.2
-=======================  ===============  ===============
+=======================  ==============  ==============  ==============  ==============
+Interface                1.2 GHz, SS     1.2 GHz, FF     1.067 GHz, SS   1.067 GHz, FF
+=======================  ==============  ==============  ==============  ==============
+triangle inputs          +9.5, +74.2     +141.1, +9.4    +31.9, +98.2    +168.8, +17.9
+``tri_ready``            +28.7, +192.6   +125.6, +108.5  +42.1, +207.9   +153.9, +117.7
+write master inputs      +22.7, +82.2    +214.7, +23.2   +21.7, +63.1    +250.4, +22.3
+write master outputs     +29.8, +285.2   +203.4, +162.6  +45.9, +306.2   +244.6, +173.1
+register slave inputs    +676.4, +44.5   +802.1, +9.2    +751.1, +50.2   +901.9, +14.6
+register slave outputs   +526.7, +217.7  +710.1, +109.6  +581.1, +250.0  +790.7, +126.5
+=======================  ==============  ==============  ==============  ==============
 
-The register tree's mean insertion at the sign-off is 239.0 ps at SS and
-139.6 ps at FF for ``clk``, and 95.5 and 55.6 ps for ``axil_clk``.
+The register tree's mean insertion at the sign-off is 239.3 ps at SS and
+140.2 ps at FF for ``clk`` in the 1.2 GHz grade, and 95.6 and 55.7 ps for
+``axil_clk``; in the 1.067 GHz grade 254.8 and 153.2 ps, and 120.7 and 69.6
+ps.
 
 
 Estimates

@@ -1463,11 +1463,13 @@ trial), in which the current RTL was synthesized and laid out at 833 ps by the
 same flow, through the timing ECO, Vt recovery and the branch trim. It
 synthesized 49,837 cells (48,244 in release 1.3) and ended with 58,122 in the
 same core. Its slacks come from the flow's own extraction unless they are
-called the sign-off's. The grade's record run built the same layout, bit for
-bit, and the sign-off read +10.7 ps of setup in ``func`` at SS (on
-``tri_data[37]`` into its capture flop) and +8.4 ps of hold at FF (on
-``tri_data[102]``), against the flow's +8.5 and +10.4 ps (run record Release
-1.4). The SRAMs have typical-only views, so every figure on a path through
+called the sign-off's. On the trial's layout, which release 1.4's first
+record run built again bit for bit, the sign-off read +10.7 ps of setup in
+``func`` at SS (on ``tri_data[37]`` into its capture flop) and +8.4 ps of hold
+at FF (on ``tri_data[102]``), against the flow's +8.5 and +10.4 ps. Release
+1.4 also carries the fix of the hold buffers (section Clock gating), on which
+the grade's sign-off reads +9.6 ps of setup and +8.0 ps of hold with 796 hold
+buffers (run record Release 1.4). The SRAMs have typical-only views, so every figure on a path through
 them is an estimate.
 
 Port budgets at 833 ps

@@ -58,10 +58,14 @@ release 1.3 (aba6e89)      sign-off        +14.7     0.0       +10.3     not rea
 1.2 GHz trial (0f00dc3)    global route    +5.8      0.0       not read  1         not run    9,722
 1.2 GHz trial (0f00dc3)    final views     +8.5      0.0       +10.4     1         0          9,722
 1.2 GHz trial (0f00dc3)    sign-off        +10.7     0.0       +8.4      1         not run    9,722
-release 1.4 record         sign-off        +14.7     0.0       +10.3     not read  0          9,565
+release 1.4 first record   sign-off        +14.7     0.0       +10.3     not read  0          9,565
 (21ad350), ``tiler``
-release 1.4 record         sign-off        +10.7     0.0       +8.4      1         0          9,610
+release 1.4 first record   sign-off        +10.7     0.0       +8.4      1         0          9,610
 (21ad350), ``tiler_1200``
+release 1.4 record         sign-off        +21.0     0.0       +6.7      not read  0          9,479
+(7009ffa), ``tiler``
+release 1.4 record         sign-off        +9.6      0.0       +8.0      not read  0          9,552
+(7009ffa), ``tiler_1200``
 =========================  ==============  ========  ========  ========  ========  =========  ==========
 
 The first placement's area follows from its placed utilization (58.8% of 18,796 um2,
@@ -106,5 +110,6 @@ grade's constraints, at 8 layout threads (run record Speed grade trial). Its
 sign-off row ran the slack, electrical and clocks checks only. Its area is the flow's
 design area less the SRAMs, taps included.
 
-The release 1.4 record rows are both grades of one ``make signoff`` run (run
-record Release 1.4). Their area is the sign-off's cell area.
+The release 1.4 rows are both grades of two ``make signoff`` runs, the first
+without and the second with the hold buffer fix (run records Release 1.4 and
+Hold buffers by class). Their area is the sign-off's cell area.
