@@ -1872,7 +1872,13 @@ setup, and the new grade has +5.0 ps, the same as the hold goal of both
 grades.
 
 The settings by grade stand in ``flow/grades.mk``, and ``make
-GRADE=tiler_1200`` picks the grade. ``make signoff`` signs both grades off
+GRADE=tiler_1200`` picks the grade. Besides the constraints, the design
+description and the build folder, the one layout setting of its own is the
+branch trim's hold margin, 8 ps in place of 10. With the hold repair kept to
+the ends that miss its margin, the trim stopped with the east branch's sides
+11.5 ps apart where one more swap left 9.3 ps of hold into the east flops at
+FF, and the sign-off reads the grade's hold about 2 ps under the flow, so 8 ps
+keeps the goal of 5 ps (run record Hold buffers by class). ``make signoff`` signs both grades off
 side by side and then checks that their abstracts share one footprint
 (``make footprint-check``). CI checks the grade's lock and design and runs the
 early sign-off on its synthesized netlist, and places only the 1.067 GHz
