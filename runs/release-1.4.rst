@@ -61,7 +61,24 @@ self-test failed on its planted abstract, as it must.
 Release run
 -----------
 
-Not yet run to the end when this record was written.
+Release 1.4 is commit c6e8bb1, which holds the record. ``make signoff
+SIGNOFF_ARGS=--release`` ran on a clean clone of it, with the lock folder
+beside the clone, at the same thread counts, both grades side by side, in 73
+minutes from an empty build to the footprint check::
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS tiler: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS tiler_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  footprint: equal outline and pins, 475 pins, size 170.316 x 122.85 um
+
+Both reports are marked as a release, and every figure equals the record
+run's. Each grade's final DEF is equal to the record run's. The own checks,
+the clock gating checks and the hand-off views of both grades followed in the
+same run and passed again (the LEF pin map with 473 pins moved 0 in each, the
+timing models within 0.3 ps and 0.2 ps of flat timing), and so did the
+footprint check and its self-test. The commits after c6e8bb1 change
+documents only.
 
 
 Targets

@@ -66,6 +66,10 @@ release 1.4 record         sign-off        +21.0     0.0       +6.7      not rea
 (7009ffa), ``tiler``
 release 1.4 record         sign-off        +9.6      0.0       +8.0      not read  0          9,552
 (7009ffa), ``tiler_1200``
+release 1.4 (c6e8bb1),     sign-off        +21.0     0.0       +6.7      not read  0          9,479
+``tiler``
+release 1.4 (c6e8bb1),     sign-off        +9.6      0.0       +8.0      not read  0          9,552
+``tiler_1200``
 =========================  ==============  ========  ========  ========  ========  =========  ==========
 
 The first placement's area follows from its placed utilization (58.8% of 18,796 um2,
