@@ -153,3 +153,18 @@ macro's candidate nets by the hold left to mend at its inputs, and holds the
 paths into and out of the macro only to 50 ps of setup, so the read's own
 slack is not what it improves.
 
+Both grades were then signed off with the fix, in release 1.4's record and
+release runs (run record Release 1.4): +21.0 ps of setup and +6.7 ps of hold
+in the 1.067 GHz grade, +9.6 and +8.0 ps in the 1.2 GHz grade.
+
+
+Not run
+-------
+
+The class table by worst path was made for the 1.067 GHz grade only; the 1.2
+GHz grade's buffers were counted by endpoint (``make layout-counts``). The
+classes that come from the clock plan (the register slave's inputs, the paths
+from ``axil_clk`` into ``clk`` and the west branch into the register tree)
+were diagnosed but not changed. The fix was not tried without the hook's
+option, so the share of each of its two parts in the 1.2 GHz grade is not
+known.
