@@ -226,9 +226,10 @@ proc chain_loads {net} {
   return [list $flops $ports]
 }
 
+# Spare flops stand outside the chains
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     incr scan_flops
   }
 }

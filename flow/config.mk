@@ -54,6 +54,13 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export PLACE_DENSITY = 0.58
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
+# Spare cells
+# Both grades place the clusters of the committed plan, made by make spare-plan
+# from the 1.2 GHz grade's global placement, so that their base layers hold the
+# same spares.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/spare_cells.tcl
+export SPARE_SITES = $(FLOW_DIR)/spare_sites.tcl
+
 # Port registers stand within these distances of their pins, in um by interface.
 # The stage stamps do not follow this value, so after lowering it the placement
 # must be made again.

@@ -40,7 +40,7 @@ STAGE_SETTINGS := SYNTH_NETLIST_FILES PLATFORM ASAP7_USE_VT ADDITIONAL_LEFS ADDI
 	DONT_USE_CELLS LAYER_PARASITICS_FILE CORNERS CORE_AREA DIE_AREA POST_FLOORPLAN_TCL \
 	MACRO_PLACEMENT_TCL TAPCELL_TCL MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y PDN_TCL \
 	PLACE_DENSITY POST_GLOBAL_PLACE_SKIP_IO_TCL IO_PLACER_H IO_PLACER_V PIN_MAP PRE_IO_PLACEMENT_TCL \
-	GLOBAL_PLACEMENT_ARGS POST_RESIZE_TCL PRE_CTS_TCL POST_CTS_TCL PROJECT_SDC \
+	GLOBAL_PLACEMENT_ARGS POST_GLOBAL_PLACE_TCL SPARE_SITES POST_RESIZE_TCL PRE_CTS_TCL POST_CTS_TCL PROJECT_SDC \
 	SKIP_CTS_REPAIR_TIMING CTS_BUF_LIST CTS_ARGS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN \
 	TNS_END_PERCENT MIN_ROUTING_LAYER MAX_ROUTING_LAYER PRE_GLOBAL_ROUTE_TCL \
 	POST_GLOBAL_ROUTE_TCL GLOBAL_ROUTE_ARGS ROUTING_LAYER_ADJUSTMENT SKIP_INCREMENTAL_REPAIR \
@@ -115,6 +115,21 @@ cts: place
 
 grt: cts
 	$(FLOW) grt
+
+# Spare cluster plan, from the 1.2 GHz grade's global placement. The plan is
+# committed, and both grades place it. Forty clusters follow the logic by tile,
+# and more are added until every logic cell and keep-out sample has a cluster
+# centre within 21 um and a second within 30 um.
+SPARE_PLAN_DB ?= $(call grade_build,tiler_1200)/flow/results/asap7/tiler/base/3_3_place_gp.odb
+SPARE_PLAN_SOURCE ?= the 1.2 GHz grade's global placement (3_3_place_gp.odb)
+
+.PHONY: spare-plan
+
+spare-plan:
+	test -f $(SPARE_PLAN_DB)
+	$(FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/spare_plan.tcl SPARE_PLAN_DB=$(SPARE_PLAN_DB) \
+		SPARE_PLAN_SOURCE="$(SPARE_PLAN_SOURCE)" SPARE_FIRST_CLUSTERS=40 SPARE_PLAN_REACH=21 \
+		SPARE_PLAN_SECOND_REACH=30
 
 # Re-stitch self-test
 # A buffer is planted between an old lockup latch and the SI after it in a copy of

@@ -74,11 +74,11 @@ proc clock_path {inst} {
   error "scan_restitch: clock path of [$inst getName] too deep"
 }
 
-# Scan flops
+# Scan flops, the spares aside
 set flops {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {![regexp {^SDFHx[0-9]+_ASAP7_75t_(R|L|SL)$} $master -> vt]} {
+  if {![regexp {^SDFHx[0-9]+_ASAP7_75t_(R|L|SL)$} $master -> vt] || [string match spare_* [$inst getName]]} {
     continue
   }
   set name [$inst getName]
