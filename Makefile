@@ -30,7 +30,7 @@ ci: tools-check
 
 ci-tiler:
 	$(MAKE) --no-print-directory -j1 GRADE=tiler cases-check model-test bench-signoff extra-bench floorplan-check \
-		floorplan-check-selftest placed-check placed-check-selftest equivalence early-signoff
+		floorplan-check-selftest placed-check placed-check-selftest spare-check spare-check-selftest equivalence early-signoff
 
 ci-tiler_1200:
 	$(MAKE) --no-print-directory -j1 GRADE=tiler_1200 design-signoff early-signoff-synth
@@ -87,3 +87,34 @@ placed-check-selftest: place
 	python3 flow/move_register.py $(PLACE_DIR)/tiler.def u_binning.u_skid.tri_ready 60 0 > $(PLACE_DIR)/moved_register.def
 	! $(PLACED_CHECK) DEF_FILE=$(PLACE_DIR)/moved_register.def > $(PLACE_DIR)/moved_register.log 2>&1
 	grep "^FAIL  port registers: 1 of .* beyond their distance: u_binning.u_skid.tri_ready" $(PLACE_DIR)/moved_register.log
+
+# Spare cells against their plan and bounds: count by kind, share at synthesis,
+# fixed places, distance and reach from every logic cell, ties and open outputs
+SPARE_CHECK = $(FLOW) NUM_CORES=$(CHECK_THREADS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/check_spares.tcl \
+	$(PICTURE_TOOL_VARS) SPARE_SYNTH_NETLIST=$(SYNTH_DIR)/tiler.v
+
+.PHONY: spare-check spare-check-selftest
+
+spare-check: place
+	$(SPARE_CHECK) DEF_FILE=$(PLACE_DIR)/tiler.def
+
+# The check must fail once cluster 45 is taken out, once one spare input floats,
+# and once a spare is moved and an output wired without the synthesized netlist.
+# Cluster 45 is taken because its neighbours do not cover its cells within the
+# bounds, while most single clusters can go with distance and reach still met.
+spare-check-selftest: place
+	python3 flow/plant_spare_fault.py remove-cluster $(PLACE_DIR)/tiler.def 45 > $(PLACE_DIR)/no_cluster.def
+	! $(SPARE_CHECK) DEF_FILE=$(PLACE_DIR)/no_cluster.def > $(PLACE_DIR)/no_cluster.log 2>&1
+	grep "^FAIL  count by kind: 59 of 60 clusters complete, .* missing in c45" $(PLACE_DIR)/no_cluster.log
+	grep "^FAIL  distance: " $(PLACE_DIR)/no_cluster.log
+	grep "^FAIL  reach: " $(PLACE_DIR)/no_cluster.log
+	python3 flow/plant_spare_fault.py float-input $(PLACE_DIR)/tiler.def spare_c05_nand2_1 A > $(PLACE_DIR)/floating_input.def
+	! $(SPARE_CHECK) DEF_FILE=$(PLACE_DIR)/floating_input.def > $(PLACE_DIR)/floating_input.log 2>&1
+	grep "^FAIL  ties: .* spare_c05_nand2_1/A floating" $(PLACE_DIR)/floating_input.log
+	python3 flow/plant_spare_fault.py move $(PLACE_DIR)/tiler.def spare_c05_xor2_0 0.216 \
+		| python3 flow/plant_spare_fault.py wire-output - spare_c05_inv_0 Y > $(PLACE_DIR)/moved_spare.def
+	! $(SPARE_CHECK) DEF_FILE=$(PLACE_DIR)/moved_spare.def SPARE_SYNTH_NETLIST=$(PLACE_DIR)/no_netlist.v \
+		> $(PLACE_DIR)/moved_spare.log 2>&1
+	grep "^FAIL  synthesis share: no synthesized netlist" $(PLACE_DIR)/moved_spare.log
+	grep "^FAIL  placement: .* 1 off their plan place.*: spare_c05_xor2_0 at" $(PLACE_DIR)/moved_spare.log
+	grep "^FAIL  open outputs: .* spare_c05_inv_0/Y on" $(PLACE_DIR)/moved_spare.log

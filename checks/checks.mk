@@ -39,7 +39,7 @@ verdict = status=$$?; grep -E '^(PASS|FAIL)  ' $(2) || echo "FAIL  $(1): no verd
 expect_failure = status=$$?; grep -E '^(PASS|FAIL)  ' $(1); \
 	test $$status -ne 0 && grep -qE '$(2)' $(1)
 
-OWN_CHECKS := scan-shift reset-outputs vt-mix clock-skew floorplan-final
+OWN_CHECKS := scan-shift reset-outputs vt-mix clock-skew floorplan-final spare-check-final
 OWN_SELFTESTS := scan-shift-selftest reset-outputs-selftest vt-mix-selftest clock-skew-selftest
 
 .PHONY: own-checks own-checks-selftest $(OWN_CHECKS) $(OWN_SELFTESTS) offset-paths port-slacks
@@ -141,6 +141,16 @@ floorplan-final:
 	if [ $$status -eq 0 ] && grep -q '^floorplan check: all passed' $(CHECKS_BUILD)/floorplan/report.log; then \
 		echo "PASS  floorplan: every target held on $(CHECK_DEF)"; \
 	else echo "FAIL  floorplan: see $(CHECKS_BUILD)/floorplan/report.log"; false; fi
+
+# Spare cells on the latest layout
+spare-check-final:
+	@mkdir -p $(CHECKS_BUILD)/spares
+	@$(check_session) RUN_SCRIPT=$(PROJECT_DIR)/flow/check_spares.tcl $(PICTURE_TOOL_VARS) DEF_FILE=$(CHECK_DEF) \
+		SPARE_SYNTH_NETLIST=$(SYNTH_DIR)/tiler.v > $(CHECKS_BUILD)/spares/report.log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL)  ' $(CHECKS_BUILD)/spares/report.log | sed 's/^/  /'; \
+	if [ $$status -eq 0 ] && grep -q '^spare check: all passed' $(CHECKS_BUILD)/spares/report.log; then \
+		echo "PASS  spares: every rule held on $(CHECK_DEF)"; \
+	else echo "FAIL  spares: see $(CHECKS_BUILD)/spares/report.log"; false; fi
 
 # Worst port slack per interface at SS and FF, a report for the integration notes.
 # It times the final views with the sign-off's own extraction and the constraints as
