@@ -1037,6 +1037,12 @@ and costs about 11 ps at FF, so one or two buffers go from each such input.
 The 30 ps leaves room for the changes that routing the trimmed nets again
 brings, which moved single inputs by up to 10 ps.
 
+From release 1.5 the same ECO also repairs hold where the routed block has
+less than the 10 ps hold margin at FF, with repair kept to the ends under the
+margin. Repair leaves 10 ps at global routing, but the routed SRAM inputs came
+back with 6.4 ps on the first build with the spares, which the sign-off read
+as 4.3 ps, under the hold goal of 5 ps.
+
 We therefore give the port registers clock branches of their own. Right after
 the tree is built, ``flow/port_clock.tcl`` puts a root buffer at the ``clk``
 pin and three branches below it, each built by recursive bisection with a
@@ -1069,7 +1075,12 @@ clock passes (the trunk, the top of the branch and its delay buffer) and
 swaps one at a time between SLVT, LVT and RVT, taking at each step the swap
 that brings the two worst slacks at SS closest. It stops once they lie
 within 5 ps, or when no swap does better, and fails when they end more than
-10 ps apart. A swap may not take setup from the east flops below 15 ps, hold
+10 ps apart with the lower side under the 15 ps setup margin. From release
+1.5 a gap over 10 ps stands when the hold guard stops the trim with both sides
+above that margin, since the trim's aim, setup on the paths in, is then met.
+On the first build with the spares, one swap took the shift path from
+``scan_in[15]`` into the ``m_axi_wvalid`` flop to the 10 ps hold guard, and
+the sides stayed 37.8 ps apart at +58.3 and +20.5 ps. A swap may not take setup from the east flops below 15 ps, hold
 into them (``scan_en`` free, SS and FF) below 10 ps, or add a slew or
 capacitance violation. A swap keeps the cell's footprint and pins, so no wire
 moves and the stage writes its database without routing, as Vt recovery
@@ -1981,3 +1992,355 @@ on the register slave's clock gate, but chain 11 ends with one
 ``scan_out[11]``, and chain 11 grows to 826 flops. The first trials of the
 stage placed it between two ``clk`` flops of a shortest chain, where its early
 ``axil_clk`` clock missed hold on the hop out by about 54 ps.
+
+
+Spare cells
+===========
+
+From release 1.5 on, both grades carry spare cells in their base layers. A
+functional fix found after the GPU's base masks are made can then be wired in
+metal and vias alone. The spares stand in 60 clusters of 15 spares and two tie
+cells, spread over the standard-cell area with the density of the logic. Every
+spare input is tied low and every output is open, and the flow fixes the cells
+in place and leaves them alone. Both grades take the same clusters at the same
+places from one committed plan, and a later fix finds the same cells in either
+grade. Release 1.5 itself makes no functional change and connects no spare.
+
+Fixes to serve
+--------------
+
+We size the spares from the block's own history. Release 1.2's functional
+change added 10 cells, 9 gates and one scan flop (OA211x2, AO21x1, INVx1,
+AO33x2, AO32x1, OR3x1, three AO332x1 and ``irq_overflow``, section Functional
+ECO of release 1.2). The timing ECOs and branch trims of later releases took
+hold buffers out, added buffers and swapped thresholds. A buffer can be added
+or bypassed in metal, but a Vt swap changes the threshold implants, which are
+base layers. A metal fix that needs a faster cell therefore takes a spare LVT
+buffer in its place.
+
+Every unit's region must hold enough spares within reach to make a change of
+release 1.2's size there twice. We count that change as 9 gates and one scan
+flop. Every logic cell must therefore have at least 18 spare gates and 2 spare
+flops within 30 um (section Placement of the clusters). The regions are these:
+
+============================  ==================================================
+Region                        Instances
+============================  ==================================================
+setup                         ``u_binning.u_setup``
+walker                        ``u_binning.u_walker`` without its lanes, and
+                              ``u_binning.u_queue``
+test lanes                    ``u_binning.u_walker.g_lane[*]``
+list builder and banks        ``u_list_builder`` without the writer (``g_bank``,
+                              ``u_buffer``, ``g_skid``, ``u_sequencer`` and its
+                              own cells)
+write queue and write master  ``u_list_builder.u_writer``
+register slave                ``u_regs``, ``u_axil_reset``
+triangle skid                 ``u_binning.u_skid``
+============================  ==================================================
+
+Counting gates flatters the spares, because a cluster has none of the complex
+gates that release 1.2 used. Built from the cluster's kinds, release 1.2's
+function takes about 23 gates and the flop. An AO332 takes four spares, an
+AO33 three, and an OA211, AO32 or OR3 two each, where an AND2 is an OA22 with
+its inputs joined in pairs and an OR2 is an AO21 with A1 and A2 joined. That
+count is an estimate. Two clusters hold 26 gates, so one such function fits
+within 30 um of any logic cell, while two of them fit only within a wider
+reach that takes in four clusters. We accept this as a known limit.
+
+In all, the spares must make between 1% and 3% of the block's standard cells
+at synthesis.
+
+Cluster
+-------
+
+A cluster holds these cells, all of them the kit's ``_ASAP7_75t_R`` or
+``_ASAP7_75t_L`` masters:
+
+===========  ==========  ====  =====  ======
+Kind         Cell        Vt    Count  Row
+===========  ==========  ====  =====  ======
+``tielo``    TIELOx1     RVT   1      lower
+``flop``     SDFHx1      RVT   2      lower
+``inv``      INVx2       RVT   2      lower
+``buf``      BUFx2       RVT   1      lower
+``nand2``    NAND2x1     RVT   2      lower
+``tiehi``    TIEHIx1     RVT   1      upper
+``fastbuf``  BUFx4f      LVT   1      upper
+``nor2``     NOR2x1      RVT   2      upper
+``ao21``     AO21x1      RVT   1      upper
+``ao22``     AO22x1      RVT   1      upper
+``oa21``     OA21x2      RVT   1      upper
+``oa22``     OA22x2      RVT   1      upper
+``xor2``     XOR2x2      RVT   1      upper
+===========  ==========  ====  =====  ======
+
+The two rows abut, and each leaves one free site between neighbouring cells
+for pin access (section Metal-only ECO procedure). The lower row takes 86
+sites and the upper 75, and a cluster is 4.64 x 0.54 um with 2.10 um2 of
+cells. The cell table, the keep-outs and the names below are defined once in
+``flow/spares.tcl``, which the plan, the flow stage and the check all read.
+
+Instances are named ``spare_cNN_KIND_I`` by cluster, kind and index.
+``spare_c07_nand2_1``, for example, is the second NAND2 of cluster 7 and
+``spare_c07_buf_0`` its BUFx2. The tie cells are ``spare_cNN_tielo`` and
+``spare_cNN_tiehi``, and the tie net is ``spare_cNN_lo``. The clusters are
+numbered 00 to 59 by their origin, from south to north, and from west to east
+at the same height.
+
+Every cell is RVT except one buffer, because a spare leaks for the life of the
+part and may never be used, and RVT already serves most of the logic (79.5% of
+the 1.2 GHz grade's cells and 84.7% of the 1.067 GHz grade's after Vt recovery
+in release 1.4). The BUFx4f is LVT for setup fixes, since a metal fix cannot
+swap a cell's threshold.
+
+Each kind takes the smallest drive that the layout may use, or x2 where the
+kit's x1 is missing or falls short. The flow bars the xp and x1p cells
+everywhere (the Tools notes, section Synthesis), because they are slow at SS
+and their pins are hard to reach on M1, and a spare must be reached by a router
+that cannot move it. The buffer, OA21 and OA22 are x2, because the kit has no
+x1 of them. The XOR is x2 too, since XOR2x1 loads each input with 1.4 fF
+against 0.85 to 0.90 fF for XOR2x2 and has its input pins on M2. The inverters
+are INVx2, one site wider than INVx1 and with half its delay per fF at SS (3.2
+against 6.4 ps), so that an inverter spare can also re-drive a net.
+
+A cluster has no clock gate. Release 1.2's fix needed none, and a new register
+with an enable takes it through the AO22 spare as a hold multiplexer, with the
+cluster's inverters for the enable's complement and the flop's QN.
+
+Placement of the clusters
+-------------------------
+
+The clusters stay clear of the areas that the floorplan gives to other cells:
+
+===============  ===============================================  ==============================================
+Keep-out         Extent                                           Reason
+===============  ===============================================  ==============================================
+SRAM             each SRAM's outline grown by 2.16 um all round   the macro's halo, where the rows are cut 1.08
+                                                                  um round the outline, and the next 1.08 um of
+                                                                  rows
+SRAM pin edge    4.32 um more in front of the pin edge            the hold buffers of the SRAM's inputs, since
+                                                                  every input needs about 50 ps of hold, a few
+                                                                  buffers an input
+port zone        10.8 um deep from the core edge and 2.16 um      the port registers and the cells between them
+                 along either side of each pin of ``tri_*``       and their pins, which stood at most 8.2 um
+                 (west), ``m_axi_*`` (east), ``s_axil_*`` and     from their pins in release 1.4's 1.2 GHz
+                 ``irq`` (north), merged by interface             layout of commit c6e8bb1 (median 2.6 to 4.8
+                                                                  um by interface)
+taps, end caps   their sites                                      fixed cells
+===============  ===============================================  ==============================================
+
+The M5 pin guards lie over the state RAMs' pin edges, inside the SRAM
+keep-out.
+
+The plan is generated by ``make spare-plan`` (``flow/spare_plan.tcl``) from the
+1.2 GHz grade's global placement of release 1.4's netlist (commit c6e8bb1),
+which is also the placement that release 1.5's flow has when the spares go in.
+It is committed as ``flow/spare_sites.tcl``, whose header names its generator
+and source. Both grades and every later release of this footprint place exactly
+its clusters, and the plan is not made again once base masks exist. Distances
+are Manhattan, from a cell's centre to a cluster's centre (the middle of its
+wider row, on the line between its two rows). The plan works in two steps:
+
+1. Forty clusters are shared over a grid of 8 x 6 tiles, about 20.8 x 19.8 um
+   each, in proportion to each tile's logic cells, so that their density
+   follows the logic. A tile with n clusters is cut by x into n slices of equal
+   cell count, and each cluster goes to the centroid of its slice, snapped to
+   the nearest origin on a free pair of rows clear of the keep-outs. A placed
+   cluster keeps every later one 2.16 um away.
+2. Clusters are then added one at a time at the worst point, until every logic
+   cell and every keep-out sample has a cluster centre within 21 um and a
+   second within 30 um. The samples lie on a 2 um grid over the keep-outs'
+   rows, because the port registers and the SRAMs' hold buffers will stand
+   there.
+
+The plan's run on release 1.4's 1.2 GHz global placement gave these figures:
+
+=================================================  ========
+Figure                                             Plan
+=================================================  ========
+logic cells at global placement                    53,407
+keep-out samples                                   723
+clusters by tile                                   40
+clusters added for reach                           20
+worst distance to the nearest cluster centre       20.5 um
+worst distance to the second nearest               29.6 um
+=================================================  ========
+
+The 60 clusters hold 900 spares (780 gates and 120 flops) and 120 tie cells.
+The spares are 1.81% of the 1.2 GHz grade's 49,829 cells at synthesis in
+release 1.4 and 1.87% of the 1.067 GHz grade's 48,244, or 2.05% and 2.11% with
+the tie cells. They add 126 um2 of cells, 0.64% of the core.
+
+Every logic cell must have a spare of each kind within 25 um, centre to
+centre. A cluster centre within 21 um gives that, because the farthest cell of
+a kind stands at most 2.3 um in x and 0.27 um in y from its cluster's centre,
+and detailed placement moves the logic cells by about 1 um after the spares go
+in. The second reach of 30 um gives every logic cell two clusters, 26 gates
+and 4 flops, which covers twice release 1.2's change.
+
+We keep the bound of 25 um, and the wire delay at 833 ps allows it. With the
+platform's layer RC (46 ohm and 0.18 fF per um on M2, 36 ohm and 0.15 fF on
+M3), 25 um of M2 has about 1.2 kohm and 4.6 fF. The wire's own delay is
+under 3 ps, but its load costs an x1 gate about 6.4 ps per fF at SS, about
+30 ps in all, which agrees with the 1.3 ps/um of the write master's outputs
+(section Port register placement). An INVx2 takes about half that and the
+BUFx4f about 6 ps. A fix that goes out to a spare and back thus pays up to
+about 65 ps at SS with x1 gates, under a tenth of the period and about as much
+as two of the fix's own gates. These figures are estimates. Note that a path
+with only a few ps to spare, like the 1.2 GHz grade's triangle bus at +9.6 ps
+in release 1.4, has no room for a detour to a spare at any distance, and a fix
+there needs a new layout.
+
+The plan's figures hold for the 1.2 GHz grade's global placement. The 1.067
+GHz grade places the same clusters into its own placement of the same RTL,
+and only the check holds its distances. The run record Spare cells gives both
+grades' figures on their built layouts.
+
+Ties and outputs
+----------------
+
+Every input pin of a spare, the flop's D, SI, SE and CLK included, is on its
+cluster's tie net, which the cluster's TIELO drives. That is 36 pins and
+24.7 fF at SS on one tie cell. The TIEHI's output is open, kept for a fix that
+needs a constant one, and every spare output is open. A fix moves a pin from
+the tie net to its own net in one change of the wiring, and no spare input is
+left floating at any point.
+
+How the flow keeps them
+-----------------------
+
+The stage ``flow/spare_cells.tcl`` runs right after global placement
+(``POST_GLOBAL_PLACE_TCL``), so the placed design that CI checks holds the
+spares. It places each cluster at its plan origin, and stops the flow if the
+rows there are blocked, which means the plan is stale. Every spare and tie cell
+is LOCKED (FIXED in the DEF), so no legalizer moves it. The gates, the tie
+cells and the tie nets are marked dont_touch, which repair_design,
+repair_timing for setup and hold, buffer removal and the resizer respect.
+
+The flops are not marked, because the tree builder stops on a dont_touch flop.
+They are held by their fixed place, by their pins on the marked tie net, and
+by lying on no timed path, with the clock tied and the output open. The later
+scripts reach no spare either. The scan re-stitch skips ``spare_*`` by name,
+Vt recovery takes only unmarked LVT and SLVT cells (the spare flops are RVT),
+the timing ECO's repair passes over them as the flow's repair does and its trim
+takes out only input hold delay buffers, and the branch trim swaps only
+clock-tree buffers.
+
+``make spare-check`` holds these rules on the placed design in CI, and the own
+checks hold them again on the final views of each grade:
+
+* the plan's 60 clusters, each with the kinds, masters and counts of the
+  cluster table, and the spares' share of the synthesis cells within 1% to 3%,
+* every spare and tie cell fixed at its plan place, overlapping no other cell,
+* a spare of each kind within 25 um of every logic cell,
+* at least 18 spare gates and 2 spare flops within 30 um of every logic cell,
+  reported by region,
+* every spare input on its own cluster's tie net, driven by that cluster's
+  TIELO alone,
+* every spare output and every TIEHI output open.
+
+Its self-test must see it fail on a copy of the placed design with one cluster
+removed, and on one with a spare input taken off its tie net.
+
+Spare flops
+-----------
+
+The spare flops are SDFHx1 scan flops, so that a fix can stitch a new register
+into its chain in metal. Their clock pins are tied low, and they are neither
+on the clock tree nor in the 16 chains, which keep release 1.4's lengths of
+825 and 826 flops.
+
+On the tree, each of the 120 flops would draw 0.83 fJ a cycle with its output
+unchanged (0.60 fJ inside and 0.23 fJ for its clock pin, from the TT Liberty as
+in section Idle registers). That is about 0.12 mW at 1.2 GHz, 33 uW of it in
+the pins, before the leaf wire and any buffers that reach 60 scattered
+clusters, and the tree builder would have 120 more sinks to balance. Tied, the
+flops draw only leakage, and the tree builder sees release 1.4's sinks. A fix
+that uses a spare flop connects its clock pin to the nearest leaf net of the
+register tree. That adds one pin (0.45 fF at SS) and a few um of wire to a leaf
+driven by a BUFx12f or BUFx16f, which slow by at most 0.45 ps per fF at SS, so
+the registers on that leaf move by under 1 ps (estimate). The power of the
+built layouts is measured in the run record Spare cells.
+
+A flop with a tied clock cannot shift, which keeps the spares out of the
+chains. A fix stitches its spare flop into one of the shortest chains as
+release 1.2 did, with SE on the nearest ``scan_en`` net, and its new hops
+follow the rule of section Scan chains.
+
+Metal-only ECO procedure
+------------------------
+
+The next release makes its fixes as a metal-only ECO on the final database of
+release 1.5, rebuilt from its commit. The base layers are every layer that the
+cells draw on, together with the placement of every cell and filler:
+
+==================  ========================================================  ==========
+Layers              Contents                                                  In a fix
+==================  ========================================================  ==========
+front end, V0, M1   every cell and filler (well, fin, active, gate, gate      stay
+                    cut, selects, SDT, LISD, LIG, V0 and M1, and the LVT
+                    and SLVT implants), and the M1 rails
+V1, M2              the shapes that cells draw there (pins and inner wiring   stay
+                    of the flops, latches, clock gates and a few others)
+M2 to M7            the grid (M2 rails, M5 to M7 straps and the via stacks    stay
+                    between them)
+V7, M8, V8, M9      the grid and the block's supply pins                      stay
+V1 to V6, M2 to M7  signal wiring                                             may change
+==================  ========================================================  ==========
+
+The combinational spares draw pins and wiring on M1 alone. The SDFHx1 also has
+its D, SE and SI pins and part of its inner wiring on M2 and V1. Those shapes
+are part of the cell and stay, while the rest of the V1 and M2 masks may
+change. Signals never route above M7, and V7 and the layers above it do not
+change at all.
+
+A fix reaches a spare's M1 pin by a new V1 via up to M2. The kit's V1 via has
+an M1 enclosure of 0.018 x 0.022 um, as wide as an M1 pin, and one that lands
+on a pin adds nothing to M1. The free site between cells keeps the M2 tracks
+over each pin clear of the neighbours' pins, so the router can reach every
+spare pin with the base layers fixed.
+
+A fix goes in these steps:
+
+1. The RTL change is a patch in ``eco/``, and the changed cones are found as in
+   release 1.2 (section Functional ECO of release 1.2). Each new gate and flop
+   is then mapped onto a spare of the nearest cluster in reach, instead of
+   being added.
+2. On the database, each spare pin that is taken leaves its tie net and joins
+   the fix's net. A gate that the fix retires stays in place with its output
+   disconnected and its inputs still driven. No cell is added, moved, resized
+   or removed, and the fillers stay.
+3. Global routing runs incrementally, every net whose pins changed loses its
+   wires, and the router routes them on M2 to M7. It may move a few
+   neighbouring nets as well, as in release 1.2, which stays within the layers
+   that may change.
+4. The views are written and signed off under an ECO configuration of its own,
+   with the locked limits and a ``[frozen]`` table against release 1.5's final
+   layout of the grade.
+
+For the 1.067 GHz grade that table reads as follows, and the 1.2 GHz grade's
+starts from its own build folder:
+
+.. code-block:: toml
+
+   [frozen]
+   start = "build/flow/final/tiler.def"
+   keep = ["placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
+   layers = ["M1", "V7", "M8", "V8", "M9"]
+
+``placement`` and ``base_layers`` hold every cell, filler included, to its
+place and master. ``layers`` names the layers whose wires, vias and fill must
+stay as they are, which are M1 with its rails and V7 to M9, where only the grid
+lies. The M2 rails and the M5 to M7 straps share their layers with signal
+wiring. The table cannot hold them by layer, and the sign-off's power grid and
+IR drop checks cover them. ``clock_tree`` is kept while no spare flop joins
+the tree. A fix whose spare flop joins a leaf lists that flop under ``except``
+with its reason, as release 1.2 listed its new flop. The spares that a fix uses
+are in the start layout already and are listed nowhere as added cells, and
+``cells_added``, ``cells_removed``, ``cells_resized`` and ``cells_moved`` must
+all read 0.
+
+After such a fix the GPU top owner takes the netlist, SPEF, timing models and
+power anew, and a GDS whose layers from V1 to M7 have changed. The LEF, the
+footprint, the pins and the base masks stay, and scan patterns are made again
+where a spare flop joins a chain.
