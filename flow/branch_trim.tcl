@@ -201,15 +201,23 @@ proc trim_branch {name outputs} {
   }
   puts [format "trim: %s after, outputs %.1f ps, paths in %.1f ps, setup out of it %.1f ps, hold into it %.1f ps" \
     $name $out $in $setup $hold]
-  return [expr {abs($out - $in)}]
+  return [list [expr {abs($out - $in)}] [expr {min($out, $in)}]]
 }
 
 set swaps {}
 
-# The east branch must end within the tolerance.
-set gap [trim_branch east [get_ports m_axi_* -filter "direction == output"]]
+# The east branch must end within the tolerance, or with both sides above the
+# setup margin where the hold guard stops it. On a build of release 1.5 the
+# first swap took the shift path from scan_in[15] into the wvalid flop to the
+# 10 ps hold margin, with the sides 38 ps apart at +58 and +20 ps.
+lassign [trim_branch east [get_ports m_axi_* -filter "direction == output"]] gap lower
+if {$gap > $tolerance && $lower < $setup_margin} {
+  error [format "trim: the east branch's two sides stay %.1f ps apart, more than %s ps, and the lower one is %.1f ps" \
+    $gap $tolerance $lower]
+}
 if {$gap > $tolerance} {
-  error [format "trim: the east branch's two sides stay %.1f ps apart, more than %s ps" $gap $tolerance]
+  puts [format "trim: the east branch's two sides stay %.1f ps apart, with the lower one at %.1f ps, above the %s ps margin" \
+    $gap $lower $setup_margin]
 }
 
 # The ready branch is as early as it can be built. With its flop next to the

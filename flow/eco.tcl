@@ -36,7 +36,11 @@ report_tns -min
 # The stage always writes its database, so a design that meets every check passes
 # through unchanged and the later stages need no second path.
 set design_misses [expr {[dict get $before slew] + [dict get $before capacitance] + [dict get $before fanout] > 0}]
-set timing_misses [expr {[dict get $before setup] < 0 || [dict get $before hold] < 0}]
+# Hold counts as missed below the repair's own margin. The SRAM inputs' routed hold
+# at FF fell from the 10 ps that repair left at global routing to 6.4 ps, which the
+# sign-off read as 4.3 ps on a build of release 1.5.
+set hold_margin $::env(HOLD_SLACK_MARGIN)
+set timing_misses [expr {[dict get $before setup] < 0 || [dict get $before hold] < $hold_margin}]
 
 # Input hold delay against the routed block
 # The chains on the triangle and write-master inputs are sized after the clock tree,
@@ -142,7 +146,7 @@ if {$design_misses} {
 if {[dict get $before setup] < 0} {
   repair_timing_helper -setup
 }
-if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < 0} {
+if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_margin} {
   repair_timing_helper -hold
 }
 set repaired [eco_figures]

@@ -155,8 +155,6 @@ proc feeding_mean {inputs} {
 }
 
 # Hold that repair would have to add at the macro's inputs, at FF up to the flow's
-# hold margin, and the setup that the paths into them lose below 50 ps at SS
-# Hold that repair would have to add at the macro's inputs, at FF up to the flow's
 # hold margin, and the setup that paths into and out of the macro lose below 50 ps
 # at SS. The read paths of the state RAMs begin the append loop.
 proc feed_cost {inputs outputs} {
