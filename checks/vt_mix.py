@@ -53,7 +53,7 @@ def read_leakage(paths):
 
 
 def read_masters(path):
-    """Master of every component of a DEF."""
+    """Name and master of every component of a DEF."""
     if not os.path.isfile(path):
         raise Unreadable(f"no DEF at {path}")
     with open(path) as design:
@@ -71,20 +71,22 @@ def read_masters(path):
             continue
         if words[0] != "-" or len(words) < 3:
             raise Unreadable(f"unparsed component in {path}: {' '.join(words)[:80]}")
-        masters.append(words[2])
+        masters.append((words[1], words[2]))
     if len(masters) != int(header.group(1)):
         raise Unreadable(f"{path} declares {header.group(1)} components and lists {len(masters)}")
     return masters
 
 
-def mix(path, leakage):
+def mix(path, leakage, keep=lambda name: True, required=True):
     counts = {flavour: 0 for flavour in FLAVOURS.values()}
     physical = 0
     macros = 0
     cell_watts = 0.0
     macro_watts = 0.0
     missing = set()
-    for master in read_masters(path):
+    for name, master in read_masters(path):
+        if not keep(name):
+            continue
         if PHYSICAL.match(master):
             physical += 1
             continue
@@ -100,14 +102,14 @@ def mix(path, leakage):
             macro_watts += leakage[master]
     if missing:
         raise Unreadable(f"no TT leakage for {' '.join(sorted(missing))}")
-    if not sum(counts.values()):
+    if required and not sum(counts.values()):
         raise Unreadable(f"no logic cells in {path}")
     return {"counts": counts, "cells": sum(counts.values()), "physical": physical, "macros": macros,
             "cell_uw": cell_watts * 1e6, "macro_uw": macro_watts * 1e6}
 
 
 def share(figures, flavour):
-    return 100.0 * figures["counts"][flavour] / figures["cells"]
+    return 100.0 * figures["counts"][flavour] / figures["cells"] if figures["cells"] else 0.0
 
 
 def row(label, figures):
@@ -140,6 +142,8 @@ def main():
         leakage = read_leakage(arguments.lib)
         before = mix(arguments.before, leakage)
         after = mix(arguments.after, leakage)
+        spares = mix(arguments.after, leakage, lambda name: name.startswith("spare_"), required=False)
+        without = mix(arguments.after, leakage, lambda name: not name.startswith("spare_"))
     except (Unreadable, OSError, UnicodeDecodeError) as error:
         print(f"FAIL  Vt mix: {error}")
         sys.exit(1)
@@ -148,11 +152,14 @@ def main():
     print(row("before", before))
     print(row("after", after))
     print(change_row(before, after))
+    print(row("spares", spares))
+    print(row("others", without))
     print(f"before: {arguments.before}")
     print(f"after:  {arguments.after}")
     print(f"Logic cells only: {after['physical']} tap, fill and decap cells and {after['macros']} SRAMs are left out "
           "of the counts. Leakage is the TT Liberty's value without a state. The SRAM leakage comes from "
-          "their typical-only view and is an estimate.")
+          "their typical-only view and is an estimate. The spares row holds the spare cells and their ties "
+          "(spare_*) of the final database, and the others row the final database without them.")
 
     slvt = share(after, "SLVT")
     rvt = share(after, "RVT")
@@ -161,7 +168,9 @@ def main():
     print(f"{verdict}  Vt mix: SLVT {slvt:.1f}% (at most {SLVT_MAX:.0f}%), RVT {rvt:.1f}% (at least {RVT_MIN:.0f}%) "
           f"of {after['cells']} cells, TT cell leakage {after['cell_uw']:.1f} uW, {change:+.1f} uW "
           f"({100.0 * change / before['cell_uw']:+.0f}%) against the database before Vt recovery, "
-          f"SRAMs {after['macro_uw']:.1f} uW (estimate)")
+          f"SRAMs {after['macro_uw']:.1f} uW (estimate); spares {spares['cells']} cells, "
+          f"{spares['cell_uw']:.1f} uW; without them SLVT {share(without, 'SLVT'):.1f}%, "
+          f"RVT {share(without, 'RVT'):.1f}% of {without['cells']}")
     sys.exit(0 if verdict == "PASS" else 1)
 
 

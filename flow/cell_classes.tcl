@@ -254,6 +254,8 @@ proc cell_classes {networks} {
     set kind [inst_kind $inst]
     if {$kind in {fill tap sram}} {
       set class $kind
+    } elseif {[string match spare_* $name]} {
+      set class spare
     } elseif {[string match hold* $name]} {
       set class hold
     } elseif {[string match input_delay_* $name]} {

@@ -120,7 +120,7 @@ if {$corner eq "ss"} {
   }
   set count [dict create]
   foreach class {hold input_delay rebuffer register_tree early_branch sram_clock lockup clock_gate flop
-      other_buffer logic sram fill tap} {
+      other_buffer logic spare sram fill tap} {
     dict set count $class [expr {[dict exists $names $class] ? [llength [dict get $names $class]] : 0}]
   }
   set standard [expr {[dict size $classes] - [dict get $count sram] - [dict get $count fill] - [dict get $count tap]}]
@@ -146,6 +146,8 @@ if {$corner eq "ss"} {
   line "  flops" [dict get $count flop]
   line "  other buffers" [dict get $count other_buffer]
   line "  logic" [dict get $count logic] "inverters and ties included"
+  line "  spare cells and their ties (spare_*)" [dict get $count spare] \
+    [expr {[dict get $count spare] ? [tally [lmap master [dict get $masters spare] {regsub {_ASAP7_75t_.*$} $master {}}]] : ""}]
   line "SRAMs" [dict get $count sram]
   set fill_masters [lmap master [concat [dict get $masters fill] [dict get $masters tap]] {
     regsub {_ASAP7_75t_.*$} $master {}

@@ -85,7 +85,7 @@ if {![regexp -line {^Total\s+\S+\s+\S+\s+\S+\s+(\S+)} $design_power match design
 # Power by class, in mW
 set order {{hold scan-in} {hold functional} {hold sram} {hold other} {hold mixed} input_delay rebuffer
   register_tree idle_clock early_branch sram_clock clock_gate lockup {flop gated} {flop ungated} other_buffer logic
-  sram}
+  spare sram}
 if {[llength [dict keys $members]] != [llength [lsort -unique [concat $order [dict keys $members]]]]} {
   stop "classes outside the table: [dict keys $members]"
 }
