@@ -928,3 +928,281 @@ These cases found no fault:
    counts as failed until the grade's sign-off runs it.
 10. Hand-off views. Both grades write ``tiler.*`` into folders of their own
     with one top module. The views were not built or compared.
+
+
+Release 1.5 spare cell review
+=============================
+
+Release 1.5 puts 60 clusters of spare cells into the base layers of both
+grades (the specification, section Spare cells). The review had no part in
+that work. It read the requirements, the architecture plan and that section,
+with the sections Scan chains and Functional ECO of release 1.2, the RTL of the
+register slave, setup, the triangle queue and the write master, and the
+cluster, plan, stage and check scripts. Five fixes were worked through the
+spares on the trial build of both grades: a one-bit control register with
+read-back, an extra term in setup's cull decision, a fix to a write queue flag
+at the east port registers, a setup fix on a triangle input by the LVT spare
+buffer, and a spare flop that joins its scan chain. Cells, distances and
+chains come from the 1.2 GHz grade's final DEF and netlist and from the
+1.067 GHz grade's placed DEF. Slacks come from timing sessions on the 1.2 GHz
+grade's final views with the flow's extraction, at SS for setup and FF for
+hold, with the grade's constraints. Cases 2 to 4 were also hooked up in
+memory on the final database and timed with placement parasitics before and
+after. That difference is an estimate, and it is added to the extracted slack
+below. Pin
+access was counted from the LEF views and the wiring of the final DEF. No fix
+was routed, the sign-off was not run, and the 1.067 GHz grade was not timed,
+because its final views were being rebuilt. The final views of the 1.2 GHz
+grade were written twice during the review, and the two gave the same slacks
+on these paths within 0.6 ps.
+
+The five cases came out as follows. Distances are Manhattan, from the spare to
+the cell it connects to.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 20 22 14
+
+   * - Case
+     - Cells and cluster
+     - Spares and layers
+     - Timing at 833 ps
+     - Outcome
+   * - Control register ``CTRL`` bit 5 with read-back
+     - The ``CTRL`` flops (``u_regs.config_enable`` and its neighbours) take
+       the select ``u_regs._0755_``, its complement ``u_regs._0756_`` and the
+       reset ``u_regs._0630_``. The read-back joins ahead of the inverter
+       ``u_regs._1989_`` that drives ``s_axil_rdata[5]`` and reuses the
+       ``CTRL`` decode ``u_regs._0542_``. Cluster c50 stands 2.5 to 4.0 um from
+       the ``CTRL`` flops and 7.8 um from ``s_axil_rdata[5]``, and its flop is
+       1.2 um from a sink of the register gate's leaf
+       ``clknet_leaf_0_u_regs__0266_`` (a BUFx16f with 25 sinks).
+     - The flop, an AO22 as hold multiplexer on the existing complements, a
+       NOR2 for the reset and an OA21 for the read-back. The cluster holds
+       them. V1 on the M1 pins and V2 on the flop's M2 pins, wiring on M2 to
+       M4.
+     - +375.2 ps into ``s_axil_rdata[5]`` and +1,050 ps into the ``CTRL``
+       flops at SS, +63.8 and +75.5 ps of hold at FF. Not hooked up, since
+       these margins are many times a detour's cost.
+     - Works (P6, P7).
+   * - Extra term in the cull decision (cull front faces when a new bit is
+       set)
+     - The culled net ``u_binning._3534_`` leaves the AO32
+       ``u_binning._3613_`` for the queue's OA21 ``u_binning.u_queue._3296_``
+       (the entry gate enables and ``count``) and for the culled counter.
+       The new pass flop hangs on the configuration gate's leaf
+       ``clknet_leaf_1_u_binning_u_setup__01207_``. Cluster c44 is 9.2 um from
+       ``u_binning._3613_`` and its flop 12.5 um from that leaf's buffer.
+       Cluster c52 is 15.3 um from the queue's OA21.
+     - A flop and one AO21 (culled or the AND of the two terms), and an
+       XOR2 if the front-facing net is not found. Wiring on M2 to M4, and the
+       new bit's 82 um from c50 to c44 on M4 and M5.
+     - The AO21 on the culled net costs 51.6 ps, so ``u_binning.u_queue.count[3]``
+       falls from +17.2 to about -34 ps and the entry 5 gate enable from +52.8
+       to about +1 ps.
+     - Fails as mapped (P2).
+   * - Write queue flag at the east port registers
+     - ``m_axi_wlast`` and ``m_axi_awvalid`` of ``u_list_builder.u_writer``
+       stand about 5.4 um from the east edge. Cluster c12 is 9.3 um from
+       ``m_axi_wlast``, and c22 12.2 um from ``m_axi_awvalid``.
+     - One AO21 ahead of each D. V1, wiring on M2 to M4.
+     - ``m_axi_wlast`` loses 42.4 ps of its +39.3 ps and ``m_axi_awvalid``
+       81.8 ps of its +26.9 ps.
+     - Fails (P1).
+   * - Setup fix on ``tri_data[98]`` by the LVT spare buffer
+     - ``u_binning.u_skid.capture_data[98]`` keeps +5.1 ps of setup and
+       +43.5 ps of hold. Its path holds the router's hold buffer ``hold9676``
+       (HB4xp67, 113 ps at SS and 39 ps at FF), which is retired. Cluster c24's
+       BUFx4f is 8.0 um from the end of the input's delay chain and 19.0 um
+       from ``input210``. Cluster c32's is 12.0 um from ``hold9676``.
+     - The BUFx4f. V1, wiring on M2 to M4.
+     - With c24, +64.4 ps of setup and -23.5 ps of hold, about +69.5 and
+       +20.0 ps. With c32, +61.0 and -21.7 ps.
+     - Works (P8).
+   * - The new ``CTRL`` flop joins a scan chain
+     - The shortest chains (825 flops) are 12 to 15, all ending in list
+       builder flops in the east. Chain 12's last flop is 40.2 um from c50's
+       flop and ``scan_out[12]`` about 54 um. Chain 9 (826 flops) ends on the
+       ``axil_clk`` flop ``u_regs.write_strobe[1]`` 13.0 um away, with
+       ``scan_out[9]`` 16.8 um away.
+     - The flop's SI and SE (M2 pins, by V2) and QN (V1), hops on M3 to M5.
+     - Shift runs at 10 ns, and the hop comes from the later register tree
+       into an ``axil_clk`` flop. Not timed.
+     - Works, with the choice of P7.
+
+The findings below are where the specification, the plan or the flow did not
+hold, numbered P1 to P8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 9 29 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or decision
+     - Status and cover
+   * - P1
+     - A fix to a write queue flag at the east port registers misses setup at
+       833 ps. One AO21 ahead of ``m_axi_wlast``'s D, from c12 at 9.3 um,
+       takes it from +39.3 to about -3 ps. One ahead of ``m_axi_awvalid``'s
+       D, from c22 at 12.2 um, takes it from +26.9 to about -55 ps, because
+       the hold buffer ``hold8929`` (HB4xp67) that drives that D now drives
+       the detour and slows to about 140 ps. The specification names only the
+       triangle bus as too tight for a spare and puts a detour at up to about
+       65 ps, leaving out the spare gate's own delay (55 to 62 ps for the
+       AO21s of cases 2 and 3) and the tapped net's driver. At 833 ps, 1,853
+       of the 13,187 register inputs and clock gate enables (14%) keep less
+       than 50 ps at SS.
+     - medium
+     - The clusters stay out of the port zones as the requirements ask, and
+       the specification lists the path classes that cannot take a
+       spare gate in the 1.2 GHz grade, with their slack (the triangle inputs,
+       the write master's port registers, the queue's entry gate enables and
+       counts). A fix there moves its logic one register away from the port
+       or waits for a base-layer change of that grade. The detour's cost is
+       given as the spare gate plus the added load on the tapped driver,
+       42 to 82 ps within 13 um on the trial.
+     - Fixed in the specification (section Spare cells, Placement of the
+       clusters). Covered by the trial hook-ups of this review (estimates) and,
+       for a real fix, by the ECO's sign-off at SS.
+   * - P2
+     - An extra term in setup's cull decision, mapped as synthesis builds it,
+       puts a spare AO21 on the late culled net ``u_binning._3534_``. From c44,
+       9.2 um away, it costs 51.6 ps, so ``u_binning.u_queue.count[3]`` goes
+       from +17.2 to about -34 ps and the entry 5 gate enable from +52.8 to
+       about +1 ps. From c52 (15.3 um) the gate enables lose 77.3 ps. The
+       procedure maps each new gate onto a spare of the nearest cluster and
+       times nothing before routing.
+     - medium
+     - The ECO plan maps by arrival. It times the changed cone on the start
+       database and joins a new term at the earliest input with the same
+       function. Here the term joins the stage 4 error input of
+       ``u_binning.u_queue._3296_`` (the AO21 of c52) and the input of the
+       culled counter's inverter ``u_binning.u_setup._16893_`` (the AO22 of
+       c44). That costs 6.1 ps on the queue's ends and leaves
+       ``event_culled`` at about +97 ps. The procedure gains a step that
+       times the mapped fix with placement parasitics before routing.
+     - Fixed in the specification (section Spare cells, Metal-only ECO
+       procedure, step 1). Both mappings were timed in the trial hook-ups of
+       this review (estimates). Open until the next release's fix runs the
+       step.
+   * - P3
+     - The specification's own count says that a change of release 1.2's size
+       takes about 23 spare gates and a flop, so twice that needs 46 gates,
+       or four clusters. On the trial's final layout the fourth nearest
+       cluster centre is up to 41.3 um from a logic cell, and by region up to
+       39.8 um in setup, 39.5 in the walker, 40.4 in the list builder and
+       banks, 39.4 in the write queue, 38.2 in the register slave, 34.1 in the
+       test lanes and 40.7 in the triangle skid. The check holds 18
+       gates within 30 um, 9 a change, so it passes while the rule of twice
+       release 1.2's change is not met. The section calls this a known limit
+       and gives no reach.
+     - medium
+     - Decided: the specification states 41.3 um as the reach for twice
+       release 1.2's mapped function and records it as a deviation. The
+       complex kinds (an AO33x2, AO332x1, OA211x2 and OR3x1 would add 39
+       sites a cluster and bring the spares to about 2.3% of the cells at
+       synthesis) were not taken, since the cell count of the requirements
+       is met within 30 um.
+     - Deviation in the specification (section Spare cells, Fixes to serve).
+       The reach figures come from the trial's final DEF. The check holds
+       the cell count within 30 um and not the mapped size, which stays
+       open.
+   * - P4
+     - The ECO's ``[frozen]`` table has not been run. Its ``layers`` item holds
+       M1, and every fix adds and removes V1 vias on spare pins, which the
+       DEF writes under M1 (``M1 ( x y ) VIA12``). The 1.2 GHz grade's final
+       DEF holds 206,462 such entries and no M1 wire. The specification does
+       not say whether such a via counts as M1 for the table. If it does,
+       every fix fails its frozen check.
+     - medium
+     - A trial metal-only fix (case 1 on a copy of the 1.2 GHz grade's final
+       database) runs through the ECO's sign-off configuration before the
+       base masks are released, and the specification says what M1 in
+       ``layers`` holds. Where the vias count, M1 leaves ``layers``, and
+       ``base_layers`` with ``placement`` hold the cells while the power grid
+       checks hold the rails.
+     - Fixed in the specification: M1 leaves ``layers``, and the trial fix
+       is a step before the base masks are released. Open until that trial
+       fix runs.
+   * - P5
+     - The spare check holds every spare input on its tie net and every
+       output open, with no way to name the spares that a fix has taken. The
+       own checks of the next release's fix would therefore fail on its first
+       used spare, as the check's self-test shows for a wired output
+       (``FAIL  open outputs: ... spare_c05_inv_0/Y on``). The distance and
+       reach rules would also still count the used spares.
+     - minor
+     - The check takes the list of used spares from the ECO's configuration,
+       leaves them out of the tie, open-output, distance and reach rules, and
+       fails on a spare that is used but not listed.
+     - Decided for the next release, which first uses a spare. Open. The
+       self-test gains a listed wired spare that passes and an unlisted one
+       that fails.
+   * - P6
+     - A spare flop's clock goes to the nearest leaf net of the register
+       tree. For the new ``CTRL`` bit the nearest sinks of c50's flop are on
+       ``clknet_leaf_0_u_regs__0266_`` (the register gate on ``axil_clk``,
+       1.2 um) and ``clknet_leaf_77_clk`` (the ``clk`` register tree,
+       1.9 um). Taken literally, the rule can put a register slave register
+       on ``clk`` and outside its clock gate.
+     - minor
+     - The rule is that of release 1.2's stage. The flop takes the clock net
+       of the nearest register that shares its clock and gate in the patched
+       netlist.
+     - Fixed in the specification (section Spare cells, Spare flops). Covered
+       by the ECO's equivalence check, which compares clocks, and by its
+       sign-off timing, once a fix runs.
+   * - P7
+     - A spare flop joins one of the shortest chains. These are chains 12 to 15
+       (825 flops), all in the east, so the new ``CTRL`` flop from c50 needs a
+       hop of 40.2 um from chain 12's last flop and about 54 um on to
+       ``scan_out[12]``, on the functional QN net of the new bit. Chain 9 ends
+       13.0 um away on an ``axil_clk`` flop, as the section Scan chains wants
+       for such flops, but holds 826 flops.
+     - minor
+     - Decided: a spare flop joins the chain whose last flop of the same
+       clock is nearest, and the chains may then differ by two flops. A shift
+       cycle more is of no account at 10 ns. The floorplan check's balance of
+       one flop is then read with two for the fix's layout.
+     - Fixed in the specification (section Spare cells, Spare flops).
+       Covered by the scan shift simulation through every chain after the
+       fix.
+   * - P8
+     - The specification says that the triangle bus has no room for a detour
+       to a spare at any distance and that a fix there needs a new layout.
+       Case 4 shows a setup fix on ``tri_data[98]`` that gains about 64 ps by
+       retiring the router's hold buffer ``hold9676`` for the BUFx4f of c24,
+       and keeps about +20 ps of hold at FF. Of the 127 capture flops, 65
+       have such an HB3xp67 or HB4xp67 on their input path.
+     - minor
+     - The sentence is narrowed. A detour that only adds a spare does not fit
+       the triangle bus, while a fix that retires a slow hold buffer for the
+       LVT spare fits where the input's hold at FF covers that buffer's
+       delay there.
+     - Fixed in the specification (section Spare cells, Placement of the
+       clusters). Covered by the trial hook-up of this review (estimate).
+
+These cases found no fault:
+
+1. Pin access with the base layers fixed. Every M1 pin of the 60 clusters
+   (2,820 pins) has 2 to 6 places where a V1 via lands inside the pin, so a
+   connection adds nothing to M1. None is blocked by the M1 and M2 rails at
+   the row edges, and only one of the six on each flop's CLK pin by the
+   flop's own M2. The D, SE and SI pins of the flops are on M2 and are
+   reached from M3. The tie nets already reach all 2,160 inputs, and all
+   1,972 of their V1 vias on M1 pins lie inside the pins. On the trial, 33
+   pins have every landing under a wire, but each has at least one under its
+   own tie net alone, which a fix routes again anyway.
+2. The cluster mix for the five cases. Case 1 takes a flop, an AO22, a NOR2
+   and an OA21 from c50 alone, and needs no inverter because the synthesized
+   logic has both polarities of the select and the reset. Case 2 takes a flop
+   and an AO21, or an AO21 and an AO22 from two clusters when mapped by
+   arrival (P2). Cases 3 and 4 take one AO21 and the BUFx4f.
+3. The control register of case 1. Cluster c50 lies within 8 um of every
+   cell it touches, and the register slave's paths keep hundreds of ps.
+4. The 1.067 GHz grade's placement. Its placed design holds the same 60
+   clusters at the plan's places, and the spare check passes there (worst
+   distance 21.3 um to a BUFx4f, at least 26 gates and 4 flops within 30 um
+   of every logic cell).

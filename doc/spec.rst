@@ -2045,7 +2045,11 @@ AO33 three, and an OA211, AO32 or OR3 two each, where an AND2 is an OA22 with
 its inputs joined in pairs and an OR2 is an AO21 with A1 and A2 joined. That
 count is an estimate. Two clusters hold 26 gates, so one such function fits
 within 30 um of any logic cell, while two of them fit only within a wider
-reach that takes in four clusters. We accept this as a known limit.
+reach that takes in four clusters. On the trial's final layout of the 1.2 GHz
+grade the fourth nearest cluster centre is at most 41.3 um from a logic cell
+(design review, P3). We accept 41.3 um as the reach for twice release 1.2's
+function, a deviation from the 30 um of the cell count, rather than widen the
+cluster with the complex kinds.
 
 In all, the spares must make between 1% and 3% of the block's standard cells
 at synthesis.
@@ -2184,12 +2188,23 @@ M3), 25 um of M2 has about 1.2 kohm and 4.6 fF. The wire's own delay is
 under 3 ps, but its load costs an x1 gate about 6.4 ps per fF at SS, about
 30 ps in all, which agrees with the 1.3 ps/um of the write master's outputs
 (section Port register placement). An INVx2 takes about half that and the
-BUFx4f about 6 ps. A fix that goes out to a spare and back thus pays up to
-about 65 ps at SS with x1 gates, under a tenth of the period and about as much
-as two of the fix's own gates. These figures are estimates. Note that a path
-with only a few ps to spare, like the 1.2 GHz grade's triangle bus at +9.6 ps
-in release 1.4, has no room for a detour to a spare at any distance, and a fix
-there needs a new layout.
+BUFx4f about 6 ps. The spare gate's own delay and the load that the detour
+adds to the tapped net's driver come on top. On the trial of the 1.2 GHz grade
+one spare gate within 13 um cost 42 to 82 ps at SS, the most where a slow hold
+buffer drove the tapped net (design review, P1). These figures are estimates.
+At 833 ps, 1,853 of 13,187 register inputs and clock gate enables keep less
+than 50 ps at SS, so these classes of path cannot take a spare gate in the
+1.2 GHz grade:
+
+* the triangle inputs, except where a fix retires a slow hold buffer for the
+  LVT spare buffer and the input's hold at FF covers that buffer's delay
+  (design review, P8),
+* the write master's port registers,
+* the triangle queue's entry gate enables and counts.
+
+A fix on such a path moves its logic one register away from the port, or joins
+its new term at the earliest input of the same function (below), or waits for
+a base-layer change of that grade.
 
 The plan's figures hold for the 1.2 GHz grade's global placement. The 1.067
 GHz grade places the same clusters into its own placement of the same RTL,
@@ -2256,16 +2271,18 @@ in section Idle registers). That is about 0.12 mW at 1.2 GHz, 33 uW of it in
 the pins, before the leaf wire and any buffers that reach 60 scattered
 clusters, and the tree builder would have 120 more sinks to balance. Tied, the
 flops draw only leakage, and the tree builder sees release 1.4's sinks. A fix
-that uses a spare flop connects its clock pin to the nearest leaf net of the
-register tree. That adds one pin (0.45 fF at SS) and a few um of wire to a leaf
+that uses a spare flop connects its clock pin to the clock net of the nearest
+register that shares its clock and clock gate in the patched netlist, as
+release 1.2's stage did (design review, P6). That adds one pin (0.45 fF at SS) and a few um of wire to a leaf
 driven by a BUFx12f or BUFx16f, which slow by at most 0.45 ps per fF at SS, so
 the registers on that leaf move by under 1 ps (estimate). The power of the
 built layouts is measured in the run record Spare cells.
 
 A flop with a tied clock cannot shift, which keeps the spares out of the
-chains. A fix stitches its spare flop into one of the shortest chains as
-release 1.2 did, with SE on the nearest ``scan_en`` net, and its new hops
-follow the rule of section Scan chains.
+chains. A fix stitches its spare flop into the chain whose last flop of the
+same clock is nearest, with SE on the nearest ``scan_en`` net, and its new hops
+follow the rule of section Scan chains. The chains may then differ by two
+flops, which costs one shift cycle at 10 ns (design review, P7).
 
 Metal-only ECO procedure
 ------------------------
@@ -2304,8 +2321,12 @@ A fix goes in these steps:
 
 1. The RTL change is a patch in ``eco/``, and the changed cones are found as in
    release 1.2 (section Functional ECO of release 1.2). Each new gate and flop
-   is then mapped onto a spare of the nearest cluster in reach, instead of
-   being added.
+   is then mapped onto a spare in reach, instead of being added. The mapping
+   times the changed cone on the start database and joins a new term at the
+   earliest input of the same function, and the mapped fix is timed with
+   placement parasitics before routing. Mapped as synthesis built it, an extra
+   term in setup's cull decision cost 51.6 ps on a late net, and joined at the
+   queue's early input it cost 6.1 ps (design review, P2).
 2. On the database, each spare pin that is taken leaves its tie net and joins
    the fix's net. A gate that the fix retires stays in place with its output
    disconnected and its inputs still driven. No cell is added, moved, resized
@@ -2326,14 +2347,18 @@ starts from its own build folder:
    [frozen]
    start = "build/flow/final/tiler.def"
    keep = ["placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
-   layers = ["M1", "V7", "M8", "V8", "M9"]
+   layers = ["V7", "M8", "V8", "M9"]
 
 ``placement`` and ``base_layers`` hold every cell, filler included, to its
 place and master. ``layers`` names the layers whose wires, vias and fill must
-stay as they are, which are M1 with its rails and V7 to M9, where only the grid
-lies. The M2 rails and the M5 to M7 straps share their layers with signal
-wiring. The table cannot hold them by layer, and the sign-off's power grid and
-IR drop checks cover them. ``clock_tree`` is kept while no spare flop joins
+stay as they are, which are V7 to M9, where only the grid lies. M1 stays out of
+the list, because the DEF writes every V1 via under M1 and every fix adds V1
+vias on spare pins (design review, P4). The cells' own M1 is held by
+``base_layers``. The M1 and M2 rails and the M5 to M7 straps share their layers
+with signal wiring, so the table cannot hold them by layer, and the
+sign-off's power grid and IR drop checks cover them. Before the base masks are
+released, one trial fix (a control register bit, on a copy of the final
+database) runs through this table to show that it reads as intended. ``clock_tree`` is kept while no spare flop joins
 the tree. A fix whose spare flop joins a leaf lists that flop under ``except``
 with its reason, as release 1.2 listed its new flop. The spares that a fix uses
 are in the start layout already and are listed nowhere as added cells, and

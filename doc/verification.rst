@@ -499,6 +499,44 @@ grade's lock and design checks and the early sign-off of its synthesized
 netlist (``make ci-tiler_1200``). The grade's own checks run in ``make
 signoff``.
 
+Spare cells
+===========
+
+Release 1.5 adds spare cells and changes no RTL, so the model, the bench,
+coverage, the mutants and the clock gating checks test the same design as in
+release 1.4. The spares have every input tied and every output open, so they
+lie on no timed or simulated path. They are held by checks of their own:
+
+======================  ==========================================================
+Check                   What it covers
+======================  ==========================================================
+spares                  ``make spare-check`` on the placed design (CI) and
+                        ``spare-check-final`` in the own checks of each grade:
+                        the plan's 60 clusters with their kinds and masters, the
+                        spares' share of the synthesized cells (1% to 3%), every
+                        spare fixed at its plan place, a spare of each kind within
+                        25 um of every logic cell, at least 18 gates and 2 flops
+                        within 30 um of every logic cell by unit region, every
+                        input on its cluster's tie net and every output open
+spares self-test        ``make spare-check-selftest`` (CI) takes cluster 45 out,
+                        which must fail the count, distance and reach, floats one
+                        input of ``spare_c05_nand2_1``, which must fail the ties,
+                        and moves one spare, wires one output and drops the
+                        synthesized netlist, which must fail placement, open
+                        outputs and the share
+equivalence             the placed netlist with the spares against the RTL, a full
+                        proof in CI (``make equivalence``), and the final netlist
+                        in the sign-off
+scan                    the 16 chains of release 1.4's lengths through the own
+                        scan shift check, with the spare flops outside them
+======================  ==========================================================
+
+Most single clusters can be taken out with the distance and reach still met
+by their neighbours, so the self-test takes cluster 45, whose cells no other
+cluster covers within the bounds. Vt recovery, the timing ECO and the branch
+trim have no planted test of their own that they leave the spares alone; the
+spare check on the final views, after all three, holds it.
+
 Not run
 =======
 
