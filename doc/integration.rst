@@ -532,6 +532,57 @@ The register tree's mean insertion at the sign-off is 239.3 ps at SS and
 ps.
 
 
+Release 1.5
+===========
+
+Release 1.5 adds 60 clusters of spare cells to the base layers of both grades,
+so that a functional fix found after the GPU's base masks are made can be
+wired in metal alone (the Mures-TLR specification, section Spare cells). The
+RTL, the register map, the pins, the outline, the supply straps, the scan
+chains' lengths and the abstract stay those of release 1.4. Both grades place
+the same clusters from one committed plan.
+
+What the top owner takes anew for each grade, since the layout is rebuilt:
+
+* Netlist, GDS, SPEF and timing models. The netlist holds the spares under
+  ``spare_*`` (900 spares and 120 tie cells), with every input tied low and
+  every output open. They lie on no timed path, and the equivalence and scan
+  checks pass with them in place.
+* Power. The 1.2 GHz grade draws 56.82 mW at the workload and the 1.067
+  GHz grade 50.22 mW, of which the SRAMs take 36.28 and 32.35 mW (estimates).
+  The spares add 0.3 uW of TT leakage and no switching. The static drop of
+  the block's own grid is 0.74% on VDD in both grades and 0.75% and 0.67% on
+  VSS, so the GPU grid may take up to 1.25% of the 2% budget.
+* Scan patterns for the chains stitched on the new layout. The spare flops
+  stand outside the chains, with their clocks tied low.
+
+A later metal-only fix on release 1.5 hands over a new netlist, SPEF, timing
+models and power, and a GDS in which only V1 to V6 and the signal wiring of
+M2 to M7 have changed. The LEF, the footprint, the pins, the supply straps
+and every base mask stay, so the top's floorplan, grid and abstract stay too.
+Scan patterns are made again where a spare flop joins a chain.
+
+Worst port slack per interface in release 1.5, in ps, on the sign-off's
+extraction of the record run (``make port-slacks GRADE=...``), setup then
+hold:
+
+=======================  ==============  ==============  ==============  ==============
+Interface                1.2 GHz, SS     1.2 GHz, FF     1.067 GHz, SS   1.067 GHz, FF
+=======================  ==============  ==============  ==============  ==============
+triangle inputs          +10.9, +66.5    +135.5, +9.2    +24.2, +81.7    +161.7, +13.9
+``tri_ready``            +27.0, +194.7   +125.2, +109.6  +49.3, +206.6   +156.3, +114.7
+write master inputs      +24.2, +70.7    +225.2, +19.7   +20.5, +60.7    +243.4, +23.9
+write master outputs     +26.5, +287.2   +202.8, +163.3  +62.6, +284.9   +256.4, +164.3
+register slave inputs    +651.9, +46.3   +792.4, +10.6   +753.7, +46.9   +903.5, +11.5
+register slave outputs   +517.7, +243.6  +703.5, +122.1  +624.7, +248.4  +812.9, +125.5
+=======================  ==============  ==============  ==============  ==============
+
+The 1.067 GHz grade's write master outputs keep +62.6 ps at SS against +45.9
+ps in release 1.4, since the branch trim now stops once both sides of the
+east branch clear its setup margin (the Mures-TLR specification, section Clock
+plan for the port registers).
+
+
 Estimates
 =========
 

@@ -70,6 +70,16 @@ release 1.4 (c6e8bb1),     sign-off        +21.0     0.0       +6.7      not rea
 ``tiler``
 release 1.4 (c6e8bb1),     sign-off        +9.6      0.0       +8.0      not read  0          9,552
 ``tiler_1200``
+spares first (1b75dee),    sign-off        +11.0     0.0       +4.3      not read  not run    not read
+``tiler_1200``
+spares trim fix,           sign-off        +21.8     0.0       +7.2      not read  not run    not read
+``tiler``
+spares ECO hold repair     sign-off        +11.0     0.0       +8.8      not read  not run    not read
+(7e6bc83), ``tiler_1200``
+release 1.5 record         sign-off        +21.8     0.0       +9.1      not read  0          9,576
+(da4d11a), ``tiler``
+release 1.5 record         sign-off        +11.0     0.0       +8.8      not read  0          9,682
+(da4d11a), ``tiler_1200``
 =========================  ==============  ========  ========  ========  ========  =========  ==========
 
 The first placement's area follows from its placed utilization (58.8% of 18,796 um2,
@@ -117,3 +127,8 @@ design area less the SRAMs, taps included.
 The release 1.4 rows are both grades of two ``make signoff`` runs, the first
 without and the second with the hold buffer fix (run records Release 1.4 and
 Hold buffers by class). Their area is the sign-off's cell area.
+
+The spare rows are the builds of the run record Spare cells. Those before the
+record ran the slack and electrical checks only, and the first build of the
+1.067 GHz grade stopped at the branch trim. The release 1.5 rows are both
+grades of the record run; their area is the sign-off's cell area.
