@@ -80,6 +80,10 @@ release 1.5 record         sign-off        +21.8     0.0       +9.1      not rea
 (da4d11a), ``tiler``
 release 1.5 record         sign-off        +11.0     0.0       +8.8      not read  0          9,682
 (da4d11a), ``tiler_1200``
+release 1.5 (2ff2bab),     sign-off        +21.8     0.0       +9.1      not read  0          9,576
+``tiler``
+release 1.5 (2ff2bab),     sign-off        +11.0     0.0       +8.8      not read  0          9,682
+``tiler_1200``
 =========================  ==============  ========  ========  ========  ========  =========  ==========
 
 The first placement's area follows from its placed utilization (58.8% of 18,796 um2,
@@ -131,4 +135,5 @@ Hold buffers by class). Their area is the sign-off's cell area.
 The spare rows are the builds of the run record Spare cells. Those before the
 record ran the slack and electrical checks only, and the first build of the
 1.067 GHz grade stopped at the branch trim. The release 1.5 rows are both
-grades of the record run; their area is the sign-off's cell area.
+grades of the record run and of the release run; their area is the sign-off's
+cell area.
