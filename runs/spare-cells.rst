@@ -147,6 +147,17 @@ commit 2ff2bab, which holds the record, with the lock folder beside it, took
 check, clock gating check, hand-off check and the footprint check passed
 again. Release 1.5 is commit 2ff2bab.
 
+The release run was repeated on 2026-12-22 on a replacement machine, on a
+new clean clone of 2ff2bab with the lock folder beside it: ``make signoff
+SIGNOFF_ARGS=--release`` rebuilt both grades from RTL and passed both with 29
+checks each, the lock and the record (18 of 18) among them, with the same
+sign-off figures to the last digit (setup +21.8 and +11.0 ps, hold +9.1 and
++8.8 ps, power 50.216 and 56.824 mW), and every own check, clock gating check,
+hand-off check and the footprint check passed again, in 28 minutes. A first
+try of it without the lock folder beside the clone gave the same figures with
+28 checks, the lock check not applicable. CI (``.ci/run`` on a clean clone of
+5b5dbb8 with an empty ``HOME``) passed there in 9 minutes.
+
 
 Not run
 -------
