@@ -193,7 +193,7 @@ Address  Name             Access  Reset        Reset by        Contents
 0x018    ``COMMAND``      WO      0            none            bit 0 ``CLEAR_COUNTERS``, reads 0
 0x020    ``TRI_COUNT``    RO      0            ``rst_n``       triangle beats accepted
 0x024    ``CULL_COUNT``   RO      0            ``rst_n``       triangles culled (zero area, back
-                                                               face, off target)
+                                                               or front face, off target)
 0x028    ``ERROR_COUNT``  RO      0            ``rst_n``       triangles outside the guard band
 0x02C    ``ENTRY_COUNT``  RO      0            ``rst_n``       appends done
 0x030    ``DROP_COUNT``   RO      0            ``rst_n``       appends dropped by pool overflow
@@ -215,7 +215,21 @@ Bit    Name              Meaning
 2      ``FRONT_CCW``     a triangle with positive area is front-facing
 3      ``IRQ_EN``        enable ``irq``
 4      ``IRQ_OVERFLOW``  let ``OVERFLOW`` raise ``irq`` (release 1.2 and later)
+5      ``CULL_FRONT``    cull front-facing triangles (release 1.6 and later)
 =====  ================  ==========================================================
+
+A triangle of nonzero area is culled when it is back-facing and the pass's
+``CULL_BACK`` is 1, or front-facing and the pass's ``CULL_FRONT`` is 1, where
+it is front-facing when (A > 0) equals ``FRONT_CCW`` (the Mures-TLR
+specification, section Area, winding and culling). With both bits at 1 every
+triangle of nonzero area is culled. Zero-area and off-target triangles are
+culled as before, whatever the two bits hold, and every culled triangle adds
+one to ``CULL_COUNT``. ``CULL_FRONT`` is written with the other ``CTRL`` bits
+when byte lane 0 is strobed, reads back in bit 5, and is cleared by
+``axil_rst_n`` alone, synchronously, as the other ``CTRL`` bits are. ``rst_n``
+leaves it as it is. With ``CULL_FRONT`` at 0 the block behaves at every port,
+cycle for cycle, as release 1.5. In releases 1.0 to 1.5 bit 5 is not
+implemented, reads 0 and ignores writes.
 
 ``STATUS``
 
@@ -351,13 +365,22 @@ the same clock edge.
      - the pass is dropped as the Mures-TLR specification, section Resets,
        gives, and initialization starts again after the release
    * - a register-slave reset during a pass
-     - the core finishes the pass with its sampled configuration, the counters
-       and sticky bits keep their values, and ``ENABLE`` returns to 0
-   * - a write of ``CULL_BACK``, ``FRONT_CCW``, ``TARGET``, ``LIST_BASE`` or
-       ``POOL_BLOCKS`` during a pass
-     - takes effect at the first beat of the next pass
+     - the core finishes the pass with its sampled configuration (its copy
+       of ``CULL_FRONT`` too), the counters and sticky bits keep their
+       values, and ``ENABLE`` and ``CULL_FRONT`` return to 0 from the first
+       ``axil_clk`` edge of the reset
+   * - ``rst_n`` alone with ``CULL_FRONT`` set
+     - ``CTRL`` keeps ``CULL_FRONT``, ``CULL_COUNT`` clears, and the pass in
+       progress is dropped as for any core reset; the next pass samples
+       ``CULL_FRONT`` at its first beat as usual
+   * - a write of ``CULL_BACK``, ``CULL_FRONT``, ``FRONT_CCW``, ``TARGET``,
+       ``LIST_BASE`` or ``POOL_BLOCKS`` during a pass
+     - reads back at once, and takes effect at the first beat of the next
+       pass. The pass in progress keeps the copy that it sampled at its first
+       beat.
    * - such a write and the first beat of a pass, accepted at ``clk`` edge n
-     - the pass takes the new ``CULL_BACK``, ``FRONT_CCW`` or ``TARGET`` if
+     - the pass takes the new ``CULL_BACK``, ``CULL_FRONT``, ``FRONT_CCW`` or
+       ``TARGET`` if
        the write took effect at edge n or before, and the new ``LIST_BASE`` or
        ``POOL_BLOCKS`` if it took effect at edge n + 1 or before
    * - a write of ``ENABLE``
