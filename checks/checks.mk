@@ -146,7 +146,8 @@ floorplan-final:
 spare-check-final:
 	@mkdir -p $(CHECKS_BUILD)/spares
 	@$(check_session) RUN_SCRIPT=$(PROJECT_DIR)/flow/check_spares.tcl $(PICTURE_TOOL_VARS) DEF_FILE=$(CHECK_DEF) \
-		SPARE_SYNTH_NETLIST=$(SYNTH_DIR)/tiler.v > $(CHECKS_BUILD)/spares/report.log 2>&1; status=$$?; \
+		SPARE_SYNTH_NETLIST=$(SYNTH_DIR)/tiler.v SPARE_USED=$(if $(SPARE_USED),$(abspath $(SPARE_USED))) \
+		> $(CHECKS_BUILD)/spares/report.log 2>&1; status=$$?; \
 	grep -E '^(PASS|FAIL)  ' $(CHECKS_BUILD)/spares/report.log | sed 's/^/  /'; \
 	if [ $$status -eq 0 ] && grep -q '^spare check: all passed' $(CHECKS_BUILD)/spares/report.log; then \
 		echo "PASS  spares: every rule held on $(CHECK_DEF)"; \

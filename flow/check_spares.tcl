@@ -127,6 +127,51 @@ if {[llength $extra]} {
 }
 check "count by kind" [expr {$clusters > 0 && $missing == 0 && [llength $wrong] == 0 && [llength $extra] == 0}] $figure
 
+# Spares that a fix has taken
+# SPARE_USED names a list of instances, one a line, with blank lines and # comments.
+set used [dict create]
+set list_faults {}
+if {[info exists ::env(SPARE_USED)] && $::env(SPARE_USED) ne ""} {
+  set list_file $::env(SPARE_USED)
+  if {[catch {set stream [open $list_file]; set lines [split [read $stream] \n]; close $stream} message]} {
+    lappend list_faults "cannot read the list $list_file ($message)"
+    set lines {}
+  }
+  set line_number 0
+  foreach line $lines {
+    incr line_number
+    set name [string trim [lindex [split $line #] 0]]
+    if {$name eq ""} {
+      continue
+    }
+    if {![regexp {^\S+$} $name]} {
+      lappend list_faults "line $line_number of $list_file is not one name"
+    } elseif {![dict exists $expected $name]} {
+      lappend list_faults "$name is not a spare of the plan"
+    } elseif {[lindex [dict get $expected $name] 1] eq "tielo"} {
+      lappend list_faults "$name drives the tie net"
+    } elseif {![dict exists $present $name]} {
+      lappend list_faults "$name is missing"
+    } else {
+      dict set used $name [lindex [dict get $expected $name] 1]
+    }
+  }
+}
+
+# A tie net is a cluster's own tie net or any net that a tie cell other than OWNER drives
+proc tie_net {net {owner ""}} {
+  if {[regexp {^spare_c[0-9]+_lo$} [$net getName]]} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getInst] ne $owner
+        && [[[$iterm getInst] getMaster] getType] in {CORE_TIEHIGH CORE_TIELOW}} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Share of the standard cells at synthesis
 set netlist $::env(SPARE_SYNTH_NETLIST)
 if {![file readable $netlist]} {
@@ -235,7 +280,7 @@ set spare_points {}
 dict for {name inst} $present {
   lassign [dict get $expected $name] cluster kind
   set kind_index [lsearch -exact $kinds $kind]
-  if {$kind_index < 0} {
+  if {$kind_index < 0 || [dict exists $used $name]} {
     continue
   }
   set flop 0
@@ -406,12 +451,13 @@ if {$shortest ne ""} {
 }
 check "reach" [expr {$logic_cells > 0 && $short_cells == 0}] $figure
 
-# Ties: every spare input on its own cluster's tie net, driven by its TIELO alone
+# Ties: every spare input that no fix takes on its own cluster's tie net, driven by
+# its TIELO alone
 set inputs 0
 set bad_inputs {}
 dict for {name inst} $present {
   lassign [dict get $expected $name] cluster kind
-  if {$kind in $tie_kinds} {
+  if {$kind in $tie_kinds || [dict exists $used $name]} {
     continue
   }
   set tie_net [spare_name $cluster lo ""]
@@ -463,12 +509,12 @@ if {[llength $bad_nets]} {
 }
 check "ties" [expr {$inputs > 0 && [llength $bad_inputs] == 0 && [llength $bad_nets] == 0}] $figure
 
-# Open outputs of the spares and of the TIEHI cells
+# Open outputs of the spares and TIEHI cells that no fix takes
 set outputs 0
 set connected {}
 dict for {name inst} $present {
   lassign [dict get $expected $name] cluster kind
-  if {$kind eq "tielo"} {
+  if {$kind eq "tielo" || [dict exists $used $name]} {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -483,6 +529,109 @@ dict for {name inst} $present {
 }
 check "open outputs" [expr {$outputs > 0 && [llength $connected] == 0}] \
   "[expr {$outputs - [llength $connected]}] of $outputs outputs open[expr {[llength $connected] ? ", connected: [join [lrange $connected 0 3] {, }]" : ""}]"
+
+# Used spares on their fix's nets
+# A used gate may keep an input on its tie net where its function needs a 0, but
+# needs at least one input off it. A used flop's clock must come off the ties.
+set wiring_faults {}
+dict for {name kind} $used {
+  set inst [dict get $present $name]
+  set tie_name [spare_name [lindex [dict get $expected $name] 0] lo ""]
+  set inputs_taken 0
+  foreach iterm [$inst getITerms] {
+    set pin "$name/[[$iterm getMTerm] getName]"
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal]} {
+      if {$net eq "NULL"} {
+        lappend wiring_faults "$pin floating"
+      } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK" && [tie_net $net]} {
+        lappend wiring_faults "$pin on tie net [$net getName]"
+      } elseif {[$net getName] ne $tie_name} {
+        incr inputs_taken
+      }
+    } elseif {[$iterm isOutputSignal]} {
+      if {$net eq "NULL"} {
+        lappend wiring_faults "$pin open"
+        continue
+      }
+      if {[tie_net $net $inst]} {
+        lappend wiring_faults "$pin on tie net [$net getName]"
+        continue
+      }
+      set loads 0
+      set drivers 0
+      foreach other [$net getITerms] {
+        if {[$other getInst] eq $inst} {
+          continue
+        }
+        if {[$other isInputSignal]} {
+          incr loads
+        } elseif {[$other isOutputSignal]} {
+          incr drivers
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] in {OUTPUT INOUT}} {
+          incr loads
+        }
+      }
+      if {$loads == 0} {
+        lappend wiring_faults "$pin on [$net getName] without a load"
+      }
+      if {$drivers > 0} {
+        lappend wiring_faults "$pin on [$net getName] with another driver"
+      }
+    }
+  }
+  if {$kind ni $tie_kinds && $inputs_taken == 0} {
+    lappend wiring_faults "$name with every input on $tie_name"
+  }
+}
+
+# Wired spares missing from the list
+set unlisted {}
+dict for {name inst} $present {
+  lassign [dict get $expected $name] cluster kind
+  if {$kind eq "tielo" || [dict exists $used $name]} {
+    continue
+  }
+  set tie_name [spare_name $cluster lo ""]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ([$iterm isOutputSignal] || ([$iterm isInputSignal] && [$net getName] ne $tie_name))} {
+      lappend unlisted $name
+      break
+    }
+  }
+}
+
+set left [dict create]
+dict for {name inst} $present {
+  set kind [lindex [dict get $expected $name] 1]
+  if {$kind in $kinds && ![dict exists $used $name]} {
+    dict incr left $kind
+  }
+}
+set left_figures {}
+foreach kind $kinds {
+  lappend left_figures "$kind [expr {[dict exists $left $kind] ? [dict get $left $kind] : 0}]"
+}
+set used_figures {}
+dict for {name kind} $used {
+  lappend used_figures "$name $kind"
+}
+set figure [expr {[dict size $used] ? "[dict size $used] used ([join $used_figures {, }])" : "none used"}]
+append figure "; spares left: [join $left_figures {, }]"
+if {[llength $list_faults]} {
+  append figure "; list: [join [lrange $list_faults 0 3] {, }]"
+}
+if {[llength $wiring_faults]} {
+  append figure "; not on a fix's nets: [join [lrange $wiring_faults 0 5] {, }]"
+}
+if {[llength $unlisted]} {
+  append figure "; used but not listed: [join [lrange $unlisted 0 5] {, }]"
+}
+check "used spares" [expr {[llength $list_faults] == 0 && [llength $wiring_faults] == 0 && [llength $unlisted] == 0}] $figure
 
 puts [format "spare check: %d logic cells searched in %.1f s" $logic_cells $search_time]
 if {$failures} {

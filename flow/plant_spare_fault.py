@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Copy of a DEF with planted spare cell faults, as a bad input for the spare cell check."""
+"""Copy of a DEF with a spare cell hooked up or a fault planted, as input for the spare cell check."""
 import re
 import sys
 
@@ -38,14 +38,33 @@ def remove_cluster(text, cluster):
     return text
 
 
-def float_input(text, instance, pin):
-    count, first, last = section(text, "NETS")
-    body = text[first:last]
+def unhook(body, instance, pin):
+    """A net section's body without the one connection of a pin."""
     connection = rf"\( {re.escape(instance)} {re.escape(pin)} \) ?"
     found = re.findall(connection, body)
     if len(found) != 1:
         sys.exit(f"{len(found)} connections of {instance} {pin}")
-    return text[:first] + re.sub(connection, "", body) + text[last:]
+    return re.sub(connection, "", body)
+
+
+def hook(body, net, instance, pin):
+    """A net section's body with a pin added to an existing net."""
+    entry = rf"^( *- {re.escape(net)} )"
+    found = re.findall(entry, body, re.M)
+    if len(found) != 1:
+        sys.exit(f"{len(found)} nets named {net}")
+    return re.sub(entry, lambda match: match.group(1) + f"( {instance} {pin} ) ", body, flags=re.M)
+
+
+def float_input(text, instance, pin):
+    count, first, last = section(text, "NETS")
+    return text[:first] + unhook(text[first:last], instance, pin) + text[last:]
+
+
+def take_input(text, instance, pin, net):
+    count, first, last = section(text, "NETS")
+    body = hook(unhook(text[first:last], instance, pin), net, instance, pin)
+    return text[:first] + body + text[last:]
 
 
 def move(text, instance, dx):
@@ -59,24 +78,32 @@ def move(text, instance, dx):
     return text[:entry.start(2)] + str(x) + text[entry.end(2):]
 
 
-def wire_output(text, instance, pin):
+def wire_output(text, instance, pin, load_instance=None, load_pin=None):
     count, first, last = section(text, "NETS")
-    net = f"- planted_{instance}_{pin} ( {instance} {pin} ) + USE SIGNAL ;\n"
-    return text[:count.start()] + f"NETS {int(count.group(1)) + 1} ;\n" + text[first:last] + net + text[last:]
+    body = text[first:last]
+    load = ""
+    if load_instance:
+        body = unhook(body, load_instance, load_pin)
+        load = f"( {load_instance} {load_pin} ) "
+    net = f"- planted_{instance}_{pin} ( {instance} {pin} ) {load}+ USE SIGNAL ;\n"
+    return text[:count.start()] + f"NETS {int(count.group(1)) + 1} ;\n" + body + net + text[last:]
 
 
 USAGE = """usage: plant_spare_fault.py EDIT DEF ARGUMENTS > PLANTED_DEF
   remove-cluster DEF CLUSTER      every spare_cNN_* cell and the tie net spare_cNN_lo taken out
   float-input DEF INSTANCE PIN    one input pin taken off its net
+  take-input DEF INSTANCE PIN NET one input pin moved from its net to the existing net NET
   move DEF INSTANCE DX            one cell moved DX um to the east
-  wire-output DEF INSTANCE PIN    one output pin on a net of its own
+  wire-output DEF INSTANCE PIN [LOAD_INSTANCE LOAD_PIN]
+                                  one output pin on a net of its own, with the load's
+                                  input pin moved onto it when one is given
 DEF may be - for the standard input, so that faults can be chained."""
 
 
 def main():
-    edits = {"remove-cluster": (remove_cluster, 1), "float-input": (float_input, 2),
-             "move": (move, 2), "wire-output": (wire_output, 2)}
-    if len(sys.argv) < 3 or sys.argv[1] not in edits or len(sys.argv) != 3 + edits[sys.argv[1]][1]:
+    edits = {"remove-cluster": (remove_cluster, {1}), "float-input": (float_input, {2}),
+             "take-input": (take_input, {3}), "move": (move, {2}), "wire-output": (wire_output, {2, 4})}
+    if len(sys.argv) < 3 or sys.argv[1] not in edits or len(sys.argv) - 3 not in edits[sys.argv[1]][1]:
         sys.exit(USAGE)
     edit = edits[sys.argv[1]][0]
     text = sys.stdin.read() if sys.argv[2] == "-" else open(sys.argv[2]).read()
