@@ -136,6 +136,7 @@ clock-skew-selftest:
 floorplan-final:
 	@mkdir -p $(CHECKS_BUILD)/floorplan
 	@$(check_session) RUN_SCRIPT=$(PROJECT_DIR)/flow/check_floorplan.tcl $(PICTURE_TOOL_VARS) DEF_FILE=$(CHECK_DEF) \
+		SPARE_USED=$(if $(SPARE_USED),$(abspath $(SPARE_USED))) SCAN_BALANCE=$(SCAN_BALANCE) \
 		> $(CHECKS_BUILD)/floorplan/report.log 2>&1; status=$$?; \
 	grep -E '^(PASS|FAIL)  ' $(CHECKS_BUILD)/floorplan/report.log | sed 's/^/  /'; \
 	if [ $$status -eq 0 ] && grep -q '^floorplan check: all passed' $(CHECKS_BUILD)/floorplan/report.log; then \

@@ -226,10 +226,23 @@ proc chain_loads {net} {
   return [list $flops $ports]
 }
 
-# Spare flops stand outside the chains
+# Spare flops stand outside the chains, but those that a metal-only fix uses
+# (the list in SPARE_USED) join them
+set used_spares {}
+if {[info exists ::env(SPARE_USED)] && $::env(SPARE_USED) ne ""} {
+  set list_file [open $::env(SPARE_USED)]
+  foreach line [split [read $list_file] "\n"] {
+    set line [string trim $line]
+    if {$line ne "" && ![string match "#*" $line]} {
+      lappend used_spares $line
+    }
+  }
+  close $list_file
+}
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
+  set name [$inst getName]
+  if {[string match SDFH* [[$inst getMaster] getName]] && (![string match spare_* $name] || $name in $used_spares)} {
     incr scan_flops
   }
 }
@@ -256,8 +269,11 @@ for {set chain 0} {$chain < 16} {incr chain} {
 check "scan chains" [expr {[llength $broken] == 0 && $chained == $scan_flops}] \
   "$chained of $scan_flops scan flops in 16 chains of [lsort -integer $lengths] flops, broken: [llength $broken] $broken"
 set lengths [lsort -integer $lengths]
-check "scan balance" [expr {[lindex $lengths end] - [lindex $lengths 0] <= 1}] \
-  "chains of [lindex $lengths 0] to [lindex $lengths end] flops (at most one apart)"
+# A fix's spare flop joins the nearest chain end of its clock, so the chains may
+# then differ by two
+set balance [expr {[info exists ::env(SCAN_BALANCE)] && $::env(SCAN_BALANCE) ne "" ? $::env(SCAN_BALANCE) : 1}]
+check "scan balance" [expr {[lindex $lengths end] - [lindex $lengths 0] <= $balance}] \
+  "chains of [lindex $lengths 0] to [lindex $lengths end] flops (at most $balance apart)"
 
 if {$failures} {
   puts "floorplan check: $failures failed"
