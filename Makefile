@@ -16,21 +16,26 @@ include flow/flow.mk
 include flow/post_route.mk
 include flow/handoff.mk
 include flow/picture.mk
+include flow/gds_compare.mk
 include flow/counts.mk
 include checks/checks.mk
 include checks/gating/gating.mk
+include eco/eco.mk
 
 .PHONY: ci ci-tiler ci-tiler_1200 test cases-check model-test bench-signoff design-signoff mutants early signoff
 
 # Everything that CI runs on each landing. The 1.067 GHz grade is checked through
-# placement; the 1.2 GHz grade, beside it, gets its lock and design checks and the
-# early sign-off of its synthesized netlist.
+# placement, with release 1.6's patched sources and bench; the 1.2 GHz grade,
+# beside it, gets its lock and design checks and the early sign-off of its
+# synthesized netlist. The ECO itself needs the routed database, which only
+# make signoff builds.
 ci: tools-check
 	$(MAKE) --no-print-directory -j2 --output-sync=target ci-tiler ci-tiler_1200
 
 ci-tiler:
 	$(MAKE) --no-print-directory -j1 GRADE=tiler cases-check model-test bench-signoff extra-bench floorplan-check \
-		floorplan-check-selftest placed-check placed-check-selftest spare-check spare-check-selftest equivalence early-signoff
+		floorplan-check-selftest placed-check placed-check-selftest spare-check spare-check-selftest equivalence early-signoff \
+		eco-patch-selftest eco-bench-signoff
 
 ci-tiler_1200:
 	$(MAKE) --no-print-directory -j1 GRADE=tiler_1200 design-signoff early-signoff-synth
@@ -53,14 +58,18 @@ design-signoff:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only lock,design --out $(GRADE_BUILD)/signoff/design
 
 # Sign-off of both grades, side by side in their own build folders, each with its
-# own checks and hand-off views, then the check that their abstracts share one
-# footprint. Each grade's log stays in build/logs, and its verdicts are printed.
+# own checks and hand-off views, then each grade's release 1.6 ECO on that build
+# with its own sign-off, checks, masks and views, then the check that the
+# abstracts share one footprint. Each grade's log stays in build/logs, and its
+# verdicts are printed.
 SIGNOFF_LOGS := $(PROJECT_DIR)/build/logs
 
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@pids=""; for grade in $(GRADES); do \
-		$(MAKE) --no-print-directory -j1 GRADE=$$grade grade-signoff > $(SIGNOFF_LOGS)/signoff-$$grade.log 2>&1 & \
+		{ $(MAKE) --no-print-directory -j1 GRADE=$$grade grade-signoff; base=$$?; \
+		  $(MAKE) --no-print-directory -j1 GRADE=$$grade eco-release; eco=$$?; \
+		  test $$base -eq 0 -a $$eco -eq 0; } > $(SIGNOFF_LOGS)/signoff-$$grade.log 2>&1 & \
 		pids="$$pids $$!"; \
 	done; \
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
@@ -89,32 +98,56 @@ placed-check-selftest: place
 	grep "^FAIL  port registers: 1 of .* beyond their distance: u_binning.u_skid.tri_ready" $(PLACE_DIR)/moved_register.log
 
 # Spare cells against their plan and bounds: count by kind, share at synthesis,
-# fixed places, distance and reach from every logic cell, ties and open outputs
-SPARE_CHECK = $(FLOW) NUM_CORES=$(CHECK_THREADS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/check_spares.tcl \
-	$(PICTURE_TOOL_VARS) SPARE_SYNTH_NETLIST=$(SYNTH_DIR)/tiler.v
+# fixed places, distance and reach from every logic cell, ties and open outputs.
+# SPARE_USED names the list of spares that a fix has taken, one instance a line.
+# SPARE_CHECK_OUT takes the self-test's copies and logs and the sessions' own logs.
+SPARE_USED ?=
+SPARE_CHECK_OUT ?= $(PLACE_DIR)
+SPARE_CHECK = $(FLOW) WORK_HOME=$(SPARE_CHECK_OUT)/session NUM_CORES=$(CHECK_THREADS) run \
+	RUN_SCRIPT=$(PROJECT_DIR)/flow/check_spares.tcl $(PICTURE_TOOL_VARS) SPARE_SYNTH_NETLIST=$(SYNTH_DIR)/tiler.v
 
 .PHONY: spare-check spare-check-selftest
 
 spare-check: place
-	$(SPARE_CHECK) DEF_FILE=$(PLACE_DIR)/tiler.def
+	$(SPARE_CHECK) DEF_FILE=$(PLACE_DIR)/tiler.def SPARE_USED=$(if $(SPARE_USED),$(abspath $(SPARE_USED)))
 
 # The check must fail once cluster 45 is taken out, once one spare input floats,
 # and once a spare is moved and an output wired without the synthesized netlist.
 # Cluster 45 is taken because its neighbours do not cover its cells within the
 # bounds, while most single clusters can go with distance and reach still met.
+# A NOR2 of cluster 5 hooked up as an inverter, B kept low, from an XNOR of bank 3
+# to the AND5 after it must pass when listed, and fail when not. The kind has a
+# second spare in the cluster, so distance and reach hold. A list that does not
+# exist must fail.
+SPARE_HOOKUP_NET := 'u_list_builder.g_bank\[3\].u_bank._1664_'
+SPARE_HOOKUP_LOAD := 'u_list_builder.g_bank\[3\].u_bank._3528_' B
+
 spare-check-selftest: place
-	python3 flow/plant_spare_fault.py remove-cluster $(PLACE_DIR)/tiler.def 45 > $(PLACE_DIR)/no_cluster.def
-	! $(SPARE_CHECK) DEF_FILE=$(PLACE_DIR)/no_cluster.def > $(PLACE_DIR)/no_cluster.log 2>&1
-	grep "^FAIL  count by kind: 59 of 60 clusters complete, .* missing in c45" $(PLACE_DIR)/no_cluster.log
-	grep "^FAIL  distance: " $(PLACE_DIR)/no_cluster.log
-	grep "^FAIL  reach: " $(PLACE_DIR)/no_cluster.log
-	python3 flow/plant_spare_fault.py float-input $(PLACE_DIR)/tiler.def spare_c05_nand2_1 A > $(PLACE_DIR)/floating_input.def
-	! $(SPARE_CHECK) DEF_FILE=$(PLACE_DIR)/floating_input.def > $(PLACE_DIR)/floating_input.log 2>&1
-	grep "^FAIL  ties: .* spare_c05_nand2_1/A floating" $(PLACE_DIR)/floating_input.log
+	mkdir -p $(SPARE_CHECK_OUT)
+	python3 flow/plant_spare_fault.py remove-cluster $(PLACE_DIR)/tiler.def 45 > $(SPARE_CHECK_OUT)/no_cluster.def
+	! $(SPARE_CHECK) DEF_FILE=$(SPARE_CHECK_OUT)/no_cluster.def SPARE_USED= > $(SPARE_CHECK_OUT)/no_cluster.log 2>&1
+	grep "^FAIL  count by kind: 59 of 60 clusters complete, .* missing in c45" $(SPARE_CHECK_OUT)/no_cluster.log
+	grep "^FAIL  distance: " $(SPARE_CHECK_OUT)/no_cluster.log
+	grep "^FAIL  reach: " $(SPARE_CHECK_OUT)/no_cluster.log
+	python3 flow/plant_spare_fault.py float-input $(PLACE_DIR)/tiler.def spare_c05_nand2_1 A > $(SPARE_CHECK_OUT)/floating_input.def
+	! $(SPARE_CHECK) DEF_FILE=$(SPARE_CHECK_OUT)/floating_input.def SPARE_USED= > $(SPARE_CHECK_OUT)/floating_input.log 2>&1
+	grep "^FAIL  ties: .* spare_c05_nand2_1/A floating" $(SPARE_CHECK_OUT)/floating_input.log
 	python3 flow/plant_spare_fault.py move $(PLACE_DIR)/tiler.def spare_c05_xor2_0 0.216 \
-		| python3 flow/plant_spare_fault.py wire-output - spare_c05_inv_0 Y > $(PLACE_DIR)/moved_spare.def
-	! $(SPARE_CHECK) DEF_FILE=$(PLACE_DIR)/moved_spare.def SPARE_SYNTH_NETLIST=$(PLACE_DIR)/no_netlist.v \
-		> $(PLACE_DIR)/moved_spare.log 2>&1
-	grep "^FAIL  synthesis share: no synthesized netlist" $(PLACE_DIR)/moved_spare.log
-	grep "^FAIL  placement: .* 1 off their plan place.*: spare_c05_xor2_0 at" $(PLACE_DIR)/moved_spare.log
-	grep "^FAIL  open outputs: .* spare_c05_inv_0/Y on" $(PLACE_DIR)/moved_spare.log
+		| python3 flow/plant_spare_fault.py wire-output - spare_c05_inv_0 Y > $(SPARE_CHECK_OUT)/moved_spare.def
+	! $(SPARE_CHECK) DEF_FILE=$(SPARE_CHECK_OUT)/moved_spare.def SPARE_SYNTH_NETLIST=$(SPARE_CHECK_OUT)/no_netlist.v \
+		SPARE_USED= > $(SPARE_CHECK_OUT)/moved_spare.log 2>&1
+	grep "^FAIL  synthesis share: no synthesized netlist" $(SPARE_CHECK_OUT)/moved_spare.log
+	grep "^FAIL  placement: .* 1 off their plan place.*: spare_c05_xor2_0 at" $(SPARE_CHECK_OUT)/moved_spare.log
+	grep "^FAIL  open outputs: .* spare_c05_inv_0/Y on" $(SPARE_CHECK_OUT)/moved_spare.log
+	python3 flow/plant_spare_fault.py take-input $(PLACE_DIR)/tiler.def spare_c05_nor2_0 A $(SPARE_HOOKUP_NET) \
+		| python3 flow/plant_spare_fault.py wire-output - spare_c05_nor2_0 Y $(SPARE_HOOKUP_LOAD) > $(SPARE_CHECK_OUT)/used_spare.def
+	printf '# inverter of the self-test\n\nspare_c05_nor2_0  # B on the tie net\n' > $(SPARE_CHECK_OUT)/used_spares.txt
+	$(SPARE_CHECK) DEF_FILE=$(SPARE_CHECK_OUT)/used_spare.def SPARE_USED=$(SPARE_CHECK_OUT)/used_spares.txt \
+		> $(SPARE_CHECK_OUT)/used_listed.log 2>&1 || { grep -E '^(PASS|FAIL)  ' $(SPARE_CHECK_OUT)/used_listed.log; false; }
+	grep "^PASS  used spares: 1 used (spare_c05_nor2_0 nor2); spares left: .* nor2 119," $(SPARE_CHECK_OUT)/used_listed.log
+	grep -q "^spare check: all passed" $(SPARE_CHECK_OUT)/used_listed.log
+	! $(SPARE_CHECK) DEF_FILE=$(SPARE_CHECK_OUT)/used_spare.def SPARE_USED= > $(SPARE_CHECK_OUT)/used_unlisted.log 2>&1
+	grep "^FAIL  used spares: none used; .* used but not listed: spare_c05_nor2_0" $(SPARE_CHECK_OUT)/used_unlisted.log
+	! $(SPARE_CHECK) DEF_FILE=$(PLACE_DIR)/tiler.def SPARE_USED=$(SPARE_CHECK_OUT)/no_such_list.txt \
+		> $(SPARE_CHECK_OUT)/no_list.log 2>&1
+	grep "^FAIL  used spares: .*cannot read the list" $(SPARE_CHECK_OUT)/no_list.log
