@@ -138,9 +138,13 @@ METAL_VIEW_VARIABLES = CHECK_VIEWS=$(METAL_FINAL) VT_BEFORE=$(VT_RESULTS)/6_fina
 eco-own-checks:
 	$(MAKE) --no-print-directory own-checks $(METAL_VIEW_VARIABLES)
 
+# The ECO's abstract must keep release 1.5's footprint of the same grade
 eco-handoff:
 	$(MAKE) --no-print-directory handoff-views $(METAL_VIEW_VARIABLES)
 	$(MAKE) --no-print-directory handoff-table $(METAL_VIEW_VARIABLES)
+	python3 $(PROJECT_DIR)/flow/lef_footprint.py $(HANDOFF_DIR)/tiler.lef $(METAL_HANDOFF)/tiler.lef
+	if cmp -s $(HANDOFF_DIR)/tiler.lef $(METAL_HANDOFF)/tiler.lef; then echo "eco: LEF equal to release 1.5's"; \
+	else echo "eco: LEF differs from release 1.5's beyond the footprint"; diff $(HANDOFF_DIR)/tiler.lef $(METAL_HANDOFF)/tiler.lef | head -5; fi
 
 eco-gds-compare:
 	$(MAKE) --no-print-directory gds-compare GDS_BASE=$(FINAL_DIR)/tiler.gds GDS_NEW=$(METAL_FINAL)/tiler.gds \

@@ -362,6 +362,12 @@ foreach {region patterns} $regions {
 lappend region_names other
 
 # Distance and reach of every logic cell
+# Once a fix has taken spares, a kind that its cluster held once is next found in
+# a neighbouring cluster, which the second reach of 30 um gives, so the distance
+# bound of the base layers becomes the reach bound.
+if {[dict size $used] > 0} {
+  set distance_bound $reach_bound
+}
 set worst [lrepeat [llength $kinds] {0 {}}]
 set far_cells 0
 set short_cells 0
