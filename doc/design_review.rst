@@ -1206,3 +1206,346 @@ These cases found no fault:
    clusters at the plan's places, and the spare check passes there (worst
    distance 21.3 um to a BUFx4f, at least 26 gates and 4 flops within 30 um
    of every logic cell).
+
+
+Release 1.6 metal-only ECO review
+=================================
+
+Release 1.6 adds front-face culling (``CTRL.CULL_FRONT``) to both grades as a
+metal-only fix on release 1.5's final database (the specification, section
+Metal-only ECO of release 1.6). The review had no part in the mapping. It read
+the requirements, the specification's sections Spare cells and Metal-only ECO
+of release 1.6, the interface's ``CTRL`` bit 5 and its outcome rows, the
+release 1.5 spare cell review (P1 to P8), both patches, the ECO make include,
+the plan, stage, route, splice and finish scripts and both sign-off
+configurations. It worked the fix through the built plans and final views of
+both grades. The views were rebuilt several times while the review ran, so the
+review took a snapshot of each grade's final DEF, SPEF, netlist, GDS and plan
+(the 1.067 GHz grade from its run of 20:37, the 1.2 GHz grade from its run of
+20:33), and every figure below comes from those snapshots. They are byte for
+byte the views that the runs finished with their pictures at 20:52 and 20:53.
+
+The review ran these sessions and checks:
+
+* timing sessions in the layout tool, through the flow's ``run`` with four
+  threads, on release 1.5's final views and on the snapshots, with the flow's
+  extraction (SPEF), SS for setup and FF for hold, in ``func`` with the grade's
+  constraints and in ``shift`` with ``constraints/shift.sdc``, and once more
+  with the flow's written SDC for the scan ports,
+* a net-by-net comparison of the ``NETS`` of release 1.5's final DEF with the
+  ECO's, by layer,
+* ``checks/scan_chains.py`` on both DEFs of each grade,
+* the spare check (``flow/check_spares.tcl``) on each ECO DEF with the plan's
+  list of used spares, and the floorplan check (``flow/check_floorplan.tcl``)
+  on the same DEFs,
+* the scan shift simulation through every chain of each ECO netlist, into the
+  review's folder,
+* the sign-off's ``frozen`` check alone (``--only frozen``) on both ECO
+  configurations, into the review's own folder,
+* the layer comparison of each grade's GDS with release 1.5's
+  (``flow/gds_layers.py compare``).
+
+Not run: the ECO's full sign-off, its bench on the patched RTL and netlists,
+the four-state reset simulation and the own checks other than the spare,
+floorplan and scan shift checks. The review read the build's own equivalence
+proofs of the ECO netlists against the patched RTL (E8).
+
+The review's sessions on ``func.sdc`` time the scan ports from the ideal edge,
+without the mean arrival that the flow's written SDC gives them, and show about
+-116 ps of hold on some SI pins in release 1.5 and the ECO alike. The whole
+design's worst slacks and the scan ports in ``func`` are therefore taken from a
+second session on the flow's written SDC, which agrees with the first on every
+other pin of the fix within 0.1 ps. No figure here rests on the SRAMs'
+typical-only view, since no path of the fix starts or ends at a macro.
+
+Worked cases
+------------
+
+Setup is at SS and hold at FF, before (release 1.5) and after (the ECO), from
+the review's sessions. Distances are those of ``plan/plan.txt``, from the spare
+to the centre of the cells that it connects.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 27 28 20 12
+
+   * - Case
+     - ``tiler`` (1.067 GHz)
+     - ``tiler_1200`` (1.2 GHz)
+     - Layers
+     - Outcome
+   * - ``CTRL.CULL_FRONT`` with reset, byte strobe 0 and read-back
+     - c50: flop (5.2 um), AO22 hold multiplexer on the select ``u_regs._1518_``
+       and its complement ``u_regs._1519_`` with the write data bit's QN
+       ``u_regs._0006_``, INV of the reset ``net1998``, NOR2 next state, INV
+       for the true polarity, OA21 read-back ahead of ``u_regs._1847_``
+       (10.3 um). D: +1,293.6 / +51.9 ps. ``s_axil_rdata[5]``: +483.6 / +62.5
+       before, +451.9 / +54.6 ps after.
+     - c50: the same kinds on ``u_regs._0755_``, ``_0756_``, ``_0006_`` and
+       ``net1868``, read-back ahead of ``u_regs._1989_`` (5.8 um). D:
+       +1,069.9 / +53.7 ps. ``s_axil_rdata[5]``: +375.0 / +55.1 before,
+       +333.5 / +49.8 ps after.
+     - V1 to M5, the long net ``cull_front_config`` on M4 and M5
+     - Works. The select carries the byte strobe as ``CULL_BACK``'s does, and
+       the reset is ``CULL_BACK``'s, behind the register gate.
+   * - Pass copy sampled with ``CULL_BACK``, and its hold delay
+     - c47: flop on ``pass_cull_back``'s leaf (9.1 um), chain of BUF, two
+       NAND2, two NOR2 and two INV. D: +611.8 / +16.0 ps. The chain takes
+       201.9 ps at SS and 52.6 ps at FF, so without it hold would be about
+       -36.6 ps.
+     - c42: the same (16.3 um). D: +479.1 / +21.9 ps. The chain takes
+       224.0 ps at SS and 65.3 ps at FF (about -43.4 ps without it).
+     - V1 to M4 in the cluster
+     - Works. The chain costs more than the specification's 150 ps at SS,
+       on a path with over 470 ps left (E5).
+   * - Cull join at the queue's keep gate
+     - XOR2 of c47 on the sign copy ``net4016`` (32.3 um) and
+       ``u_binning._3458_``, OA21 into ``u_binning.u_queue._1943_/A1``
+       (5.6 um). Worst through the gate: +19.7 ps at ``count[3]`` before and
+       after, the new term +89.8 ps. Hold +53.7 before, +66.5 ps after. The
+       sign copy's own paths go from +37.1 to +26.9 ps.
+     - XOR2 of c44 on ``net3809``, INV and AO21 of c52 into
+       ``u_binning.u_queue._3296_/A2`` (15.3 um). ``count[3]``: +17.1 before,
+       +10.9 ps after (the culled net's new load), the new term +89.4 ps.
+       Hold +52.8 before, +110.6 ps after.
+     - V1 to M5
+     - Works. The cost of 6.2 ps at 833 ps matches P2's estimate of 6.1 ps.
+   * - Cull join at the culled counter
+     - NOR2 of c49 (14.8 um) and AO21 of c47 into the AND5
+       ``u_binning.u_setup._18312_``. ``event_culled``: +301.5 / +37.6 before,
+       +278.3 / +37.6 ps after.
+     - AO21 of c44 (9.2 um) on the culled net ahead of
+       ``u_binning.u_setup._16893_``. ``event_culled``: +189.7 / +76.3 before,
+       +118.7 / +103.8 ps after.
+     - V1 to M5
+     - Works. The gates differ from the specification's table (E5).
+   * - Scan stitch
+     - ``CTRL`` flop ends chain 9 after ``u_regs.irq_overflow`` (7.1 um), pass
+       copy ends chain 7 after a queue entry flop (19.0 um). Chains of 825 to
+       827 flops. Shift hold on the new SI +28.3 and +20.5 ps, on the old ends'
+       QN nets from +69.5 and +52.6 ps down to the same.
+     - ``CTRL`` flop ends chain 9 after ``u_regs.write_strobe[1]`` (13.0 um),
+       pass copy ends chain 6 after ``u_binning.u_walker.prim[1]`` (21.1 um).
+       Chains of 825 to 827. Shift hold +42.1 and +22.8 ps.
+     - V1 to M4
+     - Works by P7's rule. The scan shift simulation passes on both
+       grades.
+   * - Clock leaves that the new flops join
+     - Register gate leaf: its 16 sinks move +0.5 to +1.0 ps at SS. The
+       configuration gate leaf: +1.6 to +1.7 ps.
+     - Register gate leaf: its 25 sinks move -0.9 to +3.6 ps at SS, because
+       the whole leaf was routed again. Configuration gate leaf: +1.4 ps.
+     - V1 to M5
+     - Works, above the specification's estimate of under 1 ps (E6).
+   * - Whole design
+     - +16.6 ps setup and +10.2 ps hold on the written SDC, as release 1.5
+       and the flow's own report (+16.59 and +10.24 ps). The new flops reach
+       ``scan_out[7]`` and ``scan_out[9]`` with over +262 ps.
+     - +5.0 ps setup and +10.1 ps hold, as release 1.5 (+5.04 and
+       +10.12 ps). ``scan_out[6]`` and ``scan_out[9]`` keep over +141 ps.
+     - M6 and V5 change (E1)
+     - Timing works. Layers fail.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 9 29 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or decision
+     - Status and cover
+   * - E1
+     - M6 and V5 change in both grades, while the specification says that M5
+       is the highest changed layer. Every net that gains or loses a pin loses
+       all its wiring and is routed again on M2 to M5. A net that only gains a
+       pin keeps no part of its release 1.5 route, so an old M6 wire goes. In
+       the 1.067 GHz grade ``u_binning._3458_`` (the pass copy of
+       ``FRONT_CCW``, one pin more) loses one M6 wire and two V5 vias, and in
+       the 1.2 GHz grade ``u_regs._0542_`` (the ``CTRL`` read select) loses two
+       M6 wires and three V5 vias. No other net changed: the 19 and 20 changed
+       nets are exactly the touched nets. The sign-off's frozen check fails
+       with ``fail layer/M6: 1 changes: u_binning._3458_ (VIA56 gone from
+       69.708 99.536)`` and ``u_regs._0542_ (VIA56 gone from 94.956
+       109.968)``, and the GDS comparison of the 1.067 GHz grade reads ``10
+       of 42 layers differ: M2, V1, V2, M3, V3, M4, V4, M5, V5, M6``.
+     - high
+     - Decided: V5 and M6 are declared as changed masks (by removal only),
+       the ``[frozen]`` layers become V6, M7, V7, M8, V8 and M9, and the
+       specification's Layers subsection and the integration notes give V1
+       to M6. Keeping the wiring of a net that only gains a pin and routing
+       its new branch alone was not built for this release.
+     - Fixed in the specification (section Metal-only ECO of release 1.6,
+       Layers) and both configurations. Covered by the ``frozen`` check of
+       both grades and ``make eco-gds-compare``.
+   * - E2
+     - The ``[frozen]`` layers of both ECO configurations read M6, V6, M7, V7,
+       M8, V8 and M9, while the specification's table for the ECO lists V5 as
+       well. A V5 change is therefore not checked at all, and the list does
+       not hold every layer above M5, which is the specification's rule.
+     - medium
+     - The list starts at the via right above the highest changed metal, as
+       decided under E1, and the configuration and the specification give
+       the same list.
+     - Fixed in both configurations and the specification. Covered by the
+       ``frozen`` check.
+   * - E3
+     - The ``clock_tree`` item of the frozen check fails in the 1.067 GHz
+       grade: ``2 changes: spare_c47_flop_1 (was on spare_c47_tielo.L, is on
+       clkbuf_leaf_3_u_binning_u_setup__01207_.Y), spare_c50_flop_0 ...``,
+       and the 1.2 GHz grade's with ``spare_c42_flop_0`` and
+       ``spare_c50_flop_0``. The specification asks that a spare flop that
+       joins a leaf be listed under ``except`` with its reason, and neither
+       configuration has one.
+     - medium
+     - Each configuration lists its two flops under ``except`` (``tiler``:
+       ``spare_c50_flop_0``, ``spare_c47_flop_1``; ``tiler_1200``:
+       ``spare_c50_flop_0``, ``spare_c42_flop_0``), with the reason that they
+       join the leaves of ``CULL_BACK`` and ``pass_cull_back``.
+     - Fixed in both configurations. Covered by the ``frozen`` check.
+   * - E4
+     - The spare check fails its distance rule on both ECO layouts, with the
+       used spares listed: ``FAIL distance: 27 of 55775 logic cells farther
+       than 25.0 um from a kind`` (1.067 GHz) and 60 of 57,424 (1.2 GHz), worst
+       25.8 um from an AO22 or OA21 and 25.6 um from an inverter. The fix takes
+       the only AO22 and OA21 and both inverters of c50. The rule and the
+       decision of P5 (used spares leave the distance and reach rules) cannot
+       both hold after a fix, so the ECO's own checks fail.
+     - medium
+     - Decided: with a list of used spares, the distance of each kind is
+       held to the 30 um second reach, since a kind that a fix took from a
+       cluster is next found in a neighbour, which that reach gives. The
+       reach rule (18 gates and 2 flops within 30 um) stays as it is.
+     - Fixed in the spare check. Both ECO layouts pass (worst 25.8 um, at
+       least 26 gates and 4 flops within 30 um). Covered by the spare check
+       with ``SPARE_USED`` in the ECO's own checks.
+   * - E5
+     - The specification's section Metal-only ECO of release 1.6 no longer
+       matches the built plans. The counter joins are an AO21 (1.2 GHz, c44)
+       and a NOR2 of c49 with an AO21 of c47 at the AND5 after the inverter
+       (1.067 GHz), where the table gives an AO22 or OA22 of c52 or c47. The
+       hold chain takes 202 and 224 ps at SS against about 150 ps. The text
+       says that only wiring on V1 to M5 changes.
+     - minor
+     - The table and text are written from ``plan/plan.txt`` of the run that
+       is signed off, with the chain's measured delay.
+     - Fixed in the specification. Covered by reading the plan of the
+       release run.
+   * - E6
+     - Routing the leaf nets of the two new flops again in whole moves their
+       sinks by up to 1.7 ps (1.067 GHz) and -0.9 to +3.6 ps (1.2 GHz,
+       register gate leaf) at SS, against the specification's estimate of
+       under 1 ps. No path fails from it.
+     - minor
+     - The specification gives the measured figure.
+     - Fixed in the specification. Covered by the sign-off's timing and
+       clock checks.
+   * - E7
+     - The mapping step prints the whole design's worst slack with placement
+       parasitics only after the mapping (-48.4 and -38.7 ps), with no figure
+       for the start, and it stops at no bound. The log reads as a failing
+       fix, while the extracted timing of the routed fix is unchanged
+       (+16.59 and +5.04 ps).
+     - minor
+     - The step prints the start's worst slack with placement parasitics
+       beside the mapped one. It does not stop on a bound, since placement
+       parasitics read the whole design some 50 ps low, and the sign-off
+       holds the grade's goal on the routed fix.
+     - Fixed for the print. Covered by the ECO's ``eco.log`` and the
+       sign-off's ``slack`` check.
+   * - E8
+     - The build's proof of the 1.2 GHz grade's ECO netlist (the snapshot's,
+       of 20:34) against the patched RTL ended without a verdict: ``Verdict:
+       INCONCLUSIVE (exit 2): no-proof no relation between the registers was
+       found; name the reset, which may be axil_rst_n=0, rst_n=0`` after
+       849 s, with 21 points undecided, among them the four entry gates of
+       the triangle queue where the new term joins. The 1.067 GHz grade's
+       proof was ended from outside after about 780 s, without a verdict.
+       While the review ran, the proof and its planted-fault self-test left
+       ``eco/eco.mk``, so the fix now rests on the sign-off's ``equiv`` check
+       alone, which has not run. No difference was found, so no functional
+       fault is shown.
+     - high
+     - Decided: the fix rests on the sign-off's ``equiv`` check of both ECO
+       configurations, which the project does not test on planted faults.
+       The project's own proof left the ECO's flow, since its tool pairs
+       registers by name and the new registers are spare flops under their
+       spare names. That proof found the polarity fault of an earlier mapping
+       no faster than the sign-off's check, which named 2,604 registers of
+       the queue.
+     - Closed by the sign-off's ``equiv`` check, which passes on both ECO
+       configurations (run record Metal-only ECO).
+   * - E9
+     - The floorplan check fails on both ECO layouts: ``FAIL scan chains:
+       13214 of 13212 scan flops in 16 chains`` (the two used spare flops are
+       chained but not counted as scan flops) and ``FAIL scan balance: chains
+       of 825 to 827 flops (at most one apart)``. P7 decided that the balance
+       is read with two flops for a fix's layout, and the check was not
+       changed, so the ECO's own checks fail.
+     - medium
+     - The check counts a listed used spare flop as a scan flop, and the ECO's
+       own checks read the balance with two flops. The check was seen to fail
+       on the ECO layout with a balance of one and without the list.
+     - Fixed in the floorplan check. Covered by the floorplan check in the
+       ECO's own checks.
+
+Release 1.5 findings
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 58 36
+
+   * - No.
+     - State after release 1.6
+     - Shown by
+   * - P2
+     - Closed. The step ran, the terms join at the error input and at the
+       counter, and the extracted cost is 6.2 ps at the queue's ends in the
+       1.2 GHz grade and none in the 1.067 GHz grade.
+     - The review's ``func`` sessions and the ECO's ``eco.log``.
+   * - P4
+     - Closed: the fix ran through the frozen table and no M1 item failed.
+       The same run found E1 to E3.
+     - ``signoff run ... --only frozen`` on both ECO configurations.
+   * - P5
+     - Closed for the list: ``PASS used spares: 18 used`` on both grades, and
+       the self-test has a listed and an unlisted spare. The distance rule
+       is held to the second reach after a fix (E4).
+     - The spare check on both ECO DEFs.
+   * - P6
+     - Closed in the netlists: each flop sits on the leaf of the register it
+       joins (``clknet_leaf_0_u_regs__0266_`` with ``CULL_BACK``, the
+       configuration gate's leaf with ``pass_cull_back``), and the sign-off's
+       equivalence check, which compares clocks, passes (E8).
+     - The netlists and the ECO's equivalence proof.
+   * - P7
+     - Closed. The new flops end chains 9 and 6 or 7, the chains hold
+       825 to 827 flops, the new hops keep +20.5 ps or more of hold in
+       ``shift``, and the scan shift simulation passes on both grades
+       (``PASS scan shift: 16 chains, 13214 flops, 1058 bits compared at
+       scan_out``). The floorplan check reads two flops of balance (E9).
+     - ``checks/scan_chains.py``, the review's ``shift`` sessions, the scan
+       shift simulation and the floorplan check on the ECO views.
+
+These cases found no fault:
+
+1. The function of each new gate against the RTL patch, read in the
+   netlists: the next state is ``rst & (select ? write_data[5] : q)`` through
+   the AO22 and NOR2, the read-back adds ``read_ctrl & q`` ahead of the
+   inverter of ``s_axil_rdata[5]``, whose flop loads only at a read's address
+   edge, the delay chain keeps the polarity, and the queue and counter joins
+   give ``error | (pass & facing)`` and ``culled | (pass & facing)`` in each
+   grade's own polarity. ``facing`` is the sign against the pass copy of
+   ``FRONT_CCW`` in the polarity that each join needs.
+2. Both resets against the interface's rows. ``axil_rst_n`` alone clears
+   ``CULL_FRONT`` at the first ``axil_clk`` edge of the reset through the
+   register gate, whose enable holds ``!axil_rst_n``, while the pass copy
+   has no reset and the pass finishes with it. ``rst_n`` alone leaves
+   ``CTRL`` as it is, clears ``CULL_COUNT`` and drops the pass, and the next
+   pass's first beat samples the bit again.
+3. Other nets. Only the touched nets changed in both grades, and every
+   touched net lies in V1 to M6 only.

@@ -2369,3 +2369,173 @@ After such a fix the GPU top owner takes the netlist, SPEF, timing models and
 power anew, and a GDS whose layers from V1 to M7 have changed. The LEF, the
 footprint, the pins and the base masks stay, and scan patterns are made again
 where a spare flop joins a chain.
+
+Metal-only ECO of release 1.6
+=============================
+
+Release 1.6 adds front-face culling (``CTRL.CULL_FRONT``, bit 5, the
+Mures-TLR interface, section Registers) to both grades as a metal-only fix on
+release 1.5's final database, by the procedure of section Metal-only ECO
+procedure. No cell is added, moved, resized or removed. Every new gate and
+both new flops are spares, and the fix's own wiring runs on V1 to M5.
+
+The frozen design stays as it is. ``rtl/``, ``tb/``, ``model/``, ``tests/``,
+the constraints and release 1.5's flow rebuild release 1.5's databases of both
+grades exactly. The RTL change is ``eco/cull_front_rtl.patch``, and the
+testbench, model and case changes are ``eco/cull_front_tb.patch``. ``make
+eco-sources`` applies both to a copy under ``build/``, with exact context, and
+the copy is synthesized with release 1.5's script and each grade's
+constraints. That netlist is what the sign-off's equivalence check compares
+the fix against.
+
+The function
+------------
+
+In RTL the change is two registers and one term. ``CTRL.CULL_FRONT``
+(``u_regs.config_cull_front``) is written and reset with the other ``CTRL``
+bits, behind the register gate, and reads back in bit 5. Setup keeps a pass
+copy (``pass_cull_front``) that the configuration gate samples at the pass's
+first beat, as it samples ``CULL_BACK``. The cull decision gains the term
+``pass_cull_front && front_facing``, where front-facing is the sign of the
+area against the pass's ``FRONT_CCW``.
+
+The netlist has no net for that term. The plan builds it from the sign
+(a copy of ``stage4_area[33]``) and the pass copy of ``FRONT_CCW`` with one
+XOR, and joins it where the culled net is used. There are two users, and
+both are met early:
+
+* the triangle queue's keep gate, which drops a triangle that is culled or in
+  error unless it is a marker. The new term joins the gate's error input, an
+  early flop output, instead of the late culled net (design review, P2).
+* the culled counter's input inverter in setup, which feeds
+  ``event_culled``. The new term joins ahead of it.
+
+Mapping
+-------
+
+``flow/cull_front_plan.py`` makes the plan from the grade's final netlist and
+DEF. It finds each net that a new gate reads by its function, from 2,048
+random states of the flops (with the ``CTRL`` read in half of them and a
+zero area in a quarter), and by structure where the function alone is
+ambiguous, and it stops when a net is missing or not unique. Each new gate
+takes the nearest free spare of its kind to the cells it connects. The
+front-facing XOR stands by the base layout's cull gate, and the copy of the
+sign that it reads is chosen in the stage, from the copies of the sign flop's
+own buffer tree within 40 um: the earliest at SS, once its wire is counted at
+1.5 ps/um, among those that keep 30 ps of setup slack on their own paths. The
+plan ends in a list of pin moves and the list of used spares.
+
+=====================================  ==================  ==================  ====================================
+New logic                              Spare kind          ``tiler_1200``      ``tiler``
+=====================================  ==================  ==================  ====================================
+``CTRL.CULL_FRONT``                    flop                ``spare_c50_flop_0``  ``spare_c50_flop_0``
+hold multiplexer on the complements    ``ao22``            ``c50``             ``c50``
+register-slave reset, high             ``inv``             ``c50``             ``c50``
+next state with reset                  ``nor2``            ``c50``             ``c50``
+``CULL_FRONT`` for the pass copy       ``inv``             ``c50``             ``c50``
+read-back into ``s_axil_rdata[5]``     ``oa21``            ``c50``             ``c50``
+pass copy ``pass_cull_front``          flop                ``spare_c42_flop_0``  ``spare_c47_flop_1``
+hold delay of the pass copy's input    buf, 2 nand2,       ``c42``             ``c47``
+                                       2 nor2, 2 inv
+front-facing                           ``xor2``            ``c44``             ``c47``
+pass copy, high                        ``inv``             ``c52``             none
+queue join                             ``ao21`` / ``oa21`` ``c52``             ``c47``
+front cull term for the counter        ``nor2``            none                ``c49``
+counter join                           ``ao21``            ``c44``             ``c47``
+=====================================  ==================  ==================  ====================================
+
+Each grade takes 18 spares, 2 flops and 16 gates. ``make eco-plan`` writes the list by name
+(``used_spares.txt``), which the spare check takes.
+
+The grades' synthesis gave the culled net opposite polarities, so the joins
+differ. In the 1.2 GHz grade the queue reads culled and error high, and the
+new term joins as ``AO21(pass, facing, error)``. The counter's inverter reads
+the culled net there too, and the term joins ahead of it as ``AO21(pass,
+facing, culled)``, placed by the culled net's driver, so that the late net
+gains one pin and little wire. In the 1.067 GHz grade both are read low, and
+the queue's join is ``OA21(pass_n, facing_n, error_n)``, where the pass
+copy's QN serves directly. The culled net there also drives the queue's
+late gate, so the counter's term joins behind the counter's inverter, whose
+output has only the ``event_culled`` gate as load, as ``AO21(term, term,
+culled)`` with ``term = NOR2(pass_n, facing_n)``.
+
+A first mapping took the XOR's sign from the nearest copy and put the
+counter's join by the counter's inverter with an ``AO22`` whose two inputs
+sat on the culled net. The routed 1.2 GHz grade then missed setup by 13.2 ps
+on ``u_binning.u_queue.count[3]``, through the slow copy of the sign and the
+culled net's new load, and the 1.067 GHz grade by 9.3 ps through the sign
+tree's own paths. The choice of the copy by arrival and slack, and the joins
+above, left both grades' worst setup at the flow's release 1.5 figures (run
+record Metal-only ECO). The read-back joins ahead of the inverter that drives
+``s_axil_rdata[5]``'s flop, as ``OA21(read_ctrl_n, cull_front_n, d_n)``, with
+the synthesized ``CTRL`` read select. The register takes the ``CTRL`` write
+select and its complement from release 1.5's ``CULL_BACK`` logic, and the
+write data bit's QN, so that ``AO22`` gives the next state's complement and a
+``NOR2`` with the reset gives the next state.
+
+The register slave's clock reaches the new ``CTRL`` flop about 100 ps before
+the configuration gate's clock reaches the pass copy at FF, and the wire
+between them adds little, so the pass copy's input runs through a chain of
+seven spares in its own cluster (a buffer and three inverting pairs, the NAND
+and NOR pairs with their inputs joined), as the base layout has hold buffers
+on the same path of ``CULL_BACK``. That chain takes 202 ps at SS and 53 ps at FF in the 1.067 GHz grade,
+and 224 and 65 ps in the 1.2 GHz grade, on a path with over 470 ps of setup
+slack left.
+
+Clocks and scan
+---------------
+
+Each new flop's clock pin joins the leaf net of the register that it sits
+beside and that shares its clock and gate: ``CULL_BACK``'s leaf of the
+register gate for the ``CTRL`` flop, and ``pass_cull_back``'s leaf of the
+configuration gate for the pass copy (design review, P6). That adds one
+pin and a few um of wire to each leaf, and the leaf is routed again as a
+whole, so its sinks move by up to 1.7 ps at SS in the 1.067 GHz grade and by
+-0.9 to +3.6 ps on the 1.2 GHz grade's register gate leaf, more than the
+estimate of section Spare flops. No path fails from it in the ECO's sign-off. Each SE joins the same neighbour's
+``scan_en`` net, and each flop ends the chain whose last flop of the same
+clock is nearest, taking that flop's QN on SI and driving the chain's output
+buffer (design review, P7). The register gate's flop ends chain 9 in both
+grades. The pass copy ends chain 6 in the 1.2 GHz grade and chain 7 in the
+1.067 GHz grade. Two chains then hold one flop more, and the chains differ by
+two flops at most.
+
+Layers
+------
+
+The fix's new wires run on M2 to M5. Every spare pin is on M1 and is reached
+by a V1 via, the short nets of a cluster stay on M2 to M4, and the long nets
+(the new bit from the register slave to setup, about 80 um) use M4 and M5.
+The router would otherwise take M6 and M7 for the long nets and move
+neighbouring wires there, so the stage routes in a session of its own. There,
+every net whose pins did not change becomes a special net with its own
+shapes, which the router treats as fixed, and only the touched nets are
+routed, on M2 to M5 (``flow/metal_route.tcl``). Their wiring is then spliced
+into the database with the moved pins (``flow/metal_splice.py``), so no other
+net's wiring changes at all.
+
+A net that gains or loses a pin is routed again as a whole, and its release
+1.5 wiring goes, including any part above M5. In each grade exactly one such
+net had wiring on M6: the ``CTRL`` read select ``u_regs._0542_`` in the
+1.2 GHz grade, which gains the read-back's input, and the pass copy of
+``FRONT_CCW`` (``u_binning._3458_``) in the 1.067 GHz grade, which gains the
+XOR's input. Their M6 wires and V5 vias are removed, and nothing is added on
+M6. M6 is therefore the highest changed layer (by removal), and V6 and every
+layer above it stay exactly as in release 1.5. The ECO's ``[frozen]`` table
+holds them all by layer, besides the placement, the base layers, the pins,
+their order, the outline and the clock tree:
+
+.. code-block:: toml
+
+   [frozen]
+   start = "build/flow/final/tiler.def"
+   keep = ["placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
+   layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
+   except = ["spare_c50_flop_0", "spare_c47_flop_1"]
+
+The two flops under ``except`` are the new registers, whose clock pins join
+the tree's leaves, so the tree gains two sinks. The 1.2 GHz grade's table
+starts from its own build folder and lists ``spare_c42_flop_0``. The
+comparison of each grade's GDS with release 1.5's, layer by layer (``make
+eco-gds-compare``), lists the masks that change, which the integration
+notes, section Release 1.6, give for the GPU top.

@@ -537,6 +537,77 @@ cluster covers within the bounds. Vt recovery, the timing ECO and the branch
 trim have no planted test of their own that they leave the spares alone; the
 spare check on the final views, after all three, holds it.
 
+Release 1.6 front-face culling
+==============================
+
+Release 1.6's bench is a patch on release 1.5's, applied with the RTL patch to
+a copy (the Mures-TLR specification, section Metal-only ECO of release 1.6).
+The model culls front faces under the pass's ``CULL_FRONT``, and the case
+generator writes one new case, ``cull_front``, which the bench's twelfth run
+(``+test=cull_front +first_beat_writes``) plays:
+
+* a core reset in mid-pass with ``CULL_FRONT`` set, then a read of ``CTRL``
+  in the first cycle after the reset ends (bit 5 kept, ``CULL_COUNT`` clear),
+  then the next pass,
+* a register-slave reset while beats still stream in, then a ``CTRL`` read
+  in the first cycle after it (0), with the pass finishing on its sampled
+  copy and the next pass culling nothing front-facing,
+* ``CULL_FRONT`` alone and with ``CULL_BACK``, under each ``FRONT_CCW``, with
+  zero-area, off-target and guard-band triangles mixed in,
+* a write of ``CTRL`` during a pass each way, which reads back at once and
+  acts only from the next pass,
+* byte strobes on the ``CTRL`` write and the read-back of bit 5.
+
+The resets come first in the case because a core reset clears the L2 image,
+and every later pass's image is compared (73,760 words). Under
+``+first_beat_writes`` the bench also sweeps a ``CULL_FRONT`` write from two
+cycles before to two cycles after a pass's first beat, each way, and checks
+``CULL_COUNT``, ``ENTRY_COUNT`` and the head block against the rule that the
+pass takes the new value if the write took effect at that edge or before.
+
+With ``CULL_FRONT`` at 0 the other eleven runs give release 1.5's cycle
+counts and 965 triangles per 1,000 cycles on the patched RTL. Release 1.5's
+own eleven runs on the patched RTL differ only where ``registers`` reads
+``CTRL`` after writing all ones (``3f`` for ``1f``), and a trace of every
+port at every half cycle of those ten other runs showed no difference.
+
+The sign-off's mutant draw on the patched RTL is release 1.5's (29 of 30 and
+18 of 20, with the same three survivors), and none of its mutants falls in
+the new logic. Seventeen mutants of the new logic were therefore planted on a
+copy of the RTL (the term stuck or inverted, the pass copy stuck, unsampled,
+sampled late or taken from ``CULL_BACK``, the register's reset value, a lost
+reset, the write stuck or from bit 4, the read-back stuck, the setup input
+stuck), and the twelfth run caught all 17. That planting was a one-off run
+and is not part of ``make``. Coverage on the patched RTL is 100% of lines
+and branches (732 and 289).
+
+The ECO's netlist is not simulated by a bench of the project's own. The
+sign-off runs the patched bench on the resynthesized netlist and on the ECO's
+final netlist (gate simulation) and proves the ECO's netlist equal to the
+resynthesized one. The equivalence tool of synthesis, which CI uses for the
+placed netlist, left the ECO's netlist undecided, since it pairs registers by
+name and the two new registers are spare flops under their spare names.
+
+The ECO's own checks add these:
+
+======================  ==========================================================
+Check                   What it covers
+======================  ==========================================================
+used spares             the spare check with the ECO's list of used spares: listed
+                        spares on their fix nets, the rest tied and open, distance
+                        and reach over the spares left; the self-test (CI) wires
+                        one spare, which passes listed and fails unlisted
+scan                    the scan shift through all 16 chains of the ECO's
+                        netlist, two of them one flop longer, and the floorplan
+                        check's count with the used spare flops and a balance of
+                        two (seen to fail with a balance of one)
+masks                   ``make eco-gds-compare``: each grade's GDS against release
+                        1.5's, layer by layer; its self-test adds a shape on M3
+                        and removes one on M5, which must be listed exactly
+patch                   ``make eco-patch-selftest`` (CI): a patch whose context
+                        is not in the frozen sources must not apply
+======================  ==========================================================
+
 Not run
 =======
 

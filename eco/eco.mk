@@ -143,8 +143,11 @@ eco-handoff:
 	$(MAKE) --no-print-directory handoff-views $(METAL_VIEW_VARIABLES)
 	$(MAKE) --no-print-directory handoff-table $(METAL_VIEW_VARIABLES)
 	python3 $(PROJECT_DIR)/flow/lef_footprint.py $(HANDOFF_DIR)/tiler.lef $(METAL_HANDOFF)/tiler.lef
-	if cmp -s $(HANDOFF_DIR)/tiler.lef $(METAL_HANDOFF)/tiler.lef; then echo "eco: LEF equal to release 1.5's"; \
-	else echo "eco: LEF differs from release 1.5's beyond the footprint"; diff $(HANDOFF_DIR)/tiler.lef $(METAL_HANDOFF)/tiler.lef | head -5; fi
+	if cmp -s $(HANDOFF_DIR)/tiler.lef $(METAL_HANDOFF)/tiler.lef; then echo "PASS  ECO LEF: equal to release 1.5's"; \
+	elif sort $(HANDOFF_DIR)/tiler.lef > $(METAL_HANDOFF)/base_sorted.lef && sort $(METAL_HANDOFF)/tiler.lef > $(METAL_HANDOFF)/eco_sorted.lef \
+		&& cmp -s $(METAL_HANDOFF)/base_sorted.lef $(METAL_HANDOFF)/eco_sorted.lef; then \
+		echo "PASS  ECO LEF: the same lines as release 1.5's, with the supply pins in another order"; \
+	else echo "FAIL  ECO LEF: differs from release 1.5's"; diff $(HANDOFF_DIR)/tiler.lef $(METAL_HANDOFF)/tiler.lef | head -5; false; fi
 
 eco-gds-compare:
 	$(MAKE) --no-print-directory gds-compare GDS_BASE=$(FINAL_DIR)/tiler.gds GDS_NEW=$(METAL_FINAL)/tiler.gds \

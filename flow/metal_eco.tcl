@@ -85,6 +85,7 @@ set moves $resolved
 
 estimate_parasitics -placement
 watch_report "start placement"
+puts "eco: start, placement parasitics: worst setup, hold [worst_ps] ps"
 
 # Cells before the change
 set cells_before [dict create]
