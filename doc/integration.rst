@@ -583,6 +583,47 @@ east branch clear its setup margin (the Mures-TLR specification, section Clock
 plan for the port registers).
 
 
+Release 1.6
+===========
+
+Release 1.6 adds front-face culling, ``CTRL.CULL_FRONT`` in bit 5 (the
+Mures-TLR interface, section Registers), to both grades as a metal-only fix on
+release 1.5's routed database (the Mures-TLR specification, section Metal-only
+ECO of release 1.6). Every new gate and both new registers are spare cells
+that release 1.5 placed, and no cell is added, moved, resized or removed.
+
+What stays from release 1.5, in both grades:
+
+* the LEF (the same lines, with the supply pins in another order), the
+  outline, the 473 signal pins and their map, the supply straps and pins,
+* every base mask: the front end, V0, M1 and the cells' own shapes on V1 and
+  M2, checked by the sign-off's frozen check (placement and base layers), and
+  V6 to M9, checked by the same check and by the GDS comparison,
+* the register map, apart from bit 5 of ``CTRL``.
+
+What the top owner takes anew for each grade:
+
+* the netlist, GDS, SPEF and timing models (Liberty at SS and FF, within
+  0.2 ps of flat timing on the compared arcs),
+* a GDS in which these layers differ from release 1.5's, from a comparison
+  of each layer's flattened shapes (``make eco-gds-compare``): M2, V1, V2,
+  M3, V3, M4, V4, M5, V5 and M6, 10 of the 42 layers. M6 and V5 change only
+  by the removal of one net's release 1.5 wire, as the specification's
+  section gives,
+* scan patterns: the new ``CTRL`` flop ends chain 9 in both grades, and the
+  pass copy ends chain 6 (1.2 GHz) or chain 7 (1.067 GHz), so those chains
+  hold 827 flops and one QN more in their path, and the chains hold 825 to
+  827 flops,
+* power. The workload does not set the bit, and the figures equal release
+  1.5's: 56.82 mW in the 1.2 GHz grade and 50.22 mW in the 1.067 GHz grade
+  (estimates, the SRAMs taking 36.28 and 32.35 mW). The static drop stays
+  within 0.76% on either rail.
+
+The port timing of both grades is that of release 1.5: the fix adds no load
+to a port's path, and the sign-off's worst setup and hold of the ECO equal
+release 1.5's within 0.2 ps (run record Metal-only ECO).
+
+
 Estimates
 =========
 

@@ -2257,6 +2257,14 @@ checks hold them again on the final views of each grade:
 Its self-test must see it fail on a copy of the placed design with one cluster
 removed, and on one with a spare input taken off its tie net.
 
+After a fix the check takes the fix's list of used spares. A listed spare must
+be on the fix's nets (its output driving a load, no input floating, at least
+one input off the tie net, a flop's clock off it), every other spare stays tied
+and open, a wired spare that is not listed fails, and the spares left are
+counted by kind. Distance and reach count the spares left only, and the
+distance of each kind is then held to the 30 um of the second reach, since a
+kind that a fix took from a cluster is next found in a neighbour.
+
 Spare flops
 -----------
 
