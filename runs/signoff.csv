@@ -31,6 +31,38 @@ tiler_1200,setup_slack_ns,0.010959
 tiler_1200,synth_cells,49829
 tiler_1200,timed_endpoints,54383
 tiler_1200,wire_length_um,389865
+tiler_1200_cull_front,bench_cycles,18164
+tiler_1200_cull_front,bench_tri_per_kcycle,965
+tiler_1200_cull_front,cell_area_um2,9681.88
+tiler_1200_cull_front,core_area_um2,19675.5
+tiler_1200_cull_front,die_area_um2,20923.3
+tiler_1200_cull_front,excepted_endpoints,20
+tiler_1200_cull_front,exceptions,9
+tiler_1200_cull_front,hold_slack_ns,0.008819
+tiler_1200_cull_front,max_delays_ns,0.833
+tiler_1200_cull_front,multicycles,3
+tiler_1200_cull_front,period_ns,0.833
+tiler_1200_cull_front,power_mw,56.8242
+tiler_1200_cull_front,setup_slack_ns,0.01093
+tiler_1200_cull_front,synth_cells,49631
+tiler_1200_cull_front,timed_endpoints,54390
+tiler_1200_cull_front,wire_length_um,390191
+tiler_cull_front,bench_cycles,18164
+tiler_cull_front,bench_tri_per_kcycle,965
+tiler_cull_front,cell_area_um2,9575.79
+tiler_cull_front,core_area_um2,19675.5
+tiler_cull_front,die_area_um2,20923.3
+tiler_cull_front,excepted_endpoints,20
+tiler_cull_front,exceptions,9
+tiler_cull_front,hold_slack_ns,0.008977
+tiler_cull_front,max_delays_ns,0.9375
+tiler_cull_front,multicycles,3
+tiler_cull_front,period_ns,0.9375
+tiler_cull_front,power_mw,50.2163
+tiler_cull_front,setup_slack_ns,0.021811
+tiler_cull_front,synth_cells,48477
+tiler_cull_front,timed_endpoints,54390
+tiler_cull_front,wire_length_um,395735
 tiler_overflow_irq,bench_cycles,18164
 tiler_overflow_irq,bench_tri_per_kcycle,965
 tiler_overflow_irq,cell_area_um2,9518.82
