@@ -84,6 +84,14 @@ release 1.5 (2ff2bab),     sign-off        +21.8     0.0       +9.1      not rea
 ``tiler``
 release 1.5 (2ff2bab),     sign-off        +11.0     0.0       +8.8      not read  0          9,682
 ``tiler_1200``
+ECO round 6 (0889482),     ECO route       +5.0      0.0       +10.1     not read  0          not read
+``tiler_1200``
+ECO round 6 (0889482),     ECO route       +16.6     0.0       +10.2     not read  0          not read
+``tiler``
+ECO round 6 (0889482),     sign-off        +10.9     0.0       +8.8      not read  0          9,682
+``tiler_1200``
+ECO round 6 (0889482),     sign-off        +21.8     0.0       +9.0      not read  0          9,576
+``tiler``
 =========================  ==============  ========  ========  ========  ========  =========  ==========
 
 The first placement's area follows from its placed utilization (58.8% of 18,796 um2,
@@ -137,3 +145,9 @@ record ran the slack and electrical checks only, and the first build of the
 1.067 GHz grade stopped at the branch trim. The release 1.5 rows are both
 grades of the record run and of the release run; their area is the sign-off's
 cell area.
+
+The ECO rows are the metal-only fixes of release 1.6 on the release 1.5
+databases (run record Metal-only ECO). The ECO route rows are the flow's report
+of the routed fix, and the sign-off rows the ECO configurations' sign-off on
+the same views, run without a record row; their area is the sign-off's cell
+area, which the fix does not change.
