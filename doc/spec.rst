@@ -2433,24 +2433,24 @@ own buffer tree within 40 um: the earliest at SS, once its wire is counted at
 1.5 ps/um, among those that keep 30 ps of setup slack on their own paths. The
 plan ends in a list of pin moves and the list of used spares.
 
-=====================================  ==================  ==================  ====================================
-New logic                              Spare kind          ``tiler_1200``      ``tiler``
-=====================================  ==================  ==================  ====================================
-``CTRL.CULL_FRONT``                    flop                ``spare_c50_flop_0``  ``spare_c50_flop_0``
-hold multiplexer on the complements    ``ao22``            ``c50``             ``c50``
-register-slave reset, high             ``inv``             ``c50``             ``c50``
-next state with reset                  ``nor2``            ``c50``             ``c50``
-``CULL_FRONT`` for the pass copy       ``inv``             ``c50``             ``c50``
-read-back into ``s_axil_rdata[5]``     ``oa21``            ``c50``             ``c50``
-pass copy ``pass_cull_front``          flop                ``spare_c42_flop_0``  ``spare_c47_flop_1``
-hold delay of the pass copy's input    buf, 2 nand2,       ``c42``             ``c47``
+=====================================  ====================  ======================  ======================
+New logic                              Spare kind            ``tiler_1200``          ``tiler``
+=====================================  ====================  ======================  ======================
+``CTRL.CULL_FRONT``                    flop                  ``spare_c50_flop_0``    ``spare_c50_flop_0``
+hold multiplexer on the complements    ``ao22``              ``c50``                 ``c50``
+register-slave reset, high             ``inv``               ``c50``                 ``c50``
+next state with reset                  ``nor2``              ``c50``                 ``c50``
+``CULL_FRONT`` for the pass copy       ``inv``               ``c50``                 ``c50``
+read-back into ``s_axil_rdata[5]``     ``oa21``              ``c50``                 ``c50``
+pass copy ``pass_cull_front``          flop                  ``spare_c42_flop_0``    ``spare_c47_flop_1``
+hold delay of the pass copy's input    buf, 2 nand2,         ``c42``                 ``c47``
                                        2 nor2, 2 inv
-front-facing                           ``xor2``            ``c44``             ``c47``
-pass copy, high                        ``inv``             ``c52``             none
-queue join                             ``ao21`` / ``oa21`` ``c52``             ``c47``
-front cull term for the counter        ``nor2``            none                ``c49``
-counter join                           ``ao21``            ``c44``             ``c47``
-=====================================  ==================  ==================  ====================================
+front-facing                           ``xor2``              ``c44``                 ``c47``
+pass copy, high                        ``inv``               ``c52``                 none
+queue join                             ``ao21`` / ``oa21``   ``c52``                 ``c47``
+front cull term for the counter        ``nor2``              none                    ``c49``
+counter join                           ``ao21``              ``c44``                 ``c47``
+=====================================  ====================  ======================  ======================
 
 Each grade takes 18 spares, 2 flops and 16 gates. ``make eco-plan`` writes the list by name
 (``used_spares.txt``), which the spare check takes.

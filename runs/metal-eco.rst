@@ -193,6 +193,30 @@ layout is held to the second reach (design review, E4). The make call
 therefore ended with status 2. The run took 74 minutes beside CI and other
 runs.
 
+Release run
+-----------
+
+``make signoff SIGNOFF_ARGS=--release`` on a clean clone of commit 1e9b5b9,
+which holds the record, with the lock folder beside it, took 66 minutes and
+ended with status 0:
+
+=================================  ==============================================
+Configuration                      Verdict
+=================================  ==============================================
+``tiler``                          SIGNOFF PASS, 29 checks with lock and record
+``tiler_1200``                     SIGNOFF PASS, 29 checks with lock and record
+``tiler_cull_front``               SIGNOFF PASS, 30 checks with lock, frozen and
+                                   record
+``tiler_1200_cull_front``          SIGNOFF PASS, 30 checks with lock, frozen and
+                                   record
+=================================  ==============================================
+
+Every own check passed on both grades and both ECOs, the spare check of the
+ECOs with ``PASS  used spares: 18 used``, and the GDS comparison listed the
+same ten layers (207 and 205 s). The ECOs' LEFs hold release 1.5's lines with
+the supply pins in another order, and their footprints equal release 1.5's.
+Release 1.6 is commit 1e9b5b9. The commits after it change documents only.
+
 Not run or not passed
 ---------------------
 

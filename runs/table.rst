@@ -92,6 +92,10 @@ ECO round 6 (0889482),     sign-off        +10.9     0.0       +8.8      not rea
 ``tiler_1200``
 ECO round 6 (0889482),     sign-off        +21.8     0.0       +9.0      not read  0          9,576
 ``tiler``
+release 1.6 (1e9b5b9),     sign-off        +10.9     0.0       +8.8      not read  0          9,682
+``tiler_1200_cull_front``
+release 1.6 (1e9b5b9),     sign-off        +21.8     0.0       +9.0      not read  0          9,576
+``tiler_cull_front``
 =========================  ==============  ========  ========  ========  ========  =========  ==========
 
 The first placement's area follows from its placed utilization (58.8% of 18,796 um2,
@@ -149,5 +153,6 @@ cell area.
 The ECO rows are the metal-only fixes of release 1.6 on the release 1.5
 databases (run record Metal-only ECO). The ECO route rows are the flow's report
 of the routed fix, and the sign-off rows the ECO configurations' sign-off on
-the same views, run without a record row; their area is the sign-off's cell
-area, which the fix does not change.
+the same views, run without a record row; the release 1.6 rows are the ECO
+configurations in the release run. Their area is the sign-off's cell area,
+which the fix does not change.
