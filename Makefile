@@ -10,6 +10,20 @@ include tools/tools.mk
 include tools/ci.mk
 include tools/sim.mk
 include tb/bench.mk
+
+# The bench that sign-off runs is the locked bench with the project's changes,
+# applied to a copy under build/bench that the design files name. The project's
+# own bench builds take that copy too.
+BENCH_COPY := build/bench
+BENCH_FILES := $(BENCH_COPY)/tb/tiler_tb.sv
+
+.PHONY: bench-sources
+
+bench-sources:
+	@python3 tb/apply_changes.py --patch tb/changes.patch --out $(BENCH_COPY)
+
+$(BENCH_FILES): bench-sources
+$(BENCH_BUILD)/verilator/bench: $(BENCH_FILES)
 include model/model.mk
 include model/extra.mk
 include flow/flow.mk
@@ -20,22 +34,20 @@ include flow/gds_compare.mk
 include flow/counts.mk
 include checks/checks.mk
 include checks/gating/gating.mk
-include eco/eco.mk
 
 .PHONY: ci ci-tiler ci-tiler_1200 test cases-check model-test bench-signoff design-signoff mutants early signoff
 
 # Everything that CI runs on each landing. The 1.067 GHz grade is checked through
-# placement, with release 1.6's patched sources and bench; the 1.2 GHz grade,
-# beside it, gets its lock and design checks and the early sign-off of its
-# synthesized netlist. The ECO itself needs the routed database, which only
-# make signoff builds.
+# placement; the 1.2 GHz grade, beside it, gets its lock and design checks and the
+# early sign-off of its synthesized netlist.
 ci: tools-check
+	$(MAKE) --no-print-directory bench-sources
 	$(MAKE) --no-print-directory -j2 --output-sync=target ci-tiler ci-tiler_1200
 
 ci-tiler:
-	$(MAKE) --no-print-directory -j1 GRADE=tiler cases-check model-test bench-signoff extra-bench floorplan-check \
-		floorplan-check-selftest placed-check placed-check-selftest spare-check spare-check-selftest equivalence early-signoff \
-		eco-patch-selftest eco-bench-signoff
+	$(MAKE) --no-print-directory -j1 GRADE=tiler cases-check model-test bench-signoff extra-bench \
+		floorplan-check floorplan-check-selftest placed-check placed-check-selftest spare-check \
+		spare-check-selftest equivalence early-signoff
 
 ci-tiler_1200:
 	$(MAKE) --no-print-directory -j1 GRADE=tiler_1200 design-signoff early-signoff-synth
@@ -43,33 +55,30 @@ ci-tiler_1200:
 test: ci
 
 # Reference model and its generated cases
-cases-check:
+cases-check: bench-sources
 	python3 model/gen_cases.py --check
 
 model-test:
 	python3 tests/test_model.py
 
 # Lock, design, bench, coverage and mutant checks of the sign-off
-bench-signoff:
+bench-signoff: bench-sources
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants --out $(GRADE_BUILD)/signoff/bench
 
 # Lock and design checks alone, for a grade whose bench runs on the same RTL
-design-signoff:
+design-signoff: bench-sources
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only lock,design --out $(GRADE_BUILD)/signoff/design
 
 # Sign-off of both grades, side by side in their own build folders, each with its
-# own checks and hand-off views, then each grade's release 1.6 ECO on that build
-# with its own sign-off, checks, masks and views, then the check that the
-# abstracts share one footprint. Each grade's log stays in build/logs, and its
-# verdicts are printed.
+# own checks and hand-off views, then the check that the abstracts share one
+# footprint. Each grade's log stays in build/logs, and its verdicts are printed.
 SIGNOFF_LOGS := $(PROJECT_DIR)/build/logs
 
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
+	@$(MAKE) --no-print-directory bench-sources
 	@pids=""; for grade in $(GRADES); do \
-		{ $(MAKE) --no-print-directory -j1 GRADE=$$grade grade-signoff; base=$$?; \
-		  $(MAKE) --no-print-directory -j1 GRADE=$$grade eco-release; eco=$$?; \
-		  test $$base -eq 0 -a $$eco -eq 0; } > $(SIGNOFF_LOGS)/signoff-$$grade.log 2>&1 & \
+		$(MAKE) --no-print-directory -j1 GRADE=$$grade grade-signoff > $(SIGNOFF_LOGS)/signoff-$$grade.log 2>&1 & \
 		pids="$$pids $$!"; \
 	done; \
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; \

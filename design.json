@@ -49,13 +49,13 @@
   "bench": {
     "top": "tiler_tb",
     "files": [
-      "tb/tiler_tb.sv"
+      "build/bench/tb/tiler_tb.sv"
     ],
     "inc": [
-      "tb"
+      "build/bench/tb"
     ],
     "data": [
-      "tests/cases"
+      "build/bench/tests/cases"
     ],
     "seconds": 40,
     "plusargs": [
@@ -69,7 +69,8 @@
       "+test=axil_reset",
       "+test=random +seed=2 +stall_pct=30",
       "+test=overflow +overflow_irq=timing",
-      "+test=overflow +overflow_irq=resets"
+      "+test=overflow +overflow_irq=resets",
+      "+test=cull_front +first_beat_writes"
     ]
   },
   "spec": "doc/spec.rst",

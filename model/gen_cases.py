@@ -611,9 +611,97 @@ def case_random():
     return case
 
 
+def case_cull_front():
+    rng = random.Random(16)
+    case = Case("cull_front")
+    positive = (point(100, 100), point(300, 100), point(100, 300))
+    negative = (point(100, 100), point(100, 300), point(300, 100))
+    zero_area = [
+        (point(400, 400), point(500, 500), point(600, 600)),
+        (point(450, 50), point(450, 50), point(520, 80)),
+    ]
+    off_target = [
+        (point(-300, -300), point(-100, -300), point(-300, -100)),
+        (point(-300, -300), point(-300, -100), point(-100, -300)),
+    ]
+    outside = (point(3072, 10), point(0, 10), point(0, 40))
+    mixed = [random_triangle(rng, 96, 0, 1100, winding=rng.randrange(2) == 1) for _ in range(24)]
+    traffic = [random_triangle(rng, 100, winding=rng.randrange(2) == 1) for _ in range(150)]
+    back_and_front = tiler.CTRL_CULL_BACK | tiler.CTRL_CULL_FRONT
+
+    # A core reset clears the L2 image, so the resets come first and every later pass is compared
+    case.label("core reset in mid-pass with CULL_FRONT set, and the next pass")
+    case.configure(tiler.CTRL_ENABLE | tiler.CTRL_CULL_FRONT, FULL_TARGET, 0x02600000, 128)
+    for vertices in traffic:
+        case.triangle(vertices)
+    case.command("CORE_RESET")
+    case.read(tiler.CTRL, tiler.CULL_COUNT, tiler.TRI_COUNT)
+    for vertices in traffic[:40]:
+        case.triangle(vertices)
+    case.finish_pass()
+
+    case.label("register-slave reset while the beats of a pass with CULL_FRONT stream")
+    case.configure(tiler.CTRL_ENABLE | tiler.CTRL_CULL_FRONT | tiler.CTRL_FRONT_CCW, FULL_TARGET, 0x02700000, 128)
+    for vertices in traffic[40:100]:
+        case.triangle(vertices)
+    case.command("AXIL_RESET_STREAMING")
+    case.read(tiler.CTRL, tiler.TARGET, tiler.LIST_BASE)
+    case.write(tiler.CTRL, tiler.CTRL_ENABLE)
+    case.read(tiler.CTRL)
+    for vertices in traffic[100:]:
+        case.triangle(vertices)
+    case.finish_pass()
+
+    case.label("next pass with CTRL as the register-slave reset and the ENABLE write left it")
+    case.write(tiler.TARGET, FULL_TARGET)
+    case.write(tiler.LIST_BASE, 0x02800000)
+    case.write(tiler.POOL_BLOCKS, 128)
+    for vertices in mixed:
+        case.triangle(vertices)
+    case.finish_pass()
+
+    case.label("CULL_FRONT alone and with CULL_BACK, for each FRONT_CCW")
+    list_base = 0x02000000
+    for culling in (tiler.CTRL_CULL_FRONT, back_and_front):
+        for winding in (0, tiler.CTRL_FRONT_CCW):
+            case.configure(tiler.CTRL_ENABLE | culling | winding, FULL_TARGET, list_base, 64)
+            case.read(tiler.CTRL)
+            for vertices in zero_area + off_target + [positive, negative, outside] + mixed:
+                case.triangle(vertices)
+            case.finish_pass()
+            list_base += 0x00100000
+
+    case.label("CULL_FRONT written during a pass takes effect at the next pass")
+    case.configure(tiler.CTRL_ENABLE | tiler.CTRL_FRONT_CCW, FULL_TARGET, 0x02400000, 64)
+    for vertices in mixed[:12]:
+        case.triangle(vertices)
+    case.write(tiler.CTRL, tiler.CTRL_ENABLE | tiler.CTRL_FRONT_CCW | tiler.CTRL_CULL_FRONT)
+    case.read(tiler.CTRL)
+    for vertices in mixed[12:]:
+        case.triangle(vertices)
+    case.finish_pass()
+    case.write(tiler.LIST_BASE, 0x02500000)
+    for vertices in mixed[:12]:
+        case.triangle(vertices)
+    case.write(tiler.CTRL, tiler.CTRL_ENABLE | tiler.CTRL_FRONT_CCW)
+    case.read(tiler.CTRL)
+    for vertices in mixed[12:]:
+        case.triangle(vertices)
+    case.finish_pass()
+
+    case.label("CULL_FRONT alone, byte strobes and read-back")
+    case.write(tiler.CTRL, tiler.CTRL_CULL_FRONT)
+    case.read(tiler.CTRL)
+    case.write_strobe(tiler.CTRL, 0, 0xE)
+    case.read(tiler.CTRL)
+    case.write_strobe(tiler.CTRL, 0xFFFFFF00 | tiler.CTRL_FRONT_CCW, 0x1)
+    case.read(tiler.CTRL)
+    return case
+
+
 CASES = [
     case_workload, case_lists, case_geometry, case_overflow, case_passes,
-    case_registers, case_core_reset, case_axil_reset, case_random,
+    case_registers, case_core_reset, case_axil_reset, case_random, case_cull_front,
 ]
 
 

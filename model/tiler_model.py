@@ -27,6 +27,7 @@ CTRL_ENABLE = 0x1
 CTRL_CULL_BACK = 0x2
 CTRL_FRONT_CCW = 0x4
 CTRL_IRQ_ENABLE = 0x8
+CTRL_CULL_FRONT = 0x20
 
 STATUS_PASS_DONE = 0x1
 STATUS_OVERFLOW = 0x2
@@ -39,7 +40,7 @@ STATUS_INIT = 0x200
 COMMAND_CLEAR_COUNTERS = 0x1
 
 CONFIG_MASKS = {
-    CTRL: 0x0000000F,
+    CTRL: 0x0000002F,
     TARGET: 0x0FFF0FFF,
     LIST_BASE: 0xFFFFFFE0,
     POOL_BLOCKS: 0x000FFFFF,
@@ -131,7 +132,7 @@ class Setup:
         self.bin_range = bin_range
 
 
-def setup_triangle(vertices, cull_back, front_ccw, width, height):
+def setup_triangle(vertices, cull_back, front_ccw, width, height, cull_front=False):
     for x, y in vertices:
         if not (GUARD_LOW <= x < GUARD_HIGH and GUARD_LOW <= y < GUARD_HIGH):
             return Setup("error", "guard band")
@@ -143,6 +144,8 @@ def setup_triangle(vertices, cull_back, front_ccw, width, height):
     front = (area > 0) == bool(front_ccw)
     if cull_back and not front:
         return Setup("culled", "back face")
+    if cull_front and front:
+        return Setup("culled", "front face")
     if area < 0:
         vertices = (vertices[0], vertices[2], vertices[1])
 
@@ -249,7 +252,7 @@ class Statistics:
     def __init__(self):
         for name in self.NAMES:
             setattr(self, name, 0)
-        self.culled_by = {"zero area": 0, "back face": 0, "off target": 0}
+        self.culled_by = {"zero area": 0, "back face": 0, "front face": 0, "off target": 0}
         self.evictions = [0] * BANKS
         self.pool_used = [0] * BANKS
 
@@ -265,6 +268,7 @@ class Pass:
     def __init__(self, model, config):
         self.model = model
         self.cull_back = bool(config[CTRL] & CTRL_CULL_BACK)
+        self.cull_front = bool(config[CTRL] & CTRL_CULL_FRONT)
         self.front_ccw = bool(config[CTRL] & CTRL_FRONT_CCW)
         self.width = config[TARGET] & 0xFFF
         self.height = (config[TARGET] >> 16) & 0xFFF
@@ -279,7 +283,7 @@ class Pass:
     # Triangle
     def triangle(self, vertices, primitive):
         model = self.model
-        setup = setup_triangle(vertices, self.cull_back, self.front_ccw, self.width, self.height)
+        setup = setup_triangle(vertices, self.cull_back, self.front_ccw, self.width, self.height, self.cull_front)
         if setup.kind == "error":
             model.count(ERROR_COUNT)
             model.sticky |= STATUS_INPUT_ERROR
@@ -538,7 +542,7 @@ class TilerModel:
             self.wait_pass()
         elif name == "CORE_RESET" and not arguments:
             self.core_reset()
-        elif name == "AXIL_RESET" and not arguments:
+        elif name in ("AXIL_RESET", "AXIL_RESET_STREAMING") and not arguments:
             self.axil_reset()
         elif name == "BRESP_ERROR" and not arguments:
             self.bresp_error()

@@ -36,6 +36,7 @@ module axil_regs #(
   // Configuration
   output logic        config_enable,
   output logic        config_cull_back,
+  output logic        config_cull_front,
   output logic        config_front_ccw,
   output logic [11:0] config_width,
   output logic [11:0] config_height,
@@ -179,6 +180,7 @@ module axil_regs #(
     if (!axil_rst_n) begin
       config_enable        <= 1'b0;
       config_cull_back     <= 1'b0;
+      config_cull_front    <= 1'b0;
       config_front_ccw     <= 1'b0;
       irq_enable           <= 1'b0;
       irq_overflow         <= 1'b0;
@@ -195,6 +197,7 @@ module axil_regs #(
         config_front_ccw <= write_data[2];
         irq_enable       <= write_data[3];
         irq_overflow     <= write_data[4];
+        config_cull_front <= write_data[5];
       end
       if (write_target) begin
         config_width  <= (config_width & ~byte_mask[11:0]) | (write_data[11:0] & byte_mask[11:0]);
@@ -323,7 +326,7 @@ module axil_regs #(
     read_value = '0;
     case (read_address)
       ID_ADDRESS[11:2]:          read_value = ID_VALUE;
-      CTRL_ADDRESS[11:2]:        read_value = {27'd0, irq_overflow, irq_enable, config_front_ccw, config_cull_back, config_enable};
+      CTRL_ADDRESS[11:2]:        read_value = {26'd0, config_cull_front, irq_overflow, irq_enable, config_front_ccw, config_cull_back, config_enable};
       STATUS_ADDRESS[11:2]:      read_value = {22'd0, init_busy, busy, 4'd0, sticky};
       TARGET_ADDRESS[11:2]:      read_value = {4'd0, config_height, 4'd0, config_width};
       LIST_BASE_ADDRESS[11:2]:   read_value = {config_list_base, 5'd0};

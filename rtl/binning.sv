@@ -13,6 +13,7 @@ module binning #(
 
   input  logic            config_enable,
   input  logic            config_cull_back,
+  input  logic            config_cull_front,
   input  logic            config_front_ccw,
   input  logic [11:0]     config_width,
   input  logic [11:0]     config_height,
@@ -85,6 +86,7 @@ module binning #(
     .in_data           (release_data),
     .sample_config     (pass_first),
     .config_cull_back  (config_cull_back),
+    .config_cull_front (config_cull_front),
     .config_front_ccw  (config_front_ccw),
     .config_width      (config_width),
     .config_height     (config_height),

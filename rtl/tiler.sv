@@ -110,6 +110,7 @@ module tiler #(
   // Configuration
   logic             config_enable;
   logic             config_cull_back;
+  logic             config_cull_front;
   logic             config_front_ccw;
   logic [11:0]      config_width;
   logic [11:0]      config_height;
@@ -127,6 +128,7 @@ module tiler #(
     .tri_ready         (tri_ready_ungated),
     .config_enable     (config_enable),
     .config_cull_back  (config_cull_back),
+    .config_cull_front (config_cull_front),
     .config_front_ccw  (config_front_ccw),
     .config_width      (config_width),
     .config_height     (config_height),
@@ -210,6 +212,7 @@ module tiler #(
     .irq                (irq),
     .config_enable      (config_enable),
     .config_cull_back   (config_cull_back),
+    .config_cull_front  (config_cull_front),
     .config_front_ccw   (config_front_ccw),
     .config_width       (config_width),
     .config_height      (config_height),

@@ -21,6 +21,7 @@ module tri_setup (
 
   input  logic                sample_config,
   input  logic                config_cull_back,
+  input  logic                config_cull_front,
   input  logic                config_front_ccw,
   input  logic [11:0]         config_width,
   input  logic [11:0]         config_height,
@@ -49,6 +50,7 @@ module tri_setup (
   // Pass configuration
   // A render target of width 0 has no bins, so its last bin is -1.
   logic              pass_cull_back;
+  logic              pass_cull_front;
   logic              pass_front_ccw;
   logic signed [6:0] pass_bin_x_last;
   logic signed [6:0] pass_bin_y_last;
@@ -76,6 +78,7 @@ module tri_setup (
 
   always_ff @(posedge config_clk) begin
     pass_cull_back  <= config_cull_back;
+    pass_cull_front <= config_cull_front;
     pass_front_ccw  <= config_front_ccw;
     pass_bin_x_last <= last_bin(config_width);
     pass_bin_y_last <= last_bin(config_height);
@@ -379,7 +382,8 @@ module tri_setup (
   assign zero_area     = (stage4_area == 34'sd0);
   assign negative_area = stage4_area[33];
   assign front_facing  = (negative_area != pass_front_ccw);
-  assign culled        = zero_area || (pass_cull_back && !front_facing) || stage4_off_target;
+  assign culled        = zero_area || (pass_cull_back && !front_facing) || (pass_cull_front && front_facing)
+                         || stage4_off_target;
   assign keep          = stage4_marker || (!stage4_error && !culled);
 
   // Normalizing swaps vertices 1 and 2. The new edges are the old ones

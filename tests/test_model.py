@@ -310,6 +310,22 @@ class Registers(unittest.TestCase):
         self.assertIn(0x80000, model.image)
         self.assertNotIn(0x90000, model.image)
 
+    def test_front_face_culling(self):
+        positive = (point(100, 100), point(300, 100), point(100, 300))
+        negative = (positive[0], positive[2], positive[1])
+        zero_area = (point(100, 100), point(200, 200), point(300, 300))
+        front = tiler.CTRL_CULL_FRONT
+        both = tiler.CTRL_CULL_FRONT | tiler.CTRL_CULL_BACK
+        ccw = tiler.CTRL_FRONT_CCW
+        for culling, kept in ((front, [positive]), (front | ccw, [negative]), (both, []), (both | ccw, [])):
+            model = start(0xA0000, 0, ctrl=tiler.CTRL_ENABLE | culling)
+            for primitive, vertices in enumerate((positive, negative, zero_area)):
+                setup = send(model, vertices, primitive)
+                self.assertEqual(setup.kind == "binned", vertices in kept)
+            finish(model)
+            self.assertEqual(model.axil_read(tiler.CULL_COUNT), 3 - len(kept))
+            self.assertEqual(model.axil_read(tiler.CTRL), tiler.CTRL_ENABLE | culling)
+
     def test_unrunnable_sequences(self):
         model = tiler.TilerModel()
         with self.assertRaises(tiler.ModelError):
