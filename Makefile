@@ -56,7 +56,7 @@ test: ci
 
 # Reference model and its generated cases
 cases-check: bench-sources
-	python3 model/gen_cases.py --check
+	python3 model/gen_cases.py --check --against $(BENCH_COPY)/tests/cases
 
 model-test:
 	python3 tests/test_model.py

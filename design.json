@@ -70,7 +70,7 @@
       "+test=random +seed=2 +stall_pct=30",
       "+test=overflow +overflow_irq=timing",
       "+test=overflow +overflow_irq=resets",
-      "+test=cull_front +first_beat_writes"
+      "+test=cull_front,pool_wrap +first_beat_writes"
     ]
   },
   "spec": "doc/spec.rst",

@@ -699,9 +699,97 @@ def case_cull_front():
     return case
 
 
+def zero_at(block):
+    """LIST_BASE that puts block index block at byte address 0."""
+    return (1 << 32) - tiler.BLOCK_BYTES * block
+
+
+def case_pool_wrap():
+    case = Case("pool_wrap")
+    bank0_others = [(bx, by) for by in range(0, 32, 2) for bx in range(0, 32, 2)][1:33]
+    bank1_others = [(bx, by) for by in range(0, 32, 2) for bx in range(1, 32, 2)][2:34]
+    bank3_others = [(bx, by) for by in range(1, 32, 2) for bx in range(1, 32, 2)][:32]
+
+    def dots(bx, by, count):
+        for shift in range(count):
+            case.triangle(dot(bx, by, shift))
+
+    def start(list_base, pool_blocks):
+        case.write(tiler.COMMAND, tiler.COMMAND_CLEAR_COUNTERS)
+        case.configure(tiler.CTRL_ENABLE, FULL_TARGET, list_base, pool_blocks)
+
+    def finish():
+        case.finish_pass()
+        case.write(tiler.STATUS, tiler.STATUS_OVERFLOW)
+
+    # Every pass writes its 1024 head blocks from LIST_BASE up and most write
+    # blocks next to address 0, so a later pass overwrites much of an earlier
+    # one. The passes near the top of the address space therefore go from the
+    # lowest LIST_BASE up, and each keeps its link past the zero block in the
+    # head block of a low bin, below the head blocks of every later pass. The
+    # passes without such a link show the early overflow in their counters.
+    # LIST_BASE 0 comes last, since its head blocks lie at the bottom.
+    case.label("bank 3's first block at 0 while bank 2 uses up its 16 blocks")
+    start(zero_at(1024 + 3 * 16), 16)
+    dots(0, 1, 120)
+    dots(1, 1, 10)
+    finish()
+
+    case.label("bank 2's last block at 0, so bank 2 overflows one block early")
+    start(zero_at(1024 + 2 * 4 + 3), 4)
+    dots(0, 1, 30)
+    finish()
+
+    case.label("the block after the pool at 0 while bank 3 uses up its blocks")
+    start(zero_at(1024 + 4 * 2), 2)
+    dots(1, 1, 25)
+    finish()
+
+    case.label("bank 1's second block at 0, passed over by a patch after an eviction")
+    start(zero_at(1024 + 4 + 1), 4)
+    dots(3, 0, 7)
+    dots(1, 0, 1)
+    for bx, by in bank1_others:
+        case.triangle(dot(bx, by))
+    dots(1, 0, 20)
+    finish()
+
+    case.label("bank 1's only block at 0")
+    start(zero_at(1024 + 1), 1)
+    dots(1, 0, 9)
+    dots(0, 0, 8)
+    finish()
+
+    case.label("bank 0's first block at 0, ten entries in bin 0")
+    start(0xFFFF8000, 16)
+    vertices = ((148, 148), (192, 156), (160, 194))
+    for index in range(10):
+        case.triangle(vertices, primitive=0x100 + index)
+    finish()
+
+    case.label("bin 1023's head block at 0, just below the pool")
+    start(zero_at(1023), 4)
+    dots(0, 0, 8)
+    dots(31, 31, 1)
+    for bx, by in bank3_others:
+        case.triangle(dot(bx, by))
+    dots(31, 31, 8)
+    finish()
+
+    case.label("LIST_BASE 0, bin 0's head block at 0 and patched")
+    start(0, 4)
+    dots(0, 0, 1)
+    for bx, by in bank0_others:
+        case.triangle(dot(bx, by))
+    dots(0, 0, 8)
+    finish()
+    return case
+
+
 CASES = [
     case_workload, case_lists, case_geometry, case_overflow, case_passes,
     case_registers, case_core_reset, case_axil_reset, case_random, case_cull_front,
+    case_pool_wrap,
 ]
 
 
@@ -751,21 +839,25 @@ def report(case, model):
              blocks, statistics.patches, "/".join(str(count) for count in statistics.evictions)))
 
 
-def check(lanes):
+def check(lanes, against):
+    shown = os.path.relpath(against, ROOT) if os.path.abspath(against).startswith(ROOT + os.sep) else against
+    if not os.path.isdir(against):
+        print("no folder %s to compare with" % shown)
+        return 1
     with tempfile.TemporaryDirectory() as folder:
         written = write_cases(folder, lanes)
         fresh = sorted(os.path.basename(path) for path in written)
-        committed = sorted(name for name in os.listdir(CASE_FOLDER)
+        committed = sorted(name for name in os.listdir(against)
                            if name.endswith((".case", ".exp")))
         problems = []
         for name in sorted(set(fresh) | set(committed)):
             if name not in committed:
-                problems.append("missing: tests/cases/%s" % name)
+                problems.append("missing: %s/%s" % (shown, name))
             elif name not in fresh:
-                problems.append("not generated: tests/cases/%s" % name)
-            elif not filecmp.cmp(os.path.join(folder, name), os.path.join(CASE_FOLDER, name),
+                problems.append("not generated: %s/%s" % (shown, name))
+            elif not filecmp.cmp(os.path.join(folder, name), os.path.join(against, name),
                                  shallow=False):
-                problems.append("differs: tests/cases/%s" % name)
+                problems.append("differs: %s/%s" % (shown, name))
     for problem in problems:
         print(problem)
     print("%d files compared, %d problems" % (len(fresh), len(problems)))
@@ -777,10 +869,12 @@ def main():
     parser.add_argument("--lanes", type=int, default=4, choices=tiler.LANE_CHOICES)
     parser.add_argument("--check", action="store_true",
                         help="regenerate into a temporary folder and compare with tests/cases")
+    parser.add_argument("--against", default=CASE_FOLDER,
+                        help="folder that --check compares with (default tests/cases)")
     parser.add_argument("--output", default=CASE_FOLDER, help="folder to write (default tests/cases)")
     arguments = parser.parse_args()
     if arguments.check:
-        return check(arguments.lanes)
+        return check(arguments.lanes, arguments.against)
     write_cases(arguments.output, arguments.lanes, verbose=True)
     return 0
 

@@ -217,23 +217,41 @@ class Slot:
         self.entries = []
 
 
+def block_address(list_base, block):
+    return (list_base + BLOCK_BYTES * (block & TAIL_MASK)) & MASK32
+
+
 class Bank:
-    def __init__(self, index, pool_blocks):
+    def __init__(self, index, pool_blocks, list_base=0):
         self.index = index
         self.slots = [None] * SLOTS
         self.owned = {}
         self.pointer = 0
         self.pool_first = POOL_START + index * pool_blocks
         self.pool_blocks = pool_blocks
+        self.list_base = list_base
+        self.position = 0
         self.allocated = 0
 
+    def pool_block(self, position):
+        return (self.pool_first + position) & TAIL_MASK
+
+    # A link of zero ends a list, so the pool block at byte address 0 is never
+    # handed out and its bank has one block fewer.
+    def next_position(self):
+        position = self.position
+        if position < self.pool_blocks and block_address(self.list_base, self.pool_block(position)) == 0:
+            position += 1
+        return position
+
     def pool_used_up(self):
-        return self.allocated >= self.pool_blocks
+        return self.next_position() >= self.pool_blocks
 
     def allocate(self):
-        block = (self.pool_first + self.allocated) & TAIL_MASK
+        position = self.next_position()
+        self.position = position + 1
         self.allocated += 1
-        return block
+        return self.pool_block(position)
 
 
 class BinState:
@@ -274,11 +292,11 @@ class Pass:
         self.height = (config[TARGET] >> 16) & 0xFFF
         self.list_base = config[LIST_BASE] & CONFIG_MASKS[LIST_BASE]
         self.pool_blocks = config[POOL_BLOCKS] & CONFIG_MASKS[POOL_BLOCKS]
-        self.banks = [Bank(index, self.pool_blocks) for index in range(BANKS)]
+        self.banks = [Bank(index, self.pool_blocks, self.list_base) for index in range(BANKS)]
         self.bins = [BinState() for _ in range(GRID_BINS * GRID_BINS)]
 
     def address(self, block):
-        return (self.list_base + BLOCK_BYTES * (block & TAIL_MASK)) & MASK32
+        return block_address(self.list_base, block)
 
     # Triangle
     def triangle(self, vertices, primitive):

@@ -153,6 +153,156 @@ class OverflowDrop(unittest.TestCase):
         self.assertEqual(model.axil_read(tiler.DROP_COUNT), 2)
 
 
+def zero_at(block_index):
+    """LIST_BASE that puts block block_index at byte address 0."""
+    return (1 << 32) - 32 * block_index
+
+
+def moved(image, offset):
+    """The image of the same pass with LIST_BASE lower by offset, moved back up."""
+    result = {}
+    for address, word in image.items():
+        if address & 0x1C == 0x1C and word:
+            word = (word + offset) & tiler.MASK32
+        result[(address + offset) & tiler.MASK32] = word
+    return result
+
+
+def run_pass(list_base, pool_blocks, traffic):
+    model = start(list_base, pool_blocks)
+    for primitive, (bx, by) in enumerate(traffic, 1):
+        send(model, dot(bx, by), primitive)
+    finish(model)
+    return model
+
+
+class PoolBlockAtZero(unittest.TestCase):
+    def assertChain(self, model, head, blocks, entries):
+        """Walk a list from head through links, where block n holds entries[n] entries numbered on from 1."""
+        address = head
+        primitive = 1
+        for index, count in enumerate(entries):
+            link = blocks[index] if index < len(blocks) else 0
+            words = [0x80000000 | (primitive + k) for k in range(count)] + [0] * (7 - count) + [link]
+            self.assertEqual(block(model, address), words, "block at %08x" % address)
+            primitive += count
+            address = link
+
+    def assertNothingAtZero(self, model):
+        for word in range(8):
+            self.assertNotIn(4 * word, model.image)
+
+    def test_worked_example(self):
+        vertices = ((148, 148), (192, 156), (160, 194))
+        self.assertEqual(tiler.encode_beat(vertices, 0x100), 0x0000400018400A0004E0030001280094)
+        model = start(0xFFFF8000, 16)
+        for k in range(10):
+            send(model, vertices, 0x100 + k)
+        finish(model)
+
+        self.assertEqual(block(model, 0xFFFF8000), [0x80000100 + k for k in range(7)] + [0x00000020])
+        self.assertEqual(block(model, 0x00000020), [0x80000107, 0x80000108, 0x80000109, 0, 0, 0, 0, 0])
+        self.assertNothingAtZero(model)
+        self.assertEqual(len(model.image), 1025 * 8)
+        self.assertEqual(model.axil_read(tiler.ENTRY_COUNT), 10)
+        self.assertEqual(model.axil_read(tiler.DROP_COUNT), 0)
+
+    def test_middle_of_bank(self):
+        base = zero_at(1025)
+        model = run_pass(base, 4, [(0, 0)] * 30)
+        self.assertChain(model, base, [0xFFFFFFE0, 0x20, 0x40], [7, 7, 7, 6])
+        self.assertNothingAtZero(model)
+        self.assertEqual(model.axil_read(tiler.ENTRY_COUNT), 27)
+        self.assertEqual(model.axil_read(tiler.DROP_COUNT), 3)
+        self.assertEqual(model.statistics.pool_used, [3, 0, 0, 0])
+
+    def test_last_block_of_bank(self):
+        base = zero_at(1024 + 2 * 4 + 3)
+        model = run_pass(base, 4, [(0, 1)] * 30)
+        head = (base + 32 * 32) & tiler.MASK32
+        first = (base + 32 * 1032) & tiler.MASK32
+        self.assertEqual(first, 0xFFFFFFA0)
+        self.assertChain(model, head, [first, first + 32, first + 64], [7, 7, 7, 6])
+        self.assertNothingAtZero(model)
+        self.assertEqual(model.axil_read(tiler.ENTRY_COUNT), 27)
+        self.assertEqual(model.axil_read(tiler.DROP_COUNT), 3)
+
+    def test_first_block_of_next_bank(self):
+        # Bank b - 1 uses up all its blocks, the last one just below address 0,
+        # and bank b starts one block later.
+        before = [(0, 0), (1, 0), (0, 1)]
+        own = [(1, 0), (0, 1), (1, 1)]
+        for bank in (1, 2, 3):
+            with self.subTest(bank=bank):
+                base = zero_at(1024 + 2 * bank)
+                traffic = [before[bank - 1]] * 25 + [own[bank - 1]] * 20
+                model = run_pass(base, 2, traffic)
+                bin_before = 32 * before[bank - 1][1] + before[bank - 1][0]
+                bin_own = 32 * own[bank - 1][1] + own[bank - 1][0]
+                last_before = (base + 32 * (1024 + 2 * bank - 1)) & tiler.MASK32
+                self.assertEqual(last_before, 0xFFFFFFE0)
+                self.assertChain(model, (base + 32 * bin_before) & tiler.MASK32,
+                                 [0xFFFFFFC0, 0xFFFFFFE0], [7, 7, 6])
+                own_head = block(model, (base + 32 * bin_own) & tiler.MASK32)
+                self.assertEqual(own_head, [0x8000001A + k for k in range(7)] + [0x20])
+                self.assertEqual(block(model, 0x20), [0x80000021 + k for k in range(6)] + [0, 0])
+                self.assertNothingAtZero(model)
+                self.assertEqual(model.axil_read(tiler.ENTRY_COUNT), 20 + 13)
+                self.assertEqual(model.axil_read(tiler.DROP_COUNT), 5 + 7)
+
+    def test_only_block_at_zero(self):
+        base = zero_at(1024 + 3)
+        traffic = [(1, 1)] * 9 + [(0, 0)] * 8
+        model = run_pass(base, 1, traffic)
+        self.assertEqual(block(model, (base + 32 * 33) & tiler.MASK32),
+                         [0x80000001 + k for k in range(6)] + [0, 0])
+        self.assertEqual(block(model, base), [0x8000000A + k for k in range(7)] + [0xFFFFFFA0])
+        self.assertEqual(block(model, 0xFFFFFFA0), [0x80000011, 0, 0, 0, 0, 0, 0, 0])
+        self.assertNothingAtZero(model)
+        self.assertEqual(model.axil_read(tiler.ENTRY_COUNT), 14)
+        self.assertEqual(model.axil_read(tiler.DROP_COUNT), 3)
+        self.assertEqual(model.axil_read(tiler.STATUS), tiler.STATUS_OVERFLOW)
+
+    def test_block_after_pool(self):
+        # The block after bank 3's pool lies at 0 but is no pool block, so the image keeps its form.
+        base = zero_at(1024 + 4 * 4)
+        traffic = [(1, 1)] * 36 + [(0, 0)] * 9
+        model = run_pass(base, 4, traffic)
+        shifted = run_pass(base - 0x10000000, 4, traffic)
+        self.assertEqual(model.image, moved(shifted.image, 0x10000000))
+        self.assertEqual(model.axil_read(tiler.ENTRY_COUNT), 34 + 9)
+        self.assertEqual(block(model, 0xFFFFFFE0)[6:], [0, 0])
+        self.assertNothingAtZero(model)
+
+    def test_head_block_at_zero(self):
+        # Bin 0's head block at 0 is reached from LIST_BASE and never through a link.
+        traffic = [(0, 0)] + [(bx, by) for bx, by in BANK0_OTHERS] + [(0, 0)] * 8
+        model = run_pass(0, 4, traffic)
+        shifted = run_pass(0x10000000, 4, traffic)
+        self.assertEqual(moved(model.image, 0x10000000), shifted.image)
+        self.assertEqual(block(model, 0), [0x80000001, 0, 0, 0, 0, 0, 0, 0x8000])
+        self.assertEqual(model.statistics.patches, 1)
+
+    def test_patch_past_zero_block(self):
+        base = zero_at(1024)
+        traffic = [(0, 0)] + [(bx, by) for bx, by in BANK0_OTHERS] + [(0, 0)]
+        model = run_pass(base, 2, traffic)
+        self.assertEqual(block(model, base), [0x80000001, 0, 0, 0, 0, 0, 0, 0x20])
+        self.assertEqual(block(model, 0x20), [0x80000022, 0, 0, 0, 0, 0, 0, 0])
+        self.assertNothingAtZero(model)
+        self.assertEqual(model.statistics.patches, 1)
+
+    def test_cut_index(self):
+        # 1024 + 3 * 0xFFFFF + k passes 2^22 at k = 0xFFC03, so bank 3 then hands out low indices.
+        wrap = (1 << 22) - (1024 + 3 * 0xFFFFF)
+        bank = tiler.Bank(3, 0xFFFFF, zero_at(5))
+        bank.position = wrap + 4
+        self.assertEqual([bank.allocate(), bank.allocate()], [4, 6])
+        bank = tiler.Bank(3, 0xFFFFF, (zero_at(5) - 0x08000000) & tiler.MASK32)
+        bank.position = wrap + 4
+        self.assertEqual([bank.allocate(), bank.allocate()], [4, 5])
+
+
 class TopLeftRule(unittest.TestCase):
     def test_shared_vertical_edge(self):
         base = 0x40000
