@@ -76,12 +76,12 @@ set_false_path -hold -from $reset_inputs
 # flops and the gates are timed from the second flop's clock.
 
 # Reset release at the core's handshake gates
-# The second synchronizer stage rises at an edge at which every core handshake flop
-# still loads its reset value of 0, so each gate stays low for that cycle whatever
-# the release's arrival, and the release has two periods to reach the pins. The
-# testbench checks at the pins, which show these flops once the gates are open,
-# that they are low in that cycle.
-set release_start [get_cells u_core_reset.stage2*]
+# The second stages of both synchronizer chains rise at an edge at which every core
+# handshake flop still loads its reset value of 0, so each gate stays low for that
+# cycle whatever the release's arrival, and the release has two periods to reach the
+# pins. The testbench checks at the pins, which show these flops once the gates are
+# open, that they are low in that cycle.
+set release_start [get_cells {u_core_reset.stage2* u_core_reset.logic_stage2*}]
 set release_gates [get_pins {u_tri_ready_gate.u_cell/B u_m_axi_awvalid_gate.u_cell/B u_m_axi_wvalid_gate.u_cell/B u_m_axi_bready_gate.u_cell/B}]
 set_multicycle_path 2 -setup -from $release_start -through $release_gates
 set_multicycle_path 1 -hold -from $release_start -through $release_gates

@@ -9,6 +9,7 @@ module axil_regs #(
 ) (
   input  logic        axil_clk,
   input  logic        axil_rst_n,
+  input  logic        axil_gate_rst_n,
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -220,8 +221,9 @@ module axil_regs #(
 
   // Clear pulses on clk
   // A register-slave reset returns the toggles to zero, which would look like
-  // a clear to the core. The pulses are therefore masked from the first
-  // axil_clk edge of that reset, when the toggles change.
+  // a clear to the core. The pulses are therefore masked from the edge of that
+  // reset at which the toggles change, which is the same edge for both because
+  // the logic's reset leaves a flop only at an edge.
   logic       slave_active;
   logic [3:0] status_clear_seen;
   logic       counter_clear_seen;
@@ -306,11 +308,14 @@ module axil_regs #(
   end
 
   // Interrupt
+  // irq takes the gate's copy of the register-slave reset, so it falls at that
+  // reset's first axil_clk edge. The core's reset masks it as well, because the
+  // sticky bits clear only at the second clk edge of a core reset.
   always_ff @(posedge axil_clk) begin
-    if (!axil_rst_n) begin
+    if (!axil_gate_rst_n) begin
       irq <= 1'b0;
     end else begin
-      irq <= irq_enable && (sticky[0] || sticky[2] || (irq_overflow && sticky[1]));
+      irq <= irq_enable && rst_n && (sticky[0] || sticky[2] || (irq_overflow && sticky[1]));
     end
   end
 

@@ -57,21 +57,27 @@ module tiler #(
 );
 
   // Resets
+  // The gate copies fall with the pin and close the handshakes at once, and
+  // the logic copies reach every register at one edge.
+  logic core_gate_reset_n;
   logic core_reset_n;
+  logic axil_gate_reset_n;
   logic axil_reset_n;
 
   reset_sync u_core_reset (
-    .clk       (clk),
-    .rst_n_in  (rst_n),
-    .scan_mode (scan_mode),
-    .rst_n_out (core_reset_n)
+    .clk         (clk),
+    .rst_n_in    (rst_n),
+    .scan_mode   (scan_mode),
+    .rst_n_gate  (core_gate_reset_n),
+    .rst_n_logic (core_reset_n)
   );
 
   reset_sync u_axil_reset (
-    .clk       (axil_clk),
-    .rst_n_in  (axil_rst_n),
-    .scan_mode (scan_mode),
-    .rst_n_out (axil_reset_n)
+    .clk         (axil_clk),
+    .rst_n_in    (axil_rst_n),
+    .scan_mode   (scan_mode),
+    .rst_n_gate  (axil_gate_reset_n),
+    .rst_n_logic (axil_reset_n)
   );
 
   // Handshake flops ahead of the reset gating
@@ -189,6 +195,7 @@ module tiler #(
   ) u_regs (
     .axil_clk           (axil_clk),
     .axil_rst_n         (axil_reset_n),
+    .axil_gate_rst_n    (axil_gate_reset_n),
     .clk                (clk),
     .rst_n              (core_reset_n),
     .scan_en            (scan_en),
@@ -234,55 +241,55 @@ module tiler #(
   // same cycle as its reset pin and no transfer completes at that edge.
   reset_gate u_tri_ready_gate (
     .data    (tri_ready_ungated),
-    .reset_n (core_reset_n),
+    .reset_n (core_gate_reset_n),
     .gated   (tri_ready)
   );
 
   reset_gate u_m_axi_awvalid_gate (
     .data    (m_axi_awvalid_ungated),
-    .reset_n (core_reset_n),
+    .reset_n (core_gate_reset_n),
     .gated   (m_axi_awvalid)
   );
 
   reset_gate u_m_axi_wvalid_gate (
     .data    (m_axi_wvalid_ungated),
-    .reset_n (core_reset_n),
+    .reset_n (core_gate_reset_n),
     .gated   (m_axi_wvalid)
   );
 
   reset_gate u_m_axi_bready_gate (
     .data    (m_axi_bready_ungated),
-    .reset_n (core_reset_n),
+    .reset_n (core_gate_reset_n),
     .gated   (m_axi_bready)
   );
 
   reset_gate u_s_axil_awready_gate (
     .data    (s_axil_awready_ungated),
-    .reset_n (axil_reset_n),
+    .reset_n (axil_gate_reset_n),
     .gated   (s_axil_awready)
   );
 
   reset_gate u_s_axil_wready_gate (
     .data    (s_axil_wready_ungated),
-    .reset_n (axil_reset_n),
+    .reset_n (axil_gate_reset_n),
     .gated   (s_axil_wready)
   );
 
   reset_gate u_s_axil_bvalid_gate (
     .data    (s_axil_bvalid_ungated),
-    .reset_n (axil_reset_n),
+    .reset_n (axil_gate_reset_n),
     .gated   (s_axil_bvalid)
   );
 
   reset_gate u_s_axil_arready_gate (
     .data    (s_axil_arready_ungated),
-    .reset_n (axil_reset_n),
+    .reset_n (axil_gate_reset_n),
     .gated   (s_axil_arready)
   );
 
   reset_gate u_s_axil_rvalid_gate (
     .data    (s_axil_rvalid_ungated),
-    .reset_n (axil_reset_n),
+    .reset_n (axil_gate_reset_n),
     .gated   (s_axil_rvalid)
   );
 

@@ -33,13 +33,25 @@ reason = "registers are 32-bit words, so address bits 1:0 are ignored, and bit 1
 scheme = "reset"
 from = ["rst_n"]
 to = ["u_core_reset.stage1", "u_core_reset.stage2"]
-reason = "the core reset asserts asynchronously and is released through a two-flop synchronizer"
+reason = "the core reset asserts asynchronously and is released through a two-flop synchronizer, whose chain closes the handshake gates at once"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.logic_stage1", "u_core_reset.logic_stage2"]
+reason = "the core reset's second chain, whose last flop has no asynchronous clear, so the logic behind it sees the assertion at one clock edge"
 
 [[crossing]]
 scheme = "reset"
 from = ["axil_rst_n"]
 to = ["u_axil_reset.stage1", "u_axil_reset.stage2"]
-reason = "the register-slave reset asserts asynchronously and is released through a two-flop synchronizer"
+reason = "the register-slave reset asserts asynchronously and is released through a two-flop synchronizer, whose chain closes the handshake gates at once"
+
+[[crossing]]
+scheme = "reset"
+from = ["axil_rst_n"]
+to = ["u_axil_reset.logic_stage1", "u_axil_reset.logic_stage2"]
+reason = "the register-slave reset's second chain, whose last flop has no asynchronous clear, so the logic behind it sees the assertion at one clock edge"
 
 [[allow]]
 what = "latch"
