@@ -226,11 +226,12 @@ therefore keeps the remaining 0.78% (5.4 mV).
 Resets
 ======
 
-Both resets are active low, assert asynchronously and are released through a
-two-flop synchronizer in their own domain, so the top may release them at any
-point of a cycle. Each must stay low for at least four cycles of its own
-clock with that clock running (the Mures-TLR interface, section Resets at the
-ports). The reset pins are bounded by one core period inside the block.
+Both resets are active low, assert asynchronously and reach the logic through
+synchronizers in their own domain (the Mures-TLR specification, section
+Resets), so the top may assert and release them at any point of a cycle. Each
+must stay low for at least four cycles of its own clock with that clock
+running (the Mures-TLR interface, section Resets at the ports). The reset pins
+are bounded by one core period inside the block.
 
 Each handshake output is forced low through an AND gate as soon as its
 domain's reset asserts, so no transfer completes in the cycle where the reset
@@ -239,18 +240,20 @@ side. The geometry front end and the L2 port must therefore be reset with
 ``rst_n``, and the register master should be reset with ``axil_rst_n``.
 
 The release of ``rst_n`` reaches the handshake gates over two cycles. The
-second synchronizer stage rises at an edge at which every core handshake flop
-still loads its reset value, so the gates open one cycle before any of those
-flops can rise. The constraints time that path as a two-cycle path, and the
-testbench checks each release at the pins.
+second stages of both synchronizer chains rise at an edge at which every core
+handshake flop still loads its reset value, so the gates open one cycle before
+any of those flops can rise. The constraints time that path as a two-cycle
+path, and the testbench checks each release at the pins.
 
-At power-up both resets are asserted with both clocks running, and they may
-be released in either order. After ``rst_n`` is released the core initializes
-its state for 130 cycles (two synchronizer edges, then 128 cycles with
-``STATUS.INIT`` set). Software then programs the configuration and sets
-``CTRL.ENABLE``. Either reset may also be applied alone. A core reset discards
-the open pass. A register-slave reset lets the core finish its pass but
-clears ``CTRL.ENABLE``, which software must set again.
+At power-up both resets are asserted with both clocks running, and they may be
+released in either order. After ``rst_n`` is released the core initializes its
+state for 130 ``clk`` edges (two synchronizer edges, then 128 cycles of
+initialization, with ``STATUS.INIT`` set throughout), and ``tri_ready`` can
+rise at the next (the Mures-TLR interface, section Resets at the ports).
+Software then programs the configuration and sets ``CTRL.ENABLE``. Either
+reset may also be applied alone. A core reset discards the open pass. A
+register-slave reset lets the core finish its pass but clears ``CTRL.ENABLE``,
+which software must set again.
 
 
 Scan

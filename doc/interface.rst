@@ -127,10 +127,10 @@ allows, because each channel walks the write queue on its own. At most 32
 writes have had their address issued without a response handshake. The
 counter behind this limit, and the order in which writes are issued, are
 given in the Mures-TLR specification, section Write ordering.
-``m_axi_bready`` is 1 from the first ``clk`` cycle after the core reset ends,
-so a response is taken at the first edge where ``m_axi_bvalid`` is high. An
-error response is never retried, and it counts as answered for the end of a
-pass.
+``m_axi_bready`` is 1 from its rise after a core reset (section Resets at the
+ports), so a response is taken at the first edge where ``m_axi_bvalid`` is
+high. An error response is never retried, and it counts as answered for the
+end of a pass.
 
 There is no read channel, and the tiler never reads the L2.
 
@@ -200,6 +200,11 @@ Address  Name             Access  Reset        Reset by        Contents
 0x034    ``PASS_COUNT``   RO      0            ``rst_n``       passes completed
 =======  ===============  ======  ===========  ==============  ================================
 
+A bank never allocates a pool block at byte address 0, so for the values of
+``LIST_BASE`` near the top of the address space that the Mures-TLR
+specification, section Lists in L2, gives, one bank's pool has
+``POOL_BLOCKS`` - 1 blocks.
+
 The counters are 32 bits wide and wrap. Writing 1 to ``CLEAR_COUNTERS`` clears
 all six. Every event of a pass is counted no later than the cycle in which
 ``PASS_DONE`` is set. Writes to RO registers and RO bits are ignored, and
@@ -240,7 +245,9 @@ Bit    Name             Access  Meaning
 1      ``OVERFLOW``     W1C     an append was dropped because its bank's pool was used up
 2      ``BUS_ERROR``    W1C     a write got an error response
 3      ``INPUT_ERROR``  W1C     a triangle lay outside the guard band
-8      ``BUSY``         RO      a pass is open (first beat taken, not yet ended)
+8      ``BUSY``         RO      a pass is open. It rises at the edge after the pass's
+                                first beat is taken and falls at the ``clk`` edge at
+                                which ``PASS_DONE`` is set
 9      ``INIT``         RO      state initialization is running
 =====  ===============  ======  =======================================================
 
@@ -282,10 +289,12 @@ Resets at the ports
 
 Each reset is asserted asynchronously and must be held low for at least four
 cycles of its own clock, with that clock running. Each handshake output is
-ANDed at the top with its domain's synchronized reset, whose synchronizer
-flops clear asynchronously. The outputs therefore drop in the same cycle as
-the reset pin, and no transfer completes in the cycle where the reset
-arrives.
+ANDed at the top with the gate copy of its domain's reset, whose flops clear
+asynchronously. The outputs therefore drop in the same cycle as the reset pin,
+and no transfer completes in the cycle where the reset arrives. The table
+counts the edges of a reset from the pin's fall, so its first edge is the
+first edge of its own clock after the pin falls. The registers behind the
+reset take it at the second (the Mures-TLR specification, section Resets).
 
 ===========================  ==================================  ==================================
 Effect                       ``rst_n`` alone                     ``axil_rst_n`` alone
@@ -293,26 +302,39 @@ Effect                       ``rst_n`` alone                     ``axil_rst_n`` 
 handshake outputs            ``tri_ready``, ``m_axi_awvalid``,   the ``s_axil_`` readies and valids
                              ``m_axi_wvalid``, ``m_axi_bready``  low at once, and an access in
                              low at once                         flight gets no response
-configuration registers      kept                                0 from the first ``axil_clk`` edge
-                                                                 (``ENABLE`` too)
-sticky bits and counters     0 from the first ``clk`` edge       kept, and no clear reaches the core
-``STATUS.INIT``              1 from the first ``clk`` edge       follows the core
-``irq``                      falls at the next ``axil_clk``      0 from the first ``axil_clk`` edge
-                             edge if it was high
-W1C and ``COMMAND`` writes   no effect while the reset lasts     not accepted
+configuration registers      kept                                0 from the second ``axil_clk``
+                                                                 edge (``ENABLE`` and
+                                                                 ``CULL_FRONT`` too), as if a
+                                                                 write of 0 to every register took
+                                                                 effect there
+sticky bits and counters     0 from the second ``clk`` edge      kept. No clear comes from the
+                                                                 reset itself, and a W1C or
+                                                                 ``CLEAR_COUNTERS`` that takes
+                                                                 effect at or before the first
+                                                                 ``axil_clk`` edge still acts one
+                                                                 core period later
+``STATUS.INIT``              1 from the second ``clk`` edge      follows the core
+``irq``                      0 from the first ``axil_clk`` edge  0 from the first ``axil_clk`` edge
+                             after the first ``clk`` edge
+register writes              W1C and ``COMMAND`` writes have no  a write due to take effect at the
+                             effect on what the reset leaves     first ``axil_clk`` edge (address
+                             (one acting at the first ``clk``    and data both taken before the
+                             edge is overwritten at the          reset arrived) still does, and
+                             second). Other writes act as        gets no response. No other write
+                             usual.                              is accepted.
 open pass                    dropped, as the Mures-TLR           goes on with its sampled
                              specification, section Resets,      configuration
                              gives
 ===========================  ==================================  ==================================
 
-After ``rst_n`` is released, its synchronizer takes two ``clk`` edges. Then
-``m_axi_bready`` rises at the next edge, and initialization runs for exactly
-128 cycles with ``STATUS.INIT`` set. ``tri_ready`` rises one cycle after that
-if ``CTRL.ENABLE`` is 1, and a beat offered then is taken at the first edge
-where ``tri_ready`` is high. After ``axil_rst_n`` is released, the slave's
-readies stay low for the two edges of its synchronizer and rise with the
-synchronized reset. An access offered in the first ``axil_clk`` cycle after
-that is accepted at the next edge.
+Counting the first ``clk`` edge after ``rst_n`` rises as edge 1, both
+synchronizer chains let go at edge 2, ``m_axi_bready`` rises at edge 3, and
+initialization runs for the 128 cycles to edge 130, from which ``STATUS.INIT``
+reads 0. ``tri_ready`` rises at edge 131 if ``CTRL.ENABLE`` is 1, and a beat
+offered then is taken at the first edge where ``tri_ready`` is high. After
+``axil_rst_n`` is released, the slave's readies stay low for the two edges of
+its synchronizer and rise with the synchronized reset. An access offered in
+the first ``axil_clk`` cycle after that is accepted at the next edge.
 
 
 Where requests meet
@@ -367,7 +389,7 @@ the same clock edge.
    * - a register-slave reset during a pass
      - the core finishes the pass with its sampled configuration (its copy
        of ``CULL_FRONT`` too), the counters and sticky bits keep their
-       values, and ``ENABLE`` and ``CULL_FRONT`` return to 0 from the first
+       values, and ``ENABLE`` and ``CULL_FRONT`` return to 0 from the second
        ``axil_clk`` edge of the reset
    * - ``rst_n`` alone with ``CULL_FRONT`` set
      - ``CTRL`` keeps ``CULL_FRONT``, ``CULL_COUNT`` clears, and the pass in
@@ -382,7 +404,10 @@ the same clock edge.
      - the pass takes the new ``CULL_BACK``, ``CULL_FRONT``, ``FRONT_CCW`` or
        ``TARGET`` if
        the write took effect at edge n or before, and the new ``LIST_BASE`` or
-       ``POOL_BLOCKS`` if it took effect at edge n + 1 or before
+       ``POOL_BLOCKS`` if it took effect at edge n + 1 or before. A
+       register-slave reset counts here as a write of 0 to every configuration
+       register (section Resets at the ports), and every bit of one register
+       changes at that one edge.
    * - a write of ``ENABLE``
      - ``tri_ready`` follows at the ``clk`` edge one core period after the
        edge where the write takes effect. A beat can still be taken at that
@@ -405,10 +430,10 @@ the same clock edge.
        ``OVERFLOW``, so it rises there if the write leaves ``IRQ_EN`` and
        ``IRQ_OVERFLOW`` at 1
    * - ``rst_n`` alone with an overflow interrupt pending
-     - ``STATUS`` clears from the first ``clk`` edge of the reset, ``irq``
-       falls at the next ``axil_clk`` edge, and ``CTRL`` keeps
-       ``IRQ_OVERFLOW``. A write of ``CTRL`` during that reset takes effect
-       as usual.
+     - ``STATUS`` clears from the second ``clk`` edge of the reset, ``irq``
+       falls at the first ``axil_clk`` edge after its first ``clk`` edge, and
+       ``CTRL`` keeps ``IRQ_OVERFLOW``. A write of ``CTRL`` during that reset
+       takes effect as usual.
    * - ``axil_rst_n`` alone with an overflow interrupt pending
      - ``CTRL`` clears, ``IRQ_OVERFLOW`` too, and ``irq`` is 0 from the first
        ``axil_clk`` edge of the reset, while ``STATUS`` keeps ``OVERFLOW``

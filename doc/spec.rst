@@ -331,12 +331,28 @@ at the end of a list. A block is written as one burst of two 128-bit beats,
 words 0 to 3 then 4 to 7, with word 0 in the lowest bytes. A patch writes only
 the link word.
 
+A link of zero ends a list, so a pool block whose byte address is 0 is never
+allocated. Its bank passes over it and has ``POOL_BLOCKS`` - 1 blocks in that
+pass, so that bank's pool runs out one block earlier. Only a ``LIST_BASE``
+from 2^32 - 32 (1023 + 4 ``POOL_BLOCKS``) to 0xFFFF_8000 puts a pool block at
+address 0, and with indices cut to 22 bits the test is made on the cut index.
+Head blocks are not pool blocks and may lie at address 0 (bin 0's does with
+``LIST_BASE`` = 0), because a list's head is found from ``LIST_BASE`` and never
+through a link.
+
 Continuing the example with ``LIST_BASE`` = 0x8000_0000 and ``POOL_BLOCKS`` =
 256, the head block of bin 2 is at 0x8000_0040 and the first pool block of
 bank 1 is block 1280 at 0x8000_a000. If bin 0 received exactly seven entries,
 its head block would hold all seven and link to block 1024 at 0x8000_8000,
 which leaves at the end of the pass as an empty block with link zero. A bin
 with fourteen entries gets a second full block and then an empty one.
+
+With ``TARGET`` = 0x0800_0800, ``LIST_BASE`` = 0xFFFF_8000 and ``POOL_BLOCKS`` =
+16, block 1024 lies at address 0 and bank 0 passes over it. Ten triangles
+with indices 0x100 to 0x109 that each keep only bin 0, none of them inner,
+leave entries 0x8000_0100 to 0x8000_0106 in the head block at 0xFFFF_8000,
+which links to block 1025 at 0x0000_0020. That block holds 0x8000_0107 to
+0x8000_0109 and link zero.
 
 
 Banks and bin state
@@ -425,12 +441,12 @@ evicted block through the tail field, which is still right.
 Pool overflow
 -------------
 
-When an append needs a block and the bank has allocated all ``POOL_BLOCKS``,
-the append is dropped before any other action. It takes no slot, evicts
-nothing and changes no state. It sets ``STATUS.OVERFLOW`` and adds one to
-``DROP_COUNT``. It writes nothing to the state RAM and makes no forwarding
-entry (see The append loop). Every other append adds one to ``ENTRY_COUNT``.
-A block left
+When an append needs a block and the bank has allocated every block of its
+pool (``POOL_BLOCKS``, or one fewer as section Lists in L2 gives), the append
+is dropped before any other action. It takes no slot, evicts nothing and
+changes no state. It sets ``STATUS.OVERFLOW`` and adds one to ``DROP_COUNT``.
+It writes nothing to the state RAM and makes no forwarding entry (see The
+append loop). Every other append adds one to ``ENTRY_COUNT``. A block left
 open at fill 6 leaves later, at its eviction or at the end of the pass, with
 word 6 empty and link zero, so every list stays terminated. With
 ``POOL_BLOCKS`` = 0, for example, each bin keeps at most six entries in its
@@ -570,10 +586,14 @@ Signal           Behaviour
 ===============  ==============================================================
 ``core_ready``   falls when the pass-end step leaves the loop stage, rises when
                  initialization ends
-``pass_done``    one-cycle pulse in the first cycle of initialization after the
-                 last write response
-``init_busy``    high during ``rst_n`` and for exactly 128 cycles after every
-                 reset release and every ``pass_done`` (``STATUS.INIT``)
+``pass_done``    one-cycle pulse in the first cycle of initialization.
+                 Initialization and ``STATUS.INIT`` start at the later of the
+                 second ``clk`` edge after the last write response handshake
+                 and the third edge after the head-block walk takes index 255,
+                 and ``STATUS.PASS_DONE`` is set one edge after ``INIT`` rises
+``init_busy``    high from the second ``clk`` edge of a core reset to 128 cycles
+                 after its synchronized release, and for exactly 128 cycles
+                 from every rise of ``pass_done`` (``STATUS.INIT``)
 ===============  ==============================================================
 
 ``tri_ready`` stays low from the acceptance of the marker until
@@ -584,17 +604,27 @@ Resets
 ======
 
 Each clock domain has its own active-low reset (``rst_n`` for ``clk``,
-``axil_rst_n`` for ``axil_clk``). A reset is asserted asynchronously and
-released through a two-flop synchronizer in its own domain. The logic behind
-it uses synchronous reset, because ASAP7 scan flops have no reset pin. In
-``scan_mode`` the synchronizer is bypassed and the pin drives the reset
-directly. The bypass select and each handshake output's reset gate are kit
-cells under fixed names (an AND-OR gate with an inverter, and an AND gate),
-because a synthesized multiplexer can keep a consensus term that lets the raw
-pin reach the logic with ``scan_mode`` at 0, and because the constraints end
-the reset's bound at the gate's reset pin. Registers that take a reset value are either ungated or have their
-clock gate enabled while the reset is asserted, since a synchronous reset
-needs clock edges.
+``axil_rst_n`` for ``axil_clk``), asserted asynchronously. Its ``reset_sync``
+has two chains of two flops from the pin. Both flops of the gate chain clear
+asynchronously, so the gate copy falls with the pin and closes the handshake
+gates at once. In the logic chain only the first flop clears asynchronously.
+The second has no asynchronous clear, so it takes the assertion only at the
+first clock edge after the pin falls, and every register behind the reset
+sees it at the same edge, the second. A reset pin can fall anywhere in a
+cycle, and thousands of flops cannot all sample it safely at one edge, so one
+flop samples it and the rest see that flop. Both chains let go at the second
+edge after the pin rises, and the gates open only when both have. Of the
+registers, only ``irq`` takes the gate copy of the register-slave reset.
+
+The logic behind a reset uses synchronous reset, because ASAP7 scan flops
+have no reset pin. In ``scan_mode`` both chains are bypassed and the pin
+drives the reset directly. The bypass selects and each handshake output's
+reset gate are kit cells under fixed names (AND-OR gates with an inverter,
+and an AND gate), because a synthesized multiplexer can keep a consensus term
+that lets the raw pin reach the logic with ``scan_mode`` at 0, and because the
+constraints end the reset's bound at the gate's reset pin. Registers that take
+a reset value are either ungated or have their clock gate enabled while the
+reset is asserted, since a synchronous reset needs clock edges.
 
 Every handshake output is forced low as soon as its domain's reset asserts,
 not at the next edge, so no transfer completes in the cycle where reset
@@ -615,10 +645,10 @@ it sampled at the first beat, and the counters and sticky status bits keep
 their values. Note that ``CTRL.ENABLE`` returns to 0, so the core accepts no
 further beats until software sets it again. A register-slave reset never
 causes a clear or a command in the core, even though a command crosses as a
-toggle that the reset returns to zero. The clear pulses are masked by an
-``axil_clk`` flop that follows the synchronized register-slave reset, so they
-stay off from the first edge of that reset. What the reset does at the ports
-is given in the Mures-TLR interface, section Resets at the ports.
+toggle that the reset returns to zero. The toggles and the flop that masks
+the clear pulses take the logic copy of the reset and change at the same
+edge, so no pulse leaves. What the reset does at the ports is given in the
+Mures-TLR interface, section Resets at the ports.
 
 
 Modes and clock gating
