@@ -34,6 +34,7 @@ include flow/gds_compare.mk
 include flow/counts.mk
 include checks/checks.mk
 include checks/gating/gating.mk
+include checks/reset_edge.mk
 
 .PHONY: ci ci-tiler ci-tiler_1200 test cases-check model-test bench-signoff design-signoff mutants early signoff
 
@@ -45,8 +46,8 @@ ci: tools-check
 	$(MAKE) --no-print-directory -j2 --output-sync=target ci-tiler ci-tiler_1200
 
 ci-tiler:
-	$(MAKE) --no-print-directory -j1 GRADE=tiler cases-check model-test bench-signoff extra-bench \
-		floorplan-check floorplan-check-selftest placed-check placed-check-selftest spare-check \
+	$(MAKE) --no-print-directory -j1 GRADE=tiler cases-check model-test bench-signoff extra-bench reset-edge-check \
+		reset-edge-check-selftest floorplan-check floorplan-check-selftest placed-check placed-check-selftest spare-check \
 		spare-check-selftest equivalence early-signoff
 
 ci-tiler_1200:
