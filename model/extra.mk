@@ -24,7 +24,7 @@ EXTRA_PLANTED := build/extra/planted
 
 extra-bench-selftest: $(EXTRA_CASES)/large_pool.case
 	@mkdir -p $(EXTRA_PLANTED)/rtl $(EXTRA_PLANTED)/verilator
-	@sed 's/^      pool_left <= pool_blocks - 20'"'"'(start_skip);$$/      pool_left <= (pool_blocks \& 20'"'"'hFDFFF) - 20'"'"'(start_skip);/' rtl/bin_bank.sv > $(EXTRA_PLANTED)/rtl/bin_bank.sv
+	@sed 's/^      pool_left <= pool_blocks;$$/      pool_left <= pool_blocks \& 20'"'"'hFDFFF;/' rtl/bin_bank.sv > $(EXTRA_PLANTED)/rtl/bin_bank.sv
 	@! cmp -s rtl/bin_bank.sv $(EXTRA_PLANTED)/rtl/bin_bank.sv
 	@verilator $(BENCH_VERILATOR_FLAGS) --top-module $(BENCH_TOP) --Mdir $(EXTRA_PLANTED)/verilator -o bench \
 		$(BENCH_MODELS) $(filter-out rtl/bin_bank.sv,$(BENCH_RTL)) $(EXTRA_PLANTED)/rtl/bin_bank.sv $(BENCH_FILES) \

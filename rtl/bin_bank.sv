@@ -21,7 +21,6 @@ module bin_bank #(
 
   input  logic        pass_start,
   input  logic [19:0] pool_blocks,
-  input  logic [31:5] config_list_base,
   input  logic [31:5] list_base,
 
   output logic [3:0]  demand_ram,
@@ -360,6 +359,31 @@ module bin_bank #(
     assign slot_fill[s] = fill;
   end
 
+  // Block at byte address 0
+  // A link of 0 ends a list, so the pool block whose address wraps to 0 is
+  // passed over and its bank has one block fewer. Such a block lies below
+  // block 2^22 only for LIST_BASE[31:27] all ones and LIST_BASE[26:5] not 0.
+  // Each allocation checks whether the block after the one it takes is the
+  // zero block, which holds when the one it takes is the complement of
+  // LIST_BASE[26:5]. A bank whose
+  // first block is the zero block steps past it in the cycle after the pass
+  // start, which no append of the pass reaches, so that the pass start's path
+  // from the configuration registers stays as short as before.
+  logic        zero_exists;
+  logic        start_check;
+  logic        start_skip;
+  logic        step_skip;
+
+  assign zero_exists = (&list_base[31:27]) && (|list_base[26:5]);
+  assign step_skip = zero_exists && next_block == ~list_base[26:5];
+  assign start_skip = start_check && !pool_empty && zero_exists && next_block == ~list_base[26:5] + 22'd1;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      start_check <= 1'b0;
+    else
+      start_check <= pass_start;
+
   // Allocator
   // The gate opens for every append that may take a slot or a block, whether or not the pool
   // drops it, so that its enable does not wait for the RAM data.
@@ -367,7 +391,7 @@ module bin_bank #(
 
   clock_gate u_allocator_gate (
     .clk         (clk),
-    .enable      (!rst_n || clear || pass_start || (loop_append && (loop_full || !loop_owned))),
+    .enable      (!rst_n || clear || pass_start || start_check || (loop_append && (loop_full || !loop_owned))),
     .test_enable (scan_en),
     .gated_clk   (allocator_clock)
   );
@@ -378,40 +402,28 @@ module bin_bank #(
     else if (commit_append && !loop_owned)
       round_robin <= round_robin + 5'd1;
 
-  // Block at byte address 0
-  // A link of 0 ends a list, so the pool block whose address wraps to 0 is
-  // passed over and its bank has one block fewer. Such a block lies below
-  // block 2^22 only for LIST_BASE[31:27] all ones and LIST_BASE[26:5] not 0,
-  // and the block before it is then the complement of LIST_BASE[26:5]. Each
-  // check compares the block before the next one, so it needs no adder.
-  logic [21:0] first_block;
-  logic [21:0] before_first;
-  logic        start_skip;
-  logic        step_skip;
-
-  assign first_block = 22'd1024 + 22'(BANK) * {2'b00, pool_blocks};
-  assign before_first = 22'd1023 + 22'(BANK) * {2'b00, pool_blocks};
-  assign start_skip = (&config_list_base[31:27]) && (|config_list_base[26:5])
-                   && before_first == ~config_list_base[26:5];
-  assign step_skip = (&list_base[31:27]) && (|list_base[26:5]) && next_block == ~list_base[26:5];
-
   always_ff @(posedge allocator_clock)
     if (!rst_n) begin
       pool_left <= '0;
       pool_empty <= 1'b1;
     end else if (pass_start) begin
-      pool_left <= pool_blocks - 20'(start_skip);
-      pool_empty <= pool_blocks == '0 || (start_skip && pool_blocks == 20'd1);
+      pool_left <= pool_blocks;
+      pool_empty <= pool_blocks == '0;
     end else if (allocate) begin
       pool_left <= pool_left - 20'd1 - 20'(step_skip);
       pool_empty <= pool_left == 20'd1 || (step_skip && pool_left == 20'd2);
+    end else if (start_skip) begin
+      pool_left <= pool_left - 20'd1;
+      pool_empty <= pool_left == 20'd1;
     end
 
   always_ff @(posedge allocator_clock)
     if (pass_start)
-      next_block <= first_block + 22'(start_skip);
+      next_block <= 22'd1024 + 22'(BANK) * {2'b00, pool_blocks};
     else if (allocate)
       next_block <= next_block + 22'd1 + 22'(step_skip);
+    else if (start_skip)
+      next_block <= next_block + 22'd1;
 
   // Action record
   logic drain_now;

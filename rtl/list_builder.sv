@@ -236,7 +236,6 @@ module list_builder (
       .clear_address     (clear_address),
       .pass_start        (pass_start),
       .pool_blocks       (config_pool_blocks),
-      .config_list_base  (config_list_base),
       .list_base         (list_base),
       .demand_ram        (demand_ram[b]),
       .demand_descriptor (demand_descriptor[b]),
