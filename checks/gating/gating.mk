@@ -13,9 +13,17 @@ GATING_PLANT_RUNS := '+test=workload +latency_min=60' '+test=random +seed=2 +sta
 
 gating_run_list = { $(BENCH_RUN_LIST); for arguments in $(GATING_STALL_RUNS); do echo "$$arguments"; done; }
 
+# Release 1.2 leaves out what later releases changed at the ports, so the checks
+# against it skip the runs that reach those changes: registers reads CTRL bit 5
+# (CULL_FRONT), the twelfth run plays front-face culling and the pool block at
+# address 0, and the reset runs see a reset's assertion in the logic one edge
+# later than release 1.2 did.
+LOCKSTEP_SKIPPED := test=registers|test=cull_front|test=axil_reset|test=core_reset|overflow_irq=resets
+lockstep_run_list = $(gating_run_list) | grep -vE '$(LOCKSTEP_SKIPPED)'
+
 # Every run of a build, each judged by its closing lines:
-# $(call gating_runs,FOLDER,RUNNER,PASS_PATTERN,PASS_COUNT,NAME)
-gating_runs = $(gating_run_list) | { status=0; runs=0; while read -r arguments; do \
+# $(call gating_runs,FOLDER,RUNNER,PASS_PATTERN,PASS_COUNT,NAME[,RUN_LIST])
+gating_runs = $(call $(or $(6),gating_run_list)) | { status=0; runs=0; while read -r arguments; do \
 	$(bench_name); log=$(1)/run.$$name.log; runs=$$((runs + 1)); \
 	$(call $(2),$(1),$$arguments +period_ns=$(BENCH_PERIOD),$$log); \
 	passes=$$(grep -c '$(3)' $$log); \
@@ -80,7 +88,7 @@ gating-lockstep: release12-rtl
 .PHONY: gating-lockstep-runs
 gating-lockstep-runs:
 	@$(call bench_build,$(GATING_BUILD)/lockstep,$(LOCKSTEP_SOURCES),$(GATING_THREADS))
-	@$(call gating_runs,$(GATING_BUILD)/lockstep,bench_run_zeros,^LOCKSTEP PASS,1,gating lockstep)
+	@$(call gating_runs,$(GATING_BUILD)/lockstep,bench_run_zeros,^LOCKSTEP PASS,1,gating lockstep,lockstep_run_list)
 
 # Two faults in copies of the current RTL: the list base of the pass never loads, and the
 # action record skips HEAD and FLUSH
@@ -182,7 +190,7 @@ gating-inject-runs:
 	@$(call inject_bank,rtl/bin_bank.sv,$(INJECT_BUILD)/bin_bank.sv)
 	@test $$(grep -c 'always @(posedge [a-z]*_clock)' $(INJECT_BUILD)/bin_bank.sv) -eq 5 || { echo "FAIL  gating injection: the bank's gated blocks not found"; false; }
 	@$(call bench_build,$(INJECT_BUILD),$(call inject_sources,$(INJECT_BUILD)/bin_bank.sv),$(GATING_THREADS))
-	@$(call gating_runs,$(INJECT_BUILD),bench_run_zeros,^\(SHADOW\|LOCKSTEP\) PASS,5,gating injection)
+	@$(call gating_runs,$(INJECT_BUILD),bench_run_zeros,^\(SHADOW\|LOCKSTEP\) PASS,5,gating injection,lockstep_run_list)
 
 # A reader that takes the loop stage's fields without its command
 gating-inject-selftest: release12-rtl
