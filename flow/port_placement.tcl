@@ -150,6 +150,23 @@ dict for {flop ports} $pins {
     }
   }
   set moves [concat [lmap name [concat [list $flop] $path] {list $name $target_x $target_y}] $moves]
+
+  # The port's own buffers go to the pin. Global placement can pull a register
+  # with its logic far from the pin, and its buffer with it, and the buffer would
+  # then stay there with the wire to the pin behind it.
+  foreach port $ports {
+    lassign [pin_centre $port] pin_x pin_y
+    set pin_x [expr {min(max($pin_x, [$core xMin] + $inset), [$core xMax] - $inset)}]
+    set pin_y [expr {min(max($pin_y, [$core yMin] + $inset), [$core yMax] - $inset)}]
+    foreach item [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $port]]] {
+      set name [string map {\\ {}} [get_full_name $item]]
+      if {$name eq "" || $name eq $flop || [get_property [get_lib_cells -of_objects $item] is_sequential]} {
+        continue
+      }
+      lappend moves [list $name $pin_x $pin_y]
+      lappend cells $name
+    }
+  }
   foreach move $moves {
     lassign $move name x y
     set cell [$block findInst $name]
