@@ -72,16 +72,17 @@ set reset_inputs [get_ports {rst_n axil_rst_n}]
 set_max_delay 937.5 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 # With scan_mode at 0 a reset reaches the handshake gates only through the clear of
-# its synchronizer's flops, which the timer does not follow, so the bound ends at those
-# flops and the gates are timed from the second flop's clock.
+# its gate flop, which the timer does not follow, so the bound ends at the flops that
+# clear and the gates are timed from the clock of the second stage and the gate flop.
 
 # Reset release at the core's handshake gates
-# The second stages of both synchronizer chains rise at an edge at which every core
-# handshake flop still loads its reset value of 0, so each gate stays low for that
-# cycle whatever the release's arrival, and the release has two periods to reach the
-# pins. The testbench checks at the pins, which show these flops once the gates are
-# open, that they are low in that cycle.
-set release_start [get_cells {u_core_reset.stage2* u_core_reset.logic_stage2*}]
+# The second synchronizer stage rises at an edge at which every core handshake flop
+# still loads its reset value of 0, so each gate stays low for that cycle whatever
+# the release's arrival, and the release has two periods to reach the pins. The gate
+# flop rises at that edge or the one before, and reaches the gates only through the
+# AND with the second stage. The testbench checks at the pins, which show these
+# flops once the gates are open, that they are low in that cycle.
+set release_start [get_cells {u_core_reset.stage2* u_core_reset.gate_stage*}]
 set release_gates [get_pins {u_tri_ready_gate.u_cell/B u_m_axi_awvalid_gate.u_cell/B u_m_axi_wvalid_gate.u_cell/B u_m_axi_bready_gate.u_cell/B}]
 set_multicycle_path 2 -setup -from $release_start -through $release_gates
 set_multicycle_path 1 -hold -from $release_start -through $release_gates

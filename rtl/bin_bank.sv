@@ -361,20 +361,20 @@ module bin_bank #(
 
   // Block at byte address 0
   // A link of 0 ends a list, so the pool block whose address wraps to 0 is
-  // passed over and its bank has one block fewer. Such a block lies below
-  // block 2^22 only for LIST_BASE[31:27] all ones and LIST_BASE[26:5] not 0.
+  // passed over and its bank has one block fewer. Block indices are cut to 22
+  // bits, so such a block exists only for LIST_BASE[31:27] all ones and
+  // LIST_BASE[26:5] not 0, or for LIST_BASE 0, where it is cut index 0.
   // Each allocation checks whether the block after the one it takes is the
   // zero block, which holds when the one it takes is the complement of
-  // LIST_BASE[26:5]. A bank whose
-  // first block is the zero block steps past it in the cycle after the pass
-  // start, which no append of the pass reaches, so that the pass start's path
-  // from the configuration registers stays as short as before.
+  // LIST_BASE[26:5]. A bank whose first block is the zero block steps past it
+  // in the cycle after the pass start, which no append of the pass reaches, so
+  // that no check lies on the path from the configuration registers.
   logic        zero_exists;
   logic        start_check;
   logic        start_skip;
   logic        step_skip;
 
-  assign zero_exists = (&list_base[31:27]) && (|list_base[26:5]);
+  assign zero_exists = (list_base == '0) || ((&list_base[31:27]) && (|list_base[26:5]));
   assign step_skip = zero_exists && next_block == ~list_base[26:5];
   assign start_skip = start_check && !pool_empty && zero_exists && next_block == ~list_base[26:5] + 22'd1;
 

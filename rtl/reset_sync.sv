@@ -9,46 +9,43 @@ module reset_sync (
   output logic rst_n_logic
 );
 
-  // Gate chain
+  // Synchronizer
+  // The second stage has no asynchronous clear, so the assertion leaves it
+  // only at a clock edge and every register behind it sees the reset at the
+  // same edge.
   logic stage1;
   logic stage2;
 
   always_ff @(posedge clk or negedge rst_n_in) begin
     if (!rst_n_in) begin
       stage1 <= 1'b0;
-      stage2 <= 1'b0;
     end else begin
       stage1 <= 1'b1;
-      stage2 <= stage1;
-    end
-  end
-
-  // Logic chain
-  // The second flop has no asynchronous clear, so the assertion leaves it only
-  // at a clock edge and every register behind it sees the reset at the same
-  // edge. A chain of its own keeps each first stage feeding one flop alone.
-  logic logic_stage1;
-  logic logic_stage2;
-
-  always_ff @(posedge clk or negedge rst_n_in) begin
-    if (!rst_n_in) begin
-      logic_stage1 <= 1'b0;
-    end else begin
-      logic_stage1 <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    logic_stage2 <= logic_stage1;
+    stage2 <= stage1;
   end
 
-  // The gates open only once both chains have let go, so no handshake is
-  // offered while the logic behind it still loads its reset values.
+  // Gate flop
+  // It clears with the pin and closes the handshake gates at once. Its release
+  // reaches the gates only with the second stage's, so the gates open at the
+  // edge where the logic lets go, whichever edge this flop took the release at.
+  logic gate_stage;
   logic released;
 
+  always_ff @(posedge clk or negedge rst_n_in) begin
+    if (!rst_n_in) begin
+      gate_stage <= 1'b0;
+    end else begin
+      gate_stage <= 1'b1;
+    end
+  end
+
   AND2x2_ASAP7_75t_R u_release (
-    .A (stage2),
-    .B (logic_stage2),
+    .A (gate_stage),
+    .B (stage2),
     .Y (released)
   );
 
@@ -75,7 +72,7 @@ module reset_sync (
     .A1 (scan_mode),
     .A2 (rst_n_in),
     .B1 (functional),
-    .B2 (logic_stage2),
+    .B2 (stage2),
     .Y  (rst_n_logic)
   );
 

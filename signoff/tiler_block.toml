@@ -32,26 +32,26 @@ reason = "registers are 32-bit words, so address bits 1:0 are ignored, and bit 1
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_core_reset.stage1", "u_core_reset.stage2"]
-reason = "the core reset asserts asynchronously and is released through a two-flop synchronizer, whose chain closes the handshake gates at once"
+to = ["u_core_reset.stage1"]
+reason = "the core reset asserts asynchronously and is released through a two-flop synchronizer, whose second stage has no asynchronous clear, so the logic behind it sees the assertion at one clock edge"
 
 [[crossing]]
-scheme = "reset"
+scheme = "other"
 from = ["rst_n"]
-to = ["u_core_reset.logic_stage1", "u_core_reset.logic_stage2"]
-reason = "the core reset's second chain, whose last flop has no asynchronous clear, so the logic behind it sees the assertion at one clock edge"
+to = ["u_core_reset.gate_stage"]
+reason = "the core reset's gate flop clears with the pin and closes the handshake gates at once, and its release reaches the gates only through an AND with the synchronizer's second stage, so the gates open at the edge where the logic lets go; a one-flop chain, which the reset scheme does not take"
 
 [[crossing]]
 scheme = "reset"
 from = ["axil_rst_n"]
-to = ["u_axil_reset.stage1", "u_axil_reset.stage2"]
-reason = "the register-slave reset asserts asynchronously and is released through a two-flop synchronizer, whose chain closes the handshake gates at once"
+to = ["u_axil_reset.stage1"]
+reason = "the register-slave reset asserts asynchronously and is released through a two-flop synchronizer, whose second stage has no asynchronous clear, so the logic behind it sees the assertion at one clock edge"
 
 [[crossing]]
-scheme = "reset"
+scheme = "other"
 from = ["axil_rst_n"]
-to = ["u_axil_reset.logic_stage1", "u_axil_reset.logic_stage2"]
-reason = "the register-slave reset's second chain, whose last flop has no asynchronous clear, so the logic behind it sees the assertion at one clock edge"
+to = ["u_axil_reset.gate_stage"]
+reason = "the register-slave reset's gate flop clears with the pin and closes the handshake gates at once, and its release reaches the gates only through an AND with the synchronizer's second stage, so the gates open at the edge where the logic lets go; a one-flop chain, which the reset scheme does not take"
 
 [[allow]]
 what = "latch"
