@@ -378,12 +378,6 @@ module bin_bank #(
   assign step_skip = zero_exists && next_block == ~list_base[26:5];
   assign start_skip = start_check && !pool_empty && zero_exists && next_block == ~list_base[26:5] + 22'd1;
 
-  always_ff @(posedge clk)
-    if (!rst_n)
-      start_check <= 1'b0;
-    else
-      start_check <= pass_start;
-
   // Allocator
   // The gate opens for every append that may take a slot or a block, whether or not the pool
   // drops it, so that its enable does not wait for the RAM data.
@@ -395,6 +389,12 @@ module bin_bank #(
     .test_enable (scan_en),
     .gated_clk   (allocator_clock)
   );
+
+  always_ff @(posedge allocator_clock)
+    if (!rst_n)
+      start_check <= 1'b0;
+    else
+      start_check <= pass_start;
 
   always_ff @(posedge allocator_clock)
     if (!rst_n || clear)
