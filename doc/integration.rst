@@ -240,9 +240,9 @@ side. The geometry front end and the L2 port must therefore be reset with
 ``rst_n``, and the register master should be reset with ``axil_rst_n``.
 
 The release of ``rst_n`` reaches the handshake gates over two cycles. The
-second stages of both synchronizer chains rise at an edge at which every core
-handshake flop still loads its reset value, so the gates open one cycle before
-any of those flops can rise. The constraints time that path as a two-cycle
+second synchronizer stage rises at an edge at which every core handshake flop
+still loads its reset value, so the gates open one cycle before any of those
+flops can rise. The constraints time that path as a two-cycle
 path, and the testbench checks each release at the pins.
 
 At power-up both resets are asserted with both clocks running, and they may be

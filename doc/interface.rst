@@ -289,7 +289,7 @@ Resets at the ports
 
 Each reset is asserted asynchronously and must be held low for at least four
 cycles of its own clock, with that clock running. Each handshake output is
-ANDed at the top with the gate copy of its domain's reset, whose flops clear
+ANDed at the top with the gate copy of its domain's reset, whose flop clears
 asynchronously. The outputs therefore drop in the same cycle as the reset pin,
 and no transfer completes in the cycle where the reset arrives. The table
 counts the edges of a reset from the pin's fall, so its first edge is the
@@ -327,8 +327,8 @@ open pass                    dropped, as the Mures-TLR           goes on with it
                              gives
 ===========================  ==================================  ==================================
 
-Counting the first ``clk`` edge after ``rst_n`` rises as edge 1, both
-synchronizer chains let go at edge 2, ``m_axi_bready`` rises at edge 3, and
+Counting the first ``clk`` edge after ``rst_n`` rises as edge 1, the
+synchronizer lets go at edge 2, ``m_axi_bready`` rises at edge 3, and
 initialization runs for the 128 cycles to edge 130, from which ``STATUS.INIT``
 reads 0. ``tri_ready`` rises at edge 131 if ``CTRL.ENABLE`` is 1, and a beat
 offered then is taken at the first edge where ``tri_ready`` is high. After

@@ -333,9 +333,11 @@ the link word.
 
 A link of zero ends a list, so a pool block whose byte address is 0 is never
 allocated. Its bank passes over it and has ``POOL_BLOCKS`` - 1 blocks in that
-pass, so that bank's pool runs out one block earlier. Only a ``LIST_BASE``
-from 2^32 - 32 (1023 + 4 ``POOL_BLOCKS``) to 0xFFFF_8000 puts a pool block at
-address 0, and with indices cut to 22 bits the test is made on the cut index.
+pass, so that bank's pool runs out one block earlier. While 1024 + 4
+``POOL_BLOCKS`` stays within 2^22, only a ``LIST_BASE`` from 2^32 - 32 (1023 + 4
+``POOL_BLOCKS``) to 0xFFFF_8000 puts a pool block at address 0. The test is
+made on the cut index, so a pool past 2^22 blocks also has one with
+``LIST_BASE`` = 0, at cut index 0.
 Head blocks are not pool blocks and may lie at address 0 (bin 0's does with
 ``LIST_BASE`` = 0), because a list's head is found from ``LIST_BASE`` and never
 through a link.
@@ -605,20 +607,21 @@ Resets
 
 Each clock domain has its own active-low reset (``rst_n`` for ``clk``,
 ``axil_rst_n`` for ``axil_clk``), asserted asynchronously. Its ``reset_sync``
-has two chains of two flops from the pin. Both flops of the gate chain clear
-asynchronously, so the gate copy falls with the pin and closes the handshake
-gates at once. In the logic chain only the first flop clears asynchronously.
-The second has no asynchronous clear, so it takes the assertion only at the
-first clock edge after the pin falls, and every register behind the reset
-sees it at the same edge, the second. A reset pin can fall anywhere in a
-cycle, and thousands of flops cannot all sample it safely at one edge, so one
-flop samples it and the rest see that flop. Both chains let go at the second
-edge after the pin rises, and the gates open only when both have. Of the
-registers, only ``irq`` takes the gate copy of the register-slave reset.
+has a two-flop synchronizer and a gate flop. The synchronizer's first stage
+clears asynchronously and its second does not, so the second stage takes the
+assertion only at the first clock edge after the pin falls, and every register
+behind the reset sees it at the same edge, the second. A reset pin can fall
+anywhere in a cycle, and thousands of flops cannot all sample it safely at one
+edge, so one flop samples it and the rest see that flop. The gate flop clears
+with the pin and closes the handshake gates at once. Its release reaches the
+gates only through an AND with the second stage, so the gates open at the
+edge where the logic lets go, the second after the pin rises, whichever edge
+the gate flop took the release at. Of the registers, only ``irq`` takes the
+gate copy of the register-slave reset.
 
 The logic behind a reset uses synchronous reset, because ASAP7 scan flops
-have no reset pin. In ``scan_mode`` both chains are bypassed and the pin
-drives the reset directly. The bypass selects and each handshake output's
+have no reset pin. In ``scan_mode`` the synchronizer and the gate flop are
+bypassed and the pin drives the reset directly. The bypass selects and each handshake output's
 reset gate are kit cells under fixed names (AND-OR gates with an inverter,
 and an AND gate), because a synthesized multiplexer can keep a consensus term
 that lets the raw pin reach the logic with ``scan_mode`` at 0, and because the
@@ -754,7 +757,9 @@ Each new SI hangs where the launching flop's former successor hung, on its QN
 net or behind the buffers that placement repair put there to keep the SI wire
 off the functional loads. The first SI net of a chain stays on its scan_in
 pin, and the scan_out buffer takes the new last flop. No chain ends on a
-synchronizer, since the flops of the reset synchronizers have no scan twin.
+synchronizer's first stage or gate flop, since those flops clear
+asynchronously and have no scan twin. The second stages are scan flops in the
+chains like any other.
 
 The chains of release 1.1 (the combined build of commit 229eeb1, with the
 register tree of section Clock and power structure) are these. Hops are
@@ -1425,8 +1430,9 @@ bank older forwarding copy (``older_address``,     4 x 71  ``forward_valid``    
 ``older_word``)
 bank action record fields (``action_known`` to     4 x 59  ``move`` with a command in the loop stage            37.3-37.7%
 ``action_tail``)
-bank allocator (``round_robin``, ``pool_left``,    4 x 48  reset, ``clear``, ``pass_start``, or an append at    9.0-9.5%
-``pool_empty``, ``next_block``)                            fill 6 or to a bin without a slot
+bank allocator (``round_robin``, ``pool_left``,    4 x 49  reset, ``clear``, ``pass_start`` and the cycle       9.0-9.5%
+``pool_empty``, ``next_block``, ``start_check``)           after it, or an append at fill 6 or to a bin
+                                                           without a slot
 step skid entries of the list builder              2 x 65  a push into that entry                               45.3%
 list base of the pass                              27      ``pass_start``                                       0.0%
 pass sequencer state and counter                   11      reset, any state but running, or the pass end        5.3%
@@ -1468,7 +1474,7 @@ control, walker valids
 triangle queue pointers and credits         14     92.1-92.7%   load nearly every cycle
 register slave handshake flags, ``irq``,    11     100%         one-bit flags loaded every cycle
 reset seen, sticky status
-reset synchronizers                         4      100%         the reset's own flops
+reset synchronizers and gate flops          6      100%         the reset's own flops
 ==========================================  =====  ===========  =====================================================
 
 The write master's address and data registers load on a handshake that
