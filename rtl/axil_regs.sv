@@ -12,6 +12,7 @@ module axil_regs #(
   input  logic        axil_gate_rst_n,
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        core_sync_rst_n,
   input  logic        scan_en,
 
   // AXI4-Lite slave
@@ -223,7 +224,7 @@ module axil_regs #(
   // A register-slave reset returns the toggles to zero, which would look like
   // a clear to the core. The pulses are therefore masked from the edge of that
   // reset at which the toggles change, which is the same edge for both because
-  // the logic's reset leaves a flop only at an edge.
+  // the logic's reset changes only at an edge.
   logic       slave_active;
   logic [3:0] status_clear_seen;
   logic       counter_clear_seen;
@@ -309,13 +310,13 @@ module axil_regs #(
 
   // Interrupt
   // irq takes the gate's copy of the register-slave reset, so it falls at that
-  // reset's first axil_clk edge. The core's reset masks it as well, because the
-  // sticky bits clear only at the second clk edge of a core reset.
+  // reset's first axil_clk edge. The core reset's second synchronizer stage
+  // masks it as well, because the sticky bits clear two clk edges later.
   always_ff @(posedge axil_clk) begin
     if (!axil_gate_rst_n) begin
       irq <= 1'b0;
     end else begin
-      irq <= irq_enable && rst_n && (sticky[0] || sticky[2] || (irq_overflow && sticky[1]));
+      irq <= irq_enable && core_sync_rst_n && (sticky[0] || sticky[2] || (irq_overflow && sticky[1]));
     end
   end
 

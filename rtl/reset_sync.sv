@@ -1,18 +1,18 @@
-// Reset synchronizer: asynchronous assertion at the handshake gates, one clock
-// edge for the assertion in the logic, and release after two clock edges
+// Reset synchronizer: asynchronous assertion at the handshake gates, two clock
+// edges for the assertion in the logic, and release after two clock edges
 
 module reset_sync (
   input  logic clk,
   input  logic rst_n_in,
   input  logic scan_mode,
   output logic rst_n_gate,
+  output logic rst_n_sync,
   output logic rst_n_logic
 );
 
   // Synchronizer
   // The second stage has no asynchronous clear, so the assertion leaves it
-  // only at a clock edge and every register behind it sees the reset at the
-  // same edge.
+  // only at a clock edge.
   logic stage1;
   logic stage2;
 
@@ -27,6 +27,23 @@ module reset_sync (
   always_ff @(posedge clk) begin
     stage2 <= stage1;
   end
+
+  // Logic copy
+  // It falls one cycle after the second stage and rises with it, so every
+  // register behind the reset sees the assertion at one edge, and the gates,
+  // which close within a period of the pin, are closed before that edge.
+  logic stage3;
+  logic held;
+
+  always_ff @(posedge clk) begin
+    stage3 <= stage2;
+  end
+
+  assign held = stage2 || stage3;
+
+  // The second stage on its own, for a register of another domain that must
+  // see the reset one cycle before the logic does
+  assign rst_n_sync = stage2;
 
   // Gate flop
   // It clears with the pin and closes the handshake gates at once. Its release
@@ -72,7 +89,7 @@ module reset_sync (
     .A1 (scan_mode),
     .A2 (rst_n_in),
     .B1 (functional),
-    .B2 (stage2),
+    .B2 (held),
     .Y  (rst_n_logic)
   );
 

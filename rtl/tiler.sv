@@ -60,6 +60,7 @@ module tiler #(
   // The gate copies fall with the pin and close the handshakes at once, and
   // the logic copies reach every register at one edge.
   logic core_gate_reset_n;
+  logic core_sync_reset_n;
   logic core_reset_n;
   logic axil_gate_reset_n;
   logic axil_reset_n;
@@ -69,6 +70,7 @@ module tiler #(
     .rst_n_in    (rst_n),
     .scan_mode   (scan_mode),
     .rst_n_gate  (core_gate_reset_n),
+    .rst_n_sync  (core_sync_reset_n),
     .rst_n_logic (core_reset_n)
   );
 
@@ -77,6 +79,7 @@ module tiler #(
     .rst_n_in    (axil_rst_n),
     .scan_mode   (scan_mode),
     .rst_n_gate  (axil_gate_reset_n),
+    .rst_n_sync  (),
     .rst_n_logic (axil_reset_n)
   );
 
@@ -198,6 +201,7 @@ module tiler #(
     .axil_gate_rst_n    (axil_gate_reset_n),
     .clk                (clk),
     .rst_n              (core_reset_n),
+    .core_sync_rst_n    (core_sync_reset_n),
     .scan_en            (scan_en),
     .s_axil_awvalid     (s_axil_awvalid),
     .s_axil_awready     (s_axil_awready_ungated),
