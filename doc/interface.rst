@@ -294,7 +294,7 @@ asynchronously. The outputs therefore drop in the same cycle as the reset pin,
 and no transfer completes in the cycle where the reset arrives. The table
 counts the edges of a reset from the pin's fall, so its first edge is the
 first edge of its own clock after the pin falls. The registers behind the
-reset take it at the second (the Mures-TLR specification, section Resets).
+reset take it at the third (the Mures-TLR specification, section Resets).
 
 ===========================  ==================================  ==================================
 Effect                       ``rst_n`` alone                     ``axil_rst_n`` alone
@@ -302,26 +302,27 @@ Effect                       ``rst_n`` alone                     ``axil_rst_n`` 
 handshake outputs            ``tri_ready``, ``m_axi_awvalid``,   the ``s_axil_`` readies and valids
                              ``m_axi_wvalid``, ``m_axi_bready``  low at once, and an access in
                              low at once                         flight gets no response
-configuration registers      kept                                0 from the second ``axil_clk``
+configuration registers      kept                                0 from the third ``axil_clk``
                                                                  edge (``ENABLE`` and
                                                                  ``CULL_FRONT`` too), as if a
                                                                  write of 0 to every register took
                                                                  effect there
-sticky bits and counters     0 from the second ``clk`` edge      kept. No clear comes from the
+sticky bits and counters     0 from the third ``clk`` edge       kept. No clear comes from the
                                                                  reset itself, and a W1C or
                                                                  ``CLEAR_COUNTERS`` that takes
-                                                                 effect at or before the first
+                                                                 effect at or before the second
                                                                  ``axil_clk`` edge still acts one
                                                                  core period later
-``STATUS.INIT``              1 from the second ``clk`` edge      follows the core
+``STATUS.INIT``              1 from the third ``clk`` edge       follows the core
 ``irq``                      0 from the first ``axil_clk`` edge  0 from the first ``axil_clk`` edge
                              after the first ``clk`` edge
-register writes              W1C and ``COMMAND`` writes have no  a write due to take effect at the
-                             effect on what the reset leaves     first ``axil_clk`` edge (address
-                             (one acting at the first ``clk``    and data both taken before the
-                             edge is overwritten at the          reset arrived) still does, and
-                             second). Other writes act as        gets no response. No other write
-                             usual.                              is accepted.
+register writes              W1C and ``COMMAND`` writes have no  a write whose address and data
+                             effect on what the reset leaves     were both taken before the
+                             (one acting at the first or second  readies closed still takes effect
+                             ``clk`` edge is overwritten at the  at its edge, the first or second
+                             third). Other writes act as usual.  ``axil_clk`` edge, and gets no
+                                                                 response. No other write is
+                                                                 accepted.
 open pass                    dropped, as the Mures-TLR           goes on with its sampled
                              specification, section Resets,      configuration
                              gives
@@ -389,7 +390,7 @@ the same clock edge.
    * - a register-slave reset during a pass
      - the core finishes the pass with its sampled configuration (its copy
        of ``CULL_FRONT`` too), the counters and sticky bits keep their
-       values, and ``ENABLE`` and ``CULL_FRONT`` return to 0 from the second
+       values, and ``ENABLE`` and ``CULL_FRONT`` return to 0 from the third
        ``axil_clk`` edge of the reset
    * - ``rst_n`` alone with ``CULL_FRONT`` set
      - ``CTRL`` keeps ``CULL_FRONT``, ``CULL_COUNT`` clears, and the pass in
@@ -430,7 +431,7 @@ the same clock edge.
        ``OVERFLOW``, so it rises there if the write leaves ``IRQ_EN`` and
        ``IRQ_OVERFLOW`` at 1
    * - ``rst_n`` alone with an overflow interrupt pending
-     - ``STATUS`` clears from the second ``clk`` edge of the reset, ``irq``
+     - ``STATUS`` clears from the third ``clk`` edge of the reset, ``irq``
        falls at the first ``axil_clk`` edge after its first ``clk`` edge, and
        ``CTRL`` keeps ``IRQ_OVERFLOW``. A write of ``CTRL`` during that reset
        takes effect as usual.

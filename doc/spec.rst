@@ -593,7 +593,7 @@ Signal           Behaviour
                  second ``clk`` edge after the last write response handshake
                  and the third edge after the head-block walk takes index 255,
                  and ``STATUS.PASS_DONE`` is set one edge after ``INIT`` rises
-``init_busy``    high from the second ``clk`` edge of a core reset to 128 cycles
+``init_busy``    high from the third ``clk`` edge of a core reset to 128 cycles
                  after its synchronized release, and for exactly 128 cycles
                  from every rise of ``pass_done`` (``STATUS.INIT``)
 ===============  ==============================================================
@@ -607,17 +607,28 @@ Resets
 
 Each clock domain has its own active-low reset (``rst_n`` for ``clk``,
 ``axil_rst_n`` for ``axil_clk``), asserted asynchronously. Its ``reset_sync``
-has a two-flop synchronizer and a gate flop. The synchronizer's first stage
-clears asynchronously and its second does not, so the second stage takes the
-assertion only at the first clock edge after the pin falls, and every register
-behind the reset sees it at the same edge, the second. A reset pin can fall
-anywhere in a cycle, and thousands of flops cannot all sample it safely at one
-edge, so one flop samples it and the rest see that flop. The gate flop clears
-with the pin and closes the handshake gates at once. Its release reaches the
-gates only through an AND with the second stage, so the gates open at the
-edge where the logic lets go, the second after the pin rises, whichever edge
-the gate flop took the release at. Of the registers, only ``irq`` takes the
-gate copy of the register-slave reset.
+has a two-flop synchronizer, a third flop behind it and a gate flop. The
+synchronizer's first stage clears asynchronously and its second does not, so
+the second stage takes the assertion only at the first clock edge after the
+pin falls. A reset pin can fall anywhere in a cycle, and thousands of flops
+cannot all sample it safely at one edge, so one flop samples it and the rest
+see that flop. The registers behind the reset take the OR of the second stage
+and the third flop, which falls one cycle later and rises with the second
+stage, so they all see the assertion at the third edge after the pin, and the
+release at the second edge after the pin rises.
+
+The gate flop clears with the pin and closes the handshake gates at once. Its
+release reaches the gates only through an AND with the second stage, so the
+gates open at the edge where the logic lets go, whichever edge the gate flop
+took the release at. The gates' path from the pin runs through the gate flop's
+clear, which no constraint bounds. The third edge comes more than a period
+after the pin falls, and the path must stay under one period so that every
+port is closed for its peer at that edge. The release 1.7 review measured at
+most 652.9 ps at 1.067 GHz and 562.8 ps at 1.2 GHz on the layouts of commit
+ffefeeb. Of the registers, only ``irq`` takes the gate copy of the
+register-slave reset, and its mask of the core reset takes the second stage
+alone, so that it still falls at the first ``axil_clk`` edge after a core
+reset's first ``clk`` edge.
 
 The logic behind a reset uses synchronous reset, because ASAP7 scan flops
 have no reset pin. In ``scan_mode`` the synchronizer and the gate flop are
@@ -758,8 +769,8 @@ net or behind the buffers that placement repair put there to keep the SI wire
 off the functional loads. The first SI net of a chain stays on its scan_in
 pin, and the scan_out buffer takes the new last flop. No chain ends on a
 synchronizer's first stage or gate flop, since those flops clear
-asynchronously and have no scan twin. The second stages are scan flops in the
-chains like any other.
+asynchronously and have no scan twin. The second stages and the flops behind
+them are scan flops in the chains like any other.
 
 The chains of release 1.1 (the combined build of commit 229eeb1, with the
 register tree of section Clock and power structure) are these. Hops are
@@ -1474,7 +1485,7 @@ control, walker valids
 triangle queue pointers and credits         14     92.1-92.7%   load nearly every cycle
 register slave handshake flags, ``irq``,    11     100%         one-bit flags loaded every cycle
 reset seen, sticky status
-reset synchronizers and gate flops          6      100%         the reset's own flops
+reset synchronizers and gate flops          8      100%         the reset's own flops
 ==========================================  =====  ===========  =====================================================
 
 The write master's address and data registers load on a handshake that
