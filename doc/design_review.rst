@@ -1549,3 +1549,138 @@ These cases found no fault:
    pass's first beat samples the bit again.
 3. Other nets. Only the touched nets changed in both grades, and every
    touched net lies in V1 to M6 only.
+
+
+Release 1.7 review
+==================
+
+Release 1.7 makes two changes to the RTL of both grades. A bank passes over the
+pool block at byte address 0, and the logic behind each reset sees its
+assertion at one edge. The review read commit ffefeeb, where each reset had a
+second synchronizer chain whose last flop had no asynchronous clear. Its
+findings Z2 and Z4 changed that to the one synchronizer, third flop and gate
+flop that the specification, section Resets, now describes. The review had no
+part in either change. It read the requirements, the
+documents' sections on lists, pools, the end of pass, registers and resets, the
+model, the constraints and the sign-off configuration at ffefeeb, and ran:
+
+* a bench of the four banks in the simulator, where every append after a first
+  round over 33 bins of a bank needs a block, compared block by block with the
+  model's allocator (12 cases with up to 16 blocks, 3 with 0xFFFFF),
+* a bench of the block in the simulator for each reset alone, falling and
+  rising 0.3 ns after an edge with a write and a read offered in the first
+  cycle after it, also with either chain's first flop held at 0 through the
+  first edge, as a release inside its recovery window can leave it,
+* the bench runs ``core_reset``, ``axil_reset`` and ``cull_front,pool_wrap
+  +first_beat_writes`` on the RTL (BENCH PASS, release checks 3, 1 and 3),
+* timing sessions in the layout tool on snapshots of both grades' final views
+  (07:52, 07:53), SS and FF, also with the asynchronous clear arcs followed.
+
+The sign-off, the own checks, the equivalence proof and the other bench runs
+were not run. The fixes for Z1 and Z2 were tried on copies only. Figures are
+for ``tiler`` and ``tiler_1200`` in turn.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 48 18
+
+   * - Case
+     - Figures
+     - Outcome
+   * - Zero block first, inside and last of bank 0, first of bank 1, first and
+       last of bank 3, past the pool (16 blocks, ``LIST_BASE`` 0xFFFF_8000,
+       _7F40, _7E20, _7E00, _7A00, _7820, _7800), 0 to 2 blocks, cut index 2
+       or 1 with 0xFFFFF blocks
+     - Its bank hands out one block fewer (no bank with _7800), and with _7E00
+       bank 0 ends at 0xFFFF_FFE0. Bank 3 passes it after the wrap.
+     - As the model, but Z1
+   * - ``rst_n`` or ``axil_rst_n`` falling, also just after a W1C's handshakes
+     - Pins 0 after 10 ps. ``STATUS`` and counters 0, ``INIT`` 1 after ``clk``
+       edge 2, ``CTRL`` 0 at the second ``axil_clk`` edge, ``irq`` 0 at the
+       first (after ``clk`` edge 1). The W1C acts a core period after it.
+     - As the interface
+   * - Releases with an access in the first cycle
+     - Chains at edge 2, ``m_axi_bready`` 3, ``INIT`` 0 from 130, ``tri_ready``
+       131, accesses taken at the slave's third edge
+     - As the interface, but Z2
+   * - Assertion timing
+     - Logic chain's flop to its worst endpoint +89.5 and +42.9 ps (core),
+       +603.8 and +491.1 ps (slave)
+     - No fault shown
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 46 8 24 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - Z1
+     - ``LIST_BASE`` 0 with ``POOL_BLOCKS`` from 0xFFF01. Bank 3's indices pass
+       2^22 and are cut, and with 0xFFFFF its 1,047,556th block is cut index 0
+       at address 0. The RTL hands it out (1,048,575 blocks) and the model does
+       not (1,048,574), since ``zero_exists`` needs ``LIST_BASE[31:27]`` all
+       ones. The specification's range misses this and, once 1023 + 4
+       ``POOL_BLOCKS`` reaches 2^22, takes in values without one (0xF7FF_C000).
+     - minor
+     - ``zero_exists`` also for ``LIST_BASE[31:5]`` = 0, whose block before is
+       2^22 - 1, the same complement (commit d210b66). The specification gives
+       the range within 2^22 and the cut index 0 beyond.
+     - The model's unit check of the cut index; ``make bank-zero-check``
+   * - Z2
+     - The two first flops can resolve a release inside their recovery window
+       at different edges, and the AND covers only the gate chain first. With
+       the logic chain first the slave leaves reset with its readies at 1
+       behind closed gates, takes the AW, W and AR at its third edge while the
+       pins show 0, answers at the fifth, takes them again at the sixth and
+       answers again at the eighth. In the core ``m_axi_bready``'s flop rises
+       with its gate, against the two-cycle exception's reason, and reaches the
+       pin 348.6 and 259.2 ps after one cycle allows. The flops share a leaf,
+       with ``RESETN`` 0.1 ps apart.
+     - medium
+     - One synchronizer, whose second stage has no asynchronous clear and
+       feeds the logic, and a gate flop beside it whose release reaches the
+       gates only through an AND with that stage, so the gates cannot open
+       after the logic lets go (commit d210b66). Sharing the first flop, as
+       proposed, would make it feed two flops, which the sign-off's reset
+       scheme does not take.
+     - ``make reset-edge-check``, release trials with each flop that takes
+       the release late
+   * - Z3
+     - ``irq`` takes the gate copy, which falls with the pin, as a synchronous
+       reset. D changes 308.8 and 312.0 ps after ``axil_rst_n``, untimed, and
+       the clock arrives 115.3 and 107.8 ps after the edge, so a fall about
+       0.2 ns before an edge hits its 28 to 41 ps setup window.
+     - minor
+     - None. The locked bench holds ``irq`` to 0 after the reset's first
+       ``axil_clk`` edge and to its old value at the edge before, which rules
+       out both the logic copy and a pin gate. ``irq`` is one flop, so no
+       other register depends on the edge at which it resolves, and within the
+       window it falls at the first or the next edge.
+     - The ``axil_reset`` and ``overflow +overflow_irq=resets`` runs
+   * - Z4
+     - Through the clears ``rst_n`` reaches ``tri_ready`` 457.7 and 562.8 ps
+       after the pin, untimed, while the logic chain takes a fall up to 32.3
+       and 52.5 ps after an edge and resets the logic at the next. A fall from
+       158.2 and 300.8 ps before an edge to those figures after it leaves
+       ``tri_ready`` high at the next edge for the front end, which needs the
+       pin 299.5 and 262 ps after an edge. The port accepts a beat while the logic is in reset
+       (``m_axi_wvalid`` likewise, 652.9 and 515.6 ps), and the documents say
+       the outputs drop at once.
+     - medium
+     - The logic copy is the OR of the second stage and a third flop behind
+       it, so the logic takes the assertion at the third edge and the release
+       as before, and the gates have more than a period (commit 1add353). The
+       documents give the third edge.
+     - The review's timing session with the clear arcs followed; no check of
+       the project's holds the gate path (listed open)
+   * - Z5
+     - The specification counts 4 synchronizer flops on free clocks and says
+       they have no scan twin. There are 8, and both ``logic_stage2`` are
+       chained scan flops (``SDFHx1``).
+     - minor
+     - The specification counts the reset flops and names the ones without a
+       scan twin (the first stages and gate flops)
+     - The scan shift check
