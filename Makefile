@@ -35,6 +35,7 @@ include flow/counts.mk
 include checks/checks.mk
 include checks/gating/gating.mk
 include checks/reset_edge.mk
+include checks/bank_zero.mk
 
 .PHONY: ci ci-tiler ci-tiler_1200 test cases-check model-test bench-signoff design-signoff mutants early signoff
 
@@ -47,7 +48,7 @@ ci: tools-check
 
 ci-tiler:
 	$(MAKE) --no-print-directory -j1 GRADE=tiler cases-check model-test bench-signoff extra-bench reset-edge-check \
-		reset-edge-check-selftest floorplan-check floorplan-check-selftest placed-check placed-check-selftest spare-check \
+		reset-edge-check-selftest bank-zero-check bank-zero-check-selftest floorplan-check floorplan-check-selftest placed-check placed-check-selftest spare-check \
 		spare-check-selftest equivalence early-signoff
 
 ci-tiler_1200:

@@ -39,8 +39,8 @@ verdict = status=$$?; grep -E '^(PASS|FAIL)  ' $(2) || echo "FAIL  $(1): no verd
 expect_failure = status=$$?; grep -E '^(PASS|FAIL)  ' $(1); \
 	test $$status -ne 0 && grep -qE '$(2)' $(1)
 
-OWN_CHECKS := scan-shift reset-outputs reset-edge-check vt-mix clock-skew floorplan-final spare-check-final
-OWN_SELFTESTS := scan-shift-selftest reset-outputs-selftest reset-edge-check-selftest vt-mix-selftest clock-skew-selftest
+OWN_CHECKS := scan-shift reset-outputs reset-edge-check bank-zero-check vt-mix clock-skew floorplan-final spare-check-final
+OWN_SELFTESTS := scan-shift-selftest reset-outputs-selftest reset-edge-check-selftest bank-zero-check-selftest vt-mix-selftest clock-skew-selftest
 
 .PHONY: own-checks own-checks-selftest $(OWN_CHECKS) $(OWN_SELFTESTS) offset-paths port-slacks
 

@@ -1,4 +1,4 @@
-// Each reset's assertion reaching one group of flops one clock edge late
+// Each reset's assertion or release reaching some flops one clock edge late
 
 `timescale 1ns/1ps
 
@@ -71,6 +71,7 @@ module reset_edge_tb;
   logic [31:0]  m_axi_awaddr;
   logic [7:0]   m_axi_awlen;
   logic         m_axi_wvalid;
+  logic [127:0] m_axi_wdata;
   logic         m_axi_wlast;
   logic         m_axi_bvalid = 1'b0;
   logic         m_axi_bready;
@@ -83,12 +84,14 @@ module reset_edge_tb;
   logic [31:0]  s_axil_wdata = '0;
   logic         s_axil_bvalid;
   logic         s_axil_bready = 1'b0;
+  logic [1:0]   s_axil_bresp;
   logic         s_axil_arvalid = 1'b0;
   logic         s_axil_arready;
   logic [11:0]  s_axil_araddr = '0;
   logic         s_axil_rvalid;
   logic         s_axil_rready = 1'b0;
   logic [31:0]  s_axil_rdata;
+  logic [1:0]   s_axil_rresp;
   logic         irq;
 
   tiler dut (
@@ -107,7 +110,7 @@ module reset_edge_tb;
     .m_axi_awburst  (),
     .m_axi_wvalid   (m_axi_wvalid),
     .m_axi_wready   (1'b1),
-    .m_axi_wdata    (),
+    .m_axi_wdata    (m_axi_wdata),
     .m_axi_wstrb    (),
     .m_axi_wlast    (m_axi_wlast),
     .m_axi_bvalid   (m_axi_bvalid),
@@ -122,14 +125,14 @@ module reset_edge_tb;
     .s_axil_wstrb   (4'hF),
     .s_axil_bvalid  (s_axil_bvalid),
     .s_axil_bready  (s_axil_bready),
-    .s_axil_bresp   (),
+    .s_axil_bresp   (s_axil_bresp),
     .s_axil_arvalid (s_axil_arvalid),
     .s_axil_arready (s_axil_arready),
     .s_axil_araddr  (s_axil_araddr),
     .s_axil_rvalid  (s_axil_rvalid),
     .s_axil_rready  (s_axil_rready),
     .s_axil_rdata   (s_axil_rdata),
-    .s_axil_rresp   (),
+    .s_axil_rresp   (s_axil_rresp),
     .irq            (irq),
     .scan_en        (1'b0),
     .scan_mode      (1'b0),
@@ -283,17 +286,41 @@ module reset_edge_tb;
   end
 
   // Write addresses and accepted beats
-  logic [31:0] write_address [$];
-  logic [7:0]  write_length [$];
-  int          beats_taken = 0;
-  int          triangles_taken = 0;
-  int          taken_edge = 0;
+  // The two beats of the write to watched_address are kept.
+  logic [31:0]  write_address [$];
+  logic [7:0]   write_length [$];
+  int           data_write = 0;
+  int           write_responses = 0;
+  logic [31:0]  watched_address = '0;
+  logic [127:0] watched_beat [2];
+  int           watched_beats = 0;
+  int           beats_taken = 0;
+  int           triangles_taken = 0;
+  int           taken_edge = 0;
+
+  function automatic void clear_writes();
+    write_address.delete();
+    write_length.delete();
+    data_write = 0;
+    write_responses = 0;
+    watched_beats = 0;
+  endfunction
 
   always @(posedge clk) begin
     if (m_axi_awvalid === 1'b1) begin
       write_address.push_back(m_axi_awaddr);
       write_length.push_back(m_axi_awlen);
     end
+    if (m_axi_wvalid === 1'b1) begin
+      if (data_write < write_address.size() && write_address[data_write] == watched_address && watched_beats < 2) begin
+        watched_beat[watched_beats] = m_axi_wdata;
+        watched_beats++;
+      end
+      if (m_axi_wlast === 1'b1)
+        data_write++;
+    end
+    if (m_axi_bvalid && m_axi_bready === 1'b1)
+      write_responses++;
     if (tri_valid && tri_ready === 1'b1) begin
       beats_taken++;
       taken_edge = core_edge;
@@ -303,7 +330,7 @@ module reset_edge_tb;
   end
 
   // Failures of the current trial
-  typedef enum int {KEPT, CONFIGURATION, READ, RUN} failure_t;
+  typedef enum int {KEPT, CONFIGURATION, READ, RESPONSE, EARLY, UNSEEN, DATA, RUN} failure_t;
 
   string trial_name;
   bit    trial_failed [failure_t];
@@ -574,8 +601,7 @@ module reset_edge_tb;
     @(posedge axil_clk);
     anchor = core_edge;
     first_edge = anchor + 6;
-    write_address.delete();
-    write_length.delete();
+    clear_writes();
     race_triangles = triangles_taken;
 
     released = 1'b0;
@@ -709,6 +735,324 @@ module reset_edge_tb;
     finish_trial($sformatf("first edge X + %0d, read returned %h", first_edge - anchor - 4, value));
   endtask
 
+  // Flops held one edge late at a release
+  // A release inside a flop's recovery window can leave it at 0 through the
+  // first edge. The flop is forced to 0 from the pin's rise to the falling edge
+  // after that edge, so it takes the release at the second. The flop names
+  // come from the build, since they differ between designs, and a name that
+  // the design lacks stops the build.
+  logic hold_axil_late_a = 1'b0;
+  logic hold_axil_late_b = 1'b0;
+  logic hold_core_late_a = 1'b0;
+  logic hold_core_late_b = 1'b0;
+
+  always @(hold_axil_late_a)
+    if (hold_axil_late_a)
+      force dut.u_axil_reset.`LATE_FLOP_A = 1'b0;
+    else
+      release dut.u_axil_reset.`LATE_FLOP_A;
+
+  always @(hold_axil_late_b)
+    if (hold_axil_late_b)
+      force dut.u_axil_reset.`LATE_FLOP_B = 1'b0;
+    else
+      release dut.u_axil_reset.`LATE_FLOP_B;
+
+  always @(hold_core_late_a)
+    if (hold_core_late_a)
+      force dut.u_core_reset.`LATE_FLOP_A = 1'b0;
+    else
+      release dut.u_core_reset.`LATE_FLOP_A;
+
+  always @(hold_core_late_b)
+    if (hold_core_late_b)
+      force dut.u_core_reset.`LATE_FLOP_B = 1'b0;
+    else
+      release dut.u_core_reset.`LATE_FLOP_B;
+
+  // Index 0 and 1 name LATE_FLOP_A and LATE_FLOP_B, and -1 holds none
+  task automatic hold_late(bit core, int flop, bit value);
+    case ({core, 2'(flop)})
+      3'b0_00: hold_axil_late_a = value;
+      3'b0_01: hold_axil_late_b = value;
+      3'b1_00: hold_core_late_a = value;
+      3'b1_01: hold_core_late_b = value;
+      default: ;
+    endcase
+  endtask
+
+  localparam int RELEASE_OFFSETS = 4;
+  localparam int RELEASE_EDGES = 40;
+  localparam logic [31:0] RELEASE_BASE = 32'h5A5A_5A40;
+
+  // Register-slave release
+  // Edges count from the pin's rise, edge 1 being the first axil_clk edge
+  // after it. At every edge the handshake pins must be low while the logic
+  // copy of the reset is low, and the logic must not take a transfer whose
+  // pin is low.
+  bit          axil_watch = 1'b0;
+  int          axil_release_edge = 0;
+  int          handshakes [5];
+  int          handshake_edge [5];
+  int          ready_edge;
+  int          logic_edge;
+  logic [31:0] read_data;
+  logic [1:0]  write_response;
+  logic [1:0]  read_response;
+  localparam string CHANNEL [5] = '{"AW", "W", "B", "AR", "R"};
+
+  always @(posedge axil_clk)
+    if (axil_watch) begin
+      logic       released;
+      logic [4:0] pin;
+      logic [4:0] inner;
+      axil_release_edge++;
+      released = dut.axil_reset_n;
+      pin = {s_axil_rvalid && s_axil_rready, s_axil_arvalid && s_axil_arready, s_axil_bvalid && s_axil_bready,
+             s_axil_wvalid && s_axil_wready, s_axil_awvalid && s_axil_awready};
+      inner = {dut.s_axil_rvalid_ungated && s_axil_rready, s_axil_arvalid && dut.s_axil_arready_ungated,
+               dut.s_axil_bvalid_ungated && s_axil_bready, s_axil_wvalid && dut.s_axil_wready_ungated,
+               s_axil_awvalid && dut.s_axil_awready_ungated};
+      if (released && logic_edge == 0)
+        logic_edge = axil_release_edge;
+      if ((s_axil_awready || s_axil_wready || s_axil_arready) && ready_edge == 0)
+        ready_edge = axil_release_edge;
+      if (!released && (s_axil_awready || s_axil_wready || s_axil_bvalid || s_axil_arready || s_axil_rvalid))
+        fail($sformatf("a handshake pin is high at edge %0d with the logic in reset", axil_release_edge), EARLY);
+      if (axil_release_edge <= 2 && (s_axil_awready || s_axil_wready || s_axil_arready))
+        fail($sformatf("a ready is high at edge %0d, inside the synchronizer's two edges", axil_release_edge), EARLY);
+      for (int channel = 0; channel < 5; channel++) begin
+        if (released && inner[channel] && !pin[channel])
+          fail($sformatf("the slave took %s at edge %0d behind a low pin", CHANNEL[channel], axil_release_edge), UNSEEN);
+        if (pin[channel]) begin
+          handshakes[channel]++;
+          if (handshake_edge[channel] == 0)
+            handshake_edge[channel] = axil_release_edge;
+        end
+      end
+      if (pin[2])
+        write_response = s_axil_bresp;
+      if (pin[4]) begin
+        read_data = s_axil_rdata;
+        read_response = s_axil_rresp;
+      end
+    end
+
+  // The master offers a write of LIST_BASE and a read of TRI_COUNT at the pin's
+  // rise (offset 0) or at the falling edge after edge offset, and keeps each
+  // valid until its pin handshake.
+  task automatic axil_release_trial(int flop, int arrival, int offset);
+    logic [31:0] value;
+
+    trial_name = $sformatf("%s, release at %.2f, access from %s", label, ARRIVAL[arrival],
+                           offset == 0 ? "the release" : $sformatf("edge %0d", offset));
+    start_trial();
+
+    @(posedge axil_clk);
+    #(ARRIVAL[arrival] * AXIL_PERIOD);
+    axil_rst_n = 1'b0;
+    repeat (6) @(posedge axil_clk);
+    #(ARRIVAL[arrival] * AXIL_PERIOD);
+
+    foreach (handshakes[channel]) begin
+      handshakes[channel] = 0;
+      handshake_edge[channel] = 0;
+    end
+    ready_edge = 0;
+    logic_edge = 0;
+    axil_release_edge = 0;
+    axil_watch = 1'b1;
+    axil_rst_n = 1'b1;
+    hold_late(1'b0, flop, 1'b1);
+
+    fork
+      begin
+        @(posedge axil_clk);
+        @(negedge axil_clk);
+        hold_late(1'b0, flop, 1'b0);
+      end
+      begin
+        if (offset > 0) begin
+          while (axil_release_edge < offset)
+            @(posedge axil_clk);
+          @(negedge axil_clk);
+        end
+        s_axil_awvalid = 1'b1;
+        s_axil_awaddr = LIST_BASE;
+        s_axil_wvalid = 1'b1;
+        s_axil_wdata = RELEASE_BASE;
+        s_axil_arvalid = 1'b1;
+        s_axil_araddr = TRI_COUNT;
+        s_axil_bready = 1'b1;
+        s_axil_rready = 1'b1;
+        while (axil_release_edge < RELEASE_EDGES) begin
+          @(negedge axil_clk);
+          if (handshakes[0] > 0)
+            s_axil_awvalid = 1'b0;
+          if (handshakes[1] > 0)
+            s_axil_wvalid = 1'b0;
+          if (handshakes[3] > 0)
+            s_axil_arvalid = 1'b0;
+        end
+        s_axil_awvalid = 1'b0;
+        s_axil_wvalid = 1'b0;
+        s_axil_arvalid = 1'b0;
+        s_axil_bready = 1'b0;
+        s_axil_rready = 1'b0;
+      end
+    join
+    axil_watch = 1'b0;
+
+    // One response each, after its request, with the right data
+    foreach (handshakes[channel])
+      if (handshakes[channel] != 1)
+        fail($sformatf("%0d %s handshakes in %0d edges", handshakes[channel], CHANNEL[channel], RELEASE_EDGES), RESPONSE);
+    if (handshakes[2] > 0 && (handshake_edge[2] <= handshake_edge[0] || handshake_edge[2] <= handshake_edge[1]))
+      fail($sformatf("B at edge %0d, AW at %0d and W at %0d", handshake_edge[2], handshake_edge[0], handshake_edge[1]), RESPONSE);
+    if (handshakes[4] > 0 && handshake_edge[4] <= handshake_edge[3])
+      fail($sformatf("R at edge %0d, AR at %0d", handshake_edge[4], handshake_edge[3]), RESPONSE);
+    if (handshakes[2] > 0 && write_response != 2'b00)
+      fail($sformatf("write response %b", write_response), DATA);
+    if (handshakes[4] > 0 && (read_data != kept_count[0] || read_response != 2'b00))
+      fail($sformatf("read of TRI_COUNT returned %h with response %b, expected %h", read_data, read_response, kept_count[0]), DATA);
+    read_register(LIST_BASE, value);
+    if (value != RELEASE_BASE)
+      fail($sformatf("LIST_BASE reads %h after the write of %h", value, RELEASE_BASE), DATA);
+
+    finish_trial($sformatf("logic out of reset at edge %0d, readies high at %0d, handshakes AW %0d, W %0d, B %0d, AR %0d, R %0d",
+                           logic_edge, ready_edge, handshake_edge[0], handshake_edge[1], handshake_edge[2],
+                           handshake_edge[3], handshake_edge[4]));
+  endtask
+
+  // Core release
+  // The same rules hold for tri_ready and the write master's pins, which
+  // must also stay low through the first cycle after the release, edge 2
+  // included. The front end offers the race pass's beats from the pin's rise
+  // (offset 0) or from the falling edge after edge offset, and the L2, reset
+  // with rst_n, answers every write of the pass.
+  bit core_watch = 1'b0;
+  int core_release_edge = 0;
+  int beat_handshakes;
+  int bready_edge;
+  int tri_ready_edge;
+
+  always @(posedge clk)
+    if (core_watch) begin
+      logic       released;
+      logic [3:0] pin;
+      logic [3:0] inner;
+      core_release_edge++;
+      released = dut.core_reset_n;
+      pin = {m_axi_bvalid && m_axi_bready, m_axi_wvalid, m_axi_awvalid, tri_valid && tri_ready};
+      inner = {m_axi_bvalid && dut.m_axi_bready_ungated, dut.m_axi_wvalid_ungated, dut.m_axi_awvalid_ungated,
+               tri_valid && dut.tri_ready_ungated};
+      if (released && logic_edge == 0)
+        logic_edge = core_release_edge;
+      if (m_axi_bready && bready_edge == 0)
+        bready_edge = core_release_edge;
+      if (tri_ready && tri_ready_edge == 0)
+        tri_ready_edge = core_release_edge;
+      if (!released && (tri_ready || m_axi_awvalid || m_axi_wvalid || m_axi_bready))
+        fail($sformatf("a handshake pin is high at edge %0d with the logic in reset", core_release_edge), EARLY);
+      for (int channel = 0; channel < 4; channel++)
+        if (released && inner[channel] && !pin[channel])
+          fail($sformatf("the core took %s at edge %0d behind a low pin",
+                         channel == 0 ? "a beat" : channel == 1 ? "AW" : channel == 2 ? "W" : "B", core_release_edge), UNSEEN);
+      if (pin[0])
+        beat_handshakes++;
+    end
+
+  always @(clk)
+    if (core_watch && core_release_edge <= 2 && (tri_ready || m_axi_awvalid || m_axi_wvalid || m_axi_bready))
+      fail($sformatf("a handshake pin is high %s edge %0d, in the first cycle after the release",
+                     clk ? "at" : "after", core_release_edge), EARLY);
+
+  task automatic core_release_trial(int flop, int arrival, int offset);
+    logic [31:0] value;
+    logic [31:0] pool_address;
+    logic [31:0] word [8];
+    string       outcome;
+
+    trial_name = $sformatf("%s, release at %.2f, beats from %s", label, ARRIVAL[arrival],
+                           offset == 0 ? "the release" : $sformatf("edge %0d", offset));
+    start_trial();
+
+    @(posedge clk);
+    #(ARRIVAL[arrival] * CORE_PERIOD);
+    rst_n = 1'b0;
+    repeat (8) @(posedge clk);
+    #(ARRIVAL[arrival] * CORE_PERIOD);
+
+    clear_writes();
+    watched_address = BASE_VALUE + 32 * (HEAD_BLOCKS - 1);
+    beat_handshakes = 0;
+    bready_edge = 0;
+    tri_ready_edge = 0;
+    logic_edge = 0;
+    core_release_edge = 0;
+    core_watch = 1'b1;
+    rst_n = 1'b1;
+    hold_late(1'b1, flop, 1'b1);
+
+    fork
+      begin
+        @(posedge clk);
+        @(negedge clk);
+        hold_late(1'b1, flop, 1'b0);
+      end
+      begin
+        int start;
+        int waited;
+        if (offset > 0) begin
+          while (core_release_edge < offset)
+            @(posedge clk);
+          @(negedge clk);
+        end
+        start = beats_taken;
+        waited = 0;
+        tri_valid = 1'b1;
+        tri_data = corner_triangle(2000);
+        while (beats_taken == start && waited < 4000) begin
+          @(negedge clk);
+          waited++;
+        end
+        tri_valid = 1'b0;
+        if (waited >= 4000)
+          fail("the first beat after the release was never taken");
+        for (int index = 1; index < RACE_TRIANGLES; index++)
+          send_beat(corner_triangle(2000 + index));
+        send_beat(MARKER);
+      end
+    join
+    wait_passes(1);
+    core_watch = 1'b0;
+
+    // Each beat taken once, each write answered once, and the lists as sent
+    read_register(TRI_COUNT, value);
+    if (beat_handshakes != RACE_TRIANGLES + 1 || value != 32'(RACE_TRIANGLES))
+      fail($sformatf("%0d beats taken at the pin and TRI_COUNT %0d, %0d beats sent", beat_handshakes, value, RACE_TRIANGLES + 1), RESPONSE);
+    if (write_responses != write_address.size() || data_write != write_address.size())
+      fail($sformatf("%0d write addresses, %0d last beats and %0d responses", write_address.size(), data_write, write_responses), RESPONSE);
+    outcome = pass_writes();
+    if (outcome != "old")
+      fail($sformatf("pass after the release wrote %s", outcome), DATA);
+    pool_address = BASE_VALUE + 32 * (HEAD_BLOCKS + CORNER_BANK * POOL_VALUE);
+    for (int index = 0; index < 8; index++)
+      word[index] = watched_beat[index / 4][32 * (index % 4) +: 32];
+    if (watched_beats != 2)
+      fail($sformatf("%0d beats of bin 1023's head block seen", watched_beats), DATA);
+    else begin
+      for (int index = 0; index < RACE_TRIANGLES; index++)
+        if (word[index] != (32'h8000_0000 | 32'(2000 + index)))
+          fail($sformatf("bin 1023's entry %0d is %h, expected %h", index, word[index], 32'h8000_0000 | 32'(2000 + index)), DATA);
+      if (word[7] != pool_address)
+        fail($sformatf("bin 1023's head block links to %h, expected %h", word[7], pool_address), DATA);
+    end
+
+    finish_trial($sformatf("logic out of reset at edge %0d, m_axi_bready high at %0d, tri_ready at %0d, %0d writes answered",
+                           logic_edge, bready_edge, tri_ready_edge, write_responses));
+  endtask
+
   // Trial verdicts
   int trials = 0;
   int failed_trials = 0;
@@ -734,6 +1078,10 @@ module reset_edge_tb;
         KEPT:          text = {text, $sformatf("%0d changed sticky bits or counters", failed_kind[kind])};
         CONFIGURATION: text = {text, $sformatf("%0d took a third configuration", failed_kind[kind])};
         READ:          text = {text, $sformatf("%0d read a mix", failed_kind[kind])};
+        RESPONSE:      text = {text, $sformatf("%0d had an access without exactly one response", failed_kind[kind])};
+        EARLY:         text = {text, $sformatf("%0d had a handshake pin high while its logic was in reset", failed_kind[kind])};
+        UNSEEN:        text = {text, $sformatf("%0d had the logic take a transfer that its pins never showed", failed_kind[kind])};
+        DATA:          text = {text, $sformatf("%0d returned or wrote wrong data", failed_kind[kind])};
         default:       text = {text, $sformatf("%0d did not run as planned", failed_kind[kind])};
       endcase
     end
@@ -744,13 +1092,24 @@ module reset_edge_tb;
   string group;
   string domain;
   string label;
+  string late_name [2];
+  int    late_flop;
 
   initial begin
     if (!$value$plusargs("domain=%s", domain))
       domain = "";
     if (!$value$plusargs("group=%s", group))
       group = "";
-    case ({domain, " ", group})
+    if (!$value$plusargs("late_a=%s", late_name[0]))
+      late_name[0] = "";
+    if (!$value$plusargs("late_b=%s", late_name[1]))
+      late_name[1] = "";
+    late_flop = group == "none" ? -1 : group == late_name[0] ? 0 : group == late_name[1] ? 1 : -2;
+    if (domain == "axil-release" && late_flop >= 0)
+      label = $sformatf("register-slave release, u_axil_reset.%s one edge late", group);
+    else if (domain == "core-release" && late_flop >= 0)
+      label = $sformatf("core release, u_core_reset.%s one edge late", group);
+    else case ({domain, " ", group})
       "axil none":           label = "register-slave reset, no group held";
       "axil mask":           label = "register-slave mask flop";
       "axil toggles":        label = "register-slave clear toggles";
@@ -759,30 +1118,43 @@ module reset_edge_tb;
       "core none":           label = "core reset, no group held";
       "core counter":        label = "odd bits of TRI_COUNT";
       "core sticky":         label = "odd sticky bits";
-      default: begin
-        $display("EDGES FAIL %s %s: no such group", domain, group);
-        $fatal(1, "no such group");
-      end
+      "axil-release none":   label = "register-slave release, no flop late";
+      "core-release none":   label = "core release, no flop late";
+      default:               label = "";
     endcase
 
-    if (domain == "axil") begin
-      for (int arrival = 0; arrival < ARRIVALS; arrival++)
-        for (int offset = FIRST_OFFSET; offset <= LAST_OFFSET; offset++)
-          axil_trial(group, arrival, offset);
+    if (label == "") begin
+      $display("EDGES FAIL %s %s: no such group", domain, group);
+      $fatal(1, "no such group");
     end else begin
-      for (int arrival = 0; arrival < ARRIVALS; arrival++)
-        for (int read_edge = 0; read_edge < READ_EDGES; read_edge++) begin
-          core_trial(group, arrival, read_edge, TRI_COUNT);
-          core_trial(group, arrival, read_edge, STATUS);
-        end
-    end
+      if (domain == "axil-release") begin
+        for (int arrival = 0; arrival < ARRIVALS; arrival++)
+          for (int offset = 0; offset < RELEASE_OFFSETS; offset++)
+            axil_release_trial(late_flop, arrival, offset);
+      end else if (domain == "core-release") begin
+        for (int arrival = 0; arrival < ARRIVALS; arrival += 2)
+          for (int offset = 0; offset < RELEASE_OFFSETS; offset++)
+            core_release_trial(late_flop, arrival, offset);
+      end else if (domain == "axil") begin
+        for (int arrival = 0; arrival < ARRIVALS; arrival++)
+          for (int offset = FIRST_OFFSET; offset <= LAST_OFFSET; offset++)
+            axil_trial(group, arrival, offset);
+      end else begin
+        for (int arrival = 0; arrival < ARRIVALS; arrival++)
+          for (int read_edge = 0; read_edge < READ_EDGES; read_edge++) begin
+            core_trial(group, arrival, read_edge, TRI_COUNT);
+            core_trial(group, arrival, read_edge, STATUS);
+          end
+      end
 
-    if (failed_trials == 0) begin
-      $display("EDGES PASS %s: %0d trials", label, trials);
-      $finish;
+      if (failed_trials == 0) begin
+        $display("EDGES PASS %s: %0d trials", label, trials);
+        $finish;
+      end else begin
+        $display("EDGES FAIL %s: %0d of %0d trials (%s)", label, failed_trials, trials, failure_text());
+        $fatal(1, "reset edges failed");
+      end
     end
-    $display("EDGES FAIL %s: %0d of %0d trials (%s)", label, failed_trials, trials, failure_text());
-    $fatal(1, "reset edges failed");
   end
 
   initial begin
