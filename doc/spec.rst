@@ -2434,6 +2434,10 @@ release 1.5's final database, by the procedure of section Metal-only ECO
 procedure. No cell is added, moved, resized or removed. Every new gate and
 both new flops are spares, and the fix's own wiring runs on V1 to M5.
 
+Release 1.7 lays both grades out again from an RTL that holds ``CULL_FRONT``,
+so its spares are all unused again. This section describes the fix as release
+1.6 made it, which its commit (1e9b5b9) rebuilds with ``make eco-release``.
+
 The frozen design stays as it is. ``rtl/``, ``tb/``, ``model/``, ``tests/``,
 the constraints and release 1.5's flow rebuild release 1.5's databases of both
 grades exactly. The RTL change is ``eco/cull_front_rtl.patch``, and the

@@ -22,13 +22,16 @@ refuses a command sequence whose outcome would depend on timing, such as a
 counter read while a pass may still be counting. A core reset discards the
 open pass, the counters, the sticky bits and the L2 image. A reset that lands
 during an end of pass therefore drops that pass, with no ``PASS_DONE`` and no
-``PASS_COUNT``. 22 unit checks (``tests/test_model.py``) hold the model to
+``PASS_COUNT``. 32 unit checks (``tests/test_model.py``) hold the model to
 hand-worked examples, among them the same L2 image for every value of
 ``LANES``. ``make model-test`` runs them and ``make cases-check`` regenerates
-the cases and compares them with the committed copies.
+the cases and compares them with the bench's copy under ``build/bench``.
 
-``model/gen_cases.py`` writes the nine cases in ``tests/cases/`` from the
-model. Each case NAME has a command file NAME.case and its expected results
+``model/gen_cases.py`` writes the eleven cases in ``tests/cases/`` from the
+model. Nine of them are the locked bench's, and the bench's copy of
+``registers.exp`` carries the read-back of ``CTRL`` bit 5, so the generator is
+run into a scratch folder (``--output``) and only the project's own cases
+(``cull_front``, ``pool_wrap``) are copied into ``tests/cases/``. Each case NAME has a command file NAME.case and its expected results
 NAME.exp. Numbers are hexadecimal without 0x, and ``#`` starts a comment line.
 
 =====================  ===========================================================
@@ -56,7 +59,11 @@ exactly, so a missing, extra or wrong word fails the run.
 Testbench
 =========
 
-The testbench (``tb/tiler_tb.sv``) is the top of every run. Its L2 model holds
+The testbench is the locked ``tb/tiler_tb.sv`` with the project's changes
+in ``tb/changes.patch`` (the runs and commands of release 1.6 and the list of
+cases that one run may play), which ``make bench-sources`` applies to a copy
+under ``build/bench``. The design files and the project's own bench builds
+name that copy. It is the top of every run. Its L2 model holds
 ``m_axi_awready``, ``m_axi_wready`` and ``m_axi_bvalid`` low each in a random
 share of cycles (10% unless a run sets another figure). It answers writes in
 order, each after a latency drawn from 1 to 60 ``clk`` cycles (30 on average).
@@ -419,15 +426,16 @@ Check                   What it covers                                         P
 ``gating-shadow``       a shadow copy of each bank's state RAM, written from   ``held_word`` from the raw RAM output;
                         the write port on the free clock, against the loop     the forwarding copy, or the older copy,
                         stage's word (or ``held_word`` while it stalls) for    left out of the word select
-                        every append and HEAD, on the 11 bench runs and four
+                        every append and HEAD, on the 12 bench runs and four
                         runs with 40% to 90% L2 stalls
 ``gating-lockstep``     release 1.2's RTL (commit ea260ee with its ECO         the list base gate never opens; the
                         patch, modules renamed) beside the current RTL on the  action record skips HEAD and FLUSH
-                        same 15 runs from all-zero registers: every output
-                        port and the exact groups (allocators, list base,
-                        sequencer, setup configuration, register slave
+                        11 of those 16 runs that reach nothing later releases
+                        changed at the ports, from all-zero registers: every
+                        output port and the exact groups (allocators, list
+                        base, sequencer, setup configuration, register slave
                         addresses and data, clear copies) each core cycle
-``gating-inject``       the same 15 runs with random values written into the   ``loop_full`` without an append in the
+``gating-inject``       the same 11 runs with random values written into the   ``loop_full`` without an append in the
                         bank's read and loop fields, forwarding and older      loop stage, which the plain random run
                         copies and action record whenever their command,       does not catch
                         valid bit or action flags are low, under the shadow
@@ -443,8 +451,15 @@ Check                   What it covers                                         P
                         mid-pass, with a read in the first cycle after each
 ======================  =====================================================  ==========================================
 
-The lockstep needs release 1.2's commit, so a shallow clone fails it with a
-message rather than skipping it. The shadow run also counts what the runs
+The lockstep and the injection skip five runs, whose ports differ from
+release 1.2's by design: ``registers`` reads ``CTRL`` bit 5 (``CULL_FRONT``),
+the twelfth run plays front-face culling and the pool block at address 0, and
+``core_reset``, ``axil_reset`` and ``overflow +overflow_irq=resets`` see each
+reset's assertion in the logic two edges later than release 1.2. On those runs
+the lockstep failed in a run on the RTL of commit a7d47ac (``CTRL`` 3f against
+1f, ``tri_ready`` at cycle 188 of ``axil_reset``), so the gating under resets rests on ``gating-clear-reset``
+and the shadow. The lockstep needs release 1.2's commit, so a shallow clone
+fails it with a message rather than skipping it. The shadow run also counts what the runs
 reach. In bank 2 of the workload run, 10 stalls began on a word from the
 older copy (the stall case of the Mures-TLR specification, section Clock
 gating) and 11 loop-stage words came from the RAM two cycles after their
@@ -540,8 +555,11 @@ spare check on the final views, after all three, holds it.
 Release 1.6 front-face culling
 ==============================
 
-Release 1.6's bench is a patch on release 1.5's, applied with the RTL patch to
-a copy (the Mures-TLR specification, section Metal-only ECO of release 1.6).
+Release 1.6 added front-face culling as a metal-only ECO, with its bench as a
+patch on release 1.5's (the Mures-TLR specification, section Metal-only ECO of
+release 1.6). Release 1.7 builds ``CULL_FRONT`` from the RTL, and the bench's
+part of that patch is in ``tb/changes.patch``. The ECO's netlist and its own
+checks below run at release 1.6's commit, 1e9b5b9, and are outside the build.
 The model culls front faces under the pass's ``CULL_FRONT``, and the case
 generator writes one new case, ``cull_front``, which the bench's twelfth run
 (``+test=cull_front +first_beat_writes``) plays:
@@ -607,6 +625,71 @@ masks                   ``make eco-gds-compare``: each grade's GDS against relea
 patch                   ``make eco-patch-selftest`` (CI): a patch whose context
                         is not in the frozen sources must not apply
 ======================  ==========================================================
+
+Release 1.7 mends
+=================
+
+Release 1.7 mends two faults of the RTL, and each has a test that failed on
+release 1.6's RTL and passes now.
+
+The pool block at byte address 0 is tested in the bench and beside it. The
+case ``pool_wrap`` sets ``LIST_BASE`` so that a pool block lies at address 0
+in each bank position: bank 0's first block, bank 3's first while bank 2 runs
+out, bank 1's second reached by a patch after an eviction, bank 2's last, and
+bank 1's only block. It adds three configurations whose image must not change
+(the block after the pool, and the head blocks of bins 1023 and 0 at address
+0). The passes run from the lowest ``LIST_BASE`` up so that each keeps its
+link past the zero block in a low bin's head block, and passes without such a
+link show their early overflow in ``ENTRY_COUNT`` and ``DROP_COUNT``. The
+bench's ``+test=`` takes a comma-separated list, each case starting from a
+reset of both domains with its own L2 image and reads, so the twelfth run
+(``+test=cull_front,pool_wrap +first_beat_writes``) plays both cases before
+the first-beat sweep. On release 1.6's RTL it fails with three lost links
+(``L2 ffff801c written 00000000, expected 00000020``) and nine counter reads.
+A pool past 2^22 blocks cannot be reached by a bench run, so ``make
+bank-zero-check`` drives the four banks alone: after a first round over 33
+bins of a bank every append needs a block, and each block of the action
+record and the count are compared with the rule in 22 cases, among them
+``LIST_BASE`` 0 with 0xFFFFF and 0xFFF01 blocks, where bank 3 passes cut index
+0 (12,583,860 blocks). Its self-test removes the ``LIST_BASE`` 0 term of the
+zero test and must see both of those cases fail, as they did on commit
+ffefeeb.
+
+A reset's assertion reaching registers at different edges cannot be placed
+by the bench, which has no delays, so ``make reset-edge-check`` simulates the
+tiler with each reset asserted at six points of an ``axil_clk`` cycle and, in
+each trial, holds one group of flops through the reset's first edge, as a
+slower branch of an asynchronously falling reset would. The groups are the
+register slave's mask flop, its clear toggles, odd bits of ``LIST_BASE`` and
+``POOL_BLOCKS``, odd bits of ``CTRL`` and ``TARGET``, and for the core reset
+odd bits of ``TRI_COUNT`` and the odd sticky bits. A trial passes when a
+register-slave reset leaves every sticky bit and counter unchanged, when a
+pass whose first beat is taken from four edges before to three after that
+edge writes exactly the blocks of the old or of the zero configuration, and
+when a counter or ``STATUS`` read racing a core reset returns the old value or
+0. Release 1.6 fails in four groups (``STATUS sticky bits 0 after the reset,
+f before``, ``TRI_COUNT 0 after the reset, expected 101``, a pass that wrote
+1,025 blocks from 0x0020_0000 for a base of 0x4020_0000). The same check's
+release trials hold each flop that takes a release asynchronously (the
+synchronizer's first stage, the gate flop) one edge late, with a write and a
+read, beats and responses offered from the release on. Each transfer must
+complete once, no pin may be high while the logic behind it is in reset, and
+the logic must take no transfer that its pins never showed. On commit
+ffefeeb, whose two synchronizer chains could let go an edge apart, the slave
+took an access behind a low pin and answered it twice. The self-test moves
+the register slave's logic onto the gate copy of its reset, and opens the
+gates an edge after the logic, and each must fail.
+
+Both checks run in CI and in each grade's own checks. The gate path of a
+reset, from the pin through the gate flop's clear to the handshake pins, is
+not timed by the constraints or by a check of the project's, and rests on the
+review's measurement (the Mures-TLR design review, section Release 1.7
+review, Z4). The project's own four-state benches (``checks/reset_tb.sv``,
+``checks/gating/clear_reset_tb.sv``, ``checks/gating/pass_config_tb.sv``)
+make ``axil_clk`` rise on the falling edges of ``clk``, not on every second
+rising edge as in the design's clocking, so they do not test the register
+slave at the phase it runs at.
+
 
 Not run
 =======
