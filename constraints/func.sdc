@@ -82,7 +82,7 @@ set_false_path -hold -from $reset_inputs
 # flop rises at that edge or the one before, and reaches the gates only through the
 # AND with the second stage. The testbench checks at the pins, which show these
 # flops once the gates are open, that they are low in that cycle.
-set release_start [get_cells -filter "is_sequential == true" {u_core_reset.stage2* u_core_reset.gate_stage*}]
+set release_start [get_cells {u_core_reset.stage2* u_core_reset.gate_stage*}]
 set release_gates [get_pins {u_tri_ready_gate.u_cell/B u_m_axi_awvalid_gate.u_cell/B u_m_axi_wvalid_gate.u_cell/B u_m_axi_bready_gate.u_cell/B}]
 set_multicycle_path 2 -setup -from $release_start -through $release_gates
 set_multicycle_path 1 -hold -from $release_start -through $release_gates

@@ -61,7 +61,12 @@ if {$found != 2} {
 lappend kept "" \
   "# The model writer keeps no path exceptions, so the release's clock arc is cut" \
   "# for the model; the reset's asynchronous assertion through the same flop stays." \
-  {set_disable_timing -from CLK -to QN $release_start}
+  "# The list also holds the tie cell of the gate flop's set pin, which has no clock." \
+  "foreach cell \$release_start \{" \
+  "  if \{\[llength \[get_pins -quiet \"\[get_full_name \$cell\]/CLK\"\]\]\} \{" \
+  "    set_disable_timing -from CLK -to QN \$cell" \
+  "  \}" \
+  "\}"
 set text [join $kept "\n"]
 
 set output [open $output_path w]
