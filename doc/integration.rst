@@ -627,6 +627,58 @@ to a port's path, and the sign-off's worst setup and hold of the ECO equal
 release 1.5's within 0.2 ps (run record Metal-only ECO).
 
 
+Release 1.7
+===========
+
+Release 1.7 mends two faults of the RTL and lays both grades out again from
+RTL that holds ``CULL_FRONT``, with the same floorplan, pin map, grid, spare
+plan and chain plan. A bank no longer hands out the pool block at byte
+address 0 (the Mures-TLR specification, section Lists in L2), and the logic
+behind each reset sees its assertion at one edge, the third of its clock
+after the pin (the Mures-TLR interface, section Resets at the ports).
+
+What stays, in both grades:
+
+* the LEF outline, the 473 signal pins and their map, and the supply straps
+  and pins (``make footprint-check`` and the hand-off LEF check, 473 pins
+  moved 0),
+* the register map and the release of each reset (``m_axi_bready`` at edge 3,
+  ``STATUS.INIT`` 0 from edge 130, ``tri_ready`` at edge 131),
+* the spare clusters of the plan, all unused again, since ``CULL_FRONT`` is
+  now built from the RTL.
+
+What the top owner takes anew for each grade:
+
+* every view: GDS, netlist, SPEF per corner, SDC and Liberty at SS and FF,
+* scan patterns, since the chains are stitched again on the new layout (16
+  chains, 13,222 flops, with each reset's second stage and third flop among
+  them),
+* the software rule for ``LIST_BASE`` near the top of the address space, where
+  one bank's pool holds ``POOL_BLOCKS`` - 1 blocks,
+* power: 56.90 mW in the 1.2 GHz grade and 50.19 mW in the 1.067 GHz grade at
+  the workload (estimates), and a static drop of 0.87% (1.2 GHz) and 1.34%
+  (1.067 GHz, at an SRAM clock buffer) on the worse rail, so the GPU grid may
+  take up to 0.66% of the 2% budget over the 1.067 GHz grade.
+
+Worst port slack per interface in release 1.7's record run, in ps, on the
+sign-off's extraction (``make port-slacks``), setup then hold:
+
+=======================  ===============  ===============  ===============  ===============
+Interface                ``tiler_1200``   ``tiler_1200``   ``tiler`` SS     ``tiler`` FF
+                         SS               FF
+=======================  ===============  ===============  ===============  ===============
+triangle inputs          +6.4, +52.1      +129.5, +8.6     +33.3, +66.2     +165.4, +11.9
+``tri_ready``            +20.3, +199.6    +122.3, +111.4   +46.9, +207.7    +158.9, +112.5
+write master inputs      +9.7, +61.3      +218.5, +18.9    +16.7, +80.5     +249.2, +24.0
+write master outputs     +28.9, +284.1    +203.1, +163.1   +66.7, +291.5    +257.1, +167.9
+register slave inputs    +631.0, +43.1    +783.1, +12.0    +769.9, +57.3    +913.3, +11.7
+register slave outputs   +491.7, +233.5   +686.4, +118.9   +579.7, +257.3   +791.2, +131.0
+=======================  ===============  ===============  ===============  ===============
+
+The 1.2 GHz grade's triangle inputs hold +6.4 ps of setup at SS, the grade's
+worst path, where release 1.5 kept +10.9 ps (section Release 1.5).
+
+
 Estimates
 =========
 
