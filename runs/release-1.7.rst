@@ -33,8 +33,8 @@ Test                                      Release 1.6's RTL (or ffefeeb)   Relea
 twelfth bench run, ``pool_wrap``          fail: ``L2 ffff801c written      pass
                                           00000000, expected 00000020``,
                                           3 links, 9 counter reads
-``make bank-zero-check``                  ffefeeb: fail, LIST_BASE 0 with  pass, 22
-                                          0xFFFFF and 0xFFF01 blocks       cases
+``make bank-zero-check``                  ffefeeb: fail, LIST_BASE 0       pass, 22
+                                          with 0xFFFFF and 0xFFF01 blocks  cases
 ``make reset-edge-check``, assertion      fail in 4 groups: ``STATUS       pass, 384
                                           sticky bits 0 after the reset,   trials
                                           f before``, TRI_COUNT 0 for 101,
