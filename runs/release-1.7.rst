@@ -37,8 +37,8 @@ twelfth bench run, ``pool_wrap``          fail: ``L2 ffff801c written      pass
                                           with 0xFFFFF and 0xFFF01 blocks  cases
 ``make reset-edge-check``, assertion      fail in 4 groups: ``STATUS       pass, 384
                                           sticky bits 0 after the reset,   trials
-                                          f before``, TRI_COUNT 0 for 101,
-                                          a pass from 0x0020_0000
+                                          f before``, TRI_COUNT 0 for
+                                          101, a pass from 0x0020_0000
 ``make reset-edge-check``, release        ffefeeb: fail, the slave took    pass, 108
                                           AW behind a low pin and          trials
                                           answered twice
