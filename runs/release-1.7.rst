@@ -92,4 +92,24 @@ both grades: commit e2f33f1 had filtered the release list by
 ``is_sequential``, which the sign-off's timer refuses (``instance objects do
 not have a is_sequential property``), so crossings, timing and the checks
 after them failed, and CI's early sign-off failed the same way. 5da9e5c takes
-the filter out again. No release run of the final commit was made.
+the filter out again.
+
+``make signoff SIGNOFF_ARGS=--release`` on a clean clone of 4b57f80 (the
+constraints of the record run, the hand-off mend of 5da9e5c) with the lock
+folder beside it took 70 minutes::
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS tiler: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS tiler_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  footprint: equal outline and pins, 475 pins, size 170.316 x 122.85 um
+
+Both grades passed with 29 checks, the record check among them (18 of 18
+figures equal to the record run's), so every figure in the table above holds
+for the release, and each grade's final DEF is equal to the record run's
+apart from its header. Every own
+check and clock gating check passed, with the footprint check and its
+self-test. Both grades' hand-off Liberty was written at SS and FF, and the
+models' port arcs lay within 0.3 ps (``tiler_1200``, SS) and 0.2 ps
+(``tiler``) of flat timing. .ci/run on a clean clone of 4b57f80 with an empty
+HOME passed in 24 minutes beside it.

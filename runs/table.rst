@@ -96,6 +96,14 @@ release 1.6 (1e9b5b9),     sign-off        +10.9     0.0       +8.8      not rea
 ``tiler_1200_cull_front``
 release 1.6 (1e9b5b9),     sign-off        +21.8     0.0       +9.0      not read  0          9,576
 ``tiler_cull_front``
+release 1.7 record         sign-off        +16.7     0.0       +7.8      not read  0          9,716
+(77cca04), ``tiler``
+release 1.7 record         sign-off        +6.4      0.0       +6.1      not read  0          9,812
+(77cca04), ``tiler_1200``
+release 1.7 (4b57f80),     sign-off        +16.7     0.0       +7.8      not read  0          9,716
+``tiler``
+release 1.7 (4b57f80),     sign-off        +6.4      0.0       +6.1      not read  0          9,812
+``tiler_1200``
 =========================  ==============  ========  ========  ========  ========  =========  ==========
 
 The first placement's area follows from its placed utilization (58.8% of 18,796 um2,
@@ -156,3 +164,7 @@ of the routed fix, and the sign-off rows the ECO configurations' sign-off on
 the same views, run without a record row; the release 1.6 rows are the ECO
 configurations in the release run. Their area is the sign-off's cell area,
 which the fix does not change.
+
+The release 1.7 rows are both grades of the record run and of the release run
+(run record Release 1.7); their area is the sign-off's cell area. The flow's
+figures of the layouts before the record are in that run record.
